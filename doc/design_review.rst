@@ -1,0 +1,239 @@
+=====================================
+Design review of the corr_slice plan
+=====================================
+
+The architecture was reviewed before design work by working concrete cases through it, covering ordinary operation,
+limits, errors, mode changes and budgets. Every finding has a failing case, and no target was eased to settle one.
+A second pass over the corrected architecture found six more cases (DR-20 to DR-25). The fixes are part of the
+corr_slice specification.
+
+A finding marked fixed has its fix in the specification or the constraints, and it is verified when the run in the
+last column passes. Bench runs are named as the testbench names them (``+test=NAME``). The run records hold the
+results. Serious findings give wrong data, a hang or a failed sign-off with no status. Minor ones cost margin or
+appear only at a limit.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-01
+     - A source that offers a beat in every cycle, such as one draining a full FIFO after a reset, gets two beats
+       accepted back to back. The filter bank and its history memory have one slot per sample pair, so a sample is
+       lost or A and B swap places.
+     - serious
+     - ``samp_tready`` is low in the cycle after each accepted beat.
+     - bench runs gaps (source offering every cycle) and resets (source resuming from a full FIFO)
+     - fixed
+   * - DR-02
+     - After a start with a delay of 1,500 samples, the delay buffer reads 1,500 words never written in this run, and
+       the filter bank uses three frames of old history. The first spectra and the first tone interval then depend on
+       old or random memory contents.
+     - serious
+     - Delay buffers return zero for samples older than the start, the filter bank takes zero history, the
+       accumulator begins with the first complete frame and each tracker with its station's first real sample.
+     - bench runs workload, segments and tones (first packet and first interval after a start), on RTL and netlist,
+       with memories starting unknown in the four-state simulator
+     - fixed
+   * - DR-03
+     - With two frames per integration nothing ever clears a bank, so the third packet holds the sum of every frame
+       sent to that bank so far.
+     - serious
+     - The first frame of an integration writes, later frames add.
+     - bench run integ (two integrations of different data at INTEG_FRAMES 1 and 2)
+     - fixed
+   * - DR-04
+     - ``core_rst_n`` falls just before a control edge. An untimed asynchronous assertion changes the AXI slave's view
+       of the core reset inside its setup window, so ``cfg_awready`` and the recorded write disagree and
+       ``cfg_bvalid`` never comes.
+     - serious
+     - Each reset is sampled by a synchronizer of its own domain and asserts and releases on an edge. The other
+       domain reads an earlier stage. ``test_mode`` changes only with both resets asserted.
+     - bench runs resets and reset_min (each reset in each cycle of an AXI transfer and of a transfer between the
+       clocks, minimum lengths alone and together)
+     - fixed
+   * - DR-05
+     - Advancing the data path on beats while letting bubbles flow in time puts station A into odd cycles after a
+       one-cycle gap, so FFT stage 1 and the cross-multiplier pair the wrong samples. Advancing on beats alone leaves
+       the last frame of a scan inside the FFT, so its integration never ends.
+     - serious
+     - Pipeline registers move every cycle with a valid bit, stateful elements step on valid samples, pairing is
+       by order. Clearing RUN flushes 256 tagged zero samples per station, and an unfinished integration is
+       discarded and counted.
+     - bench runs gaps (gaps of 1 and 2 cycles inside a frame) and flush (stop in mid-frame, restart)
+     - fixed
+   * - DR-06
+     - With one frame per integration and ``spec_tready`` low for 300 cycles after a swap, only 212 of 256 beats
+       leave before the bank is needed again. Channels are overwritten or products lost, with no status.
+     - serious
+     - An integration that ends during a read-out is discarded, with the sticky OVERRUN bit and OVERRUN_COUNT. The
+       demand on ``spec_tready`` is specified.
+     - bench run backpressure
+     - fixed
+   * - DR-07
+     - A tracker's result buffers swap between the AXI reads of its I and Q words, so I and Q come from two
+       intervals and the tone phase is wrong.
+     - serious
+     - Reading RES_I captures RES_Q and RES_SEQ of the same interval.
+     - bench run tones (reads across a swap at every cycle offset)
+     - fixed
+   * - DR-08
+     - A coefficient write while running was to wait, which leaves ``cfg_awvalid`` pending until a control reset.
+       Nothing stopped a model write into the record being prefetched.
+     - serious
+     - Such writes complete at once with SLVERR and change nothing.
+     - bench run axil (each case followed by further traffic)
+     - fixed
+   * - DR-09
+     - FFT outputs saturated to -32,768 on both stations give a real cross product of 2 x 32,768\ :sup:`2` =
+       2\ :sup:`31`, which overflows a 32-bit signed word in one frame.
+     - serious
+     - The FFT saturates symmetrically to plus or minus 32,767, so the product fits 32 bits, and a rounding shift
+       precedes accumulation.
+     - bench run fullscale, model test of the product bound
+     - fixed
+   * - DR-10
+     - Coefficients of 127 and a tone of amplitude 12 at channel 4 make FFT stage 3 store a difference of 48,768 in
+       a 16-bit delay-line word, which wraps to -16,768 with no flag.
+     - serious
+     - Every butterfly stage has a rounding shift and symmetric saturation, so every stored value fits 16 bits.
+     - bench run fullscale (that tone and those coefficients)
+     - fixed
+   * - DR-11
+     - With a 48-bit rate one acceleration step is 7.2 Hz/s at 45 Msample/s. A baseline of 8,000 km at X band near
+       the delay turning point needs about 1.2 Hz/s, which rounds to zero and leaves 27 degrees of phase error over
+       a 1 s segment.
+     - serious
+     - Rate of 60 bits and acceleration of 16 bits (step about 0.0018 Hz/s), records of 16 words with the segment
+       length, 16 records.
+     - model test of the phase against a double-precision quadratic over a long segment, bench run segments
+     - fixed
+   * - DR-12
+     - All 208 address and mask pins of the macros carry a 0.04 ns slew limit. The strongest buffer abutting a pin
+       gives 0.047 ns at the slow corner, so the electrical check fails and repair stops.
+     - serious
+     - Run-time macro views without that limit for the flow, the constraints' own limit that a register at the pin
+       meets, the pins listed as macro pins with that reason, address and mask registers at the pins.
+     - sign-off electrical check on the routed layout, flow log without the repair stop
+     - open until the routed layout is checked
+   * - DR-13
+     - A delay of 0, 1 or 2,048 samples reads the word being written or a sample not yet written.
+     - minor
+     - The delay is clamped to 2 to 2,047 samples and the clamp is flagged (DELAY_CLAMP).
+     - bench run segments (records at 0, 1, 2, 2,047 and 2,048)
+     - fixed
+   * - DR-14
+     - A control-domain pulse is seen at two core edges, so a push counts twice.
+     - minor
+     - The core takes commands on their rising edge (see also DR-25).
+     - bench runs axil and segments (pushes one at a time, QUEUE checked)
+     - fixed
+   * - DR-15
+     - Some address and clock pins of each macro lie on its north or south edge, so port controls need detours that
+       a column plan from the pin sides alone does not show.
+     - minor
+     - Channel use is planned from the pin positions in the abstracts, with columns 456, 480 and 684 um wide.
+     - CI floorplan check of macro orientation and spacing, global-route congestion map in the run record
+     - open until global routing of the synthesized design
+   * - DR-16
+     - The 190 um center channel needs at least 0.418 mm\ :sup:`2` of cells at 44%, but the outline was to be fixed
+       before the tracker count.
+     - minor
+     - The tracker count is set first, the outline follows from that synthesis with scan flip-flops counted, and
+       the outer channels give way first.
+     - outline derivation in the specification, CI utilization check
+     - open until RTL freeze
+   * - DR-17
+     - A logic budget of 9.5 ns per stage ignores skew and the derate of the clock tree.
+     - minor
+     - Budgets of 8.9 ns locally and 8.6 ns across the strip.
+     - placed slow-corner timing report in the run record
+     - open until the first placement of the synthesized design
+   * - DR-18
+     - Saturation adds about 2.1 ns after the accumulator adder, and placement to routing loses 0.3 to 0.6 ns, so a
+       2 ns reserve at placement misses. The rounding had no reserve.
+     - minor
+     - At least 2.5 ns of routed setup slack at the accumulator adder and 1 ns at the rotator's table index,
+       checked by a script.
+     - script on the routed base, ECO timing of each revision
+     - open, the script is not written yet
+   * - DR-19
+     - The chip's divider skews ``ctl_clk`` from ``core_clk`` by up to about 0.5 ns, which block timing with aligned
+       ideal edges does not see.
+     - minor
+     - A 0.3 ns phase window between the clock pins is allowed to the chip and added as uncertainty between the two
+       clocks.
+     - the constraints, read by sign-off timing
+     - fixed
+
+DR-19's window is narrower than the 0.5 ns of the failing case, so the chip's clock generator must keep the two
+clock pins within 0.3 ns. The integration notes state this as a demand on the chip.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-20
+     - A 32-bit phase stepped by the top 32 bits of the rate never sees the low 28 rate bits. A rate of
+       2\ :sup:`28` - 1 leaves the phase standing, where the true phase moves 0.105 cycle in 10 s, and an
+       acceleration of 1 from rate 0 leaves it standing for 6 s.
+     - serious
+     - The phase accumulator is 60 bits wide, and the table index is its top 8 bits.
+     - model tests of both cases on the accumulator, bench run segments (nonzero rate and acceleration)
+     - fixed
+   * - DR-21
+     - A twiddle product can exceed 16 bits. Stage 2 output 32,767 + j32,767 times W(32) gives a real part of
+       46,339, which wraps in the stage 3 input.
+     - serious
+     - Twiddle products are rounded and saturated to plus or minus 32,767.
+     - bench run fullscale (stage 2 delivering 32,767 on I and Q), model test
+     - fixed
+   * - DR-22
+     - Settings read live let a write during a run change FFT_SHIFT half way through a frame, or INTEG_FRAMES during
+       an integration or the flush, so one packet mixes two scalings or its length is undefined.
+     - serious
+     - Each unit copies its settings at a start and holds them through the flush. A write takes effect at the next
+       start.
+     - bench run flush (settings rewritten during the run and the flush)
+     - fixed
+   * - DR-23
+     - Records left in the queue when a run stops become the model of the next run, and a run started with an empty
+       queue has no defined model for its first sample.
+     - serious
+     - Each start empties the queue, and ``samp_tready`` waits (WAIT_MODEL) until a new record is loaded. A queue
+       that runs empty at a segment end continues the current model and sets MODEL_EMPTY.
+     - bench runs flush (restart with new records) and segments
+     - fixed
+   * - DR-24
+     - When ``core_rst_n`` is released the early stage rises two core cycles before the final stage. A slave that
+       blocks on the early stage alone accepts a memory-window write in that window, and the write reaches a core
+       still in reset while the response says OKAY.
+     - serious
+     - Core-target requests are held while either the early or the final core reset stage is asserted.
+     - bench runs resets and reset_min (an access in the first cycle after the reset ends)
+     - fixed
+   * - DR-25
+     - A toggle command flips when one domain alone is reset. A control reset returns the toggle to 0 while the core
+       still holds 1, so the core sees a change and pushes a record.
+     - serious
+     - No toggles. Commands are one-control-cycle pulses taken on their rising edge, with the core's
+       previous-value register reset to 1.
+     - bench runs resets and reset_min (push and reset in each relative cycle, QUEUE checked)
+     - fixed

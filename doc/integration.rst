@@ -1,0 +1,85 @@
+==============================
+corr_slice integration notes
+==============================
+
+corr_slice is a 4:1 strip, about 4,900 by 1,225 um until the outline is fixed at RTL freeze. The chip stacks eight
+copies, one per recorded channel, with their long edges abutting. Pins are on the two short edges only. Ports,
+registers and port budgets are given in the corr_slice interface description.
+
+Clocks
+======
+
+``core_clk`` runs at 90 MHz and ``ctl_clk`` at 45 MHz. The chip's clock generator divides ``ctl_clk`` from
+``core_clk``, so every rising edge of ``ctl_clk`` is a rising edge of ``core_clk``. The block times the two clocks
+together as one synchronous pair and has no synchronizer between them.
+
+The chip must deliver the two rising edges at the block's clock pins within 0.3 ns of each other, either way round.
+The block's constraints add this window to the uncertainty between the two clocks for setup and hold, so a wider
+phase difference is not covered by the block's sign-off.
+
+``core_clk`` must have a 50% duty cycle, because every SRAM read has only the half cycle after the falling edge.
+
+In shift mode the chip drives the scan clock (25 MHz) on ``core_clk``, and both domains shift on it. ``ctl_clk`` is
+not used in shift mode.
+
+Resets
+======
+
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low. Each is synchronized inside the block by its own
+clock, so the clock must run while the reset is asserted. The minimum lengths are 4 cycles of the reset's own clock,
+44.4 ns for ``core_rst_n`` and 88.9 ns for ``ctl_rst_n``. The two may be asserted and released in any order, and
+either may be used alone. The interface description lists what each does alone.
+
+``test_mode`` may change only while both resets are asserted. A scan session is therefore:
+
+#. Assert both resets with the functional clocks running.
+#. Set ``test_mode`` and ``scan_en`` to 1.
+#. Release both resets. With ``test_mode`` high each reset acts directly from its port.
+#. Shift on ``core_clk`` at 25 MHz through the eight chains.
+#. Assert both resets, set ``test_mode`` and ``scan_en`` to 0, start the functional clocks, and release each reset
+   after at least its minimum length.
+
+Pins and abutment
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West (short)
+     - clocks, resets, sample stream, AXI4-Lite, ``cfg_irq``, ``test_mode``, ``scan_en``, ``scan_in``
+   * - East (short)
+     - spectrum stream, ``scan_out``
+   * - North and south (long)
+     - none
+
+Pin shapes and positions are given by the block's abstract. The long edges carry no pins and no signal wire crosses
+them. Placement rows run the full length of the strip. The number of rows is even, so both long edges end on the
+same ground rail, and neighbouring copies can abut in R0 or MX alike.
+
+Layers
+======
+
+The block uses met1 to met4 for signals and has no free routing tracks for the chip on those layers. Met5 is the
+chip's power grid. Inside the block met5 carries only the block's power straps, which run across the whole strip and
+join the chip grid. The chip must not route signals over the block.
+
+Power
+=====
+
+The supply nets are ``VPWR`` and ``VGND``. The block's met5 straps run the length of the strip, and the chip feeds
+them at both short edges. Inside the block the straps connect through met4 straps to the met1 rails and to the
+supply rings of the ten SRAM macros.
+
+The block's share of the static IR drop is 3% on each rail, from its met5 feed points to every cell and macro, with
+5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
+supply to both short edges within the chip's budget less these 3%.
+
+Spectrum stream
+===============
+
+The block has no buffer beyond one packet. The chip's receiver of the spectrum stream must take each packet within
+the time given in the interface description. A slower
+receiver loses whole integrations, which the block reports through STATUS.OVERRUN and OVERRUN_COUNT. The sample
+stream has no such demand, since ``samp_tready`` paces it.

@@ -1,0 +1,755 @@
+=========================
+corr_slice specification
+=========================
+
+corr_slice is one slice of the station correlator. It takes one baseband channel recorded at two ground stations
+(A and B), removes the delay and fringe phase of the geometric model from each station, extracts the spacecraft
+carrier and DOR tones of each station, and forms the accumulated cross-spectrum of the quasar band. The block is one
+flat hardened level in sky130hd with ten SRAM macros, clocked at 90 MHz. The chip stacks eight copies, one per
+recorded channel, so the outline is a 4:1 strip whose long edges abut the neighbouring slices.
+
+Ports, registers, memory windows and the stream formats are given in the corr_slice interface description.
+
+Data flow
+=========
+
+A beat on the sample stream carries one 2-bit complex sample of each station. A beat is accepted at most every
+second core cycle, so each station runs at up to 45 Msample/s. Pipeline registers move every cycle and carry a valid
+bit, so a missing beat is a bubble. Every stateful element (delay line, filter history, FFT delay line, counter) steps
+only on a valid sample, and the cross-multiplier pairs A and B by order, not by cycle. A gap therefore pauses the
+whole data path in step. The spectrum stream is the only place with back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 55 18
+
+   * - Step
+     - Unit
+     - Function
+     - Rate
+   * - 1
+     - ``samp_ingress``
+     - accepts a beat, splits it into the two station samples, runs the start and flush control
+     - 1 beat per 2 cycles
+   * - 2
+     - ``delay_buffer`` (one per station)
+     - writes each sample and reads the sample that is D samples old
+     - 1 sample per 2 cycles
+   * - 3
+     - ``model_sequencer``
+     - keeps the record queue, prefetches the next record into shadow registers, switches both stations at the first
+       sample of a segment
+     - once per segment
+   * - 4
+     - ``fringe_rotator`` (one per station)
+     - multiplies the delayed sample by exp(-j phase) from a sine and cosine table
+     - 1 sample per 2 cycles
+   * - 5
+     - ``tone_tracker`` (``TONE_TRACKERS`` per station)
+     - own oscillator, complex mixer and accumulators on the rotated stream, double-buffered results
+     - 1 sample per 2 cycles
+   * - 6
+     - ``pfb``
+     - four-tap, 256-branch polyphase filter on both rotated streams, output interleaved A, B, A, B
+     - 1 sample per cycle
+   * - 7
+     - ``fft256``
+     - radix-2\ :sup:`2` single-path delay-feedback FFT, 8 stages, two interleaved streams
+     - 1 sample per cycle
+   * - 8
+     - ``cross_multiplier``
+     - pairs A and B of one channel and forms A times conj(B) with a rounding shift
+     - 1 product per 2 cycles
+   * - 9
+     - ``spectral_accumulator``
+     - read-modify-write of the channel words in the active bank, bank swap, read-out of the idle bank
+     - 1 word per cycle
+   * - 10
+     - ``spec_egress``
+     - 64-bit AXI4-Stream master with a skid buffer
+     - up to 1 beat per cycle
+   * - 11
+     - ``cfg_axil``, ``cfg_regs``, ``dp_status``
+     - AXI4-Lite slave, control registers, memory windows, tone results, status and counters
+     - control clock
+
+A frame is 256 samples of each station, so at the full input rate a cross-spectrum frame completes every 512 core
+cycles. An integration is a programmable number of frames. The first frame of every integration writes its products
+into the bank instead of adding them, so no bank is ever cleared.
+
+``TONE_TRACKERS`` (2 to 4, default 3) is the sizing parameter. It is set after the first synthesis to the value that
+comes nearest 38,000 placed cells, and the outline follows from that synthesis (see Floorplan).
+
+Arithmetic
+==========
+
+All operations below are exact integer operations on two's complement values unless a rounding or saturation is
+named. ``>>>`` is an arithmetic right shift, ``satN(v)`` clamps v to [-N, N] (as in ``sat15``), and ``rnd()`` rounds
+half away from zero.
+
+Input samples
+-------------
+
+Each station sample is a complex value with I and Q in {-3, -1, +1, +3}, coded in two bits each as sign and
+magnitude. A component with magnitude bit m and sign bit s has the value ``(s ? -1 : +1) * (m ? 3 : 1)``. The bit
+positions in a beat are given in the interface description. A zero-filled or flush sample is I = Q = 0.
+
+Beat n (n = 0, 1, ... counted from the start) gives the samples x\ :sub:`A`\ [n] and x\ :sub:`B`\ [n].
+
+Delay
+-----
+
+Each record gives each station an integer delay DELAY. The delay in use is D = DELAY clamped to 2 to 2,047 samples,
+and a clamp sets the sticky status bit DELAY_CLAMP. The delayed sample of beat n is::
+
+    d_s[n] = x_s[n - D_s(n)]        if n - D_s(n) >= 0
+    d_s[n] = 0                      otherwise (before the start)
+
+where D\ :sub:`s`\ (n) is the delay of the segment in which beat n falls. The zero fill makes every output after a
+start independent of old memory contents. The clamp keeps the read word apart from the word being written (see
+Memories).
+
+Model and phase
+---------------
+
+Each station has a 60-bit phase ``phi``, a 60-bit rate and a 16-bit acceleration ``acc``. At the first sample of a
+segment they are loaded from the record, for both stations in the same cycle::
+
+    phi  = PHASE << 28            (PHASE is 32 bits, so it fills phi[59:28])
+    rate = RATE                   (60-bit two's complement)
+    acc  = sign-extended ACCEL    (16-bit signed)
+
+Sample k of the segment (k = 0 first) uses phi\ :sub:`k`, and::
+
+    phi_{k+1}  = (phi_k + rate_k) mod 2^60
+    rate_{k+1} = (rate_k + acc)   mod 2^60
+
+One rate step is 2\ :sup:`-60` cycle per sample. At 45 Msample/s one acceleration step is about 0.0018 Hz/s, the
+largest rate is 22.5 MHz and the largest acceleration is about 58 Hz/s. The phase is as wide as the rate so that the
+low rate bits accumulate. With a 32-bit phase fed from the top of the rate, a rate of 2\ :sup:`28` - 1 would leave
+the phase standing, where the true phase moves 0.105 cycle in 10 s, and an acceleration of 1 from rate 0 would leave
+it standing for 6 s. With the 60-bit phase the table index first moves after about 2.1 s in the second case.
+
+If a segment ends with no record ready, the current model continues, with the delay kept and phase, rate and
+acceleration stepping as above (see Model queue).
+
+Sine and cosine table
+---------------------
+
+One table of 256 entries serves the rotators and the tone trackers. Entries are 6-bit signed::
+
+    C[i] = rnd(31 * cos(2 * pi * i / 256))
+    S[i] = rnd(31 * sin(2 * pi * i / 256))
+
+For example C[0] = 31, S[0] = 0, C[16] = 29, S[16] = 12, C[32] = S[32] = 22, C[64] = 0, S[64] = 31.
+
+Fringe rotator
+--------------
+
+The table index is taken from the top of the phase. The base revision truncates, and the rounding revision rounds to
+the nearest table step::
+
+    i = phi[59:52]                           (base)
+    i = (phi[59:52] + phi[51]) mod 256       (round and step2)
+
+With d = d\ :sub:`I` + j d\ :sub:`Q` the delayed sample::
+
+    pI = dI * C[i] + dQ * S[i]
+    pQ = dQ * C[i] - dI * S[i]
+    rI = sat15((pI + 4) >>> 3)
+    rQ = sat15((pQ + 4) >>> 3)
+
+This is d times exp(-j 2 pi i / 256), scaled by 31/8. The rotated sample r is 5-bit signed in I and Q. Flush samples
+do not pass the rotator (see Flush).
+
+Tone trackers
+-------------
+
+Each station has ``TONE_TRACKERS`` trackers. Tracker t of station s has a 32-bit frequency word FREQ, copied at the
+start. Frequency is FREQ / 2\ :sup:`32` of the sample rate, so one step is about 0.0105 Hz at 45 Msample/s.
+
+A station's trackers begin at the station's first sample that is not zero-filled, which is the first n with
+n - D\ :sub:`s`\ (n) >= 0. From that sample on, every sample of the station except flush samples is used, including
+samples that a later, longer delay zero-fills. Each tracker has a 32-bit oscillator ``psi``, which is 0 at the first
+used sample and adds FREQ after each used sample. The mixer uses the shared table with the truncated index in every
+revision::
+
+    i  = psi[31:24]
+    mI = rI * C[i] + rQ * S[i]
+    mQ = rQ * C[i] - rI * S[i]
+
+The accumulators AI and AQ are 32 bits and wrap modulo 2\ :sup:`32`. An interval is INTERVAL used samples
+(TONE_INTERVAL, with 0 taken as 1). The first sample of an interval writes A = m, and later samples add. After the
+last sample of an interval, {AI, AQ, SEQ} moves to the tracker's result buffer, where SEQ counts the completed
+intervals since the start (1 for the first), and the sticky status bit TONE_READY is set. All trackers of one station
+share the interval count, so they complete together. The two stations complete at different samples when their delays
+differ.
+
+At a start the oscillators, accumulators and interval counts restart, and the result buffers are cleared to zero, so
+SEQ = 0 means that no interval has completed in this run. A core reset clears them as well.
+
+Filter bank
+-----------
+
+The filter bank takes the rotated samples of each station in sample order, and flush zeros in their place during a
+flush. Branch b = n mod 256. With r\ :sub:`s`\ [n] = 0 for n < 0::
+
+    y_s[n] = sum over t = 0..3 of h_t[b] * r_s[n - 256 t]
+
+h\ :sub:`t`\ [b] is byte t (bits [8t+7:8t]) of coefficient word b, signed 8-bit, and byte 0 is the newest tap. The
+output has 16-bit signed I and Q with no shift, and neither component ever exceeds 4 x 128 x 15 = 7,680 in magnitude. Zero history
+before the start comes from a count of valid samples since the start, not from clearing the history memory.
+
+The history word of station s and branch b, at address {s, b}, holds r[n-256] in bits [9:0], r[n-512] in [19:10] and
+r[n-768] in [29:20], each as {Q[4:0], I[4:0]}. The outputs of both stations go to the FFT interleaved as
+y\ :sub:`A`\ [n], y\ :sub:`B`\ [n], y\ :sub:`A`\ [n+1], and so on. Frame f of a station is samples 256f to 256f + 255.
+
+FFT
+---
+
+``fft256`` is a radix-2\ :sup:`2` single-path delay-feedback FFT with decimation in frequency, 8 stages, on the two
+interleaved streams. Its result is defined per station and frame on x[j] = y[256f + j], j = 0 to 255. Stage s
+(1 to 8) applies, to I and Q separately::
+
+    S(v) = sat32767(sh ? (v + 1) >>> 1 : v)       sh = FFT_SHIFT bit s-1
+
+For pair p = 0 to 3 (stages 2p+1 and 2p+2), the frame is cut into sub-blocks of L = 256 / 4\ :sup:`p` samples, j is
+the index inside a sub-block and Q = L/4.
+
+#. Stage 2p+1 (BF2I). For j in [0, L/2), with a = x[j] and b = x[j + L/2], x[j] = S(a + b) and
+   x[j + L/2] = S(a - b).
+#. Stage 2p+2 (BF2II). First, for j in [3Q, L), x[j] = -j x[j], that is I' = Q and Q' = -I, which is exact. Then, for
+   j in [0, Q) and [L/2, L/2 + Q), with a = x[j] and b = x[j + Q], x[j] = S(a + b) and x[j + Q] = S(a - b).
+#. After pairs 0, 1 and 2 only, the twiddle multiplier. For j = qQ + r (q = 0 to 3, r = 0 to Q-1),
+   x[j] = T(x[j] W(m)) with m = (r k(q) (256 / L)) mod 256 and k = [0, 2, 1, 3].
+
+The twiddle table and the rounded, saturated product are::
+
+    Wr(m) = rnd( 16384 * cos(2 * pi * m / 256))
+    Wi(m) = rnd(-16384 * sin(2 * pi * m / 256))
+    re    = xr * Wr - xi * Wi
+    im    = xr * Wi + xi * Wr
+    T(v)  = sat32767((v + 8192) >>> 14)
+
+Output position i holds channel k = bitreverse8(i), and the result is the DFT
+X[k] = sum of x[j] exp(-j 2 pi j k / 256), divided by 2 for each stage whose shift is on, apart from rounding and
+saturation. Channel k is the frequency k/256 of the sample rate, and channels 128 to 255 are the negative
+frequencies. The outputs leave per position i, A then B.
+
+Saturation is symmetric everywhere, so every stored or multiplied value lies in [-32,767, 32,767]. This keeps the
+-j step exact and bounds the cross product (see below). A stage without its shift can exceed 16 bits at the adder
+(an SDF delay line stores the butterfly difference, one bit wider than its input), and the saturation keeps the
+stored word within 16 bits. FFT_SHIFT resets to 0xFF, which halves at every stage and cannot saturate. The twiddle
+product saturates as well, because a full-scale input at 45 degrees exceeds 16 bits after rotation. Stage 2 output
+32,767 + j32,767 times W(32) = 11,585 - j11,585 gives re = 46,339 before saturation.
+
+Stages step only on valid samples. The delay lines of stages 1, 2 and 3 (256, 128 and 64 words for both streams)
+are in SRAM, and those of stages 4 to 8 (32, 16, 8, 4 and 2 entries) are flip-flops. Tags travel with the data and
+mark the station, the first sample of a frame and a frame that holds a flush sample.
+
+Cross product and shift
+-----------------------
+
+For each output position i of frame f, with A and B the two stations' outputs::
+
+    Pr = Ar * Br + Ai * Bi
+    Pi = Ai * Br - Ar * Bi
+    V  = P                                  if XSHIFT = 0
+    V  = (P + 2^(XSHIFT-1)) >>> XSHIFT      otherwise, computed at 33 bits
+
+Because every FFT output lies in [-32,767, 32,767], the magnitudes of Pr and Pi are at most 2 x 32,767\ :sup:`2` =
+2,147,352,578, which fits 32 signed bits. An FFT output of -32,768 would give 2\ :sup:`31` and overflow in one
+frame. XSHIFT is 5 bits.
+
+Accumulation
+------------
+
+Channel k = bitreverse8(i). The real word of channel k is at bank address k and the imaginary word at 256 + k. The
+accumulator starts with the FFT output of input frame 0, the first complete frame after the start. Frames that hold
+any flush sample are dropped. An integration is INTEG_FRAMES frames (0 taken as 1). Its first frame writes V and
+later frames add V modulo 2\ :sup:`32` in the base and rounding revisions. A spectrum packet is therefore, for each
+channel k, the sum of V[k] over the frames of its integration.
+
+At the end of an integration the banks swap. The finished bank is read out, and the other bank takes the next
+integration. The bank pointer is bank 0 after a core reset and is not changed by a start.
+
+Read-out
+--------
+
+The read-out sends 256 beats, beat k = {imaginary[k], real[k]} for k = 0 to 255, in natural channel order, with
+``spec_tlast`` on beat 255. It reads real and imaginary words on the two ports of the idle bank, so it can send one
+beat per cycle.
+
+Run control
+===========
+
+The core is IDLE, RUNNING or FLUSHING. RUN is a control register bit. The core reads it every core cycle.
+
+Start
+-----
+
+A start happens in the first core cycle in which the core is IDLE and sees RUN = 1. This covers RUN being set and a
+core reset ending with RUN = 1. At a start:
+
+- every unit copies its settings (FFT_SHIFT, XSHIFT, INTEG_FRAMES, TONE_INTERVAL and each tracker's FREQ) into core
+  registers that hold them until the next start,
+- the model queue is emptied (HEAD := TAIL) and any prefetched record is dropped,
+- delay buffers, filter history counts, FFT position counts, frame counts and tone trackers restart, and a one-cycle
+  ``dp_start`` pulse marks the cycle.
+
+Settings are copied so that a register write during a run or a flush cannot change a frame or an integration half
+way. A write to these registers takes effect at the next start, and a read returns the written value, not the one
+in use. The queue is emptied so that records left over from an earlier run never become the model of a new one.
+Software must therefore push a run's records after the write that sets RUN. If RUN is set again while a flush is
+still in progress, the start follows the end of the flush and drops any record pushed in between, so software sets
+RUN only while STATUS shows neither RUNNING nor FLUSHING.
+
+After a start the sample stream waits for a record. ``samp_tready`` stays low, and the status bit WAIT_MODEL is 1,
+until a record has been pushed and loaded into the shadow registers. That record becomes active at sample n = 0.
+
+Ingress
+-------
+
+A beat is accepted when ``samp_tvalid`` and ``samp_tready`` are both high. ``samp_tready`` is low in the cycle after
+each accepted beat, and low unless the core is RUNNING with an active record. A source that offers a beat in every
+cycle therefore gets every second cycle, and the filter bank and its history memory, which have one slot per sample
+pair, never see two beats in a row.
+
+Flush
+-----
+
+RUN cleared, as seen by the core while RUNNING, starts a flush. ``samp_tready`` goes low, and the ingress feeds
+exactly 256 zero samples of each station, tagged as flush, one pair every 2 cycles. They go straight into the filter
+bank, past delay buffers, rotators and trackers. The flush pushes the last frame out of the FFT, and every frame that
+holds a flush sample is dropped by the accumulator. When the pipeline has drained, an integration that is unfinished
+is discarded, which sets the sticky status bit DISCARD and counts DISCARD_COUNT, provided it had at least one
+accumulated frame. The core is then IDLE. A read-out in progress completes normally. The settings copied at the start
+stay in use through the flush.
+
+Overrun
+-------
+
+If an integration ends while the read-out of the previous one is unfinished, the read-out completes, the finished
+integration is discarded and its bank takes the next integration (whose first frame writes). The sticky status bit
+OVERRUN is set and OVERRUN_COUNT counts. The demand on ``spec_tready`` that avoids any drop is given with the
+spectrum stream in the interface description. The swap latency, from the last product of an integration to the first
+beat of its packet, is under 16 cycles.
+
+Model queue
+-----------
+
+The model memory holds 16 records of 16 words, used as a circular queue. HEAD (the next record to load) and TAIL are
+4-bit indices and COUNT runs from 0 to 16. A push, written through the CTRL register, queues record TAIL
+(TAIL + 1, COUNT + 1). A push with COUNT = 16 is ignored and sets the sticky status bit PUSH_FULL. The sequencer
+prefetches the record at HEAD into shadow registers, and HEAD + 1, COUNT - 1 when it takes it.
+
+A segment lasts LENGTH samples (values below 16 taken as 16, which leaves the prefetch time). At its end the next
+record, already in the shadow registers, becomes active at the next sample for both stations, and every accumulator
+loads in one cycle. A record pushed at least 64 core cycles before its switch sample is in time. A record counts as
+queued from its push until its segment ends. A segment also ends when a flush begins, and a start drops every queued
+record.
+
+If no record is ready when a segment ends, the current model continues (delay kept, phase, rate and acceleration
+stepping) and the sticky status bit MODEL_EMPTY is set. The record stays active and queued during this extension. A
+record pushed later becomes active at an unspecified later sample, so the data of that run can no longer be predicted
+sample by sample. Continuing keeps the sample stream and the spectra going through a late update, and the status bit
+tells software that the model was stretched.
+
+The active record and the prefetched record keep their slots while in use, and COUNT does not include them. While a
+run uses both, at most 14 more records can be written and pushed. A write into a slot in use is refused (see the
+interface description), and a push of such a slot queues its stored contents again.
+
+Memories
+========
+
+All ten memories are the kit's 1rw1r macros, each behind a wrapper named by its shape (``sram_8x1024``,
+``sram_32x256``, ``sram_32x512``). Port 0 reads and writes, port 1 reads. The wrapper registers every input at the
+macro pins, the macro samples them one edge later, and a capture flip-flop at the pins takes the read data at the
+following edge. Read data is valid 3 cycles after the request cycle and holds until the next read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 28 18
+
+   * - Instance
+     - Macro and contents
+     - Port 0
+     - Port 1
+   * - ``u_delay_a``, ``u_delay_b``
+     - 1024 x 8, two 4-bit samples a word, 2,048 samples
+     - sample write
+     - delayed read
+   * - ``u_model_ram``
+     - 256 x 32, 16 records of 16 words
+     - AXI write and read
+     - sequencer prefetch
+   * - ``u_history_ram``
+     - 512 x 32, three past taps of each branch and station
+     - write-back
+     - read
+   * - ``u_coeff_ram``
+     - 256 x 32, four 8-bit taps of each branch
+     - AXI write and read
+     - filter read
+   * - ``u_fft_delay1`` to ``u_fft_delay3``
+     - 256 x 32, FFT stages 1 to 3 (256, 128 and 64 words used)
+     - write
+     - read ahead
+   * - ``u_acc_bank0``, ``u_acc_bank1``
+     - 512 x 32, real and imaginary words of 256 channels
+     - write, or read-out
+     - read, or read-out
+
+The macros give no defined result for a read of a word that the other port writes in the same cycle, so the design
+never issues one. Each memory excludes it by construction:
+
+- Delay buffers. The clamp to 2 to 2,047 samples keeps the read word apart from the word being written in a
+  2,048-sample ring.
+- Filter history and accumulator banks. A word is read and written back a few cycles later, and the same word is
+  next touched one frame later (512 cycles at the full rate).
+- FFT delay lines. The word that a sample replaces is read ahead of the write, and the read-ahead follows the valid
+  samples, so a gap cannot bring the two into one cycle.
+- Model memory. The sequencer reads only queued records, and an AXI write into a queued record is refused.
+- Coefficient memory. An AXI write is refused unless the data path is stopped, and the filter reads only while it
+  runs.
+
+Reads of one word on both ports in one cycle are allowed.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``core_clk``
+     - port ``core_clk``
+     - 11.111 ns
+     - func
+   * - ``ctl_clk``
+     - port ``ctl_clk``
+     - 22.222 ns
+     - func
+   * - ``scan_clk``
+     - port ``core_clk``
+     - 40 ns
+     - shift
+
+The chip's clock generator divides ``ctl_clk`` from ``core_clk``, so every rising edge of ``ctl_clk`` is a rising
+edge of ``core_clk``. The two clocks are timed together with no clock groups, and signals cross with no
+synchronizer as ordinary single-cycle paths of the faster clock. The chip may place the two clock pins up to 0.3 ns
+apart in phase, and the constraints add this window to the uncertainty between the two clocks for setup and hold.
+
+Only the AXI4-Lite slave and the control registers run on ``ctl_clk``, and they stand at the west edge. Every SRAM
+port is clocked by ``core_clk``. The control domain samples every second core edge, so a one-cycle core event that it
+must see is held for two core cycles or made sticky.
+
+Commands from the control domain to the core are one-control-cycle pulses, which the core takes on their rising
+edge. The core's previous-value register resets to 1, so a reset of either domain alone never creates a command. A
+pulse would be seen at two core edges if taken as a level, and a toggle would flip when one domain alone is reset.
+
+A test clock mux behind the wrapper ``clock_mux`` feeds the control domain from ``core_clk`` when ``test_mode`` is
+high, so that shift uses one clock.
+
+Resets
+======
+
+Each domain has its own reset port, sampled by a synchronizer of its own domain (wrapper ``reset_sync``). The
+synchronizer is a chain of plain flip-flops on the domain clock, so the reset asserts and releases on a clock edge
+and no reset edge reaches either domain untimed. The domain's flip-flops take the last stage as their asynchronous
+reset, so recovery and removal are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stages
+     - Domain uses
+     - Other domain reads
+   * - ``core_rst_n``
+     - 4
+     - stage 4
+     - stage 2 and stage 4
+   * - ``ctl_rst_n``
+     - 3
+     - stage 3
+     - stage 2
+
+The other domain reads an early stage, so it sees the reset before the reset acts. The control domain reads both
+core stages and holds back every core-target request while either is asserted. The early stage alone would admit a
+request in the cycles after release in which the core is still in reset, and the final stage alone would admit one
+in the cycles before the core enters reset. When ``test_mode`` is high the synchronizer is bypassed and the raw port
+resets the domain. ``test_mode`` changes only while both resets are asserted.
+
+What each reset alone does at the ports and registers is listed in the interface description.
+
+Minimum reset length
+--------------------
+
+Either reset must be held for at least 4 cycles of its own clock. The length follows from the handshakes that the
+reset must cover, because every flip-flop that has a reset clears at once through its asynchronous reset.
+
+The reset ports are asynchronous, so the first clock edge after a reset falls may sample either value. A low of n
+cycles is therefore sampled low at least n - 1 times in a row, and every synchronizer stage stays low for at least
+n - 1 cycles.
+
+- Core reset. The control domain samples the core stages at every second core edge and must see every core reset,
+  to hold back core-target requests and to end an accepted one with SLVERR. Two core cycles of low stage contain a
+  control edge, so n = 3 would be the least. Four core cycles (44.4 ns) give three cycles of low stage and one cycle of
+  margin.
+- Control reset. A memory-window access in flight is at most six core cycles long (request, the wrapper's three
+  cycles, and two cycles of result held for the control domain). The control domain must stay in reset at least that
+  long, so that no result of a transfer begun before the reset meets a transfer after it. Three control cycles cover
+  six core cycles, so n - 1 >= 3 and the length is four control cycles (88.9 ns).
+
+Modes and test
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` and ``ctl_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on port ``core_clk``, both domains
+
+In func the two test inputs are held at 0 by case analysis. In shift every clock gate is open through its test
+enable and all flip-flops shift on ``scan_clk``.
+
+Every flip-flop is a scan flip-flop in one of eight chains, ``scan_in[i]`` to ``scan_out[i]``. The chains are
+stitched after placement from the west edge to the east edge. A lockup latch is inserted where a chain passes from
+the control clock's tree to the core clock's. Clock gates are the kit's integrated gates with a test enable (wrapper
+``clock_gate``), and the test enable is tied to ``scan_en``. The RTL leaves ``scan_in`` unread and ties ``scan_out``
+to 0. A scan shift simulation runs through every chain of the layout's netlist.
+
+Latency rule
+============
+
+The rotated sample of beat n must reach the filter bank input within 8 core cycles of the cycle in which beat n is
+accepted. The delay buffer's SRAM read takes three of them, so the rotator has at most three register stages. A segment switch
+must act on the very next sample, so the phase and rate accumulators are single-cycle loops with no multicycle
+exception, and a switch loads every accumulator from the shadow registers in one cycle, with no SRAM read inside a
+loop.
+
+Timing budgets
+==============
+
+The slow corner is ss, 1.60 V, 100 C, with 5% derate on cells and nets, 0.33 ns setup uncertainty and scan
+flip-flops. The register-to-register budget is derived below. Cell figures are taken from the kit's slow Liberty for
+a scan flip-flop with a typical load and slew, and the clock figures are the targets, so the result is an estimate
+until the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Local (ns)
+     - Across the strip (ns)
+   * - Period
+     - 11.111
+     - 11.111
+   * - Setup uncertainty
+     - -0.33
+     - -0.33
+   * - Skew target
+     - -0.30
+     - -0.30
+   * - Clock to output and setup of the scan flip-flop
+     - -1.15
+     - -1.15
+   * - Derate on the clock path that launch and capture do not share (5% of about 3 ns on each side)
+     - 0
+     - -0.30
+   * - Left for logic and wire before derate
+     - 9.33
+     - 9.03
+   * - Logic and wire after the 5% derate
+     - 8.9
+     - 8.6
+
+A full adder costs about 1.2 ns at this corner. The 60-bit phase and rate accumulators and the 32-bit oscillators
+therefore close in one cycle only as prefix adders. The 16 by 16 multipliers of the twiddles and the cross-multiplier
+are split over three register stages, and the filter multiply and adder tree over two.
+
+Each SRAM read has the half cycle after the falling edge, 5.56 ns, less the macro's clock to output with a 10%
+derate (0.58 ns), the capture flip-flop's setup (about 0.45 ns) and the uncertainty (0.33 ns). About 4.2 ns remain
+for the wire from the macro pin to the capture flip-flop. The macro figure comes from a typical-only model, so this is
+an estimate. The address and mask registers also stand at the pins, because those pins carry a 0.04 ns slew limit
+that no cell meets at the slow corner. The flow uses run-time copies of the macro views without that limit, the
+constraints set the smallest limit that a register at the pin meets, and the pins are listed as macro pins with that
+reason.
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze from the synthesis that sets ``TONE_TRACKERS``. The core is a 4:1 rectangle at
+44% starting utilization::
+
+    A_core = (A_cells + A_macros) / 0.44
+    W      = 2 * sqrt(A_core)
+    H      = sqrt(A_core) / 2
+
+A\ :sub:`cells` is the standard-cell area of that synthesis with scan flip-flops counted. A\ :sub:`macros` follows
+from the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um\ :sup:`2`)
+   * - 1024 x 8
+     - 455.3 x 446.46
+     - 2
+     - 406,546
+   * - 256 x 32
+     - 479.78 x 397.5
+     - 5
+     - 953,563
+   * - 512 x 32
+     - 683.1 x 416.54
+     - 3
+     - 853,615
+   * - Total
+     -
+     - 10
+     - 2,213,725
+
+With about 0.42 mm\ :sup:`2` of cells, A\ :sub:`core` is about 5.99 mm\ :sup:`2` and the core about 4,893 by 1,223 um.
+These and all figures below are estimates until RTL freeze.
+
+The macros stand in two rows along the long edges, in five columns that follow the data flow from west to east, with
+a region of logic between columns. Columns are 456, 480 and 684 um wide for the 455.3, 479.78 and 683.1 um macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - North row
+     - South row
+     - Logic beside it
+   * - 0 to 260
+     -
+     -
+     - AXI4-Lite, registers, ingress
+   * - 260 to 716
+     - ``u_delay_a``
+     - ``u_delay_b``
+     -
+   * - 716 to 1,316
+     -
+     -
+     - model sequencer, rotators, tone trackers
+   * - 1,316 to 1,796
+     - ``u_model_ram``
+     - ``u_coeff_ram``
+     -
+   * - 1,796 to 2,096
+     -
+     -
+     - filter bank
+   * - 2,096 to 2,780
+     - ``u_history_ram``
+     - ``u_fft_delay1``
+     -
+   * - 2,780 to 3,080
+     -
+     -
+     - FFT stages 1 to 3, first twiddle
+   * - 3,080 to 3,560
+     - ``u_fft_delay2``
+     - ``u_fft_delay3``
+     -
+   * - 3,560 to 4,110
+     -
+     -
+     - FFT stages 4 to 8, twiddles, cross-multiplier
+   * - 4,110 to 4,794
+     - ``u_acc_bank0``
+     - ``u_acc_bank1``
+     -
+   * - 4,794 to 4,900
+     -
+     -
+     - egress, read-out
+
+Each macro has pins on all four sides, with port 0 data on the south edge and most port 0 controls on the west edge,
+port 1 data on the north edge and most port 1 controls on the east edge. Some address and clock pins of each port lie
+on the north or south edge, so channel use is planned from the pin positions in the abstracts. North-row macros are
+placed R0 and south-row macros MX, so port 0 faces the center channel and port 1 faces a channel of about 70 um
+along the long edge, which holds the read capture flip-flops. Macros are at least 60 um apart. Soft placement
+blockages keep the mouths of the channels free for wiring.
+
+The height is set by the delay-buffer column, the tallest. Two 446.46 um macros, a center channel of at least 190 um
+and two outer channels give::
+
+    H >= 2 * 446.46 + 190 + 2 * 70 = 1,222.9 um   (A_cells >= 0.418 mm2)
+    H >= 2 * 446.46 + 190 + 2 * 60 = 1,202.9 um   (A_cells >= 0.333 mm2)
+
+If the outline comes out lower than the first line, the outer channels give way first, down to 60 um. The cell
+area that reaches the second line is the least that keeps every channel rule at 44%, and the tracker count is chosen
+with it in view.
+
+Signals route on met1 to met4. Met5 carries power only.
+
+Power
+-----
+
+The grid has met1 rails, met4 straps over the logic regions and met5 straps across the whole strip. The met5 straps
+join the chip's met5 grid and the macros' met4 supply rings. The chip feeds the met5 straps at both short
+edges. Static IR drop is analysed with those feed points and 5 mW in each macro, within 3% on each rail.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the west edge and runs east as a trunk along the center channel, with a balanced
+branch for each column and logic region. The SRAM clock pins are sinks of the same tree. The skew target is 300 ps at
+every corner. The ``ctl_clk`` tree serves the west region only, and its insertion delay is matched to the core tree's
+there. The project measures skew and insertion delay of both clocks on the layout.
+
+Revisions
+=========
+
+Three revisions are built. The rounding revision and the second stepping are functional ECOs on the routed base
+database. Each adds or moves at most 300 cells, with macros, pins, clock-tree buffers and the power grid held, and new
+flip-flops join existing clock-tree leaves and scan chains. Each ECO is proven equivalent to its patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Revision
+     - Change
+     - CONFIG revision field
+   * - base
+     - rotator index truncated, accumulators wrap
+     - 0
+   * - round
+     - rotator index rounded to the nearest table step, removing a half-step bias in tone phase
+     - 1
+   * - step2
+     - rounding, and the accumulators saturate to [-2\ :sup:`31`, 2\ :sup:`31` - 1] instead of wrapping, with a
+       sticky status bit OVF\ *b* set by an add that saturates in bank b
+     - 2
+
+Only the rotator index changes in the rounding revision. The tone trackers keep the truncated index in every
+revision. In step2 the first frame of an integration still writes V, which always fits, and every later add that
+leaves the 32-bit range gives the bound. OVF0 and OVF1 read 0 in the other revisions.
+
+The floorplan keeps placement room beside the rotators and the accumulator adder, and the clock-tree leaves and scan
+segments there can take the new flip-flops. The routed base must keep at least 2.5 ns of setup slack at the
+accumulator adder and 1 ns at the rotator's table index. Saturation adds about 2.1 ns after the adder, and placement
+to routing loses 0.3 to 0.6 ns, so a reserve at placement alone would not do. The rounding adds an 8-bit increment
+in front of the table. A script checks both reserves on the routed base.
