@@ -1,0 +1,363 @@
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import corr_model as cm  # noqa: E402
+import gen_cases  # noqa: E402
+
+SAMPLE_RATE = 45e6
+HALF_STEP = math.sqrt(2) / 2
+
+
+def fft_error_bound(amplitude):
+    # each butterfly rounding leaves at most half an LSB per part, and later
+    # shifted stages pass an error on without growing it. Each twiddle adds its
+    # own rounding and a table error of at most half an LSB per part.
+    twiddle_error = HALF_STEP + amplitude * HALF_STEP / 16384
+    return (8 * HALF_STEP + 3 * twiddle_error) * 1.001
+
+
+def complex_frame(values):
+    return values[:, 0] + 1j * values[:, 1]
+
+
+# FFT
+
+def test_fft_matches_numpy_with_shifts():
+    rng = np.random.default_rng(11)
+    limit = 16000
+    bound = fft_error_bound(limit * math.sqrt(2))
+    worst = 0.0
+    for _ in range(200):
+        x_i = rng.integers(-limit, limit + 1, cm.FRAME)
+        x_q = rng.integers(-limit, limit + 1, cm.FRAME)
+        trace = []
+        positions = cm.fft256(x_i, x_q, 0xFF, trace)
+        for name, before, after in trace:
+            assert np.array_equal(before, after), f"{name} saturated"
+        reference = np.fft.fft(x_i + 1j * x_q) / cm.FRAME
+        error = np.abs(complex_frame(positions) - reference[cm.BITREVERSE])
+        worst = max(worst, error.max())
+    assert worst <= bound
+
+
+def test_fft_output_is_bit_reversed():
+    n = np.arange(cm.FRAME)
+    for channel in range(cm.FRAME):
+        angle = 2 * np.pi * channel * n / cm.FRAME
+        positions = cm.fft256(np.round(8000 * np.cos(angle)), np.round(8000 * np.sin(angle)), 0xFF)
+        magnitude = np.abs(complex_frame(positions))
+        peak = int(np.argmax(magnitude))
+        assert peak == cm.bitreverse8(channel)
+        assert abs(magnitude[peak] - 8000) <= fft_error_bound(8000 * math.sqrt(2))
+        assert np.delete(magnitude, peak).max() <= fft_error_bound(8000 * math.sqrt(2))
+
+
+def test_fft_stage3_saturates_tone_at_channel_4():
+    # coefficients of 127 on a tone of amplitude 12 give 6,096 at the FFT input
+    n = np.arange(cm.FRAME)
+    angle = 2 * np.pi * 4 * n / cm.FRAME
+    x_i = np.round(6096 * np.cos(angle)).astype(np.int64)
+    x_q = np.round(6096 * np.sin(angle)).astype(np.int64)
+
+    trace = []
+    cm.fft256(x_i, x_q, 0xF8, trace)
+    stages = {name: (before, after) for name, before, after in trace}
+    before, after = stages["stage3"]
+    assert before.max() == 48768
+    assert after.max() == 32767
+    assert after[np.argmax(before[:, 0]), 0] == 32767
+    for name, (before, after) in stages.items():
+        assert np.abs(after).max() <= 32767, name
+
+    trace = []
+    cm.fft256(x_i, x_q, 0xFF, trace)
+    for name, before, after in trace:
+        assert np.array_equal(before, after), f"{name} saturated with every shift on"
+
+
+def test_fft_twiddle_saturates_when_stage2_is_full():
+    # a channel-1 pattern on positions 32 + 64 l sums to 32,768 in stage 2
+    x_i = np.zeros(cm.FRAME, dtype=np.int64)
+    x_q = np.zeros(cm.FRAME, dtype=np.int64)
+    for index, (value_i, value_q) in enumerate([(8192, 8192), (-8192, 8192), (-8192, -8192), (8192, -8192)]):
+        x_i[32 + 64 * index] = value_i
+        x_q[32 + 64 * index] = value_q
+
+    trace = []
+    cm.fft256(x_i, x_q, 0x00, trace)
+    stages = {name: (before, after) for name, before, after in trace}
+    assert stages["stage2"][0][160].tolist() == [32768, 32768]
+    assert stages["stage2"][1][160].tolist() == [32767, 32767]
+    assert stages["twiddle1"][0][160].tolist() == [46339, 0]
+    assert stages["twiddle1"][1][160].tolist() == [32767, 0]
+
+
+def test_fft_saturation_is_symmetric():
+    x_i = np.full(cm.FRAME, -32767)
+    x_q = np.full(cm.FRAME, 32767)
+    trace = []
+    output = cm.fft256(x_i, x_q, 0x00, trace)
+    assert output.min() == -32767
+    assert output.max() == 32767
+    for name, before, after in trace:
+        assert after.min() >= -32767, name
+
+
+def test_full_scale_product_fits():
+    products = cm.cross_product(np.array([[32767, 32767], [-32767, -32767]]),
+                                np.array([[32767, 32767], [32767, -32767]]), 0)
+    assert products == [(2147352578, 0), (0, -2147352578)]
+    assert 2147352578 <= (1 << 31) - 1
+
+    phases = gen_cases.case_fullscale()
+    full = phases[0]
+    result = cm.run(full.samples, full.records, full.settings)
+    assert len(result.packets) == 4
+    for packet in result.packets:
+        assert packet[4] == (2147352578, 0)
+
+    wrapping = phases[3]
+    result = cm.run(wrapping.samples, wrapping.records, wrapping.settings)
+    assert result.packets[0][4] == (cm.signed(2 * 2147352578, 32), 0)
+    saturated = cm.run(wrapping.samples, wrapping.records, wrapping.settings, saturate=True)
+    assert saturated.packets[0][4] == ((1 << 31) - 1, 0)
+    assert saturated.overflow[0]
+
+
+def test_cross_product_shift_rounds():
+    assert cm.cross_product(np.array([[3, 0]]), np.array([[1, 0]]), 1) == [(2, 0)]
+    assert cm.cross_product(np.array([[-3, 0]]), np.array([[1, 0]]), 1) == [(-1, 0)]
+    assert cm.cross_product(np.array([[0, 5]]), np.array([[1, 0]]), 2) == [(0, 1)]
+
+
+# phase accumulator
+
+def test_phase_steps_match_closed_form():
+    rng = np.random.default_rng(5)
+    for _ in range(5):
+        model = cm.StationModel(delay=2, phase=int(rng.integers(0, 1 << 32)),
+                                rate=int(rng.integers(-(1 << 59), 1 << 59)), accel=int(rng.integers(-32768, 32768)))
+        phi, rate, accel = cm.phase_start(model)
+        start = (phi, rate)
+        assert phi == (model.phase << 28) & cm.MASK60
+        for step in range(1, 4001):
+            phi, rate = cm.phase_step(phi, rate, accel)
+            if step % 97 == 0 or step == 4000:
+                assert (phi, rate) == cm.phase_after(start[0], start[1], accel, step)
+
+
+def test_phase_follows_quadratic_over_a_long_segment():
+    # 1.2 Hz/s near a turning point of the delay, one second at 45 Msample/s
+    start_frequency = 1234.5678
+    frequency_rate = 1.2
+    step = SAMPLE_RATE ** 2 / 2 ** 60
+    assert 0.0015 < step < 0.002
+    accel = round(frequency_rate / SAMPLE_RATE ** 2 * 2 ** 60)
+    rate = round(start_frequency / SAMPLE_RATE * 2 ** 60 + accel / 2)
+    model = cm.StationModel(delay=2, phase=0x40000000, rate=rate, accel=accel)
+    phi, rate_word, accel_word = cm.phase_start(model)
+
+    # the acceleration word is off by at most half a step, the rate word by half an LSB
+    accel_error = abs(accel * step - frequency_rate)
+    worst = 0.0
+    for k in np.linspace(0, SAMPLE_RATE, 2001).astype(np.int64).tolist():
+        t = k / SAMPLE_RATE
+        exact = 0.25 + start_frequency * t + 0.5 * frequency_rate * t * t
+        phase = cm.phase_after(phi, rate_word, accel_word, k)[0] / 2 ** 60
+        error = (phase - exact + 0.5) % 1.0 - 0.5
+        assert abs(error) <= 0.5 * accel_error * t * t + k * 2 ** -61 + 1e-9
+        worst = max(worst, abs(error))
+    assert accel_error <= step / 2
+    assert worst < 1e-3
+
+
+def test_small_rate_moves_phase():
+    samples = int(10 * SAMPLE_RATE)
+    model = cm.StationModel(delay=2, phase=0, rate=(1 << 28) - 1, accel=0)
+    phi, rate, accel = cm.phase_start(model)
+    phi_end = cm.phase_after(phi, rate, accel, samples)[0]
+    assert abs(phi_end / 2 ** 60 - 0.105) < 0.001
+    assert cm.rotator_index(phi_end) == 26
+    assert cm.rotator_index(phi_end, rounding=True) == 27
+
+
+def test_unit_acceleration_moves_phase_within_six_seconds():
+    model = cm.StationModel(delay=2, phase=0, rate=0, accel=1)
+    phi, rate, accel = cm.phase_start(model)
+    assert cm.rotator_index(cm.phase_after(phi, rate, accel, int(6 * SAMPLE_RATE))[0]) >= 1
+    first = math.ceil((1 + math.sqrt(1 + 8 * 2 ** 52)) / 2)
+    assert cm.rotator_index(cm.phase_after(phi, rate, accel, first)[0]) == 1
+    assert cm.rotator_index(cm.phase_after(phi, rate, accel, first - 1)[0]) == 0
+    assert first / SAMPLE_RATE < 6
+
+
+def test_rotator_index_rounding():
+    assert cm.rotator_index(0x7F << 52 | 1 << 51) == 0x7F
+    assert cm.rotator_index(0x7F << 52 | 1 << 51, rounding=True) == 0x80
+    assert cm.rotator_index(0xFF << 52 | 1 << 51, rounding=True) == 0x00
+    assert cm.rotator_index(0x12 << 52 | (1 << 51) - 1, rounding=True) == 0x12
+
+
+def test_rotator_table_and_product():
+    assert cm.COS_TABLE[0] == 31 and cm.SIN_TABLE[0] == 0
+    assert cm.COS_TABLE[64] == 0 and cm.SIN_TABLE[64] == 31
+    assert cm.COS_TABLE[32] == 22 and cm.SIN_TABLE[32] == 22
+    assert cm.COS_TABLE[128] == -31
+    assert cm.rotate((3, 3), 0) == (12, 12)
+    assert cm.rotate((3, 3), 32) == (15, 0)
+    assert cm.rotate((-3, -3), 160) == (15, 0)
+    assert cm.rotate((-3, -3), 32) == (-15, 0)
+    assert cm.rotate((1, -3), 64) == (-12, -4)
+
+
+# delay buffers and segments
+
+def test_delay_clamp():
+    rng = np.random.default_rng(3)
+    beats = [int(value) for value in rng.integers(0, 256, 6000)]
+    inputs = [[cm.decode_nibble((beat >> (4 * s)) & 0xF) for beat in beats] for s in range(2)]
+    cases = [(0, 2, True), (1, 2, True), (2, 2, False), (2047, 2047, False), (2048, 2047, True),
+             (0xFFFF, 2047, True), (700, 700, False)]
+    for delay, expected, clamped in cases:
+        record = cm.Record(length=100000, stations=[cm.StationModel(delay=delay), cm.StationModel(delay=700)])
+        front = cm.front_end(beats, [record])
+        assert front.delay_clamp == clamped, delay
+        assert front.first_real == [expected, 700]
+        for n in (0, expected - 1, expected, expected + 1, 3000, 5999):
+            wanted = inputs[0][n - expected] if n >= expected else (0, 0)
+            assert front.delayed[0][n] == wanted, (delay, n)
+
+
+def test_segment_switch_and_empty_queue():
+    beats = list(range(256)) * 4
+    first = cm.Record(length=5, stations=[cm.StationModel(delay=2, rate=1 << 40), cm.StationModel(delay=2)])
+    second = cm.Record(length=300, stations=[cm.StationModel(delay=10, phase=1, accel=-3),
+                                             cm.StationModel(delay=3)])
+    front = cm.front_end(beats, [first, second])
+    assert front.activated == 2
+    assert front.model_empty
+    assert front.delayed[0][15] == cm.decode_nibble(beats[13] & 0xF)
+    assert front.delayed[0][16] == cm.decode_nibble(beats[6] & 0xF)
+
+    phi, rate, accel = cm.phase_start(second.stations[0])
+    expected = cm.phase_after(phi, rate, accel, len(beats) - 16)[0]
+    index = cm.rotator_index(expected)
+    assert front.rotated[0][-1] == cm.rotate(front.delayed[0][-1], index)
+
+    assert not cm.front_end(beats[:16 + 300], [first, second]).model_empty
+    assert cm.front_end(beats[:16 + 301], [first, second]).model_empty
+
+
+def test_record_words_round_trip():
+    record = cm.Record(length=1234, stations=[
+        cm.StationModel(delay=2048, phase=0xFFFFFFFF, rate=-(1 << 59), accel=-32768),
+        cm.StationModel(delay=5, phase=1, rate=(1 << 59) - 1, accel=32767)])
+    words = record.words()
+    assert len(words) == cm.RECORD_WORDS
+    assert words[4] == 0x08000000 and words[5] == 0x8000
+    assert cm.Record.from_words(words) == record
+
+
+def test_sample_code():
+    assert cm.decode_nibble(0b0000) == (1, 1)
+    assert cm.decode_nibble(0b0001) == (3, 1)
+    assert cm.decode_nibble(0b0010) == (-1, 1)
+    assert cm.decode_nibble(0b1100) == (1, -3)
+    for nibble in range(16):
+        assert cm.encode_nibble(*cm.decode_nibble(nibble)) == nibble
+
+
+# tone trackers
+
+def test_tracker_on_pure_tone():
+    delay = 37
+    frequency = 10 / 256 + 1e-4
+    interval = 500
+    beats = [0x55] * 3000
+    record = cm.Record(length=1 << 20, stations=[
+        cm.StationModel(delay=delay, rate=round(-frequency * 2 ** 60)), cm.StationModel(delay=2)])
+    front = cm.front_end(beats, [record])
+    freq = [[round(frequency * 2 ** 32), round((frequency + 0.05) * 2 ** 32), 0, 0], [0] * 4]
+    results = cm.track_tones(front.rotated, front.first_real, freq, interval, 4)
+
+    on_tone = results[0][0]
+    assert [sequence for _, _, sequence in on_tone] == list(range(1, (3000 - delay) // interval + 1))
+    expected_angle = math.atan2(3, 3) + 2 * math.pi * frequency * delay
+    for value_i, value_q, _ in on_tone:
+        value = complex(value_i, value_q)
+        assert abs(abs(value) / (interval * 31 * math.hypot(3, 3) * 31 / 8) - 1) < 0.03
+        assert abs((math.atan2(value.imag, value.real) - expected_angle + math.pi) % (2 * math.pi) - math.pi) < 0.03
+    for value_i, value_q, _ in results[0][1]:
+        assert abs(complex(value_i, value_q)) < 0.05 * interval * 31 * 16
+    assert len(results[1][0]) == (3000 - 2) // interval
+
+
+def test_tracker_interval_writes_first_sample():
+    rotated = [[(1, 0)] * 10, [(0, 0)] * 10]
+    results = cm.track_tones(rotated, [0, None], [[0] * 4, [0] * 4], 3, 1)
+    assert results[0][0] == [(93, 0, 1), (93, 0, 2), (93, 0, 3)]
+    assert results[1][0] == []
+
+
+# filter bank, integrations and flush
+
+def test_filter_bank_zero_history():
+    rng = np.random.default_rng(8)
+    coefficients = gen_cases.random_coefficients(rng)
+    taps = cm.coefficient_taps(coefficients)
+    stream = [tuple(int(v) for v in rng.integers(-15, 16, 2)) for _ in range(1500)]
+    output = cm.filter_bank(stream, coefficients)
+    for n in (0, 255, 256, 700, 1023, 1499):
+        expected = [0, 0]
+        for tap in range(4):
+            if n - 256 * tap >= 0:
+                for part in range(2):
+                    expected[part] += int(taps[tap, n % 256]) * stream[n - 256 * tap][part]
+        assert output[n].tolist() == expected
+    assert np.abs(cm.filter_bank([(-15, -15)] * 1024, cm.pack_coefficients(np.full((4, 256), -128)))).max() == 7680
+
+
+def test_integrations_and_flush():
+    phases = gen_cases.case_flush()
+    first = phases[0]
+    result = cm.run(first.samples, first.records, first.settings)
+    assert len(first.samples) == 5 * 256 + 120
+    assert result.frames == 5 and len(result.packets) == 2 and result.discarded
+    assert result.status & cm.STATUS_DISCARD
+
+    exact = cm.run(first.samples[:4 * 256], first.records, first.settings)
+    assert exact.frames == 4 and len(exact.packets) == 2 and not exact.discarded
+    assert exact.packets == result.packets, "a discarded frame changed a packet"
+
+    single = cm.Settings(**{**first.settings.__dict__, "integ_frames": 1})
+    frames = cm.run(first.samples[:4 * 256], first.records, single).packets
+    summed = [(cm.signed(a[0] + b[0], 32), cm.signed(a[1] + b[1], 32)) for a, b in zip(frames[2], frames[3])]
+    assert result.packets[1] == summed
+
+
+def test_generated_cases_are_current():
+    for name, build in gen_cases.CASES.items():
+        rendered = gen_cases.render(name, build(), cm.TRACKERS_MAX)
+        for key, text in rendered.items():
+            path = gen_cases.CASES_DIR / name / f"{key}.hex"
+            assert path.exists(), path
+            written = path.read_text().splitlines()
+            wanted = text.splitlines()
+            first = next((line for line, (old, new) in enumerate(zip(written, wanted)) if old != new), None)
+            assert first is None and len(written) == len(wanted), f"{path} differs from line {first}"
+
+
+@pytest.mark.parametrize("trackers", [2, 3, 4])
+def test_trackers_parameter(trackers):
+    phase = gen_cases.case_tones()[0]
+    result = cm.run(phase.samples, phase.records, phase.settings, trackers=trackers)
+    assert all(len(station) == trackers for station in result.tones)
+    assert all(results for station in result.tones for results in station)
+    full = cm.run(phase.samples, phase.records, phase.settings, trackers=4)
+    same = result.tones[0] == full.tones[0][:trackers] and result.tones[1] == full.tones[1][:trackers]
+    assert same, "a tracker result depends on the tracker count"
