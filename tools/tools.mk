@@ -1,0 +1,105 @@
+# tool versions and the step each one runs: tools/README.rst
+tools_default_goal := $(.DEFAULT_GOAL)
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+THREADS ?= 8
+PNR = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+KIT_REF = $(PDK_ROOT)/sky130A/libs.ref
+KIT_SRAMS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SLOW_LIB = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_SRAM_LIBS = $(foreach macro,$(KIT_SRAMS),$(KIT_REF)/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+KIT_TECH_LEF = $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+KIT_CELL_LEF = $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+KIT_SRAM_LEFS = $(foreach macro,$(KIT_SRAMS),$(KIT_REF)/sky130_sram_macros/lef/$(macro).lef)
+
+DESIGN_JSON ?= design.json
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+# synthesis: the RTL's own TONE_TRACKERS unless a size trial sets it
+TONE_TRACKERS ?=
+SYNTH_PARAMETER_LIST = $(if $(TONE_TRACKERS),TONE_TRACKERS=$(TONE_TRACKERS))
+SYNTH_THREADS ?= $(THREADS)
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/flow.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/corr_slice.v
+SYNTH_INPUTS = $(DESIGN_JSON) $(DESIGN_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+
+# the netlist is made again when the content of an input or a setting changes, not its date
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) && echo "TONE_TRACKERS=$(TONE_TRACKERS)" && $(GATESYN) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis: $(or $(SYNTH_PARAMETER_LIST),RTL parameters) into $(SYNTH_DIR)"
+	@printf '%s\n' $(DESIGN_RTL) > $(SYNTH_DIR)/files.txt
+	@SYNTH_TOP=corr_slice SYNTH_OUT=$(SYNTH_DIR) SYNTH_FILES=$(SYNTH_DIR)/files.txt \
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETER_LIST)" SYNTH_SDC=$(SYNTH_SDC) THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(KIT_SLOW_LIB) $(KIT_SRAM_LIBS)" SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# equivalence of the last netlist of the flow with the RTL. The checker refuses paths through a link and inputs
+# in its working folder, so it runs in the real folder with its inputs in in/.
+EQ_NETLIST ?= build/flow/corr_slice/6_final.v
+EQ_DIR ?= build/eq
+EQ_THREADS ?= $(THREADS)
+EQ_LIBS = $(KIT_SLOW_LIB) $(KIT_SRAM_LIBS)
+
+define run_equiv
+	@test -s $(EQ_NETLIST) || { echo "equivalence: no netlist $(EQ_NETLIST)"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: no synthesis stages in $(SYNTH_DIR)"; exit 1; }
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top corr_slice $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETER_LIST)) \
+	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(DESIGN_RTL) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v corr_slice scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" -e "s|@THREADS@|$(EQ_THREADS)|" \
+	  tools/equiv.yaml > $(EQ_DIR)/job.yaml
+endef
+
+.PHONY: equiv equiv-fault
+equiv:
+	$(run_equiv)
+	@cd $$(cd $(EQ_DIR) && pwd -P) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h Verdict run.log || tail -5 run.log; exit $$status
+
+# the same check on the netlist with the drivers of spec_tdata[0] and [1] swapped must end as not equivalent
+equiv-fault: EQ_DIR = build/eq/fault
+equiv-fault:
+	$(run_equiv)
+	test $$(grep -cE '\.(Q|X|Y)\(spec_tdata\[[01]\]\)' $(EQ_DIR)/in/net.v) -eq 2
+	sed -i -E -e 's/\.(Q|X|Y)\(spec_tdata\[0\]\)/.\1(spec_tdata_swap)/; s/\.(Q|X|Y)\(spec_tdata\[1\]\)/.\1(spec_tdata[0])/' \
+	  -e 's/\.(Q|X|Y)\(spec_tdata_swap\)/.\1(spec_tdata[1])/' $(EQ_DIR)/in/net.v
+	@cd $$(cd $(EQ_DIR) && pwd -P) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h Verdict run.log; test $$status -eq 1 && echo "equivalence: the planted fault was found"
+
+# simulation of the testbench that design.json names, one run for each plusargs entry
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+  -v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(wildcard tb/sky130_sram_*.sv)
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	@echo $(SIM_MODELS) | python3 tools/bench_runs.py $(DESIGN_JSON) $(SIM_DIR)/files.f > $(SIM_DIR)/runs.txt
+	@failed=0; while read name top plusargs; do \
+	  $(POPPY) sim -f $(SIM_DIR)/files.f --top $$top --seed $(SIM_SEED) $$plusargs > $(SIM_DIR)/$$name.log 2> $(SIM_DIR)/$$name.err; \
+	  status=$$?; last=$$(tail -n 1 $(SIM_DIR)/$$name.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+	    echo "pass $$name"; else echo "FAIL $$name (exit $$status, logs $(SIM_DIR)/$$name.log and .err)"; failed=1; fi; \
+	done < $(SIM_DIR)/runs.txt; exit $$failed
+
+.PHONY: synth FORCE
+synth: $(SYNTH_NETLIST)
+FORCE:
+
+.DEFAULT_GOAL := $(tools_default_goal)
