@@ -1,0 +1,115 @@
+DESIGN = corr_slice
+THREADS ?= 8
+
+include flow/config.mk
+include tools/tools.mk
+
+FLOW_DIR = build/flow/$(DESIGN)
+VIEWS_DIR = build/flow/views
+LOG_DIR = $(FLOW_DIR)/logs
+REPORT_DIR = $(FLOW_DIR)/reports
+SDC_FILE ?= constraints/flow.sdc
+NETLIST = $(FLOW_DIR)/1_synth.v
+FLOORPLAN_SETUP = $(FLOW_DIR)/floorplan_setup.tcl
+FLOORPLAN_RECORD = $(FLOW_DIR)/floorplan.json
+
+SRAM_LEFS = $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef)
+MACRO_LIBS = $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lib)
+MACRO_LEFS = $(SRAM_MACROS:%=$(VIEWS_DIR)/%.lef)
+LAYOUT_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# the stage scripts read their settings from the environment
+SETTINGS = $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *?\{0,1\}=.*/\1/p' flow/config.mk)
+export $(SETTINGS) DESIGN THREADS FLOW_DIR SDC_FILE NETLIST FLOORPLAN_SETUP MACRO_LIBS MACRO_LEFS
+
+# A stage is redone when the content of its inputs or settings changes, not their dates: the stamp file is rewritten
+# only when the list of checksums and settings differs from the last one.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && printf '%s\n' $(foreach name,$(2),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@start=$$(date +%s); \
+	$(PNR) flow/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, log $(LOG_DIR)/$(2).log"
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: all ci rtl-lint views floorplan place check-floorplan test picture signoff signoff-early clean-flow
+
+all: place
+
+# rtl
+LINT_MODELS = tb/sky130_sram_1kbyte_1rw1r_8x1024_8.sv tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+  tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+rtl-lint:
+	verilator --lint-only --top-module $(DESIGN) flow/lint.vlt $(LINT_MODELS) \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v $(DESIGN_RTL)
+
+# run-time macro views
+VIEW_INPUTS = scripts/make_views.py $(SRAM_LEFS) $(wildcard $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_*.lib))
+$(VIEWS_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(VIEW_INPUTS),SRAM_MACROS)
+
+$(MACRO_LIBS) $(MACRO_LEFS) &: $(VIEWS_DIR)/inputs.sha256
+	python3 scripts/make_views.py --sram-dir $(SRAM_DIR) --out $(VIEWS_DIR) $(SRAM_MACROS)
+
+views: $(MACRO_LIBS) $(MACRO_LEFS)
+
+# floorplan
+SYNTH_RESULT ?= $(SYNTH_NETLIST)
+$(NETLIST): $(SYNTH_RESULT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) flow/config.mk flow/load.tcl \
+  flow/floorplan.tcl flow/scan_swap.tcl scripts/derive_floorplan.py scripts/layout_views.py \
+  $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
+$(FLOW_DIR)/2_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha256
+	python3 scripts/derive_floorplan.py --netlist $(NETLIST) --top $(DESIGN) --settings flow/config.mk \
+	  --lef $(SC_LEF) $(MACRO_LEFS) --json $(FLOORPLAN_RECORD) --tcl $(FLOORPLAN_SETUP)
+	$(call run_stage,floorplan,2_floorplan)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# placement
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) flow/config.mk flow/load.tcl \
+  flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
+$(FLOW_DIR)/3_place.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
+	$(call run_stage,place,3_place)
+	@grep -E '^(Design area|worst slack|tns|scan:|placement:)|GRT-9011|GRT-0018' $(LOG_DIR)/3_place.log
+
+place: $(FLOW_DIR)/3_place.odb
+
+# checks
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_floorplan.def \
+	  --settings flow/config.mk --lef $(SC_LEF) $(MACRO_LEFS)
+
+test:
+	python3 tests/test_check_floorplan.py
+
+picture: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE=build/flow/3_place.png \
+	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	@echo "picture: build/flow/3_place.png"
+
+signoff-early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def
+
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+ci: rtl-lint test check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR)

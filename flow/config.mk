@@ -1,0 +1,62 @@
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SC_LIB_SLOW = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SITE = unithd
+
+# floorplan
+CORE_UTILIZATION = 44
+ASPECT_RATIO = 4
+CORE_MARGIN_SITES = 10
+CORE_MARGIN_ROWS = 2
+
+# macro columns west to east, as north:south, with the side that the narrower one keeps to
+MACRO_COLUMNS = u_delay_a:u_delay_b u_model_ram:u_coeff_ram u_history_ram:u_fft_delay1:east u_fft_delay2:u_fft_delay3 u_acc_bank0:u_acc_bank1
+# the logic regions before, between and after the columns share the free width in these proportions
+LOGIC_WEIGHTS = 260 600 300 300 550 106
+MACRO_HALO = 5
+MIN_CHANNEL = 60
+CENTER_CHANNEL = 190
+OUTER_CHANNEL = 70
+# rows under 14 um beside a macro get no tap
+MIN_ROW_WIDTH = 14
+MOUTH_DEPTH = 20
+
+# pins
+PIN_LAYER = met3
+PIN_SIDE_LAYERS = met2 met3
+WEST_PINS = core_clk ctl_clk core_rst_n ctl_rst_n samp_* cfg_* test_mode scan_en scan_in*
+EAST_PINS = spec_* scan_out*
+
+# power
+POWER_NET = VPWR
+GROUND_NET = VGND
+RAIL_WIDTH = 0.48
+MET4_STRAP_WIDTH = 1.6
+MET4_STRAP_PITCH = 27.14
+MET5_STRAP_WIDTH = 3.2
+MET5_STRAP_PITCH = 27.2
+
+# taps
+TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE = 14
+
+# scan
+SCAN_CHAINS = 8
+# a chain runs up and down its band in strips of this width, west to east
+SCAN_WINDOW = 40
+LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+
+# placement
+MIN_ROUTING_LAYER = met1
+MAX_ROUTING_LAYER = met4
+POWER_LAYERS = met1 met4 met5
+PLACE_DENSITY = 0.60
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly*
+# free sites beside the rotators and the accumulator for the cells that the revisions add
+ROOM_CELLS = u_rotator_a.* u_rotator_b.* u_accumulator.*
+ROOM_PADDING = 2

@@ -1,0 +1,49 @@
+source flow/load.tcl
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# room for the revisions
+set roomy [get_cells -quiet $::env(ROOM_CELLS)]
+if {[llength $roomy] == 0} {
+  error "no cells match ROOM_CELLS ($::env(ROOM_CELLS))"
+}
+set_placement_padding -instances $roomy -left $::env(ROOM_PADDING) -right $::env(ROOM_PADDING)
+puts "placement: [llength $roomy] cells padded by $::env(ROOM_PADDING) sites on each side"
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source flow/scan_stitch.tcl
+
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# a tie cell abutting some cells breaks npc.2, so it keeps a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 \
+  > $reports/3_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+write_def $::env(FLOW_DIR)/3_place.def
+write_db $::env(FLOW_DIR)/3_place.odb
+
+# congestion estimate for the record; these routes are not saved
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
