@@ -626,8 +626,11 @@ Requests that meet
    * - A request arrives while a response waits for ``cfg_bready`` or ``cfg_rready``
      - It is not accepted until the response is taken.
    * - A core-target request during a core reset
-     - Held (its ready low) while either stage of the core reset is asserted, then served normally. Whether a waiting
-       request on the other channel to a control target is served meanwhile is free.
+     - Held (its ready low) while either stage of the core reset is asserted, then served normally. The slave chooses
+       a request at one control edge and completes the handshake at the next, so a request chosen just before the
+       early stage is seen can still be accepted at the edge at which the final stage asserts, never later. It then
+       completes as in the next row. Whether a waiting request on the other channel to a control target is served
+       meanwhile is free.
    * - A core reset arrives during an accepted core-target transfer
      - It completes with SLVERR, read data 0. A write may or may not have taken effect.
    * - A control reset arrives during a transfer

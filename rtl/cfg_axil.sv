@@ -108,7 +108,7 @@ module cfg_axil #(
   // refused at once with SLVERR
   // a coefficient write is refused as soon as RUN is set, because the core can start before it shows RUNNING
   always_comb begin
-    refused = 1'b0;
+    refused = target_core && core_closed;
     if (write_q && addr_q[11:10] == 2'b01 && queued) begin
       refused = 1'b1;
     end
@@ -117,13 +117,8 @@ module cfg_axil #(
     end
   end
 
-  // A core reset that reaches the early stage while a core-target request waits for its handshake withdraws the
-  // choice: ready stays low and the request is taken again once the reset has ended.
-  logic withdrawn;
-
-  assign withdrawn = target_core && core_closed;
-  assign reg_write = state == WRITE_ACCEPT && !withdrawn && !target_memory && !refused;
-  assign reg_read = state == READ_ACCEPT && !withdrawn && !target_memory && !refused;
+  assign reg_write = state == WRITE_ACCEPT && !target_memory && !refused;
+  assign reg_read = state == READ_ACCEPT && !target_memory && !refused;
 
   // requests latched when chosen, stable until the next one
   always_ff @(posedge clk) begin
@@ -162,9 +157,7 @@ module cfg_axil #(
           if (!write_q) begin
             rdata_q <= refused ? '0 : reg_rdata;
           end
-          if (withdrawn) begin
-            state <= IDLE;
-          end else if (target_memory && !refused) begin
+          if (target_memory && !refused) begin
             state <= MEMORY;
             mem_request <= 1'b1;
             memory_step <= 1'b0;
@@ -199,9 +192,9 @@ module cfg_axil #(
     end
   end
 
-  assign awready = state == WRITE_ACCEPT && !withdrawn;
-  assign wready = state == WRITE_ACCEPT && !withdrawn;
-  assign arready = state == READ_ACCEPT && !withdrawn;
+  assign awready = state == WRITE_ACCEPT;
+  assign wready = state == WRITE_ACCEPT;
+  assign arready = state == READ_ACCEPT;
   assign bvalid = state == WRITE_RESPONSE;
   assign rvalid = state == READ_RESPONSE;
   assign bresp = resp_q;

@@ -480,10 +480,12 @@ module corr_slice_tb;
         if (r_taken && cfg_rresp === SLVERR && cfg_rdata !== '0) fail("SLVERR read with data other than 0");
 
         if (b_taken || r_taken) open_transfer = OPEN_NONE;
+        // the final core stage asserts at the edge core_fall + 3, so an acceptance from the next edge on would meet a
+        // core in reset
         if (aw_taken && w_taken) begin
           if (open_transfer != OPEN_NONE) fail("a write accepted while another transfer was open");
           if (ar_taken) fail("a write and a read accepted in the same cycle");
-          if (core_target(cfg_awaddr_pin) && core_window(3, 3)) fail($sformatf("write to %03x accepted while the core was in reset", cfg_awaddr_pin));
+          if (core_target(cfg_awaddr_pin) && core_window(4, 3)) fail($sformatf("write to %03x accepted while the core was in reset", cfg_awaddr_pin));
           open_transfer = OPEN_WRITE;
           open_core_target = core_target(cfg_awaddr_pin);
           open_accepted = cycle;
@@ -497,7 +499,7 @@ module corr_slice_tb;
           end
         end else if (ar_taken) begin
           if (open_transfer != OPEN_NONE) fail("a read accepted while another transfer was open");
-          if (core_target(cfg_araddr_pin) && core_window(3, 3)) fail($sformatf("read of %03x accepted while the core was in reset", cfg_araddr_pin));
+          if (core_target(cfg_araddr_pin) && core_window(4, 3)) fail($sformatf("read of %03x accepted while the core was in reset", cfg_araddr_pin));
           open_transfer = OPEN_READ;
           open_core_target = core_target(cfg_araddr_pin);
           open_accepted = cycle;
