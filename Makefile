@@ -38,6 +38,7 @@ define run_stage
 endef
 
 .DELETE_ON_ERROR:
+PHONY_LEAD = place-checks model-test signoff-function equiv-place
 .PHONY: all ci rtl-lint views floorplan place check-floorplan test picture signoff signoff-early clean-flow
 
 all: place
@@ -95,6 +96,20 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --floorplan-def $(FLOW_DIR)/2_floorplan.def \
 	  --settings flow/config.mk --lef $(SC_LEF) $(MACRO_LEFS)
 
+# the placed design against every constraint file: unconstrained endpoints, constraints that match nothing,
+# illegal macros, unconnected supplies
+PLACE_CHECK_SDCS = constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+place-checks: $(FLOW_DIR)/3_place.odb
+	@for sdc in $(PLACE_CHECK_SDCS); do \
+	  CHECK_SDC=$$sdc $(PNR) flow/place_checks.tcl > $(LOG_DIR)/place_checks_$$(basename $$sdc .sdc).log 2>&1 \
+	    || echo "FAIL $$sdc: the check stopped with an error" >> $(LOG_DIR)/place_checks_$$(basename $$sdc .sdc).log; \
+	done
+	python3 scripts/place_checks.py $(foreach sdc,$(PLACE_CHECK_SDCS),$(LOG_DIR)/place_checks_$(basename $(notdir $(sdc))).log)
+
+# netlist of a stage, for equivalence and simulation
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
+	STAGE=$* $(PNR) flow/netlist.tcl > $(LOG_DIR)/netlist_$*.log 2>&1 || { tail -20 $(LOG_DIR)/netlist_$*.log; exit 1; }
+
 test:
 	python3 tests/test_check_floorplan.py
 
@@ -104,12 +119,25 @@ picture: $(FLOW_DIR)/3_place.odb
 	@echo "picture: build/flow/3_place.png"
 
 signoff-early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/early
 
 signoff:
 	signoff run signoff/$(DESIGN).toml
 
-ci: rtl-lint test check-floorplan
+# what CI runs: the model, the bench and its mutants, the flow through placement with its checks, equivalence of the
+# placed netlist with the RTL, and the early sign-off on the placed layout
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model tests/test_place_checks.py
+	python3 model/gen_cases.py --check
+
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out build/signoff/function
+
+equiv-place: $(FLOW_DIR)/3_place.v
+	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/3_place.v
+
+ci: model-test rtl-lint test signoff-function place-checks check-floorplan equiv-place signoff-early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)

@@ -30,6 +30,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# lockup latches and repair buffers join the supply nets
+global_connect
+
 # reports
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
