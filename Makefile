@@ -137,7 +137,16 @@ signoff-function:
 equiv-place: $(FLOW_DIR)/3_place.v
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/3_place.v
 
-ci: model-test rtl-lint test signoff-function place-checks check-floorplan equiv-place signoff-early
+CI_STEPS = model-test rtl-lint test signoff-function place-checks check-floorplan equiv-place signoff-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
