@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Figures are read from the run's own logs and reports. Slack at
+placement uses ideal clocks and placement parasitics at the slow corner (ss, 1.60 V, 100 C) with the sign-off
+uncertainty and derates; it is an estimate, and routed figures replace it once a routed layout exists. "Cells" counts
+placed standard cells without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Standard-cell area (um2)
+   * - `r01 <r01_trial_synthesis.rst>`_
+     - 96840b5
+     - synthesis, TONE_TRACKERS 2, 3, 4
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 46,344 / 48,944 / 52,537
+     - 473,389 / 507,972 / 544,998
+   * - `r02 <r02_placement.rst>`_
+     - 21ec3fb
+     - detailed placement with scan stitched
+     - +0.314
+     - 0
+     - +0.289
+     - 0 (estimate, 108% in the tightest tile)
+     - not routed
+     - 55,266
+     - 640,001 with taps
