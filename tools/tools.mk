@@ -98,6 +98,41 @@ sim:
 	    echo "pass $$name"; else echo "FAIL $$name (exit $$status, logs $(SIM_DIR)/$$name.log and .err)"; failed=1; fi; \
 	done < $(SIM_DIR)/runs.txt; exit $$failed
 
+# scan shift through every chain of a netlist, from a testbench that scripts/scan_shift.py writes for it. The
+# netlist is read as it is and never made here.
+SCAN_NETLIST ?= build/flow/corr_slice/6_final.v
+SCAN_TOP ?= corr_slice
+SCAN_DIR ?= build/checks/scan
+CHECK_TIMEOUT ?= 1800
+
+.PHONY: scan-sim
+scan-sim:
+	@test -s $(SCAN_NETLIST) || { echo "scan shift: no netlist $(SCAN_NETLIST)"; echo "FAIL scan-sim"; exit 1; }
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) --out $(SCAN_DIR) \
+	  || { echo "FAIL scan-sim"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(POPPY) sim $(SIM_MODELS) -nospecify $(SCAN_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv \
+	  --top scan_shift_tb --seed $(SIM_SEED) --threads $(THREADS) > $(SCAN_DIR)/sim.log 2> $(SCAN_DIR)/sim.err; \
+	status=$$?; grep -h '^scan shift:' $(SCAN_DIR)/sim.log; \
+	echo "scan shift: $(SCAN_NETLIST), $$(( $$(date +%s) - start )) s to build and run"; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/sim.log)" = "SCAN SHIFT PASS" ]; then echo "pass scan-sim"; \
+	else echo "FAIL scan-sim (exit $$status, logs $(SCAN_DIR)/sim.log and .err)"; exit 1; fi
+
+# four-state run of the RTL in which no control output may be unknown after reset
+XCHECK_TOP ?= xcheck_tb
+XCHECK_FILES ?= tb/xcheck_tb.sv
+XCHECK_DIR ?= build/checks/xcheck
+
+.PHONY: xcheck
+xcheck:
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	@timeout $(CHECK_TIMEOUT) $(POPPY) sim $(SIM_MODELS) $(DESIGN_RTL) $(XCHECK_FILES) --top $(XCHECK_TOP) \
+	  --seed $(SIM_SEED) --threads $(THREADS) > $(XCHECK_DIR)/sim.log 2> $(XCHECK_DIR)/sim.err; \
+	status=$$?; grep -h '^xcheck:\|^ERROR' $(XCHECK_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/sim.log)" = "XCHECK PASS" ]; then echo "pass xcheck"; \
+	else echo "FAIL xcheck (exit $$status, logs $(XCHECK_DIR)/sim.log and .err)"; exit 1; fi
+
 .PHONY: synth FORCE
 synth: $(SYNTH_NETLIST)
 FORCE:
