@@ -104,7 +104,7 @@ place-checks: $(FLOW_DIR)/3_place.odb
 	  CHECK_SDC=$$sdc $(PNR) flow/place_checks.tcl > $(LOG_DIR)/place_checks_$$(basename $$sdc .sdc).log 2>&1 \
 	    || echo "FAIL $$sdc: the check stopped with an error" >> $(LOG_DIR)/place_checks_$$(basename $$sdc .sdc).log; \
 	done
-	python3 scripts/place_checks.py $(foreach sdc,$(PLACE_CHECK_SDCS),$(LOG_DIR)/place_checks_$(basename $(notdir $(sdc))).log)
+	python3 tools/place_checks.py $(foreach sdc,$(PLACE_CHECK_SDCS),$(LOG_DIR)/place_checks_$(basename $(notdir $(sdc))).log)
 
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
@@ -128,7 +128,7 @@ signoff:
 # placed netlist with the RTL, and the early sign-off on the placed layout
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model tests/test_place_checks.py
+	python3 -m pytest -q -p no:cacheprovider model tools/test_place_checks.py
 	python3 model/gen_cases.py --check
 
 signoff-function:
