@@ -14,3 +14,9 @@ source [file join [file dirname [info script]] common.sdc]
 # stream's budget, so that their endpoints are constrained and the flow sizes the scan enable's buffer tree.
 set_input_delay {*}[at_mean_arrival $stream_clock] -max 4.4 [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival $stream_clock] -min 0.0 [get_ports {scan_en test_mode}]
+
+# revision reserve
+# The second stepping adds saturation after the spectral accumulator's adder (about 2.1 ns), so the layout keeps
+# 2.5 ns of setup slack there: every path into the adder's register is bounded 2.5 ns below the period. The sign-off
+# constraints do not carry this bound; a script checks the reserve on the routed layout.
+set_max_delay [expr {11.111 - 2.5}] -to [get_cells u_accumulator.acc_sum*]

@@ -58,15 +58,24 @@ module spec_egress #(
     end
   end
 
+  // tlast is a control output, so it is known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spec_tlast <= 1'b0;
+    end else if (from_buffer) begin
+      spec_tlast <= buffer[head][64];
+    end else if (load && beat_valid) begin
+      spec_tlast <= beat_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
       buffer[tail] <= {beat_last, beat_data};
     end
     if (from_buffer) begin
-      spec_tlast <= buffer[head][64];
       spec_tdata <= buffer[head][63:0];
     end else if (load && beat_valid) begin
-      spec_tlast <= beat_last;
       spec_tdata <= beat_data;
     end
   end

@@ -157,20 +157,21 @@ module spectral_accumulator #(
     end
   end
 
-  // the old word arrives three cycles after its read
+  // the old word arrives three cycles after its read. The first frame of an integration writes, so its old word is
+  // taken as zero here, one stage ahead of the adder, to keep the adder stage free for the saturation of a later
+  // revision.
+  assign acc_addend = op_first[3] ? 32'd0 : (op_bank[3] ? bank1_p1_rdata : bank0_p1_rdata);
+
   always_ff @(posedge clk) begin
     if (op_valid[3]) begin
-      acc_old <= op_bank[3] ? bank1_p1_rdata : bank0_p1_rdata;
+      acc_old <= acc_addend;
     end
   end
-
-  // first frame of an integration writes
-  assign acc_addend = op_first[4] ? 32'd0 : acc_old;
 
   // accumulator adder
   always_ff @(posedge clk) begin
     if (op_valid[4]) begin
-      acc_sum <= acc_addend + op_value[4];
+      acc_sum <= acc_old + op_value[4];
     end
   end
 
