@@ -473,7 +473,7 @@ module corr_slice_tb;
         end
 
         // a core-target transfer that the core reset caught must end in SLVERR
-        if (open_transfer != OPEN_NONE && open_core_target && core_window(2, 0) && open_accepted < core_fall + 2) open_hit_by_reset = 1'b1;
+        if (open_transfer != OPEN_NONE && open_core_target && core_window(2, 0) && open_accepted <= core_fall + 3) open_hit_by_reset = 1'b1;
         if ((b_taken && cfg_bresp !== SLVERR || r_taken && cfg_rresp !== SLVERR) && open_hit_by_reset && cycle > core_fall + 10) begin
           fail("a core-target transfer caught by the core reset ended without SLVERR");
         end
@@ -1480,6 +1480,7 @@ module corr_slice_tb;
       ctl_tick();
       fork
         begin
+          if (offset < 0) tick(-offset);
           axi_lock();
           case (kind)
             CUT_READ: axi_read(address, data, response, done);
@@ -1489,7 +1490,7 @@ module corr_slice_tb;
           axi_unlock();
         end
         begin
-          tick(offset);
+          if (offset > 0) tick(offset);
           case (resets)
             BY_CORE: core_reset(4);
             BY_CONTROL: ctl_reset(4);
@@ -1514,7 +1515,11 @@ module corr_slice_tb;
           end
         end
         default: begin
-          if (resets != BY_CORE) wait_idle();
+          // a push written after the control reset sets RUN again
+          if (resets != BY_CORE) begin
+            write_word(ADDR_CTRL, 32'h0);
+            wait_idle();
+          end
           read_word(ADDR_QUEUE, queue_state);
           if (resets == BY_CONTROL) begin
             if (queue_state[11:8] != tail_before && queue_state[11:8] != 4'(tail_before + 1)) fail($sformatf("QUEUE %08x after a control reset during a push", queue_state));
@@ -1571,7 +1576,7 @@ module corr_slice_tb;
       check_control_reset_values();
       check_core_reset_state(1'b0);
 
-      // each reset asserted in each cycle of a model window access and of a push
+      // each reset asserted in each cycle of a model window access and of a push, and in the cycles just before one
       address = ADDR_MODEL + 12'h3C0 + 12'h8;
       write_word(address, 32'h5A5A_0000);
       ctl_tick();
@@ -1581,18 +1586,18 @@ module corr_slice_tb;
       $display("a model window read takes %0d core cycles", span - 4);
       for (int resets = BY_CORE; resets <= BY_BOTH; resets++) begin
         step = $sformatf("resets %0d across a model window read", resets);
-        for (int offset = 0; offset < span; offset++) begin
+        for (int offset = -4; offset < span; offset++) begin
           read_word(address, value);
           cut_transfer(CUT_READ, resets, offset, address, value, 32'h0);
         end
         step = $sformatf("resets %0d across a model window write", resets);
-        for (int offset = 0; offset < span; offset++) begin
+        for (int offset = -4; offset < span; offset++) begin
           read_word(address, value);
           cut_transfer(CUT_WRITE, resets, offset, address, value, value + 32'h0001_0001);
         end
         step = $sformatf("resets %0d across a push", resets);
         tready_forbid_from = 0;
-        for (int offset = 0; offset < span; offset++) begin
+        for (int offset = -4; offset < span; offset++) begin
           read_word(ADDR_STATUS, value);
           if (!value[RUNNING]) begin
             wait_idle();
