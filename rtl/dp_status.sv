@@ -25,9 +25,9 @@ module dp_status (
 );
 
   // clear commands are taken on their rising edge
-  logic [11:8] clear_high_prev;
+  logic [11:9] clear_high_prev;
   logic [5:2] clear_low_prev;
-  logic [11:8] clear_high;
+  logic [11:9] clear_high;
   logic [5:2] clear_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,21 +35,21 @@ module dp_status (
       clear_high_prev <= '1;
       clear_low_prev <= '1;
     end else begin
-      clear_high_prev <= status_clear[11:8];
+      clear_high_prev <= status_clear[11:9];
       clear_low_prev <= status_clear[5:2];
     end
   end
 
-  assign clear_high = status_clear[11:8] & ~clear_high_prev;
+  assign clear_high = status_clear[11:9] & ~clear_high_prev;
   assign clear_low = status_clear[5:2] & ~clear_low_prev;
 
   // sticky bits, a set beats a clear in the same cycle
-  logic [11:8] set_high;
+  logic [11:9] set_high;
   logic [5:2] set_low;
-  logic [11:8] sticky_high;
+  logic [11:9] sticky_high;
   logic [5:2] sticky_low;
 
-  assign set_high = {spec_done, tone_ready, push_full, wait_model};
+  assign set_high = {spec_done, tone_ready, push_full};
   assign set_low = {delay_clamp, model_empty, discard, overrun};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +62,7 @@ module dp_status (
     end
   end
 
-  assign status = {sticky_high, 2'b00, sticky_low, flushing, running};
+  assign status = {sticky_high, wait_model, 2'b00, sticky_low, flushing, running};
 
   // counters
   always_ff @(posedge clk or negedge rst_n) begin
