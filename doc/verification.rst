@@ -1,0 +1,78 @@
+Verification
+============
+
+The RTL is checked against the bit-true reference model in ``model/corr_model.py``, which is written from the
+specification and knows nothing of the RTL's timing. The model produces the expected spectra and tone results of
+each case in ``tests/cases/``. The top-level testbench ``tb/corr_slice_tb.sv`` drives the ports only, compares every
+packet and tone result with the model, and checks the port rules of the interface description in every cycle.
+
+Top-level runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - workload
+     - A beat every two cycles, one frame per integration, every packet against the model. Prints
+       ``FIGURE frame_cycles N``, the mean number of core cycles between consecutive packets, and gives the activity
+       for power.
+   * - segments
+     - Model switches on the first and last sample of a frame, delays 0, 1, 2, 2,047 and 2,048 (clamped), nonzero rate
+       and acceleration.
+   * - tones
+     - Every tone tracker, results read over AXI4-Lite in every interval, reads across a buffer swap at every cycle
+       offset.
+   * - axil
+     - Requests that meet on one address or resource, write strobes, unmapped and read-only addresses, refused writes,
+       a push into a full queue, interrupts, a status bit set in the cycle of its clear.
+   * - gaps
+     - Gaps of one and two cycles inside a frame, a source that offers a beat every cycle, a source that resumes from
+       a full FIFO after each reset.
+   * - backpressure
+     - ``spec_tready`` low for 300 cycles after a swap with one frame per integration: the next integration is
+       discarded and counted, later packets match.
+   * - resets
+     - Each reset alone in mid-traffic, with an AXI4-Lite access and a beat in the first cycle after it ends.
+   * - reset_min
+     - Resets of minimum length alone and together, asserted in each cycle of a memory-window access and of a push,
+       from a random register and memory state.
+   * - flush, integ, fullscale
+     - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
+       saturation of the FFT and the cross product at full scale.
+
+The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle.
+
+Unit testbenches in ``tb/units/`` check the front end (rotator arithmetic, delay clamp, sequencer switch, queue,
+flush), the FFT and the accumulator against their own references, and the control path (AXI4-Lite handshakes, the
+write-first rule, refused writes, write-one-to-clear with a set winning in the same cycle, reset blocking).
+
+Other checks
+------------
+
+- ``make xcheck``: a four-state run of the RTL in which no control output is unknown from one cycle after both
+  reset synchronizers release.
+- ``make scan-sim``: a shift through each of the eight chains of a layout netlist, in shift mode at 40 ns.
+- ``make clock-report``: skew and insertion delay of both clock trees at the slow and fast corners in each mode.
+- ``make reserve``: the setup slack at the spectral accumulator's adder (at least 2.5 ns) and at the rotators'
+  table index (at least 1 ns) that the two revisions need.
+
+Known gaps
+----------
+
+These were found by the checks' authors or by reasoning and are not covered:
+
+- A status bit whose clear beat its set would only move the outcome of the bench's sweep by one cycle, because the
+  specification gives no fixed delay between a STATUS write and the core edge at which it acts. The control-path
+  unit test checks the rule at the status block instead.
+- Losing station B's delay-clamp flag is not seen: the segments case clamps station A as well, which sets the same
+  bit.
+- Blocking core-target requests on the early reset stage alone behaves the same at the ports as blocking on both
+  stages.
+- The 0.3 ns phase window between the clock pins is not simulated.
+- The tones run feeds a beat every eight cycles, so that every tracker can be read in every interval. The other
+  runs feed samples at the full rate.
+- The scan shift simulation has no delays.
+- Two mutants cannot be reached by a test: the delay buffer's write mask, which is constant, held at that constant,
+  and an inverted clock at a clock gate whose register loads data that is stable on both edges.
