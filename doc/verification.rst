@@ -34,13 +34,15 @@ Top-level runs
      - ``spec_tready`` low for 300 cycles after a swap with one frame per integration: the next integration is
        discarded and counted, later packets match.
    * - resets
-     - Each reset alone in mid-traffic, with an AXI4-Lite access and a beat in the first cycle after it ends.
+     - Each reset alone in mid-traffic, with an AXI4-Lite access and a beat in the first cycle after it ends, and
+       writes to every tracker result word during a core reset (only RES_I of present trackers is held).
    * - reset_min
      - Resets of minimum length alone and together, asserted in each cycle of a memory-window access and of a push,
        from a random register and memory state.
    * - flush, integ, fullscale
      - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
-       saturation of the FFT and the cross product at full scale.
+       saturation of the FFT and the cross product at full scale, including a negative saturation in FFT stage 5.
+       Every phase ends by clearing each sticky status bit alone and reading it back.
 
 The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle.
 

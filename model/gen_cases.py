@@ -231,6 +231,15 @@ def case_fullscale():
                            coefficients=flat_coefficients(127), freq=freqs([4 / 256] * 4, [4 / 256] * 4))
     models = [station(2, 0, -4 / cm.FRAME), station(2, 0, -4 / cm.FRAME)]
     phases.append(Phase(settings, [cm.Record(length=1 << 16, stations=models)], both_full))
+
+    # samples of period 16 take the stage-5 sum and difference below -32,767 on I and Q
+    pattern = [(-3, -3), (-3, -3), (-1, 3), (3, -1), (1, 1), (-3, 1), (3, 3), (-1, -1),
+               (-3, -1), (3, 3), (-3, -3), (1, 3), (-1, 1), (3, -3), (1, 3), (3, 1)]
+    settings = cm.Settings(fft_shift=0xE0, xshift=2, integ_frames=1, tone_interval=1000,
+                           coefficients=flat_coefficients(127), freq=freqs([1 / 16] * 4, [-1 / 16] * 4))
+    samples = [encode_constant(i, q) | encode_constant(i, -q) << 4
+               for i, q in (pattern[n % 16] for n in range(beats))]
+    phases.append(Phase(settings, [cm.Record(length=1 << 16, stations=[station(2), station(2)])], samples))
     return phases
 
 

@@ -228,9 +228,10 @@ module corr_slice_tb;
   int phase_first_tone [MAX_PHASES];
   int tracker_count = 0;
 
+  // RES_Q and RES_SEQ are hold registers in the control domain, so of the tracker words only a present RES_I counts
   function automatic bit core_target(input logic [11:0] address);
     if (address >= 12'h080 && address < 12'h100) return 1'b1;
-    if (address >= 12'h100 && address < 12'h180 && address[3:2] != 2'd0) return 1'b1;
+    if (address >= 12'h100 && address < 12'h180 && address[3:2] == 2'd1 && int'(address[5:4]) < tracker_count) return 1'b1;
     if (address >= 12'h400 && address < 12'hC00) return 1'b1;
     return 1'b0;
   endfunction
@@ -1061,6 +1062,7 @@ module corr_slice_tb;
       expected_status[DISCARD] = discarded != 0;
       // WAIT_MODEL is defined only between a start and the first record, so it is not judged in idle
       if ((status & 32'h0000_0EFF) !== expected_status) fail($sformatf("STATUS reads %08x, expected %08x", status, expected_status));
+      clear_sticky_bits(status);
       expect_word(ADDR_FRAME_COUNT, frames, "FRAME_COUNT");
       expect_word(ADDR_SPEC_COUNT, spec_count_before + packets_received, "SPEC_COUNT");
       expect_word(ADDR_DISCARD_COUNT, discard_count_before + discarded, "DISCARD_COUNT");
@@ -1071,6 +1073,23 @@ module corr_slice_tb;
       check_tone_results(phase, beats);
       if (failed_packets > 0) fail($sformatf("%0d packets differ from the model", failed_packets));
       failed_packets = 0;
+    endtask
+
+    // each sticky bit that is set clears alone, and the others stay
+    static task clear_sticky_bits(input logic [31:0] status);
+      logic [31:0] left;
+      logic [31:0] after;
+      left = status & STICKY & ~(32'h1 << WAIT_MODEL);
+      for (int b = OVERRUN; b <= SPEC_DONE; b++) begin
+        if (left[b]) begin
+          write_word(ADDR_STATUS, 32'h1 << b);
+          left[b] = 1'b0;
+          read_word(ADDR_STATUS, after);
+          if ((after & STICKY & ~(32'h1 << WAIT_MODEL)) !== left) begin
+            fail($sformatf("STATUS reads %08x after a write of 1 to bit %0d, expected sticky bits %08x", after, b, left));
+          end
+        end
+      end
     endtask
 
     static task run_phase(input int phase, input int beat_limit = -1);
@@ -1385,9 +1404,11 @@ module corr_slice_tb;
     endtask
 
     static task run_resets();
+      logic [11:0] address;
       logic [31:0] value;
       longint release_cycle;
       int accepted;
+      int held;
       bench_start();
       load_case("workload");
 
@@ -1459,6 +1480,35 @@ module corr_slice_tb;
       source_on = 1'b0;
       if (failed_packets > 0) fail($sformatf("%0d packets differ from the model", failed_packets));
       failed_packets = 0;
+
+      // tracker writes during a core reset
+      // only RES_I of a present tracker is a core target, held until the reset has ended
+      step = "tracker writes during a core reset";
+      held = 0;
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int word = 1; word < 4; word++) begin
+          address = tracker_address(slot / 4, slot % 4, word);
+          ctl_tick();
+          fork
+            core_reset(24);
+            begin
+              tick(6);
+              write_word(address, 32'hFFFF_FFFF);
+            end
+          join
+          tick(2);
+          if (open_accepted > core_rise) held++;
+          if (core_target(address) && open_accepted <= core_rise + 3) begin
+            fail($sformatf("write to %03x accepted in cycle %0d, the core reset port rose in cycle %0d", address, open_accepted, core_rise));
+          end else if (!core_target(address) && open_accepted >= core_rise) begin
+            fail($sformatf("write to %03x waited for the core reset", address));
+          end
+        end
+      end
+      $display("tracker writes during a core reset: %0d of 24 held until it ended", held);
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int word = 1; word < 4; word++) expect_word(tracker_address(slot / 4, slot % 4, word), 32'h0, "a tracker result after a write");
+      end
 
       // a fresh run after both
       run_phase(0);
