@@ -137,4 +137,17 @@ xcheck:
 synth: $(SYNTH_NETLIST)
 FORCE:
 
+# laypnr's own commands and options for the layout stages (flow/*.tcl)
+PNR_SETUP = tools/pnr_setup.tcl
+CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+# The setup repair's cell moves (off the supply rails that sag most, and along late paths after new logic)
+# lengthened the reset trees' paths by up to 1.1 ns after the repair had closed them, so they are left out.
+REPAIR_SETUP_OPTIONS = -skip_cell_moves
+export PNR_SETUP CLOCK_TREE_OPTIONS REPAIR_SETUP_OPTIONS
+
+# the lines of the layout tool's logs that each stage prints as its summary
+PNR_PLACE_SUMMARY = GRT-9011|GRT-0018
+PNR_GRT_SUMMARY = GRT-0096|GRT-9011|ANT-|Found [0-9]+ (net|pin) violations
+PNR_ROUTE_SUMMARY = DRT-9001|violations|ANT-
+
 .DEFAULT_GOAL := $(tools_default_goal)
