@@ -39,7 +39,7 @@ endef
 
 .DELETE_ON_ERROR:
 PHONY_LEAD = place-checks model-test signoff-function equiv-place
-.PHONY: all ci rtl-lint views floorplan place check-floorplan test picture signoff signoff-early clean-flow
+.PHONY: all ci rtl-lint views floorplan place cts route finish gds check-floorplan test picture signoff signoff-early clean-flow
 
 all: place
 
@@ -87,9 +87,70 @@ $(FLOW_DIR)/3_place.sha256: $(PLACE_INPUTS) FORCE
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
 	$(call run_stage,place,3_place)
-	@grep -E '^(Design area|worst slack|tns|scan:|placement:)|GRT-9011|GRT-0018' $(LOG_DIR)/3_place.log
+	@grep -E '^(Design area|worst slack|tns|scan:|placement:)|$(PNR_PLACE_SUMMARY)' $(LOG_DIR)/3_place.log
 
 place: $(FLOW_DIR)/3_place.odb
+
+# clock tree
+STAGE_TCL = flow/config.mk tools/tools.mk tools/pnr_setup.tcl flow/corners.tcl flow/stage_setup.tcl
+STAGE_VIEWS = $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(SC_LIB_FAST) $(MACRO_LIBS)
+CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/clock_latency.tcl flow/fanout_tree.tcl flow/stage_reports.tcl flow/cts.tcl $(STAGE_VIEWS)
+$(FLOW_DIR)/4_cts.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
+	$(call run_stage,cts,4_cts)
+	@grep -E '^(fanout tree|clock match|clock [a-z_]+ (slow|fast)|Design area|worst slack|tns)' $(LOG_DIR)/4_cts.log
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# global and detailed route
+GRT_INPUTS = $(FLOW_DIR)/4_cts.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/stage_reports.tcl flow/global_route.tcl $(STAGE_VIEWS)
+$(FLOW_DIR)/5_1_grt.sha256: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha256
+	$(call run_stage,global_route,5_1_grt)
+	@grep -E '^(Design area|worst slack|tns)|$(PNR_GRT_SUMMARY)' $(LOG_DIR)/5_1_grt.log
+
+ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/stage_reports.tcl flow/detail_route.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+$(FLOW_DIR)/5_route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
+	$(call run_stage,detail_route,5_route)
+	@grep -E '^(Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' $(LOG_DIR)/5_route.log | tail -12
+
+route: $(FLOW_DIR)/5_route.odb
+
+# final views, GDS and picture
+FINISH_INPUTS = $(FLOW_DIR)/5_route.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/stage_reports.tcl flow/clock_latency.tcl flow/finish.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+$(FLOW_DIR)/6_final.sha256: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),$(SETTINGS))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/6_final.sha256
+	$(call run_stage,finish,6_final)
+	@grep -E '^(clock [a-z_]+ (slow|fast)|Design area|worst slack|tns)' $(LOG_DIR)/6_final.log
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(SC_GDS) $(SRAM_GDS)
+	klayout -zz -r scripts/def_to_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$< -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd gds="$(SC_GDS) $(SRAM_GDS)" -rd top=$(DESIGN) -rd out=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	@grep '^gds:' $(LOG_DIR)/6_final_gds.log
+
+FINAL_PICTURE = build/flow/6_final.png
+$(FINAL_PICTURE): $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl \
+	  > $(LOG_DIR)/6_final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/6_final_picture.log; exit 1; }
+	@echo "picture: $@"
+
+finish: $(FLOW_DIR)/6_final.gds $(FINAL_PICTURE)
+
+gds: $(FLOW_DIR)/6_final.gds
 
 # checks
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -105,6 +166,51 @@ place-checks: $(FLOW_DIR)/3_place.odb
 	    || echo "FAIL $$sdc: the check stopped with an error" >> $(LOG_DIR)/place_checks_$$(basename $$sdc .sdc).log; \
 	done
 	python3 tools/place_checks.py $(foreach sdc,$(PLACE_CHECK_SDCS),$(LOG_DIR)/place_checks_$(basename $(notdir $(sdc))).log)
+
+# clock trees and the slack reserve of the revisions, on the layout that CHECK_LAYOUT names (a DEF or a database
+# of the router), with a SPEF for each corner where one is given. These read the layout as it is and never make it.
+CHECKS_DIR = build/checks
+CHECK_LAYOUT ?= $(FLOW_DIR)/6_final.def
+CHECK_SPEF_slow ?=
+CHECK_SPEF_fast ?=
+CHECK_LIBS_slow ?= $(SC_LIB_SLOW) $(MACRO_LIBS)
+CHECK_LIBS_fast ?= $(SC_LIB_FAST) $(MACRO_LIBS)
+CHECK_MACRO_LEFS ?= $(MACRO_LEFS)
+CHECK_SDC_func ?= constraints/func.sdc
+CHECK_SDC_shift ?= constraints/shift.sdc
+CLOCK_PORTS ?= ctl_clk core_clk
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCK_SKEW_LIMIT = 0.300
+CLOCK_DIR ?= $(CHECKS_DIR)/clock
+RESERVE_DIR ?= $(CHECKS_DIR)/reserve
+
+# one timer session: $(1) script, $(2) mode, $(3) corner, $(4) file name, $(5) verdict, $(6) prefix of its lines
+define check_session
+CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(CHECK_SDC_$(2)) CHECK_LIBS="$(CHECK_LIBS_$(3))" \
+  CHECK_SPEF="$(CHECK_SPEF_$(3))" CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" \
+  CHECK_CLOCK_PORTS="$(CLOCK_PORTS)" CHECK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CHECK_TABLE=$(4).tsv CHECK_PATHS=$(4).rpt \
+  timeout $(CHECK_TIMEOUT) $(PNR) scripts/$(1).tcl > $(4).log 2>&1; status=$$?; \
+grep -h '^$(6): ' $(4).log; \
+if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(4).log)" = "$(5) PASS" ]; then echo "pass $(1) $(2) $(3)"; \
+else [ "$$(tail -n 1 $(4).log)" = "$(5) FAIL" ] || tail -n 3 $(4).log; \
+  echo "FAIL $(1) $(2) $(3) (exit $$status, log $(4).log)"; touch $(dir $(4))failed; fi;
+endef
+
+.PHONY: clock-report reserve test-checks
+clock-report:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call check_session,clock_report,$(mode),$(corner),$(CLOCK_DIR)/$(mode)_$(corner),CLOCK REPORT,clock report)))
+	@awk 'FNR > 1 || NR == 1' $(CLOCK_DIR)/*_*.tsv > $(CLOCK_DIR)/clocks.tsv 2> /dev/null; \
+	  test ! -e $(CLOCK_DIR)/failed
+
+reserve:
+	@rm -rf $(RESERVE_DIR) && mkdir -p $(RESERVE_DIR)
+	@$(call check_session,reserve,func,slow,$(RESERVE_DIR)/func_slow,RESERVE,reserve)
+	@test ! -e $(RESERVE_DIR)/failed
+
+test-checks:
+	python3 tests/test_checks.py
 
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl

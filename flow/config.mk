@@ -60,3 +60,44 @@ DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc
 # free sites beside the rotators and the accumulator for the cells that the revisions add
 ROOM_CELLS = u_rotator_a.* u_rotator_b.* u_accumulator.*
 ROOM_PADDING = 2
+
+# corners after placement
+SC_LIB_FAST = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_SLOW = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_FAST = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+TIE_CELL = sky130_fd_sc_hd__conb_1
+
+# buffer trees for the nets with the most loads (scan enable, resets)
+FANOUT_TREE_LOADS = 400
+FANOUT_TREE_LEAF_SIZE = 32
+FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_4
+FANOUT_TREE_BRANCH_SIZE = 8
+FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_8
+FANOUT_TREE_ROOT_LOADS = 4
+
+# clock tree
+CLOCK_TRUNK_LAYERS = met3-met4
+CTS_MAX_SKEW = 0.3
+CLOCK_MUX = u_ctl_clock.u_mux
+CLOCK_MUX_TEST_INPUT = A1
+CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
+CLOCK_MATCH_TOLERANCE = 0.05
+SETUP_SLACK_MARGIN = 0.1
+HOLD_SLACK_MARGIN = 0.15
+
+# route
+ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.1
+# the most that setup and hold may miss by on global routes before detailed routing starts
+ROUTE_SETUP_LIMIT = 0.1
+ROUTE_HOLD_LIMIT = 0.05
+DIODE_CELL = sky130_fd_sc_hd__diode_2
+ANTENNA_RATIO_MARGIN = 30
+DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+TIE_FLANK_CELL = sky130_fd_sc_hd__fill_1
+
+# finish
+KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds)

@@ -27,7 +27,9 @@ From the placement log::
     worst slack max 0.314
     tns max 0.000
     worst slack min 0.289
-    [INFO GRT-9011] Tightest area (1090.2, 621.0) (1117.8, 648.6) um: 108% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The trial global route found no tile above its capacity; the tightest, at (1090, 621) um beside the coefficient
+memory, was at 108% of what detailed routing can fill, and none of the die was above 100%.
 
 The worst setup path is the second stage of a tone tracker's mixer (a 5 by 6 bit product summed in full adders,
 9.76 ns of arrival against 10.08 ns required). It meets at placement, so no RTL change was made for timing. The

@@ -1,0 +1,38 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/stage_setup.tcl
+source flow/stage_reports.tcl
+set reports $::env(FLOW_DIR)/reports
+
+# global route
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# timing repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
+
+# antennas
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_antennas -report_file $reports/5_1_grt_antenna.rpt
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+stage_reports 5_1_grt
+
+write_def $::env(FLOW_DIR)/5_1_grt.def
+write_db $::env(FLOW_DIR)/5_1_grt.odb
+
