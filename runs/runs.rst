@@ -39,3 +39,13 @@ placed standard cells without taps and macros.
      - not routed
      - 55,266
      - 640,001 with taps
+   * - `r03 <r03_back_end.rst>`_
+     - e961593
+     - GDS (routed, filled, merged)
+     - +0.157 (sign-off +0.1925)
+     - 0
+     - +0.042 (sign-off +0.0599)
+     - 0 (93 tile edges over the derated capacity)
+     - 0
+     - 63,835 with 2,602 hold buffers
+     - 642,786 without taps and fill
