@@ -54,12 +54,18 @@ module spectral_accumulator #(
   logic [31:0] hold_re;
   logic [31:0] hold_im;
 
-  // read-modify-write pipeline, one word per stage: read, wait, wait, capture, add, write
-  logic        op_valid [6];
-  logic        op_bank [6];
-  logic        op_first [6];
-  logic [8:0]  op_addr [6];
-  logic [31:0] op_value [6];
+  // read-modify-write pipeline, one word per stage: read, wait, wait, capture, add, write. The read stage is
+  // combinational, so the registered stages are numbered 1 to 5.
+  logic        read_valid;
+  logic        read_bank;
+  logic        read_first;
+  logic [8:0]  read_addr;
+  logic [31:0] read_value;
+  logic        op_valid [1:5];
+  logic        op_bank [1:5];
+  logic        op_first [1:5];
+  logic [8:0]  op_addr [1:5];
+  logic [31:0] op_value [1:5];
   logic [31:0] acc_old;
   logic [31:0] acc_addend;
   logic [31:0] acc_sum;
@@ -130,11 +136,11 @@ module spectral_accumulator #(
     end
   end
 
-  assign op_valid[0] = hold_valid || hold_imag;
-  assign op_bank[0] = hold_bank;
-  assign op_first[0] = hold_first;
-  assign op_addr[0] = {hold_imag, hold_chan};
-  assign op_value[0] = hold_imag ? hold_im : hold_re;
+  assign read_valid = hold_valid || hold_imag;
+  assign read_bank = hold_bank;
+  assign read_first = hold_first;
+  assign read_addr = {hold_imag, hold_chan};
+  assign read_value = hold_imag ? hold_im : hold_re;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,14 +148,19 @@ module spectral_accumulator #(
         op_valid[stage] <= 1'b0;
       end
     end else begin
-      for (int stage = 1; stage < 6; stage++) begin
+      op_valid[1] <= read_valid;
+      for (int stage = 2; stage < 6; stage++) begin
         op_valid[stage] <= op_valid[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 1; stage < 6; stage++) begin
+    op_bank[1] <= read_bank;
+    op_first[1] <= read_first;
+    op_addr[1] <= read_addr;
+    op_value[1] <= read_value;
+    for (int stage = 2; stage < 6; stage++) begin
       op_bank[stage] <= op_bank[stage-1];
       op_first[stage] <= op_first[stage-1];
       op_addr[stage] <= op_addr[stage-1];
@@ -225,9 +236,9 @@ module spectral_accumulator #(
   // bank ports, read-out on both ports of its bank, else read on port 1 and write on port 0
   always_comb begin
     bank0_p1_en = 1'b0;
-    bank0_p1_addr = op_addr[0];
+    bank0_p1_addr = read_addr;
     bank1_p1_en = 1'b0;
-    bank1_p1_addr = op_addr[0];
+    bank1_p1_addr = read_addr;
     bank0_p0_en = 1'b0;
     bank0_p0_we = 1'b1;
     bank0_p0_addr = op_addr[5];
@@ -241,7 +252,7 @@ module spectral_accumulator #(
       bank0_p0_we = 1'b0;
       bank0_p0_addr = {1'b1, readout_chan};
     end else begin
-      bank0_p1_en = op_valid[0] && !op_first[0] && !op_bank[0];
+      bank0_p1_en = read_valid && !read_first && !read_bank;
       bank0_p0_en = op_valid[5] && !op_bank[5];
     end
     if (readout_issue && readout_bank) begin
@@ -251,7 +262,7 @@ module spectral_accumulator #(
       bank1_p0_we = 1'b0;
       bank1_p0_addr = {1'b1, readout_chan};
     end else begin
-      bank1_p1_en = op_valid[0] && !op_first[0] && op_bank[0];
+      bank1_p1_en = read_valid && !read_first && read_bank;
       bank1_p0_en = op_valid[5] && op_bank[5];
     end
   end
