@@ -10,7 +10,8 @@ foreach lef $::env(SYNTH_LEFS) {
     read_lef $lef
 }
 
-# delay and clock cells stay out of the logic, and scan flip-flops come with the layout's scan swap. Enable
+# delay and clock cells stay out of the logic, and scan flip-flops come with the layout's scan swap. and2_0 breaks
+# the kit's npc.2 rule beside some neighbours. Enable
 # flip-flops are left out as well, so that each register at an SRAM pin becomes a sdfxtp, which drives the pin with
 # 0.14 ns at the slow corner where every size of sedfxtp needs 0.18 ns or more.
 set_dont_use {
@@ -20,6 +21,7 @@ set_dont_use {
     sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_*
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
     sky130_fd_sc_hd__edfx* sky130_fd_sc_hd__sedfx* sky130_fd_sc_hd__sdf*
+    sky130_fd_sc_hd__and2_0
 }
 set_thread_count $::env(THREADS)
 
