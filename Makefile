@@ -227,12 +227,22 @@ picture: $(FLOW_DIR)/3_place.odb
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/early
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the project's own checks
+# of what the command does not measure, on the final layout with the command's own parasitics
+SIGNOFF_OUT = build/signoff/$(DESIGN)-base
+OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve
+signoff: finish
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    CHECK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
 
-# what CI runs: the model, the bench and its mutants, the flow through placement with its checks, equivalence of the
+# what CI runs: the model, the bench with its coverage and mutants, the flow through placement with its checks, equivalence of the
 # placed netlist with the RTL, and the early sign-off on the placed layout
-SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model tools/test_place_checks.py
 	python3 model/gen_cases.py --check
@@ -243,7 +253,7 @@ signoff-function:
 equiv-place: $(FLOW_DIR)/3_place.v
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/3_place.v
 
-CI_STEPS = model-test rtl-lint test signoff-function place-checks check-floorplan equiv-place signoff-early
+CI_STEPS = model-test rtl-lint test test-checks signoff-function place-checks check-floorplan equiv-place signoff-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -593,15 +593,16 @@ reason.
 Floorplan
 =========
 
-The outline is fixed at RTL freeze from the synthesis that sets ``TONE_TRACKERS``. The core is a 4:1 rectangle at
-44% starting utilization::
+The outline was fixed at RTL freeze (commit 85b280f) from the synthesis of the frozen RTL with
+``TONE_TRACKERS`` = 2. The die is a 4:1 rectangle, the core sits inside it by 10 sites (4.60 um) at the short edges
+and 2 rows (5.44 um) at the long edges, and the core area gives 44% starting utilization::
 
     A_core = (A_cells + A_macros) / 0.44
-    W      = 2 * sqrt(A_core)
-    H      = sqrt(A_core) / 2
+    W_die  = 4 * H_die
+    A_core = (W_die - 9.20 um) * (H_die - 10.88 um)
 
-A\ :sub:`cells` is the standard-cell area of that synthesis with scan flip-flops counted. A\ :sub:`macros` follows
-from the kit's abstracts.
+A\ :sub:`cells` is the standard-cell area of that synthesis with every flip-flop counted as its scan twin.
+A\ :sub:`macros` follows from the kit's abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +628,11 @@ from the kit's abstracts.
      - 10
      - 2,213,725
 
-With about 0.42 mm\ :sup:`2` of cells, A\ :sub:`core` is about 5.99 mm\ :sup:`2` and the core about 4,893 by 1,223 um.
-These and all figures below are estimates until RTL freeze.
+With A\ :sub:`cells` = 0.5304 mm\ :sup:`2` (9,265 flip-flops) and A\ :sub:`macros` = 2.2137 mm\ :sup:`2`,
+A\ :sub:`core` comes to 6.236 mm\ :sup:`2`. Rounded to whole rows and sites the core is 10,884 sites by 457 rows
+(5,006.64 by 1,243.04 um, 6.223 mm\ :sup:`2`, 44.09%), and the die is 5,015.84 by 1,253.92 um
+(6.289 mm\ :sup:`2`). The column table below gives the plan's widths; the placed columns take the free width in
+the same proportions.
 
 The macros stand in two rows along the long edges, in five columns that follow the data flow from west to east, with
 a region of logic between columns. Columns are 456, 480 and 684 um wide for the 455.3, 479.78 and 683.1 um macros.

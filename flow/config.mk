@@ -11,6 +11,10 @@ SITE = unithd
 # floorplan
 CORE_UTILIZATION = 44
 ASPECT_RATIO = 4
+# outline fixed at RTL freeze (commit 85b280f): 0.5304 mm2 of standard cells with scan flip-flops counted and
+# 2.2137 mm2 of macros at 44% give a core of 10,884 sites by 457 rows inside a die of 5,015.84 by 1,253.92 um (4:1)
+CORE_SITES = 10884
+CORE_ROWS = 457
 CORE_MARGIN_SITES = 10
 CORE_MARGIN_ROWS = 2
 
@@ -56,7 +60,8 @@ MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 POWER_LAYERS = met1 met4 met5
 PLACE_DENSITY = 0.60
-DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly*
+# and2_0 broke the kit's npc.2 rule beside its neighbours in the GDS (96 markers in the first sign-off run)
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly* sky130_fd_sc_hd__and2_0
 # free sites beside the rotators and the accumulator for the cells that the revisions add
 ROOM_CELLS = u_rotator_a.* u_rotator_b.* u_accumulator.*
 ROOM_PADDING = 2

@@ -76,15 +76,21 @@ def main():
     margin_x = number(settings, "CORE_MARGIN_SITES") * SITE_WIDTH
     margin_y = number(settings, "CORE_MARGIN_ROWS") * ROW_HEIGHT
     core_target = (cell_area + macro_area) / utilization
-    # the die is aspect times as wide as it is high and the core sits inside it by the margins, so the die height h
-    # solves aspect * h^2 - b * h + c = 0
-    b = 2 * margin_x + 2 * aspect * margin_y
-    c = 4 * margin_x * margin_y - core_target
-    die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
-    rows = round((die_height - 2 * margin_y) / ROW_HEIGHT)
+    if "CORE_ROWS" in settings and "CORE_SITES" in settings:
+        # the outline frozen at RTL freeze
+        rows = round(number(settings, "CORE_ROWS"))
+        sites = round(number(settings, "CORE_SITES"))
+    else:
+        # the die is aspect times as wide as it is high and the core sits inside it by the margins, so the die
+        # height h solves aspect * h^2 - b * h + c = 0
+        b = 2 * margin_x + 2 * aspect * margin_y
+        c = 4 * margin_x * margin_y - core_target
+        die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+        rows = round((die_height - 2 * margin_y) / ROW_HEIGHT)
+        die_height = rows * ROW_HEIGHT + 2 * margin_y
+        sites = round((aspect * die_height - 2 * margin_x) / SITE_WIDTH)
     core_height = rows * ROW_HEIGHT
     die_height = core_height + 2 * margin_y
-    sites = round((aspect * die_height - 2 * margin_x) / SITE_WIDTH)
     core_width = sites * SITE_WIDTH
     die_width = core_width + 2 * margin_x
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
@@ -182,6 +188,7 @@ def main():
         "core": [round(v, 3) for v in core],
         "rows": rows,
         "sites": sites,
+        "outline": "frozen" if "CORE_ROWS" in settings else "derived",
         "cell_area_um2": round(cell_area, 1),
         "flip_flops": flops,
         "macro_area_um2": round(macro_area, 1),
@@ -208,7 +215,7 @@ def main():
         "}",
     ]
     Path(args.tcl).write_text("\n".join(lines) + "\n")
-    print(f"cells {cell_area / 1e6:.4f} mm2 ({flops} flip-flops as scan), macros {macro_area / 1e6:.4f} mm2, "
+    print(f"outline {record['outline']}, cells {cell_area / 1e6:.4f} mm2 ({flops} flip-flops as scan), macros {macro_area / 1e6:.4f} mm2, "
           f"die {die_width:.2f} x {die_height:.2f} um, utilization {record['utilization_pct']:.2f}%, "
           f"outer channels {record['outer_channel_um']} um, center channel at least {record['center_channel_um']} um")
 
