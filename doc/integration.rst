@@ -2,7 +2,7 @@
 corr_slice integration notes
 ==============================
 
-corr_slice is a 4:1 strip, about 4,900 by 1,225 um until the outline is fixed at RTL freeze. The chip stacks eight
+corr_slice is a 4:1 strip of 5,015.84 by 1,253.92 um, fixed at RTL freeze. The chip stacks eight
 copies, one per recorded channel, with their long edges abutting. Pins are on the two short edges only. Ports,
 registers and port budgets are given in the corr_slice interface description.
 
@@ -55,8 +55,9 @@ Pins and abutment
      - none
 
 Pin shapes and positions are given by the block's abstract. The long edges carry no pins and no signal wire crosses
-them. Placement rows run the full length of the strip. The number of rows is even, so both long edges end on the
-same ground rail, and neighbouring copies can abut in R0 or MX alike.
+them. Placement rows run the full length of the strip. The core holds 457 rows and sits 5.44 um (two row heights)
+inside the long edges, so the outermost rails (VGND at the south edge, VPWR at the north edge) stay clear of a
+neighbour's, and copies can abut in R0 or MX alike.
 
 Layers
 ======
