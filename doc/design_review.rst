@@ -123,7 +123,7 @@ First review
      - Run-time macro views without that limit for the flow, the constraints' own limit that a register at the pin
        meets, the pins listed as macro pins with that reason, address and mask registers at the pins.
      - sign-off electrical check on the routed layout, flow log without the repair stop
-     - open until the routed layout is checked
+     - fixed: electrical passes in run r05 with the 208 pins held to the constraints' limit
    * - DR-13
      - A delay of 0, 1 or 2,048 samples reads the word being written or a sample not yet written.
      - minor
@@ -142,7 +142,7 @@ First review
      - minor
      - Channel use is planned from the pin positions in the abstracts, with columns 456, 480 and 684 um wide.
      - CI floorplan check of macro orientation and spacing, global-route congestion map in the run record
-     - open until global routing of the synthesized design
+     - fixed: the routed design has no tile over capacity and no router violation (run r03)
    * - DR-16
      - The 190 um center channel needs at least 0.418 mm\ :sup:`2` of cells at 44%, but the outline was to be fixed
        before the tracker count.
@@ -150,21 +150,22 @@ First review
      - The tracker count is set first, the outline follows from that synthesis with scan flip-flops counted, and
        the outer channels give way first.
      - outline derivation in the specification, CI utilization check
-     - open until RTL freeze
+     - fixed: outline fixed at RTL freeze, center channel at least 206 um (runs r02, r05)
    * - DR-17
      - A logic budget of 9.5 ns per stage ignores skew and the derate of the clock tree.
      - minor
      - Budgets of 8.9 ns locally and 8.6 ns across the strip.
      - placed slow-corner timing report in the run record
-     - open until the first placement of the synthesized design
+     - fixed: +0.314 ns at placement (run r02), +0.180 ns signed off (run r05)
    * - DR-18
      - Saturation adds about 2.1 ns after the accumulator adder, and placement to routing loses 0.3 to 0.6 ns, so a
        2 ns reserve at placement misses. The rounding had no reserve.
      - minor
      - At least 2.5 ns of routed setup slack at the accumulator adder and 1 ns at the rotator's table index,
        checked by a script.
-     - script on the routed base, ECO timing of each revision
-     - open, the script is not written yet
+     - script on the routed base (``make reserve``), ECO timing of each revision
+     - fixed for the base: +3.57 ns at the adder and +4.78 ns at the table index (run r05); the revisions are not
+       built yet
    * - DR-19
      - The chip's divider skews ``ctl_clk`` from ``core_clk`` by up to about 0.5 ns, which block timing with aligned
        ideal edges does not see.
@@ -211,7 +212,8 @@ Second review
      - serious
      - Each unit copies its settings at a start and holds them through the flush. A write takes effect at the next
        start.
-     - bench run flush (settings rewritten during the run and the flush)
+     - bench run resets (a control reset in mid-traffic returns FFT_SHIFT and XSHIFT to their reset values while
+       the last frames leave the FFT, and the packets still match the model)
      - fixed
    * - DR-23
      - Records left in the queue when a run stops become the model of the next run, and a run started with an empty

@@ -49,3 +49,23 @@ placed standard cells without taps and macros.
      - 0
      - 63,835 with 2,602 hold buffers
      - 642,786 without taps and fill
+   * - `r04 <r04_first_signoff.rst>`_
+     - e961593
+     - whole sign-off: 27 passed, failed rtl, drc, record
+     - +0.1925
+     - 0
+     - +0.0599
+     - 0
+     - 96 (npc.2)
+     - 63,835
+     - 642,786
+   * - `r05 <r05_signoff.rst>`_
+     - 01d8403
+     - whole sign-off: SIGNOFF PASS
+     - +0.1798
+     - 0
+     - +0.0705
+     - 0
+     - 0
+     - 64,500
+     - 649,601
