@@ -78,3 +78,18 @@ drop take the SRAMs at the 5 mW of the limits. The SRAMs are black boxes to DRC 
 
 Open: the placed size, 64,500 cells against the planned 38,000 (see r01), listed in ``signoff/pending``. Not run:
 the two revisions.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff THREADS=8`` in a fresh clone of commit 01d8403 (33 minutes) built the layout from synthesis, with the
+same DEF and netlist byte for byte, and ran the command and then the project's own checks with the command's own
+parasitics::
+
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed against ``runs/signoff.csv`` (18 figures). With the sign-off parasitics the clock report
+gives core_clk 3.596 to 3.884 ns of insertion delay at the slow corner (skew 0.288 ns, target 0.300 ns) and ctl_clk
+3.440 to 3.573 ns (0.133 ns), and the reserve check gives +3.675 ns at the accumulator adder and +4.908 ns at the
+rotator table index. The core_clk skew at the slow corner has 12 ps left to the target.
+

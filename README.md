@@ -13,7 +13,10 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 
 ## Status
 
-The base revision is **signed off**: the whole sign-off run on the routed layout gave `SIGNOFF PASS corr_slice-base: 29 passed` (run r05), and the project's own checks pass on the same layout. The placed size is larger than planned and stays listed as open in [signoff/pending](signoff/pending).
+The base revision is **signed off**. `make signoff` from a clean checkout of commit 01d8403 rebuilt the layout to
+GDS (the same DEF and netlist as run r05), gave `SIGNOFF PASS corr_slice-base: 30 passed`, and every one of the
+project's own checks passed on that layout (run r05). The placed size is larger than planned and stays listed as
+open in [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit 85b280f; the outline is fixed at 5,015.84 by 1,253.92 um. The two functional revisions
 (rounding and second stepping) are not built yet.
@@ -30,7 +33,7 @@ The RTL is frozen at commit 85b280f; the outline is fixed at 5,015.84 by 1,253.9
 | Pins on the short edges only | west and east only | r05, 01d8403 |
 | Signals on met1 to met4, met5 for power | sign-off routing check passes with met4 as top signal layer | r05, 01d8403 |
 | Static IR drop within 3% per rail, 5 mW per SRAM | 0.59% (an estimate: the SRAMs have typical views only) | r05, 01d8403 |
-| Clock skew 300 ps (the plan's target) | core_clk 0.217 ns at ss with the SRAM clock pins | r05, 01d8403 |
+| Clock skew 300 ps (the plan's target) | core_clk 0.288 ns, ctl_clk 0.133 ns at ss with the SRAM clock pins, sign-off parasitics | r05, 01d8403 |
 | About 38,000 placed cells | 64,500 (TONE_TRACKERS = 2, the nearest setting); open | r01, r05 |
 | Full scan, eight chains, clock gating | 9,265 scan flip-flops on 8 chains, shift simulated through every chain | r05, 01d8403 |
 
