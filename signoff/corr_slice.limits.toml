@@ -69,3 +69,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+# outline fixed at RTL freeze: 5,015.84 by 1,253.92 um, 4:1 at 44% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6289463
