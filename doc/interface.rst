@@ -498,6 +498,29 @@ frames of integrations that are later discarded, but not the dropped flush frame
 ``cfg_irq`` is a control-domain register, high while any STATUS bit in [11:2] is 1 with its IRQ_ENABLE bit set. It
 follows a change of those bits within two control cycles.
 
+Revisions
+---------
+
+The three revisions share the register map and differ only in the fields below. IRQ_ENABLE bits 6 and 7 are
+writable in every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Field
+     - base
+     - round
+     - step2
+   * - CONFIG[7:4]
+     - 0
+     - 1
+     - 2
+   * - STATUS[6] OVF0, STATUS[7] OVF1
+     - read 0, writes ignored
+     - read 0, writes ignored
+     - W1C, set by an add that saturates in bank 0 or bank 1
+
 Tone trackers
 -------------
 

@@ -23,8 +23,27 @@ MASK60 = (1 << 60) - 1
 STATUS_DISCARD = 1 << 3
 STATUS_MODEL_EMPTY = 1 << 4
 STATUS_DELAY_CLAMP = 1 << 5
+STATUS_OVF0 = 1 << 6
+STATUS_OVF1 = 1 << 7
 STATUS_TONE_READY = 1 << 10
 STATUS_SPEC_DONE = 1 << 11
+
+
+# revisions
+
+@dataclass(frozen=True)
+class Revision:
+    name: str
+    rounding: bool
+    saturate: bool
+    code: int
+
+
+REVISIONS = {
+    "base": Revision("base", rounding=False, saturate=False, code=0),
+    "round": Revision("round", rounding=True, saturate=False, code=1),
+    "step2": Revision("step2", rounding=True, saturate=True, code=2),
+}
 
 
 def round_half_away(value):
@@ -406,14 +425,17 @@ class RunResult:
     status: int
     front: FrontEnd
     overflow: list
+    bank: int
 
 
-def run(samples, records, settings, trackers=TONE_TRACKERS, rounding=False, saturate=False):
+def run(samples, records, settings, trackers=TONE_TRACKERS, revision="base", bank=0):
     """Model one run: a start, the accepted beats, then a stop and its flush.
 
-    Every record must have been pushed before the segment that follows it ends.
+    Every record must have been pushed before the segment that follows it ends. ``bank`` is the bank pointer at
+    the start, and the result gives it after the flush. No integration may be lost to an overrun.
     """
-    front = front_end(samples, records, rounding)
+    features = REVISIONS[revision]
+    front = front_end(samples, records, features.rounding)
     beats = len(samples)
 
     # trackers
@@ -436,23 +458,23 @@ def run(samples, records, settings, trackers=TONE_TRACKERS, rounding=False, satu
                     for s in range(STATIONS)]
         frames.append(cross_product(channels[0], channels[1], settings.xshift & 0x1F))
 
-    # integrations
+    # integrations, the unfinished last one included: its adds reach the bank before the flush discards it
     per_integration = settings.frames_per_integration()
     packets = []
-    overflow = []
-    for first in range(0, len(frames) - per_integration + 1, per_integration):
+    overflow = [False] * 2
+    for first in range(0, len(frames), per_integration):
         total = list(frames[first])
-        saturated = False
         for products in frames[first + 1:first + per_integration]:
             updated = []
             for (re_total, im_total), (re_value, im_value) in zip(total, products):
-                re_sum, re_flag = accumulate(re_total, re_value, saturate)
-                im_sum, im_flag = accumulate(im_total, im_value, saturate)
-                saturated |= re_flag or im_flag
+                re_sum, re_flag = accumulate(re_total, re_value, features.saturate)
+                im_sum, im_flag = accumulate(im_total, im_value, features.saturate)
+                overflow[bank] |= re_flag or im_flag
                 updated.append((re_sum, im_sum))
             total = updated
-        packets.append(total)
-        overflow.append(saturated)
+        if first + per_integration <= len(frames):
+            packets.append(total)
+            bank ^= 1
     discarded = len(frames) % per_integration != 0
 
     status = 0
@@ -462,8 +484,12 @@ def run(samples, records, settings, trackers=TONE_TRACKERS, rounding=False, satu
         status |= STATUS_MODEL_EMPTY
     if front.delay_clamp:
         status |= STATUS_DELAY_CLAMP
+    if overflow[0]:
+        status |= STATUS_OVF0
+    if overflow[1]:
+        status |= STATUS_OVF1
     if any(result for station in tones for result in station):
         status |= STATUS_TONE_READY
     if packets:
         status |= STATUS_SPEC_DONE
-    return RunResult(packets, tones, len(frames), discarded, status, front, overflow)
+    return RunResult(packets, tones, len(frames), discarded, status, front, overflow, bank)

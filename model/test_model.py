@@ -124,9 +124,11 @@ def test_full_scale_product_fits():
     wrapping = phases[3]
     result = cm.run(wrapping.samples, wrapping.records, wrapping.settings)
     assert result.packets[0][4] == (cm.signed(2 * 2147352578, 32), 0)
-    saturated = cm.run(wrapping.samples, wrapping.records, wrapping.settings, saturate=True)
+    assert result.overflow == [False, False]
+    saturated = cm.run(wrapping.samples, wrapping.records, wrapping.settings, revision="step2")
     assert saturated.packets[0][4] == ((1 << 31) - 1, 0)
-    assert saturated.overflow[0]
+    assert saturated.overflow == [True, True]
+    assert saturated.status & (cm.STATUS_OVF0 | cm.STATUS_OVF1) == cm.STATUS_OVF0 | cm.STATUS_OVF1
 
 
 def test_cross_product_shift_rounds():
@@ -340,11 +342,12 @@ def test_integrations_and_flush():
     assert result.packets[1] == summed
 
 
-def test_generated_cases_are_current():
+@pytest.mark.parametrize("revision", list(cm.REVISIONS))
+def test_generated_cases_are_current(revision):
     for name, build in gen_cases.CASES.items():
-        rendered = gen_cases.render(name, build(), cm.TRACKERS_MAX)
+        rendered = gen_cases.render(name, build(), cm.TRACKERS_MAX, revision)
         for key, text in rendered.items():
-            path = gen_cases.CASES_DIR / name / f"{key}.hex"
+            path = gen_cases.case_folder(name, revision) / f"{key}.hex"
             assert path.exists(), path
             written = path.read_text().splitlines()
             wanted = text.splitlines()
@@ -361,3 +364,112 @@ def test_trackers_parameter(trackers):
     full = cm.run(phase.samples, phase.records, phase.settings, trackers=4)
     same = result.tones[0] == full.tones[0][:trackers] and result.tones[1] == full.tones[1][:trackers]
     assert same, "a tracker result depends on the tracker count"
+
+
+# revisions
+
+def test_revision_codes():
+    assert [(name, cm.REVISIONS[name].code) for name in cm.REVISIONS] == [("base", 0), ("round", 1), ("step2", 2)]
+    assert not cm.REVISIONS["base"].rounding and not cm.REVISIONS["base"].saturate
+    assert cm.REVISIONS["round"].rounding and not cm.REVISIONS["round"].saturate
+    assert cm.REVISIONS["step2"].rounding and cm.REVISIONS["step2"].saturate
+
+
+def test_rounding_offset_at_load_matches_rounded_index():
+    # half a step added to the loaded phase, then truncated, is the rounded index of the true phase
+    rng = np.random.default_rng(17)
+    for _ in range(20):
+        model = cm.StationModel(delay=2, phase=int(rng.integers(0, 1 << 32)),
+                                rate=int(rng.integers(-(1 << 59), 1 << 59)), accel=int(rng.integers(-32768, 32768)))
+        phi, rate, accel = cm.phase_start(model)
+        offset = (phi + (1 << 51)) & cm.MASK60
+        for steps in rng.integers(0, 1 << 40, 50).tolist():
+            true_phase = cm.phase_after(phi, rate, accel, steps)[0]
+            carried = cm.phase_after(offset, rate, accel, steps)[0]
+            assert cm.rotator_index(carried) == cm.rotator_index(true_phase, rounding=True)
+
+
+def mean_phase_error(results, true_phase):
+    errors = [((math.atan2(value_q, value_i) / (2 * math.pi) - true_phase / 2 ** 32 + 0.5) % 1.0 - 0.5) * 256
+              for value_i, value_q, _ in results]
+    return sum(errors) / len(errors)
+
+
+def test_bias_case_mean_phase_error():
+    phase = gen_cases.case_bias()[0]
+    assert phase.meta_extra == list(gen_cases.BIAS_TRUE_PHASES)
+    results = {revision: cm.run(phase.samples, phase.records, phase.settings, trackers=4, revision=revision)
+               for revision in cm.REVISIONS}
+    for station in range(cm.STATIONS):
+        assert phase.settings.freq[station][0] == 0
+        base = mean_phase_error(results["base"].tones[station][0], phase.meta_extra[station])
+        rounded = mean_phase_error(results["round"].tones[station][0], phase.meta_extra[station])
+        assert len(results["base"].tones[station][0]) == 31
+        assert 0.4 < base < 0.6, base
+        assert abs(rounded) < 0.05, rounded
+        assert 0.4 < base - rounded < 0.6
+    assert results["base"].packets != results["round"].packets
+    assert results["round"].packets == results["step2"].packets
+    assert results["round"].tones == results["step2"].tones
+    assert results["step2"].overflow == [False, False]
+
+
+def test_overflow_case_saturates_one_bank_up_and_down():
+    limit_high, limit_low = (1 << 31) - 1, -(1 << 31)
+    phases = gen_cases.case_overflow()
+    bank = 0
+    expected_banks = [0, 0, 1]
+    for phase, flagged in zip(phases, expected_banks):
+        base = cm.run(phase.samples, phase.records, phase.settings, revision="base", bank=bank)
+        step2 = cm.run(phase.samples, phase.records, phase.settings, revision="step2", bank=bank)
+        assert len(step2.packets) == 2 and not step2.discarded
+        assert step2.bank == bank == 0
+        assert base.overflow == [False, False]
+        assert step2.overflow == [flagged == 0, flagged == 1]
+        wanted = cm.STATUS_OVF0 if flagged == 0 else cm.STATUS_OVF1
+        assert step2.status & (cm.STATUS_OVF0 | cm.STATUS_OVF1) == wanted
+        assert base.status | wanted == step2.status
+
+        # the flagged bank reaches a limit, the other stays inside and matches the wrapping sum
+        saturated = step2.packets[flagged]
+        values = [part for channel in saturated for part in channel]
+        assert limit_high in values or limit_low in values
+        assert saturated != base.packets[flagged]
+        inside = step2.packets[1 - flagged]
+        assert inside == base.packets[1 - flagged]
+        assert all(limit_low < part < limit_high for channel in inside for part in channel)
+        bank = step2.bank
+
+    # bank 0 up and down at the tone's channel, both ways on each part over the first two phases
+    first = cm.run(phases[0].samples, phases[0].records, phases[0].settings, revision="step2")
+    second = cm.run(phases[1].samples, phases[1].records, phases[1].settings, revision="step2")
+    assert first.packets[0][20] == (limit_high, limit_low)
+    assert second.packets[0][256 - 37] == (limit_low, limit_high)
+
+
+def test_discarded_integration_sets_overflow():
+    phase = gen_cases.case_overflow()[0]
+    cut = phase.samples[:9 * cm.FRAME]
+    result = cm.run(cut, phase.records, phase.settings, revision="step2")
+    assert result.packets == [] and result.discarded and result.frames == 9
+    assert result.overflow == [True, False]
+    assert result.status & cm.STATUS_DISCARD and result.status & cm.STATUS_OVF0
+    assert result.bank == 0
+
+
+def test_bank_pointer_carries_over_phases():
+    phase = gen_cases.case_overflow()[2]
+    from_bank_1 = cm.run(phase.samples, phase.records, phase.settings, revision="step2", bank=1)
+    assert from_bank_1.overflow == [True, False]
+    assert from_bank_1.bank == 1
+
+
+@pytest.mark.parametrize("name", ["workload", "segments", "tones", "integ", "flush"])
+def test_saturation_changes_nothing_inside_the_range(name):
+    bank = 0
+    for phase in gen_cases.CASES[name]():
+        rounded = cm.run(phase.samples, phase.records, phase.settings, trackers=4, revision="round", bank=bank)
+        step2 = cm.run(phase.samples, phase.records, phase.settings, trackers=4, revision="step2", bank=bank)
+        assert step2.packets == rounded.packets and step2.tones == rounded.tones
+        assert step2.status == rounded.status and step2.overflow == [False, False]
+        bank = step2.bank

@@ -1,0 +1,40 @@
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
+@@ -197,7 +197,7 @@
+         INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
+         TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
+         IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
+-        CONFIG[11:2]: reg_rdata = {24'd0, 4'd0, 4'(TONE_TRACKERS)};
++        CONFIG[11:2]: reg_rdata = {24'd0, 4'd1, 4'(TONE_TRACKERS)};
+         STATUS[11:2]: reg_rdata = {20'd0, status};
+         QUEUE[11:2]: reg_rdata = {11'd0, queue_count, 4'd0, queue_tail, 4'd0, queue_head};
+         OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;
+--- a/rtl/model_sequencer.sv
++++ b/rtl/model_sequencer.sv
+@@ -212,11 +212,16 @@
+     end
+   end
+ 
++  // Half a table step is added to the phase as it enters its shadow register and is carried by every later step of
++  // the rotator, so the rotator's truncated table index is the rounded one. The adder stays out of the one-cycle
++  // phase loop and out of the table path.
++  localparam logic [31:0] HALF_STEP = 32'h0080_0000;
++
+   always_ff @(posedge word_clk[2] or negedge rst_n) begin
+     if (!rst_n) begin
+       shadow_phase_a <= '0;
+     end else begin
+-      shadow_phase_a <= ram_p1_rdata;
++      shadow_phase_a <= ram_p1_rdata + HALF_STEP;
+     end
+   end
+ 
+@@ -258,7 +263,7 @@
+     if (!rst_n) begin
+       shadow_phase_b <= '0;
+     end else begin
+-      shadow_phase_b <= ram_p1_rdata;
++      shadow_phase_b <= ram_p1_rdata + HALF_STEP;
+     end
+   end
+ 
