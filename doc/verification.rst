@@ -6,6 +6,29 @@ specification and knows nothing of the RTL's timing. The model produces the expe
 each case in ``tests/cases/``. The top-level testbench ``tb/corr_slice_tb.sv`` drives the ports only, compares every
 packet and tone result with the model, and checks the port rules of the interface description in every cycle.
 
+One bench serves the three revisions. After reset it reads the revision field CONFIG[7:4] and takes the expected
+results from the folder of that revision, as in the table below. The stimulus is the same in every folder. A
+revision field other than 0, 1 or 2 fails every run, and so does a missing case folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - CONFIG[7:4]
+     - Expected results
+   * - base
+     - 0
+     - ``tests/cases/<case>/``
+   * - round
+     - 1
+     - ``tests/cases/round/<case>/``
+   * - step2
+     - 2
+     - ``tests/cases/step2/<case>/``
+
+At the end of every phase the bench compares STATUS with the model, OVF0 and OVF1 included, and fails an OVF bit
+that is set in base or round. CONFIG must read back the revision and the tracker count after a write to it.
+
 Top-level runs
 --------------
 
@@ -23,7 +46,11 @@ Top-level runs
        and acceleration.
    * - tones
      - Every tone tracker, results read over AXI4-Lite in every interval, reads across a buffer swap at every cycle
-       offset.
+       offset. The run then plays the bias case, a steady tone on each station at the full input rate, and reads
+       every tracker after each of its 31 intervals. Tracker 0 of each station has FREQ 0, so the phase of its
+       result is the mean phase of the rotated tone. The mean phase error against the true phase of the case is
+       printed in table steps (1/256 turn) and must lie between 0.35 and 0.65 steps in base and within 0.15 steps
+       of zero in round and step2.
    * - axil
      - Requests that meet on one address or resource, write strobes, unmapped and read-only addresses, refused writes,
        a push into a full queue, interrupts, a status bit set in the cycle of its clear.
@@ -42,7 +69,15 @@ Top-level runs
    * - flush, integ, fullscale
      - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
        saturation of the FFT and the cross product at full scale, including a negative saturation in FFT stage 5.
-       Every phase ends by clearing each sticky status bit alone and reading it back.
+       Every phase ends by clearing each sticky status bit alone and reading it back. In step2 the two-frame
+       integration of full-scale products saturates and sets both OVF bits.
+   * - overflow
+     - Three phases of two integrations of 10 frames, in which the sums of one channel leave the 32-bit range
+       upwards and downwards in one bank while the other bank stays inside (bank 0 in the first two phases and
+       bank 1 in the third). In step2 the packets hold the saturated values, STATUS shows the OVF bit of that bank
+       alone, the bit clears when 1 is written to it and reads 0, and the next phase on the same bank sets it
+       again. IRQ_ENABLE holds both OVF bits, so ``cfg_irq`` must follow the bit and fall after the clear. In base
+       and round the sums wrap as the model gives them, and both OVF bits and ``cfg_irq`` stay 0.
 
 The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle.
 
@@ -73,8 +108,14 @@ These were found by the checks' authors or by reasoning and are not covered:
 - Blocking core-target requests on the early reset stage alone behaves the same at the ports as blocking on both
   stages.
 - The 0.3 ns phase window between the clock pins is not simulated.
-- The tones run feeds a beat every eight cycles, so that every tracker can be read in every interval. The other
-  runs feed samples at the full rate.
+- The tones case is fed a beat every eight cycles, so that every tracker can be read in every interval. The bias
+  case and the other runs feed samples at the full rate.
+- A clear of OVF in the same cycle as a saturating add is not swept at the top level. The overflow case saturates
+  its bank in the adds of several frames, so a single add that meets a clear would not change what the bench reads.
+- No case saturates an integration that a flush then discards. The model's tests cover the OVF bit of such an
+  integration.
+- The bias check holds only for tones near 45 and 225 degrees, where the rotator's output rounding changes the
+  magnitude of a result and not its phase. At other phases that offset moves the mean by up to half a step.
 - The scan shift simulation has no delays.
 - Two mutants cannot be reached by a test: the delay buffer's write mask, which is constant, held at that constant,
   and an inverted clock at a clock gate whose register loads data that is stable on both edges.

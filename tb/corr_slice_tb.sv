@@ -34,6 +34,18 @@ module corr_slice_tb;
   localparam int TONE_READY = 10;
   localparam int SPEC_DONE = 11;
   localparam logic [31:0] STICKY = 32'h0000_0FFC;
+  localparam logic [31:0] OVF_BITS = 32'h0000_00C0;
+
+  // revisions, from CONFIG[7:4]
+  localparam int BASE = 0;
+  localparam int ROUND = 1;
+  localparam int STEP2 = 2;
+
+  // mean tone phase error in table steps: half a step when the index is truncated, none when it is rounded
+  localparam real TRUNCATED_BIAS_LOW = 0.35;
+  localparam real TRUNCATED_BIAS_HIGH = 0.65;
+  localparam real ROUNDED_BIAS_LIMIT = 0.15;
+  localparam real TWO_PI = 6.283185307179586;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -227,6 +239,9 @@ module corr_slice_tb;
   int phase_first_packet [MAX_PHASES];
   int phase_first_tone [MAX_PHASES];
   int tracker_count = 0;
+  int revision = BASE;
+  string revision_name = "base";
+  string case_root = "tests/cases/";
 
   // RES_Q and RES_SEQ are hold registers in the control domain, so of the tracker words only a present RES_I counts
   function automatic bit core_target(input logic [11:0] address);
@@ -532,10 +547,17 @@ module corr_slice_tb;
   logic [31:0] overrun_count_before = '0;
   int          overruns_expected = 0;
   int          hook = 0;
+  logic [31:0] last_status = '0;
 
   localparam int HOOK_NONE = 0;
   localparam int HOOK_TONES = 1;
   localparam int HOOK_SET_WINS = 2;
+  localparam int HOOK_BIAS = 3;
+
+  // tone phase error of tracker 0, in turns, for the bias case
+  longint bias_truth [2];
+  real    bias_sum [2];
+  int     bias_count [2];
 
   // tone reads around a swap, by beat parity
   localparam int MAX_INTERVALS = 4096;
@@ -589,8 +611,9 @@ module corr_slice_tb;
       int beats;
       int packets;
       int tones;
-      folder = {"tests/cases/", name, "/"};
-      foreach (meta_words[i]) meta_words[i] = '0;
+      folder = {case_root, name, "/"};
+      // a word that meta.hex lacks reads as all ones
+      foreach (meta_words[i]) meta_words[i] = '1;
       if (!file_exists({folder, "meta.hex"})) begin
         fail({"no case files in ", folder});
         return;
@@ -892,10 +915,30 @@ module corr_slice_tb;
       sink_on = 1'b1;
       read_word(ADDR_CONFIG, value);
       tracker_count = value[3:0];
-      if (value !== {24'd0, 4'd0, value[3:0]} || tracker_count < 2 || tracker_count > 4) begin
+      if (value !== {24'd0, value[7:4], value[3:0]} || tracker_count < 2 || tracker_count > 4) begin
         fail($sformatf("CONFIG reads %08x", value));
         if (tracker_count < 1 || tracker_count > 4) tracker_count = 1;
       end
+      revision = value[7:4];
+      case (revision)
+        BASE: begin
+          revision_name = "base";
+          case_root = "tests/cases/";
+        end
+        ROUND: begin
+          revision_name = "round";
+          case_root = "tests/cases/round/";
+        end
+        STEP2: begin
+          revision_name = "step2";
+          case_root = "tests/cases/step2/";
+        end
+        default: begin
+          fail($sformatf("CONFIG reads %08x, revision %0d is none of base, round and step2", value, value[7:4]));
+          finish_run();
+        end
+      endcase
+      $display("revision %s, %0d trackers per station", revision_name, tracker_count);
     endtask
 
     static task wait_idle();
@@ -1062,7 +1105,11 @@ module corr_slice_tb;
       expected_status[DISCARD] = discarded != 0;
       // WAIT_MODEL is defined only between a start and the first record, so it is not judged in idle
       if ((status & 32'h0000_0EFF) !== expected_status) fail($sformatf("STATUS reads %08x, expected %08x", status, expected_status));
+      if (revision != STEP2 && (status & OVF_BITS) != 0) fail($sformatf("STATUS reads %08x, an OVF bit in revision %s", status, revision_name));
+      last_status = status;
+      if (irq_enable_shadow != '0) expect_irq(status);
       clear_sticky_bits(status);
+      if (irq_enable_shadow != '0) expect_irq(32'h0);
       expect_word(ADDR_FRAME_COUNT, frames, "FRAME_COUNT");
       expect_word(ADDR_SPEC_COUNT, spec_count_before + packets_received, "SPEC_COUNT");
       expect_word(ADDR_DISCARD_COUNT, discard_count_before + discarded, "DISCARD_COUNT");
@@ -1073,6 +1120,13 @@ module corr_slice_tb;
       check_tone_results(phase, beats);
       if (failed_packets > 0) fail($sformatf("%0d packets differ from the model", failed_packets));
       failed_packets = 0;
+    endtask
+
+    static task expect_irq(input logic [31:0] status);
+      ctl_tick(3);
+      if (cfg_irq !== |(status & irq_enable_shadow)) begin
+        fail($sformatf("cfg_irq is %b with STATUS %08x and IRQ_ENABLE %08x", cfg_irq, status, irq_enable_shadow));
+      end
     endtask
 
     // each sticky bit that is set clears alone, and the others stay
@@ -1100,6 +1154,7 @@ module corr_slice_tb;
       case (hook)
         HOOK_TONES: tone_reads(phase, beats);
         HOOK_SET_WINS: set_wins_sweep();
+        HOOK_BIAS: bias_reads(phase, beats);
         default: ;
       endcase
       wait_beats(beats);
@@ -1189,6 +1244,58 @@ module corr_slice_tb;
                        tone_word(phase, sequence_number - 1, station, tracker, 0), tone_word(phase, sequence_number - 1, station, tracker, 1)));
       end
     endfunction
+
+    // every tracker after each interval. Tracker 0 has FREQ 0, so its result has the mean phase of the rotated tone.
+    static task bias_reads(input int phase, input int beats);
+      int interval;
+      int later_first;
+      int later_beat;
+      int mismatches;
+      int late;
+      real error;
+      logic [31:0] value_i;
+      logic [31:0] value_q;
+      logic [31:0] sequence_number;
+      interval = phase_interval(phase);
+      later_first = (first_real_beat(phase, 0) > first_real_beat(phase, 1)) ? first_real_beat(phase, 0) : first_real_beat(phase, 1);
+      mismatches = 0;
+      late = 0;
+      for (int s = 0; s < 2; s++) begin
+        bias_sum[s] = 0.0;
+        bias_count[s] = 0;
+      end
+      for (int index = 1; index <= phase_rows[phase]; index++) begin
+        later_beat = later_first + index * interval - 1;
+        if (later_beat + 2 >= beats) break;
+        while (beats_accepted <= later_beat + 2) tick();
+        tick(24);
+        for (int s = 0; s < 2; s++) begin
+          for (int t = 0; t < tracker_count; t++) begin
+            read_word(tracker_address(s, t, 1), value_i);
+            read_word(tracker_address(s, t, 2), value_q);
+            read_word(tracker_address(s, t, 3), sequence_number);
+            if (sequence_number != index) begin
+              if (late++ == 0) fail($sformatf("tracker %0d/%0d read SEQ %0d after interval %0d", s, t, sequence_number, index));
+              continue;
+            end
+            if (value_i !== tone_word(phase, index - 1, s, t, 0) || value_q !== tone_word(phase, index - 1, s, t, 1)) begin
+              if (mismatches++ == 0) begin
+                fail($sformatf("tracker %0d/%0d SEQ %0d: I %08x Q %08x, expected %08x %08x", s, t, index, value_i, value_q,
+                               tone_word(phase, index - 1, s, t, 0), tone_word(phase, index - 1, s, t, 1)));
+              end
+            end
+            if (t == 0) begin
+              error = $atan2(real'($signed(value_q)), real'($signed(value_i))) / TWO_PI - real'(bias_truth[s]) / 4294967296.0;
+              error -= $floor(error + 0.5);
+              bias_sum[s] += error;
+              bias_count[s]++;
+            end
+          end
+        end
+      end
+      if (mismatches > 1) fail($sformatf("%0d tone results differ from the model", mismatches));
+      if (late > 1) fail($sformatf("%0d tone reads found another interval than the one just completed", late));
+    endtask
 
     // a sticky bit set and cleared in one cycle: the release of a packet's last beat sweeps across the clear
     static task set_wins_sweep();
@@ -1687,6 +1794,82 @@ module corr_slice_tb;
       hook = HOOK_NONE;
       source_gap_one = -1;
       source_spacing = 0;
+
+      run_bias();
+    endtask
+
+    // the mean phase error of a steady tone shows whether the rotator's table index is truncated or rounded
+    static task run_bias();
+      real mean [2];
+      step = "bias case";
+      load_case("bias");
+      if (phase_count != 1) begin
+        fail($sformatf("the bias case has %0d phases, expected 1", phase_count));
+        return;
+      end
+      for (int s = 0; s < 2; s++) begin
+        bias_truth[s] = longint'(meta_words[1 + 9 * phase_count + s]);
+        if (meta_words[1 + 9 * phase_count + s] == 32'hFFFF_FFFF) fail($sformatf("the bias case gives no true phase for station %0d", s));
+        if (phase_setting(0, tracker_address(s, 0, 0), 32'h0) != 32'h0) fail($sformatf("the bias case sets FREQ of tracker %0d/0", s));
+      end
+
+      hook = HOOK_BIAS;
+      run_phase(0);
+      hook = HOOK_NONE;
+      step = "bias measurement";
+
+      for (int s = 0; s < 2; s++) begin
+        mean[s] = (bias_count[s] > 0) ? 256.0 * bias_sum[s] / bias_count[s] : 0.0;
+        if (bias_count[s] == 0 || bias_count[s] != phase_rows[0]) begin
+          fail($sformatf("%0d of %0d results of tracker %0d/0 were measured", bias_count[s], phase_rows[0], s));
+        end
+      end
+      $display("tone phase bias, revision %s: station A %.3f steps (%.3f degrees), station B %.3f steps (%.3f degrees), %0d results each",
+               revision_name, mean[0], mean[0] * 360.0 / 256.0, mean[1], mean[1] * 360.0 / 256.0, bias_count[0]);
+      for (int s = 0; s < 2; s++) begin
+        if (revision == BASE && (mean[s] < TRUNCATED_BIAS_LOW || mean[s] > TRUNCATED_BIAS_HIGH)) begin
+          fail($sformatf("tone phase bias of station %0d is %.3f steps, expected %.2f to %.2f with the truncated index", s, mean[s],
+                         TRUNCATED_BIAS_LOW, TRUNCATED_BIAS_HIGH));
+        end else if (revision != BASE && (mean[s] < -ROUNDED_BIAS_LIMIT || mean[s] > ROUNDED_BIAS_LIMIT)) begin
+          fail($sformatf("tone phase bias of station %0d is %.3f steps, expected within %.2f of zero with the rounded index", s, mean[s],
+                         ROUNDED_BIAS_LIMIT));
+        end
+      end
+    endtask
+
+    // one bank leaves the 32-bit range in each phase, and its OVF bit must come back after a clear
+    static task run_overflow();
+      logic [31:0] expected;
+      bit cleared [2];
+      bit again [2];
+      int sets [2];
+      bench_start();
+      load_case("overflow");
+      write_word(ADDR_IRQ_ENABLE, OVF_BITS);
+      cleared = '{1'b0, 1'b0};
+      again = '{1'b0, 1'b0};
+      sets = '{0, 0};
+      for (int phase = 0; phase < phase_count; phase++) begin
+        step = $sformatf("phase %0d of the overflow case", phase);
+        expected = phase_status[phase] & OVF_BITS;
+        if (revision == STEP2 && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
+          fail($sformatf("phase %0d of the overflow case expects OVF bits %b in step2, not those of one bank", phase, expected[OVF1:OVF0]));
+        end else if (revision != STEP2 && expected != 0) begin
+          fail($sformatf("phase %0d of the overflow case expects OVF bits %b in revision %s", phase, expected[OVF1:OVF0], revision_name));
+        end
+        run_phase(phase);
+
+        // phase_finish has compared STATUS with the case, then cleared each set bit alone and read it back as 0
+        for (int bank = 0; bank < 2; bank++) begin
+          if (last_status[OVF0 + bank]) begin
+            sets[bank]++;
+            if (cleared[bank]) again[bank] = 1'b1;
+            cleared[bank] = 1'b1;
+          end
+        end
+      end
+      $display("OVF0 set in %0d and OVF1 in %0d of %0d phases, revision %s", sets[0], sets[1], phase_count, revision_name);
+      if (revision == STEP2 && !again[0] && !again[1]) fail("no OVF bit was set again by a later integration after its clear");
     endtask
 
     // AXI4-Lite accesses that meet on one address or resource
@@ -1826,7 +2009,7 @@ module corr_slice_tb;
 
       step = "read-only registers";
       write_word(ADDR_CONFIG, 32'hFFFF_FFFF);
-      expect_word(ADDR_CONFIG, tracker_count, "CONFIG after a write");
+      expect_word(ADDR_CONFIG, {24'd0, 4'(revision), 4'(tracker_count)}, "CONFIG after a write");
       write_word(ADDR_QUEUE, 32'hFFFF_FFFF);
       expect_word(ADDR_QUEUE, 32'h0, "QUEUE after a write");
       write_word(ADDR_SPEC_COUNT, 32'hFFFF_FFFF);
@@ -2123,6 +2306,7 @@ module corr_slice_tb;
       "flush": bench::run_case("flush");
       "integ": bench::run_case("integ");
       "fullscale": bench::run_case("fullscale");
+      "overflow": bench::run_overflow();
       default: known = 1'b0;
     endcase
     if (!known) fail({"unknown test '", test_name, "'"});
