@@ -10,9 +10,10 @@ set stream_clock core_clk
 set control_clock ctl_clk
 source [file join [file dirname [info script]] common.sdc]
 
-# scan_en and test_mode are static in both sign-off modes. Here they are timed as core_clk inputs with the sample
-# stream's budget, so that their endpoints are constrained and the flow sizes the scan enable's buffer tree.
-set_input_delay {*}[at_mean_arrival $stream_clock] -max 4.4 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are static in both sign-off modes. Here they are timed as core_clk inputs over a whole
+# cycle, so that their endpoints are constrained and the flow sizes their buffer trees. With the sample stream's
+# 4.4 ns the repair had deepened the scan enable's tree to 27 levels.
+set_input_delay {*}[at_mean_arrival $stream_clock] -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival $stream_clock] -min 0.0 [get_ports {scan_en test_mode}]
 
 # revision reserve

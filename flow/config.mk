@@ -6,6 +6,9 @@ SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SC_LIB_SLOW = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+# slew limit at the SRAM data and control inputs in the macros' own 10-90% measure: the specification's 0.20 ns,
+# less a margin for the difference between the flow's extraction and sign-off's
+SRAM_PIN_SLEW = 0.18
 SITE = unithd
 
 # floorplan
@@ -60,8 +63,10 @@ MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 POWER_LAYERS = met1 met4 met5
 PLACE_DENSITY = 0.60
-# and2_0 broke the kit's npc.2 rule beside its neighbours in the GDS (96 markers in the first sign-off run)
-DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly* sky130_fd_sc_hd__and2_0
+# and2_0 broke the kit's npc.2 rule beside its neighbours in the GDS (96 markers in the first sign-off run). The
+# dlygate4sd delay cells serve hold repair: in their place the repair strung up to ten clkbuf_1 on one crossing
+# between the clocks.
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly* sky130_fd_sc_hd__and2_0
 # free sites beside the rotators and the accumulator for the cells that the revisions add
 ROOM_CELLS = u_rotator_a.* u_rotator_b.* u_accumulator.*
 ROOM_PADDING = 2

@@ -8,8 +8,9 @@ GATE_AREA = "0.06"
 
 
 # The kit's Liberty limits the address and mask pins to 0.04 ns, which no cell meets at the slow corner, so repair
-# would stop there. The copy drops that limit and the constraints set their own.
-def relax_liberty(text):
+# would stop there. The copy gives every data and control input the design's own limit instead, so that repair
+# sizes the drivers of all of them.
+def relax_liberty(text, limit):
     out = []
     group = None
     dropped = 0
@@ -17,6 +18,11 @@ def relax_liberty(text):
         start = re.match(r"\s*(bus|pin)\s*\(\s*([A-Za-z_]\w*)", line)
         if start:
             group = start.group(2)
+            out.append(line)
+            if re.match(r"(addr|wmask|din|csb|web)\d", group):
+                indent = re.match(r"\s*", line).group(0)
+                out.append(f"{indent}    max_transition : {limit};\n")
+            continue
         if group and re.match(r"(addr|wmask)\d", group) and re.match(r"\s*max_transition\s*:", line):
             dropped += 1
             continue
@@ -46,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sram-dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pin-slew", required=True)
     parser.add_argument("macros", nargs="+")
     args = parser.parse_args()
 
@@ -57,7 +64,7 @@ def main():
         if len(libs) != 1 or not lef.is_file():
             sys.exit(f"make_views: expected one typical Liberty and one LEF for {macro}")
 
-        text, dropped = relax_liberty(libs[0].read_text())
+        text, dropped = relax_liberty(libs[0].read_text(), args.pin_slew)
         if dropped == 0:
             sys.exit(f"make_views: no address or mask limit found in {libs[0]}")
         Path(out, f"{macro}.lib").write_text(text)
@@ -66,7 +73,7 @@ def main():
         if added == 0:
             sys.exit(f"make_views: no input pin found in {lef}")
         Path(out, f"{macro}.lef").write_text(text)
-        print(f"{macro}: {dropped} pin limits dropped, {added} input pins given a gate area")
+        print(f"{macro}: {dropped} pin limits replaced by {args.pin_slew} ns, {added} input pins given a gate area")
 
 
 if __name__ == "__main__":

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
+import os
 import re
 from pathlib import Path
 
 CASES = Path(__file__).resolve().parent / "cases"
 CELL = "sky130_fd_sc_hd__"
 NOTE = "written by tests/make_check_cases.py"
+SRAM = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+SRAM_LEF = Path(os.environ["PDK_ROOT"], "sky130A/libs.ref/sky130_sram_macros/lef", f"{SRAM}.lef")
 
 
 def scan_netlist(stuck_chain):
@@ -58,8 +61,10 @@ def scan_netlist(stuck_chain):
 class Layout:
     """A small placed DEF: cells by name, master and place, nets by their pins."""
 
-    def __init__(self, design):
+    def __init__(self, design, width=400000, height=200000):
         self.design = design
+        self.width = width
+        self.height = height
         self.components = []
         self.pins = []
         self.nets = {}
@@ -67,8 +72,11 @@ class Layout:
     def cell(self, name, master, x, y):
         self.components.append((name, CELL + master, x, y))
 
+    def macro(self, name, master, x, y):
+        self.components.append((name, master, x, y))
+
     def port(self, name, direction, y):
-        x = 0 if direction == "INPUT" else 400000
+        x = 0 if direction == "INPUT" else self.width
         self.pins.append((name, direction, x, y))
         self.connect(name, "PIN", name)
 
@@ -78,7 +86,7 @@ class Layout:
     def text(self):
         escape = lambda name: name.replace("[", "\\[").replace("]", "\\]")
         lines = [f"# {NOTE}", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {self.design} ;",
-                 "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 400000 200000 ) ;", ""]
+                 "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {self.width} {self.height} ) ;", ""]
         lines.append(f"COMPONENTS {len(self.components)} ;")
         for name, master, x, y in self.components:
             lines.append(f"    - {escape(name)} {master} + PLACED ( {x} {y} ) N ;")
@@ -190,6 +198,88 @@ def reserve_layout():
     return layout.text()
 
 
+def sram_pins():
+    """The macro's outline and the centre of the first shape of each input pin, in nm from its origin."""
+    text = SRAM_LEF.read_text()
+    width, height = (round(float(size) * 1000) for size in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", text).groups())
+    pins = {}
+    for match in re.finditer(r"PIN (\S+)\n(.*?)END \1\n", text, re.S):
+        if "DIRECTION INPUT" in match.group(2):
+            x0, y0, x1, y1 = (float(value) for value in re.search(r"RECT ([\d.\s]+);", match.group(2)).group(1).split())
+            pins[match.group(1)] = (round((x0 + x1) * 500), round((y0 + y1) * 500))
+    return width, height, pins
+
+
+def sram_layout(variant):
+    """One macro with a sdfxtp_1 at each data, address, mask and control pin, and a clock leaf of its own at each
+    clock pin. In slow the register at addr0[3] reaches its pin through a buf_1 about 1.3 mm away; in open nothing
+    drives csb1."""
+    layout = Layout("sram_case", 1800000, 700000)
+    layout.port("core_clk", "INPUT", 350000)
+    layout.port("d_in", "INPUT", 600000)
+    origin_x, origin_y = 1100000, 120000
+    layout.macro("u_ram.u_macro", SRAM, origin_x, origin_y)
+    width, height, pins = sram_pins()
+
+    layout.cell("tie", "conb_1", 1000000, 60000)
+    layout.connect("tie_lo", "tie", "LO")
+    layout.cell("clock_root", "clkbuf_8", 1050000, 350000)
+    layout.connect("core_clk", "clock_root", "A")
+    layout.connect("clock_trunk", "clock_root", "X")
+
+    sides = {}
+    for pin, (x, y) in pins.items():
+        side = "west" if x < 2000 else "east" if x > width - 2000 else "south" if y < 2000 else "north"
+        sides.setdefault(side, []).append((pin, origin_x + x, origin_y + y))
+
+    for side, entries in sides.items():
+        registers = []
+        for index, (pin, x, y) in enumerate(sorted(entries, key=lambda entry: entry[1:])):
+            name = re.sub(r"\W+", "_", pin).strip("_")
+            if pin.startswith("clk"):
+                leaf_x = x - 4000 if side == "west" else x + 2000
+                layout.cell(f"clock_leaf_{name}", "clkbuf_2", leaf_x, y - 1360)
+                layout.connect("clock_trunk", f"clock_leaf_{name}", "A")
+                layout.connect(f"clock_{name}", f"clock_leaf_{name}", "X")
+                layout.connect(f"clock_{name}", "u_ram.u_macro", pin)
+                continue
+            if variant == "open" and pin == "csb1":
+                continue
+            if side == "west":
+                place = (x - 12000, y - 1360)
+            elif side == "east":
+                place = (x + 2000, y - 1360)
+            elif side == "south":
+                place = (x - 4830, y - 4720 - 2720 * (index % 2))
+            else:
+                place = (x - 4830, y + 2000 + 2720 * (index % 2))
+            register = f"{name}_reg"
+            layout.cell(register, "sdfxtp_1", *place)
+            registers.append((register, place))
+            layout.connect("d_in", register, "D")
+            layout.connect("tie_lo", register, "SCD")
+            layout.connect("tie_lo", register, "SCE")
+            net = f"{name}_q"
+            layout.connect(net, register, "Q")
+            if variant == "slow" and pin == "addr0[3]":
+                layout.cell("weak_driver", "buf_1", 100000, 650000)
+                layout.connect(net, "weak_driver", "A")
+                net = "weak_driver_x"
+                layout.connect(net, "weak_driver", "X")
+            layout.connect(net, "u_ram.u_macro", pin)
+
+        # one clock leaf for the registers of each side
+        leaf = f"clock_leaf_{side}"
+        leaf_x = sum(place[0] for _, place in registers) // len(registers)
+        leaf_y = sum(place[1] for _, place in registers) // len(registers)
+        layout.cell(leaf, "clkbuf_4", leaf_x, leaf_y)
+        layout.connect("clock_trunk", leaf, "A")
+        layout.connect(f"clock_{side}", leaf, "X")
+        for register, _ in registers:
+            layout.connect(f"clock_{side}", register, "CLK")
+    return layout.text()
+
+
 def main():
     (CASES / "scan_shift").mkdir(parents=True, exist_ok=True)
     (CASES / "scan_shift" / "good.v").write_text(scan_netlist(stuck_chain=None))
@@ -199,6 +289,9 @@ def main():
     (CASES / "clock_report" / "unbalanced.def").write_text(clock_layout(balanced=False))
     (CASES / "reserve").mkdir(parents=True, exist_ok=True)
     (CASES / "reserve" / "paths.def").write_text(reserve_layout())
+    (CASES / "sram_slew").mkdir(parents=True, exist_ok=True)
+    for variant in ("driven", "slow", "open"):
+        (CASES / "sram_slew" / f"{variant}.def").write_text(sram_layout(variant))
 
 
 if __name__ == "__main__":
