@@ -5,6 +5,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/stage_setup.tcl
 source flow/stage_reports.tcl
+source flow/clock_latency.tcl
+source flow/sram_clock_trim.tcl
 set reports $::env(FLOW_DIR)/reports
 
 # global route
@@ -16,6 +18,8 @@ global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 # timing repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+sram_clock_trim
+estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
