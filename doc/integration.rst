@@ -84,3 +84,73 @@ The block has no buffer beyond one packet. The chip's receiver of the spectrum s
 the time given in the interface description. A slower
 receiver loses whole integrations, which the block reports through STATUS.OVERRUN and OVERRUN_COUNT. The sample
 stream has no such demand, since ``samp_tready`` paces it.
+
+Hand-off views
+==============
+
+Each revision (base, round, step2) is handed off as the views below, all made from that revision's routed
+database. The abstract and the timing models are committed in ``views/<revision>/``. The GDS, the netlist, the
+parasitics and the constraints are built into ``build/handoff/<revision>/`` beside a copy of the database, and are
+not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``corr_slice.lef``
+     - abstract: outline, pins, antenna figures of the signal pins, obstructions
+   * - ``corr_slice_<corner>.lib``
+     - timing model at one corner, a single cell ``corr_slice`` in a library of the file's name
+   * - ``corr_slice.odb``
+     - copy of the routed database, from which every other view is made
+   * - ``corr_slice.gds``
+     - layout with the cells and SRAM macros merged in
+   * - ``corr_slice.v``
+     - final netlist, with tap, fill and decap cells
+   * - ``corr_slice_<corner>.spef``
+     - parasitics extracted at one corner
+   * - ``corr_slice_func.sdc``, ``corr_slice_shift.sdc``
+     - constraints of the functional and the shift mode, written flat with the port budgets' reference pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell library
+     - Extraction rules
+   * - ``ss_100C_1v60``
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - ``tt_025C_1v80``
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - ``ff_n40C_1v95``
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+The SRAM macros have a typical view only, which serves every corner.
+
+The abstract holds the 206 signal pins on met3 at the short edges, placed as given under Pins and abutment, and
+the supply pins ``VPWR`` and ``VGND`` as the block's met5 straps. Each layer from nwell to met5 is blocked over the
+whole outline, since the block leaves the chip no track on any of them.
+
+Each timing model is written in a session that holds only its corner's libraries and its corner's parasitics,
+because with several corners loaded the fast model would take the slow corner's delays. The constraints are those of
+the functional mode without the driving cells of the inputs, which the model would otherwise count into every arc
+from a clock port. A model gives setup and hold at the inputs, clock to output, the insertion delay of both trees,
+and the least period and pulse width of each clock. Each clock-to-output arc is given twice, the early one in the
+group that has an ``sdf_cond``. The setup and hold figures and the least period include the block's derates, but the
+clock-to-output delays and insertion delays do not. ``test_mode`` and ``scan_en`` have no arcs, since the functional
+mode holds them at 0, and neither do the unread address bits ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]``.
+``scan_in`` and ``scan_out`` keep only the arcs of the functional mode, so shifting is given by the shift mode's
+constraints alone.
+
+``make handoff REVISION=<revision>`` builds the views and reads them back in a fresh session. It then checks that
+the netlist is the one written from the database, that the pins of the abstract and of each model equal the
+netlist's ports in name and direction, that each signal pin lies on its edge on met1 to met4 and each supply pin on
+met5, that each model has its corner's nominal temperature and voltage, and that clock to output, insertion delay
+and least period fall from ss to tt to ff. The views carry no date, path or tool stamp. ``make handoff-repeat``
+builds the abstract and models a second time and requires them to be equal to the first. ``make handoff-views``
+copies the abstract and models into ``views/<revision>/``. Sign-off compares the committed views with a new build,
+the abstract exactly and the models within 1% or 0.5 ps.
