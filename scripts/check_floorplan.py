@@ -13,6 +13,22 @@ UTILIZATION_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.005
 GRID = 0.001
 
+# single-input buffers and inverters of the kit that the scan tracer passes through, as (cells, output pin, inverting)
+PASS_CELLS = [
+    (r"buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|probec?_p|lpflow_clkbufkapwr|lpflow_lsbuf\w*",
+     "X", False),
+    (r"inv|clkinv|clkinvlp|bufinv|lpflow_clkinvkapwr", "Y", True),
+]
+PASS_CELL_PATTERNS = [(re.compile(rf"sky130_fd_sc_hd__(?:{cells})_\d+$"), output, inverting)
+                      for cells, output, inverting in PASS_CELLS]
+
+
+def pass_cell(master):
+    for pattern, output, inverting in PASS_CELL_PATTERNS:
+        if pattern.match(master):
+            return output, inverting
+    return None
+
 
 class Report:
     def __init__(self):
@@ -297,8 +313,10 @@ def check_scan(design, settings, report):
         problems.append(f"... {len(plain)} flip-flops without scan in all")
 
     def successors(net):
-        """Scan inputs, lockups and scan outputs that a net reaches through buffers and inverters."""
+        """Scan inputs, lockups and scan outputs that a net reaches through buffers and inverters, and the
+        buffers on the way with no output net."""
         found = []
+        dead_ends = []
         todo = [(net, 0)]
         seen = set()
         while todo:
@@ -316,11 +334,15 @@ def check_scan(design, settings, report):
                     found.append(("flop", inst, inversions))
                 elif master == lockup and pin == "D":
                     found.append(("lockup", inst, inversions))
-                elif re.search(r"__(clk)?buf_\d+$", master) and pin == "A":
-                    todo.append((pins_of[inst]["X"], inversions))
-                elif re.search(r"__(clk)?inv_\d+$", master) and pin == "A":
-                    todo.append((pins_of[inst]["Y"], inversions + 1))
-        return found
+                elif pin == "A" and (through := pass_cell(master)):
+                    output, inverting = through
+
+                    # antenna load buffers have no output net, so they end the search without a scan input
+                    if output not in pins_of[inst]:
+                        dead_ends.append(f"{inst} ({master})")
+                        continue
+                    todo.append((pins_of[inst][output], inversions + inverting))
+        return found, dead_ends
 
     on_chain = {}
     lengths = []
@@ -335,10 +357,11 @@ def check_scan(design, settings, report):
         lockups = 0
         inversions = 0
         while True:
-            found = successors(net)
+            found, dead_ends = successors(net)
             if len(found) != 1:
+                cut = f" and stops at buffers with no output net: {', '.join(dead_ends[:4])}" if dead_ends and not found else ""
                 problems.append(f"chain {chain}: after {count} registers the net {net} reaches {len(found)} scan inputs "
-                                f"{[f[1] for f in found][:4]}")
+                                f"{[f[1] for f in found][:4]}{cut}")
                 break
             kind, name, flips = found[0]
             inversions += flips

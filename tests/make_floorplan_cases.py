@@ -9,6 +9,8 @@ from layout_views import read_lef_macros
 
 MOVED_PIN = "samp_tvalid"
 SUPPLY_LINES = 60
+KIT = "sky130_fd_sc_hd__"
+SCAN_FLOP = KIT + "sdfxtp_1"
 
 
 def section(text, name):
@@ -23,6 +25,45 @@ def records(body):
 def rebuild(name, kept):
     body = "\n".join(r.rstrip("\n") for r in kept)
     return f"{name} {len(kept)} ;\n{body}\nEND {name}\n"
+
+
+def scan_case(text, macros, stages, extra_loads=None):
+    """The layout with short scan chains of two flip-flops each, except where stages gives a chain's own list of
+    (instance, master, input pin, output pin). An output pin of None leaves that output unconnected, and
+    extra_loads adds (instance, master, pin) loads to a net by name."""
+    extra_loads = dict(extra_loads or {})
+    chains = sorted(int(index) for index in re.findall(r"^\s*- scan_in\[(\d+)\] \+ NET", text, re.M))
+    components = []
+    nets = []
+
+    def close(net, loads):
+        for instance, master, pin in extra_loads.pop(net, []):
+            components.append(f"    - {instance} {master} ;")
+            loads.append(f"( {instance} {pin} )")
+        nets.append(f"    - {net} {' '.join(loads)} + USE SIGNAL ;")
+
+    for chain in chains:
+        path = stages.get(chain, [(f"scan_flop_{chain}_{index}", SCAN_FLOP, "SCD", "Q") for index in range(2)])
+        net = f"scan_in[{chain}]"
+        loads = [f"( PIN {net} )"]
+        for step, (instance, master, input_pin, output_pin) in enumerate(path):
+            components.append(f"    - {instance} {master} ;")
+            loads.append(f"( {instance} {input_pin} )")
+            close(net, loads)
+            if output_pin is None:
+                net, loads = f"{instance}_open", []
+                continue
+            net = f"scan_out[{chain}]" if step == len(path) - 1 else f"{instance}_{output_pin}"
+            loads = [f"( {instance} {output_pin} )"]
+        loads.append(f"( PIN scan_out[{chain}] )")
+        close(net, loads)
+    if extra_loads:
+        sys.exit(f"make_floorplan_cases: no scan net {sorted(extra_loads)} for the extra loads")
+
+    whole, _ = section(text, "COMPONENTS")
+    text = text.replace(whole, rebuild("COMPONENTS", macros + components))
+    whole, _ = section(text, "NETS")
+    return text.replace(whole, rebuild("NETS", nets))
 
 
 def main():
@@ -71,6 +112,19 @@ def main():
     if count != 1:
         sys.exit(f"make_floorplan_cases: pin {MOVED_PIN} not found")
     Path(out, "moved_pin.def").write_text(header + f"# {MOVED_PIN} moved to the north edge on purpose\n" + moved)
+
+    # scan chains with the buffers that the back end puts on scan nets, cells unplaced
+    through = {0: [("scan_bufbuf", KIT + "bufbuf_8", "A", "X"), ("scan_flop_0_0", SCAN_FLOP, "SCD", "Q"),
+                   ("scan_delay", KIT + "dlygate4sd3_1", "A", "X"), ("scan_bufinv", KIT + "bufinv_8", "A", "Y"),
+                   ("scan_flop_0_1", SCAN_FLOP, "SCD", "Q")]}
+    antenna = {"scan_flop_0_0_Q": [("scan_antenna_load", KIT + "buf_1", "A")]}
+    Path(out, "scan_through.def").write_text(
+        header + "# chain 0 passes a bufbuf, a delay cell and an inverting buffer, with an antenna load buffer on one net\n"
+        + scan_case(text, macros, through, antenna))
+    cut = {1: [("scan_flop_1_0", SCAN_FLOP, "SCD", "Q"), ("scan_cut_buffer", KIT + "buf_2", "A", None),
+               ("scan_flop_1_1", SCAN_FLOP, "SCD", "Q")]}
+    Path(out, "scan_cut.def").write_text(
+        header + "# chain 1 cut on purpose by a buffer with no output net\n" + scan_case(text, macros, cut))
 
 
 if __name__ == "__main__":

@@ -1,0 +1,67 @@
+# functional ECOs on the routed databases: round on the base, step2 on the routed round
+ECO_START_round = $(FLOW_DIR)/6_final
+ECO_START_step2 = build/eco/round/layout/6_final
+ECO_PREFIX_round = eco_round
+ECO_PREFIX_step2 = eco_step2
+# microns that a new cell may lie from the mean of the cells it connects to
+ECO_MAX_DISPLACEMENT = 40
+ECO_HOLD_MARGIN = 0.05
+ECO_CELL_LIMIT = 300
+ECO_LIBERTY = $(SC_LIB_SLOW)
+ECO_SDC = constraints/eco.sdc
+
+.PHONY: eco-layout eco-all
+
+eco-all:
+	$(MAKE) --no-print-directory eco-layout REVISION=round
+	$(MAKE) --no-print-directory eco-layout REVISION=step2
+
+ifneq ($(filter $(REVISION),round step2),)
+
+ECO_LAYOUT = build/eco/$(REVISION)/layout
+ECO_START = $(ECO_START_$(REVISION))
+ECO_PATCHED = build/eco/$(REVISION)/synth/corr_slice.v
+ECO_LAYOUT_INPUTS = $(ECO_START).odb $(ECO_START).v $(ECO_START).def $(ECO_PATCHED) scripts/eco_patch.py \
+  flow/eco.tcl $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) flow/stage_reports.tcl \
+  flow/clock_latency.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+
+# the start layout and the patched netlist are made first, each by its own rules
+eco-start:
+ifeq ($(REVISION),round)
+	@$(MAKE) --no-print-directory $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+else
+	@$(MAKE) --no-print-directory eco-layout REVISION=round
+endif
+	@$(MAKE) --no-print-directory eco-synth REVISION=$(REVISION)
+
+$(ECO_LAYOUT)/eco.sha256: FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) ECO_MAX_DISPLACEMENT ECO_HOLD_MARGIN)
+
+$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_LAYOUT)/eco.sha256
+	@mkdir -p $(ECO_LAYOUT)/logs
+	python3 scripts/eco_patch.py --layout-netlist $(ECO_START).v --layout-def $(ECO_START).def \
+	  --patched-netlist $(ECO_PATCHED) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX_$(REVISION)) \
+	  --ops $(ECO_LAYOUT)/ops.tsv --summary $(ECO_LAYOUT)/patch.json
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) ECO_START=$(ECO_START).odb ECO_OPS=$(ECO_LAYOUT)/ops.tsv \
+	  ECO_PREFIX=$(ECO_PREFIX_$(REVISION)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
+	  $(PNR) flow/eco.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/logs/eco.log; exit 1; }; \
+	echo "eco $(REVISION): $$(( $$(date +%s) - start )) s, log $(ECO_LAYOUT)/logs/eco.log"
+	@grep -E '^(eco:|clock [a-z_]+ (slow|fast)|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' \
+	  $(ECO_LAYOUT)/logs/eco.log | tail -20
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(SC_GDS) $(SRAM_GDS)
+	klayout -zz -r scripts/def_to_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$< -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd gds="$(SC_GDS) $(SRAM_GDS)" -rd top=$(DESIGN) -rd out=$@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_LAYOUT)/logs/gds.log
+
+$(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl \
+	  > $(ECO_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+
+eco-layout: eco-start
+	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.png
+
+endif

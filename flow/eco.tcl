@@ -1,0 +1,395 @@
+source flow/corners.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source flow/stage_setup.tcl
+source flow/stage_reports.tcl
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc eco_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {name pin} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  return $net
+}
+
+# start state: every start instance keeps its place and status
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+global_route -start_incremental
+
+# netlist edits
+set touched [dict create]
+set added {}
+set removed 0
+set hints [dict create]
+set stream [open $::env(ECO_OPS)]
+while {[gets $stream line] >= 0} {
+  set fields [split $line "\t"]
+  switch -- [lindex $fields 0] {
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    inst {
+      lassign $fields - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+      }
+      odb::dbInst_create $block $master $name
+      lappend added $name
+    }
+    connect {
+      lassign $fields - name pin net_name
+      [eco_iterm $name $pin] connect [eco_net $net_name]
+      dict set touched $net_name 1
+    }
+    disconnect {
+      lassign $fields - name pin
+      set iterm [eco_iterm $name $pin]
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] 1
+      }
+      $iterm disconnect
+    }
+    remove {
+      set inst [eco_inst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    place {
+      lassign $fields - name x y
+      dict set hints $name [list $x $y]
+    }
+    default {
+      error "eco: unknown edit '$line'"
+    }
+  }
+}
+close $stream
+puts "eco: [llength $added] cells added, $removed removed, [dict size $touched] nets touched"
+
+# nets left with no pin go
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+
+# placement: each new cell takes the nearest free run of its row wide enough for it, and the decap and fill cells
+# under it go. Start cells never move.
+set fill_masters [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+# rows are cut by the macros, so one y can hold several row segments
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$row getOrient] [$box xMin] [[$row getSite] getWidth] [$box xMax]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set reach [ord::microns_to_dbu $::env(ECO_MAX_DISPLACEMENT)]
+
+# free runs of each row: the gaps between cells other than decap and fill, with the decap and fill cells in them
+proc free_runs {moving} {
+  set busy [dict create]
+  set fills [dict create]
+  foreach inst [$::block getInsts] {
+    if {[dict exists $moving [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set filler [expr {[[$inst getMaster] getName] in $::fill_masters && ![string match TIE_FLANK_* [$inst getName]]}]
+    foreach row_y $::row_ys {
+      if {$row_y < [$box yMin] - 1} {
+        continue
+      }
+      if {$row_y >= [$box yMax]} {
+        break
+      }
+      if {$filler} {
+        dict lappend fills $row_y [list [$box xMin] [$box xMax] $inst]
+      } else {
+        dict lappend busy $row_y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set runs [dict create]
+  foreach row_y $::row_ys {
+    set gaps {}
+    set cells [expr {[dict exists $busy $row_y] ? [lsort -integer -index 0 [dict get $busy $row_y]] : {}}]
+    foreach segment [dict get $::rows $row_y] {
+      lassign $segment - row_x site row_end
+      set cursor $row_x
+      foreach cell [concat $cells [list [list $row_end $row_end]]] {
+        lassign $cell x0 x1
+        if {$x1 <= $row_x} {
+          continue
+        }
+        set x0 [expr {min($x0, $row_end)}]
+        if {$x0 > $cursor} {
+          lappend gaps [list $cursor $x0 $row_x $site [lindex $segment 0]]
+        }
+        set cursor [expr {max($cursor, $x1)}]
+        if {$cursor >= $row_end} {
+          break
+        }
+      }
+    }
+    set row_fills [expr {[dict exists $fills $row_y] ? [dict get $fills $row_y] : {}}]
+    set list {}
+    foreach gap $gaps {
+      lassign $gap x0 x1 row_x site orient
+      set members {}
+      foreach cell $row_fills {
+        if {[lindex $cell 0] >= $x0 && [lindex $cell 1] <= $x1} {
+          lappend members $cell
+        }
+      }
+      lappend list [list $x0 $x1 $members $row_x $site $orient]
+    }
+    dict set runs $row_y $list
+  }
+  return $runs
+}
+
+proc place_in_runs {hints} {
+  set runs [free_runs $hints]
+  set cleared 0
+  set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $hints] {
+    list $name [[[eco_inst $name] getMaster] getWidth]
+  }]]
+  foreach entry $order {
+    lassign $entry name width
+    lassign [dict get $hints $name] x y
+    set best ""
+    foreach row_y $::row_ys {
+      set dy [expr {abs($row_y - $y)}]
+      if {$dy > $::reach || ($best ne "" && $dy >= [lindex $best 0])} {
+        continue
+      }
+      set index 0
+      foreach run [expr {[dict exists $runs $row_y] ? [dict get $runs $row_y] : {}}] {
+        lassign $run x0 x1 - row_x site
+        if {$x1 - $x0 >= $width} {
+          set cx [expr {min(max($x, $x0), $x1 - $width)}]
+          set cx [expr {$row_x + (($cx - $row_x) / $site) * $site}]
+          if {$cx < $x0} {
+            incr cx $site
+          }
+          if {$cx + $width <= $x1} {
+            set cost [expr {abs($cx - $x) + $dy}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+              set best [list $cost $row_y $index $cx]
+            }
+          }
+        }
+        incr index
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no free run within $::env(ECO_MAX_DISPLACEMENT) um of $name takes its width"
+    }
+    lassign $best cost row_y index cx
+    set run [lindex [dict get $runs $row_y] $index]
+    set left {}
+    set right {}
+    foreach cell [lindex $run 2] {
+      lassign $cell x0 x1 inst
+      if {$x1 <= $cx} {
+        lappend left $cell
+      } elseif {$x0 >= $cx + $width} {
+        lappend right $cell
+      } else {
+        odb::dbInst_destroy $inst
+        incr cleared
+      }
+    }
+    set pieces {}
+    lassign $run x0 x1 - row_x site orient
+    if {$cx > $x0} {
+      lappend pieces [list $x0 $cx $left $row_x $site $orient]
+    }
+    if {$cx + $width < $x1} {
+      lappend pieces [list [expr {$cx + $width}] $x1 $right $row_x $site $orient]
+    }
+    dict set runs $row_y [lreplace [dict get $runs $row_y] $index $index {*}$pieces]
+    set inst [eco_inst $name]
+    $inst setOrient $orient
+    $inst setLocation $cx $row_y
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $order] new cells placed, $cleared decap and fill cells taken out under them"
+}
+
+place_in_runs $hints
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+check_placement -verbose
+global_connect
+
+# repair of the new logic only: every start cell, and every start net that the edits left alone, is held
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [[$inst getMaster] getName] ni $fill_masters} {
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+# The slew repair would move the cells that it works on, so the new cells are locked in the runs that they took
+# while it runs. The timing repair may resize them, and each goes back to its run afterwards.
+set new_places [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    dict set new_places [$inst getName] [$inst getLocation]
+    $inst setPlacementStatus LOCKED
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_SETUP_OPTIONS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set repair_hints [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_status $name] && [[$inst getMaster] getName] ni $fill_masters} {
+    dict set repair_hints $name [expr {[dict exists $new_places $name] ? [dict get $new_places $name] : [$inst getLocation]}]
+  }
+}
+dict for {name place} $new_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_in_runs $repair_hints
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+# the repair's own cells take the revision's prefix, so that every added cell can be told by its name
+set repaired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  } elseif {$name ni $added && [[$inst getMaster] getName] ni $fill_masters} {
+    set name "$::env(ECO_PREFIX)_repair_[incr repaired]"
+    $inst rename $name
+    lappend added $name
+  }
+}
+global_connect
+
+# routing: the new and touched nets only
+set added [lmap name $added {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+foreach inst $added {
+  foreach iterm [[eco_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# antennas: only real violations are repaired, so that the start nets keep their wires
+if {[check_antennas -report_file $reports/eco_antenna_routed.rpt] > 0} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin 0
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# antenna diodes take the revision's prefix too
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_status $name] && $name ni $added && [[$inst getMaster] getName] ni $fill_masters} {
+    set name "$::env(ECO_PREFIX)_repair_[incr repaired]"
+    $inst rename $name
+    lappend added $name
+  }
+}
+
+# fill the gaps again
+filler_placement -prefix $::env(ECO_PREFIX)_FILLER_ $fill_masters
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $reports/eco_drc_filled.rpt
+
+set list [open $::env(FLOW_DIR)/cells.txt w]
+foreach name [lsort $added] {
+  set inst [eco_inst $name]
+  puts $list "$name [[$inst getMaster] getName]"
+}
+close $list
+puts "eco: [llength $added] cells added in all, listed in $::env(FLOW_DIR)/cells.txt"
+
+write_def $::env(FLOW_DIR)/6_final.def
+write_verilog $::env(FLOW_DIR)/6_final.v
+write_db $::env(FLOW_DIR)/6_final.odb
+
+# timing on extracted wires
+source flow/clock_latency.tcl
+extract_corners eco
+report_clock_latencies {core_clk ctl_clk}
+stage_reports eco
+
