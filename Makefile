@@ -53,10 +53,10 @@ rtl-lint:
 # run-time macro views
 VIEW_INPUTS = scripts/make_views.py $(SRAM_LEFS) $(wildcard $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_*.lib))
 $(VIEWS_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(VIEW_INPUTS),SRAM_MACROS)
+	$(call stamp,$(VIEW_INPUTS),SRAM_MACROS SRAM_PIN_SLEW)
 
 $(MACRO_LIBS) $(MACRO_LEFS) &: $(VIEWS_DIR)/inputs.sha256
-	python3 scripts/make_views.py --sram-dir $(SRAM_DIR) --out $(VIEWS_DIR) $(SRAM_MACROS)
+	python3 scripts/make_views.py --sram-dir $(SRAM_DIR) --out $(VIEWS_DIR) --pin-slew $(SRAM_PIN_SLEW) $(SRAM_MACROS)
 
 views: $(MACRO_LIBS) $(MACRO_LEFS)
 
@@ -107,13 +107,13 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 # global and detailed route
 GRT_INPUTS = $(FLOW_DIR)/4_cts.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
-  flow/stage_reports.tcl flow/global_route.tcl $(STAGE_VIEWS)
+  flow/stage_reports.tcl flow/clock_latency.tcl flow/sram_clock_trim.tcl flow/global_route.tcl $(STAGE_VIEWS)
 $(FLOW_DIR)/5_1_grt.sha256: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),$(SETTINGS))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha256
 	$(call run_stage,global_route,5_1_grt)
-	@grep -E '^(Design area|worst slack|tns)|$(PNR_GRT_SUMMARY)' $(LOG_DIR)/5_1_grt.log
+	@grep -E '^(sram clock|Design area|worst slack|tns)|$(PNR_GRT_SUMMARY)' $(LOG_DIR)/5_1_grt.log
 
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/stage_reports.tcl flow/detail_route.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
@@ -209,6 +209,20 @@ reserve:
 	@$(call check_session,reserve,func,slow,$(RESERVE_DIR)/func_slow,RESERVE,reserve)
 	@test ! -e $(RESERVE_DIR)/failed
 
+# slew at every input pin of the SRAM macros, in the macro views' own measure (10% to 90%), against the limits
+# of the specification, section Timing budgets
+SRAM_SLEW_MODES ?= func shift
+SRAM_SLEW_CORNERS ?= slow fast
+SRAM_SLEW_DIR ?= $(CHECKS_DIR)/sram
+.PHONY: sram-slew
+sram-slew: export SRAM_SLEW_LIMIT = 0.20
+sram-slew: export SRAM_CLOCK_SLEW_LIMIT = 0.27
+sram-slew:
+	@rm -rf $(SRAM_SLEW_DIR) && mkdir -p $(SRAM_SLEW_DIR)
+	@$(foreach mode,$(SRAM_SLEW_MODES),$(foreach corner,$(SRAM_SLEW_CORNERS),$(call check_session,sram_pin_slew,$(mode),$(corner),$(SRAM_SLEW_DIR)/$(mode)_$(corner),SRAM SLEW,sram slew)))
+	@awk 'FNR > 1 || NR == 1' $(SRAM_SLEW_DIR)/*_*.tsv > $(SRAM_SLEW_DIR)/pins.tsv 2> /dev/null; \
+	  test ! -e $(SRAM_SLEW_DIR)/failed
+
 test-checks:
 	python3 tests/test_checks.py
 
@@ -227,17 +241,49 @@ picture: $(FLOW_DIR)/3_place.odb
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/early
 
-# the whole sign-off from a clean checkout: the layout to GDS, the sign-off command, then the project's own checks
-# of what the command does not measure, on the final layout with the command's own parasitics
-SIGNOFF_OUT = build/signoff/$(DESIGN)-base
-OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve
-signoff: finish
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	    CHECK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || { echo "FAIL $$check"; status=1; }; \
+# The whole sign-off from a clean checkout, revision by revision: the layout to GDS (the base by the flow, the
+# others by their ECO on the layout before), its hand-off views, the sign-off command, then the project's own checks
+# of what the command does not measure, on the final layout with the command's own parasitics. SIGNOFF_FLAGS passes
+# --record or --release to the command.
+SIGNOFF_REVISIONS = base round step2
+SIGNOFF_CONFIG_base = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_round = signoff/$(DESIGN)_round.toml
+SIGNOFF_CONFIG_step2 = signoff/$(DESIGN)_step2.toml
+SIGNOFF_FLAGS ?=
+OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew
+.PHONY: signoff-revision signoff-build
+
+signoff:
+	@failed=""; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || failed="$$failed $$revision"; \
 	done; \
+	if [ -z "$$failed" ]; then echo "make signoff: every revision passed"; \
+	else echo "make signoff: failed:$$failed"; exit 1; fi
+
+signoff-build:
+ifeq ($(REVISION),base)
+	@$(MAKE) --no-print-directory finish
+else
+	@$(MAKE) --no-print-directory eco-layout REVISION=$(REVISION)
+endif
+	@$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
+
+signoff-revision:
+	@test -n "$(SIGNOFF_CONFIG_$(REVISION))" || { echo "make signoff-revision: REVISION is one of $(SIGNOFF_REVISIONS)"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-build REVISION=$(REVISION)
+	@out=build/signoff/$(DESIGN)-$(REVISION); status=0; \
+	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out || status=1; \
+	spef="CHECK_SPEF_slow=$$out/parasitics/ss_100C_1v60.spef CHECK_SPEF_fast=$$out/parasitics/ff_n40C_1v95.spef"; \
+	if [ "$(REVISION)" = base ]; then \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $$spef || { echo "FAIL $$check"; status=1; }; \
+	  done; \
+	else \
+	  $(MAKE) --no-print-directory eco-checks REVISION=$(REVISION) $$spef || status=1; \
+	  $(MAKE) --no-print-directory xcheck DESIGN_JSON=build/eco/$(REVISION)/src/design.json \
+	    XCHECK_DIR=build/eco/$(REVISION)/checks/xcheck || { echo "FAIL xcheck"; status=1; }; \
+	fi; \
 	exit $$status
 
 # what CI runs: the model, the bench with its coverage and mutants, the flow through placement with its checks, equivalence of the
@@ -253,7 +299,18 @@ signoff-function:
 equiv-place: $(FLOW_DIR)/3_place.v
 	$(MAKE) equiv EQ_NETLIST=$(FLOW_DIR)/3_place.v
 
-CI_STEPS = model-test rtl-lint test test-checks signoff-function place-checks check-floorplan equiv-place signoff-early
+# the patched benches of the revisions, each on its patched RTL
+signoff-function-revisions:
+	@status=0; \
+	for revision in round step2; do \
+	  $(MAKE) --no-print-directory eco-src REVISION=$$revision || status=1; \
+	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/function-$$revision || status=1; \
+	done; \
+	exit $$status
+
+CI_STEPS = model-test rtl-lint test test-checks signoff-function signoff-function-revisions place-checks check-floorplan \
+  equiv-place signoff-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -266,3 +323,11 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
+
+include eco/eco.mk
+
+include flow/eco.mk
+
+include flow/views.mk
+
+include flow/eco_checks.mk

@@ -1,0 +1,38 @@
+include = ["signoff/corr_slice.limits.toml", "signoff/corr_slice_layout.toml"]
+name = "corr_slice-$variant"
+design = "build/eco/$variant/src/design.json"
+
+[vars]
+variant = "step2"
+
+# the patched RTL synthesized again, so that equivalence proves the ECO equal to it
+[files]
+synth = "build/eco/$variant/synth/corr_slice.v"
+def = "build/eco/$variant/layout/6_final.def"
+gds = "build/eco/$variant/layout/6_final.gds"
+
+[frozen]
+start = "build/eco/round/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+except = ["eco_step2_*", "FILLER_*", "eco_round_FILLER_*", "u_accumulator.ev_overflow*", "u_status.sticky_overflow*",
+  "u_status.clear_overflow_prev*", "u_regs.clear_overflow*"]
+reason = "the ECO adds cells named eco_step2_* (patch gates, the eight new registers keep their RTL names and are listed by them, repair buffers, antenna diodes and the fill around them); decap and fill of the routed round revision are taken out where the new cells stand"
+
+# hand-off views, committed by make handoff-views and built again by make handoff
+[[rebuilt]]
+committed = "views/$variant/corr_slice.lef"
+built = "build/handoff/$variant/corr_slice.lef"
+
+[[rebuilt]]
+committed = "views/$variant/corr_slice_ss_100C_1v60.lib"
+built = "build/handoff/$variant/corr_slice_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/$variant/corr_slice_tt_025C_1v80.lib"
+built = "build/handoff/$variant/corr_slice_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/$variant/corr_slice_ff_n40C_1v95.lib"
+built = "build/handoff/$variant/corr_slice_ff_n40C_1v95.lib"
+
