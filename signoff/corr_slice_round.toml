@@ -15,8 +15,7 @@ gds = "build/eco/$variant/layout/6_final.gds"
 start = "build/flow/corr_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["eco_round_*", "FILLER_*"]
-reason = "the ECO adds cells named eco_round_* (patch gates, repair buffers, antenna diodes and the fill around them); decap and fill of the routed base are taken out where the new cells stand"
+reason = "the rounding ECO adds cells named eco_round_* in free sites of the routed base and moves none; decap and fill give way under them"
 
 # hand-off views, committed by make handoff-views and built again by make handoff
 [[rebuilt]]

@@ -15,9 +15,8 @@ gds = "build/eco/$variant/layout/6_final.gds"
 start = "build/eco/round/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["eco_step2_*", "FILLER_*", "eco_round_FILLER_*", "u_accumulator.ev_overflow*", "u_status.sticky_overflow*",
-  "u_status.clear_overflow_prev*", "u_regs.clear_overflow*"]
-reason = "the ECO adds cells named eco_step2_* (patch gates, the eight new registers keep their RTL names and are listed by them, repair buffers, antenna diodes and the fill around them); decap and fill of the routed round revision are taken out where the new cells stand"
+except = ["u_accumulator.ev_overflow*", "u_status.sticky_overflow*", "u_status.clear_overflow_prev*", "u_regs.clear_overflow*"]
+reason = "the saturation ECO adds cells named eco_step2_* in free sites of the routed round revision and moves none; the eight new registers keep their RTL names and join existing clock-tree leaves, which adds them as sinks of the tree"
 
 # hand-off views, committed by make handoff-views and built again by make handoff
 [[rebuilt]]
