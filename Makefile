@@ -107,13 +107,14 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 # global and detailed route
 GRT_INPUTS = $(FLOW_DIR)/4_cts.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
-  flow/stage_reports.tcl flow/clock_latency.tcl flow/sram_clock_trim.tcl flow/global_route.tcl $(STAGE_VIEWS)
+  flow/stage_reports.tcl flow/clock_latency.tcl flow/sram_clock_trim.tcl flow/port_buffers.tcl flow/global_route.tcl \
+  $(STAGE_VIEWS)
 $(FLOW_DIR)/5_1_grt.sha256: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS),$(SETTINGS))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha256
 	$(call run_stage,global_route,5_1_grt)
-	@grep -E '^(sram clock|Design area|worst slack|tns)|$(PNR_GRT_SUMMARY)' $(LOG_DIR)/5_1_grt.log
+	@grep -E '^(sram clock|port buffers|Design area|worst slack|tns)|$(PNR_GRT_SUMMARY)' $(LOG_DIR)/5_1_grt.log
 
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/stage_reports.tcl flow/detail_route.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)

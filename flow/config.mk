@@ -77,6 +77,8 @@ RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_RULES_SLOW = $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_FAST = $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 TIE_CELL = sky130_fd_sc_hd__conb_1
+PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+CLOCK_INPUTS = core_clk ctl_clk
 
 # buffer trees for the nets with the most loads (scan enable, resets)
 FANOUT_TREE_LOADS = 400
@@ -93,6 +95,9 @@ CLOCK_MUX = u_ctl_clock.u_mux
 CLOCK_MUX_TEST_INPUT = A1
 CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
 CLOCK_LEAF_STRONG_CELL = sky130_fd_sc_hd__clkbuf_16
+# slew at an SRAM clock pin on global routes, in the macro's measure, above which its leaf is made stronger: the
+# specification's 0.27 ns less a margin for the difference between the estimate and sign-off's extraction
+SRAM_CLOCK_SLEW = 0.22
 CLOCK_MATCH_TOLERANCE = 0.05
 SETUP_SLACK_MARGIN = 0.1
 HOLD_SLACK_MARGIN = 0.15

@@ -7,6 +7,7 @@ source flow/stage_setup.tcl
 source flow/stage_reports.tcl
 source flow/clock_latency.tcl
 source flow/sram_clock_trim.tcl
+source flow/port_buffers.tcl
 set reports $::env(FLOW_DIR)/reports
 
 # global route
@@ -24,6 +25,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
+buffer_bare_inputs $::env(PORT_BUFFER_CELL)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 

@@ -1,8 +1,8 @@
 # SRAM clock pins against the core_clk registers
 # Each SRAM clock pin hangs alone on a leaf of the tree, and the tree builder balances it from wire estimates that
 # do not see the detour round the macros. On global routes a pin that comes before the earliest register gets a
-# delay cell, and one that comes after the latest gets a stronger leaf buffer, so that the pins stay within the
-# registers' spread.
+# delay cell, and one that comes after the latest, or whose edge is slower than SRAM_CLOCK_SLEW, gets a stronger
+# leaf buffer, so that the pins stay within the registers' spread and under their slew limit.
 proc sram_clock_trim {} {
   lassign [latency_summary [clock_sinks core_clk slow]] count least mean most
   set block [ord::get_db_block]
@@ -17,6 +17,8 @@ proc sram_clock_trim {} {
       if {$arrival eq ""} {
         error "sram clock: no core_clk arrival at $pin"
       }
+      set slew [tcl::mathfunc::max [get_property [get_pins $pin] slew_max_rise] \
+        [get_property [get_pins $pin] slew_max_fall]]
       if {$arrival < $least} {
         set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
         insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $pin] -net $net \
@@ -24,12 +26,12 @@ proc sram_clock_trim {} {
         puts [format "sram clock: %s at %.3f ns, before the earliest register at %.3f ns, gets a delay cell" \
           $pin $arrival $least]
         incr trimmed
-      } elseif {$arrival > $most} {
+      } elseif {$arrival > $most || $slew > $::env(SRAM_CLOCK_SLEW)} {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] \
           -filter "direction == output"]]
         replace_cell $driver $::env(CLOCK_LEAF_STRONG_CELL)
-        puts [format "sram clock: %s at %.3f ns, after the latest register at %.3f ns, gets a %s leaf" \
-          $pin $arrival $most $::env(CLOCK_LEAF_STRONG_CELL)]
+        puts [format "sram clock: %s at %.3f ns (registers up to %.3f ns), slew %.3f ns, gets a %s leaf" \
+          $pin $arrival $most $slew $::env(CLOCK_LEAF_STRONG_CELL)]
         incr trimmed
       }
     }
