@@ -61,7 +61,10 @@ $(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl \
 	  > $(ECO_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
 
+# the ECO's netlist must be proved equal to the patched RTL before anything is built on it
 eco-layout: eco-start
 	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.png
+	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_LAYOUT)/6_final.v DESIGN_JSON=build/eco/$(REVISION)/src/design.json \
+	  SYNTH_DIR=build/eco/$(REVISION)/synth EQ_DIR=build/eco/$(REVISION)/equiv
 
 endif

@@ -8,7 +8,10 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERN_BITS = 4096
+# uniform patterns, then patterns whose inputs are mostly 1 and mostly 0, so that wide ANDs and ORs (carries,
+# decodes) are exercised as well
+PATTERN_BITS = 12288
+SEGMENT_BITS = 4096
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd|diode)_")
 # a net whose value is this rare in the random patterns is never matched: two such functions can agree on every
 # pattern and still differ
@@ -130,7 +133,11 @@ class Simulator:
 
     def leaf(self, key):
         if key not in self.seed_words:
-            self.seed_words[key] = random.Random(key).getrandbits(PATTERN_BITS)
+            stream = random.Random(key)
+            uniform = stream.getrandbits(SEGMENT_BITS)
+            mostly_one = uniform | stream.getrandbits(SEGMENT_BITS) | stream.getrandbits(SEGMENT_BITS)
+            mostly_zero = stream.getrandbits(SEGMENT_BITS) & stream.getrandbits(SEGMENT_BITS) & stream.getrandbits(SEGMENT_BITS)
+            self.seed_words[key] = uniform | (mostly_one << SEGMENT_BITS) | (mostly_zero << (2 * SEGMENT_BITS))
         return self.seed_words[key]
 
     def is_sequential(self, master):
@@ -569,6 +576,9 @@ def main():
                 if best is None or total < best[0]:
                     best = (total, region, how, detail, source)
         full = cost(net)
+        # a difference seen in few patterns is no evidence that a condition covers it
+        if bin(difference).count("1") < RARE_COUNT:
+            best = None
         # a patch on the start logic is taken even at a little more cost, since it keeps the placed and repaired
         # start cells
         if best is not None and best[0] <= full + 2:
