@@ -6,6 +6,8 @@ ECO_PREFIX_step2 = eco_step2
 # microns that a new cell may lie from the mean of the cells it connects to
 ECO_MAX_DISPLACEMENT = 40
 ECO_HOLD_MARGIN = 0.05
+# setup margin of the repair on placement estimates, for what routing the new nets costs
+ECO_SETUP_MARGIN = 0.15
 ECO_CELL_LIMIT = 300
 ECO_LIBERTY = $(SC_LIB_SLOW)
 ECO_SDC = constraints/eco.sdc
@@ -35,7 +37,7 @@ endif
 	@$(MAKE) --no-print-directory eco-synth REVISION=$(REVISION)
 
 $(ECO_LAYOUT)/eco.sha256: FORCE
-	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) ECO_MAX_DISPLACEMENT ECO_HOLD_MARGIN)
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) ECO_MAX_DISPLACEMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN)
 
 $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_LAYOUT)/eco.sha256
 	@mkdir -p $(ECO_LAYOUT)/logs
@@ -44,7 +46,7 @@ $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $
 	  --ops $(ECO_LAYOUT)/ops.tsv --summary $(ECO_LAYOUT)/patch.json
 	@start=$$(date +%s); \
 	FLOW_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) ECO_START=$(ECO_START).odb ECO_OPS=$(ECO_LAYOUT)/ops.tsv \
-	  ECO_PREFIX=$(ECO_PREFIX_$(REVISION)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_PREFIX=$(ECO_PREFIX_$(REVISION)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
 	  $(PNR) flow/eco.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/logs/eco.log; exit 1; }; \
 	echo "eco $(REVISION): $$(( $$(date +%s) - start )) s, log $(ECO_LAYOUT)/logs/eco.log"

@@ -187,6 +187,150 @@ class Simulator:
         return self.values[net]
 
 
+def parse_function(text):
+    # liberty's ! & | ( ) into nested tuples
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!&|()]", text)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def parse_or():
+        terms = [parse_and()]
+        while peek() == "|":
+            take()
+            terms.append(parse_and())
+        return terms[0] if len(terms) == 1 else ("or", terms)
+
+    def parse_and():
+        terms = [parse_not()]
+        while peek() not in (None, "|", ")"):
+            if peek() == "&":
+                take()
+            terms.append(parse_not())
+        return terms[0] if len(terms) == 1 else ("and", terms)
+
+    def parse_not():
+        if peek() == "!":
+            take()
+            return ("not", parse_not())
+        if peek() == "(":
+            take()
+            inner = parse_or()
+            take()
+            return inner
+        return ("pin", take())
+
+    return parse_or()
+
+
+class Prover:
+    """Proves two nets equal by SAT, each cone cut at registers, ports and macro outputs."""
+
+    CONE_LIMIT = 4000
+
+    def __init__(self, library):
+        self.library = library
+        self.parsed = {}
+
+    def prove_equal(self, first, second, invert=False):
+        from pysat.solvers import Solver
+        self.clauses = []
+        self.leaves = {}
+        self.count = 0
+        self.size = 0
+        try:
+            a = self.encode(*first)
+            b = self.encode(*second)
+        except OverflowError:
+            return False
+        if invert:
+            b = -b
+        # the miter: a differs from b
+        miter = self.new()
+        self.clauses += [[-miter, a, b], [-miter, -a, -b], [miter]]
+        with Solver(name="g3", bootstrap_with=self.clauses) as solver:
+            return not solver.solve()
+
+    def new(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = self.new()
+        return self.leaves[key]
+
+    def constant(self, value):
+        literal = self.leaf("const")
+        if "const_set" not in self.leaves:
+            self.leaves["const_set"] = True
+            self.clauses.append([-literal])
+        return -literal if value else literal
+
+    def encode(self, netlist, extra, net):
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = extra.get("driver", {}).get(current) or netlist.driver.get(current)
+            if driver is None:
+                if current in netlist.inputs:
+                    memo[current] = self.leaf("port:" + current)
+                else:
+                    memo[current] = self.constant(current == "1'b1")
+                stack.pop()
+                continue
+            name, pin = driver
+            master, pins = extra["insts"][name] if name in extra.get("insts", {}) else netlist.insts[name]
+            if master.startswith("sky130_sram") or self.library[master]["sequential"]:
+                literal = self.leaf("reg:" + register_key(name) + (":" + pin if pin not in ("Q", "Q_N") else ""))
+                memo[current] = -literal if pin == "Q_N" else literal
+                stack.pop()
+                continue
+            function = self.library[master]["pins"][pin]["function"]
+            if function in ("0", "1"):
+                memo[current] = self.constant(function == "1")
+                stack.pop()
+                continue
+            missing = [pins[p] for p in self.library[master]["pins"]
+                       if self.library[master]["pins"][p]["direction"] == "input" and p in pins and pins[p] not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.size += 1
+            if self.size > self.CONE_LIMIT:
+                raise OverflowError
+            key = (master, pin)
+            if key not in self.parsed:
+                self.parsed[key] = parse_function(function)
+            memo[current] = self.tseitin(self.parsed[key], {p: memo.get(pins.get(p)) for p in pins})
+            stack.pop()
+        return memo[net]
+
+    def tseitin(self, node, values):
+        kind = node[0]
+        if kind == "pin":
+            value = values.get(node[1])
+            return value if value is not None else self.constant(False)
+        if kind == "not":
+            return -self.tseitin(node[1], values)
+        inputs = [self.tseitin(term, values) for term in node[1]]
+        out = self.new()
+        if kind == "and":
+            self.clauses += [[-out, literal] for literal in inputs] + [[out] + [-literal for literal in inputs]]
+        else:
+            self.clauses += [[out, -literal] for literal in inputs] + [[-out] + inputs]
+        return out
+
+
 def read_def_locations(path):
     locations = {}
     in_components = False
@@ -288,6 +432,9 @@ def main():
             return 0
         return min(abs(x - place[0]) + abs(y - place[1]) for x, y in points)
 
+    prover = Prover(library)
+    proofs = {"matched": 0, "refuted": 0, "patches": 0, "patches_refuted": 0}
+
     # the patch: every patched net that no layout net equals is made by a copy of its cell
     ops = []
     new_cells = {}
@@ -326,8 +473,12 @@ def main():
         # a signal with several equal nets (a buffer tree) is taken from the copy nearest to each user
         value = patched_sim.value(net)
         candidates = layout_nets.get(value)
-        if candidates:
-            return min(candidates, key=lambda candidate: distance(candidate, place))
+        # equal values on the patterns make a candidate, and only a proof makes a match
+        for candidate in sorted(candidates or [], key=lambda candidate: distance(candidate, place))[:4]:
+            if prover.prove_equal((patched, {}, net), (layout, {}, candidate)):
+                proofs["matched"] += 1
+                return candidate
+            proofs["refuted"] += 1
         counter["cell"] += 1
         cell_name = f"{args.prefix}_{counter['cell']}"
         output = new_net(net)
@@ -512,6 +663,19 @@ def main():
             if conditions.get(region) is None and time.monotonic() < budget:
                 conditions[region] = resubstitute(region, start_nets)
 
+    # the start layout with the new cells, for the proofs of the patched endpoints
+    def with_new_cells():
+        extra = {"driver": {}, "insts": {}}
+        for cell_name, cell in new_cells.items():
+            extra["insts"][cell_name] = (cell["master"], cell["pins"])
+            for cell_pin, cell_net in cell["pins"].items():
+                if pin_direction(library, cell["master"], cell_pin) == "output":
+                    extra["driver"][cell_net] = (cell_name, cell_pin)
+        for (register, register_pin), register_net in register_nets.items():
+            extra["insts"][register] = (patched.insts[register][0], {})
+            extra["driver"][register_net] = (register, register_pin)
+        return extra
+
     mux_patches = 0
     built_guards = {}
     rewired = []
@@ -581,8 +745,11 @@ def main():
             best = None
         # a patch on the start logic is taken even at a little more cost, since it keeps the placed and repaired
         # start cells
+        patched_target = None
         if best is not None and best[0] <= full + 2:
             total, region, how, detail, source = best
+            saved = (len(ops), dict(new_cells), dict(resolved), dict(built_guards), dict(conditions), dict(inverted),
+                     dict(counter))
 
             def make_guard(region, how, detail):
                 if how == "made":
@@ -607,10 +774,30 @@ def main():
                 high = ("net", source[1] if source[0] == "start" else invert(source[1]))
             else:
                 high = ("net", resolve(source, place))
-            target = select(guard, high, ("net", old_net))[1]
-            mux_patches += 1
-        else:
-            target = resolve(net, place)
+            patched_target = select(guard, high, ("net", old_net))[1]
+            proofs["patches"] += 1
+            if prover.prove_equal((patched, {}, net), (layout, with_new_cells(), patched_target)):
+                mux_patches += 1
+            else:
+                # the patch is taken back and the cone copied instead
+                proofs["patches_refuted"] += 1
+                length, cells, known, guards, made, inverse, count = saved
+                del ops[length:]
+                new_cells.clear()
+                new_cells.update(cells)
+                resolved.clear()
+                resolved.update(known)
+                built_guards.clear()
+                built_guards.update(guards)
+                conditions.clear()
+                conditions.update(made)
+                inverted.clear()
+                inverted.update(inverse)
+                counter.update(count)
+                patched_target = None
+        target = patched_target if patched_target is not None else resolve(net, place)
+        if patched_target is None and not prover.prove_equal((patched, {}, net), (layout, with_new_cells(), target)):
+            raise SystemExit(f"eco: the copied cone of {layout_name}/{pin} is not proved equal to the patched netlist")
         ops.append(["disconnect", layout_name, pin])
         ops.append(["connect", layout_name, pin, target])
         rewired.append((layout_name, pin, target))
@@ -749,6 +936,8 @@ def main():
         "cells_added": len(new_cells) + len(added_registers),
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
+    print(f"eco: {proofs['matched']} nets matched by proof, {proofs['refuted']} candidates refuted, "
+          f"{proofs['patches_refuted']} of {proofs['patches']} patches on start logic refuted and copied instead")
     print(f"eco: {len(changed)} register and macro pins change, {mux_patches} of them patched on their start logic, "
           f"{len(added_registers)} new registers, {len(new_cells)} new gates, {len(removed)} start cells left without loads")
 
