@@ -176,12 +176,14 @@ CHECK_SPEF_slow ?=
 CHECK_SPEF_fast ?=
 CHECK_LIBS_slow ?= $(SC_LIB_SLOW) $(MACRO_LIBS)
 CHECK_LIBS_fast ?= $(SC_LIB_FAST) $(MACRO_LIBS)
+CHECK_LIBS_typical ?= $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(MACRO_LIBS)
+CHECK_SPEF_typical ?=
 CHECK_MACRO_LEFS ?= $(MACRO_LEFS)
 CHECK_SDC_func ?= constraints/func.sdc
 CHECK_SDC_shift ?= constraints/shift.sdc
 CLOCK_PORTS ?= ctl_clk core_clk
 CLOCK_MODES ?= func shift
-CLOCK_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow typical fast
 CLOCK_SKEW_LIMIT = 0.300
 CLOCK_DIR ?= $(CHECKS_DIR)/clock
 RESERVE_DIR ?= $(CHECKS_DIR)/reserve
@@ -275,7 +277,8 @@ signoff-revision:
 	@$(MAKE) --no-print-directory signoff-build REVISION=$(REVISION)
 	@out=build/signoff/$(DESIGN)-$(REVISION); status=0; \
 	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out || status=1; \
-	spef="CHECK_SPEF_slow=$$out/parasitics/ss_100C_1v60.spef CHECK_SPEF_fast=$$out/parasitics/ff_n40C_1v95.spef"; \
+	spef="CHECK_SPEF_slow=$$out/parasitics/ss_100C_1v60.spef CHECK_SPEF_fast=$$out/parasitics/ff_n40C_1v95.spef \
+	  CHECK_SPEF_typical=$$out/parasitics/tt_025C_1v80.spef"; \
 	if [ "$(REVISION)" = base ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $$spef || { echo "FAIL $$check"; status=1; }; \

@@ -22,6 +22,7 @@ def timing_settings(layout, folder):
     return {"CHECK_LAYOUT": f"{CASES}/{layout}", "CHECK_MACRO_LEFS": "",
             "CHECK_LIBS_slow": CELL_LIBRARY.format("ss_100C_1v60"),
             "CHECK_LIBS_fast": CELL_LIBRARY.format("ff_n40C_1v95"),
+            "CHECK_LIBS_typical": CELL_LIBRARY.format("tt_025C_1v80"),
             "CLOCK_DIR": f"{OUT}/{folder}", "RESERVE_DIR": f"{OUT}/{folder}"}
 
 
@@ -88,7 +89,7 @@ def main():
     expect(failures, "xcheck no_ctl_reset", code, output, False, present=["cfg_bresp unknown", "FAIL xcheck"])
 
     # clock trees
-    common = {"CLOCK_MODES": "case", "CHECK_SDC_case": f"{CASES}/clock_report/clocks.sdc"}
+    common = {"CLOCK_MODES": "case", "CLOCK_CORNERS": "slow fast", "CHECK_SDC_case": f"{CASES}/clock_report/clocks.sdc"}
     code, output = make("clock-report", **common, **timing_settings("clock_report/balanced.def", "clock_balanced"))
     expect(failures, "clock-report balanced", code, output, True,
            present=["pass clock_report case slow", "pass clock_report case fast", "0 over the limit of 0.500 ns"])
