@@ -80,6 +80,43 @@ into the bank instead of adding them, so no bank is ever cleared.
 ``TONE_TRACKERS`` (2 to 4, default 3) is the sizing parameter. It is set after the first synthesis to the value that
 comes nearest 38,000 placed cells, and the outline follows from that synthesis (see Floorplan).
 
+Size
+----
+
+The 38,000 placed cells of the requirements were an estimate made before any synthesis. The trial synthesis gave
+46,344, 48,944 and 52,537 cells at 2, 3 and 4 trackers, so ``TONE_TRACKERS`` is 2, the nearest allowed setting, and
+the planned size is the measured one. Nothing is added or left out to reach the estimate. The sign-off limits hold
+the placed count under a ceiling of 76,000 cells.
+
+.. list-table:: Cells of the base revision by unit, in synthesis and in the routed layout of run r06 (without taps, decap and fill; a cell without a unit in its name counts with the unit of most of its loads)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Synthesis
+     - Placed
+   * - FFT (``u_fft``)
+     - 22,894
+     - 29,194
+   * - tone trackers (``u_tones``)
+     - 5,885
+     - 7,135
+   * - cross-multiplier (``u_cross``)
+     - 4,627
+     - 6,115
+   * - everything else
+     - 12,564
+     - 17,846
+   * - clock trees, port buffers and the scan enable and reset trees
+     - 0
+     - 2,726
+   * - Total
+     - 45,970
+     - 63,016
+
+The back end adds cells for scan, timing and slew repair, hold, the clock trees and the ports. Their breakdown by
+kind and cause is in the run records.
+
 Arithmetic
 ==========
 
@@ -587,8 +624,28 @@ derate (0.58 ns), the capture flip-flop's setup (about 0.45 ns) and the uncertai
 for the wire from the macro pin to the capture flip-flop. The macro figure comes from a typical-only model, so this is
 an estimate. The address and mask registers also stand at the pins, because those pins carry a 0.04 ns slew limit
 that no cell meets at the slow corner. The flow uses run-time copies of the macro views without that limit, the
-constraints set the smallest limit that a register at the pin meets, and the pins are listed as macro pins with that
-reason.
+constraints hold the pins to the design's 0.5 ns, and the pins are listed as macro pins with that reason.
+
+The macro views characterize every input up to 0.04 ns only, so each SRAM input pin of the final layout is held to
+a limit of its own, in both modes and at both corners. The macro views measure slew from 10% to 90% of the swing and
+the cell library from 20% to 80%. The timer therefore gives a macro pin 4/3 of the slew that its driver has in the
+cell library, and the limits below are in the macro's measure. Data and control pins take what a register at the pin
+gives, with a small margin. The clock pins each hang on a leaf buffer of the ``core_clk`` tree, which the tree
+builder sizes for skew rather than slew, so they take the slowest edge that the tree gives its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Macro pins
+     - Slew limit (ns)
+     - Basis at the slow corner
+   * - ``addr*``, ``wmask*``, ``din*``, ``csb*``, ``web*``
+     - 0.20
+     - sdfxtp_1 at the pin into 7.9 fF, 0.142 ns rising (0.189 ns at the pin)
+   * - ``clk0``, ``clk1``
+     - 0.27
+     - slowest register clock pin of the ``core_clk`` tree, 0.196 ns (0.261 ns at the pin)
 
 Floorplan
 =========
@@ -631,8 +688,9 @@ A\ :sub:`macros` follows from the kit's abstracts.
 With A\ :sub:`cells` = 0.5304 mm\ :sup:`2` (9,265 flip-flops) and A\ :sub:`macros` = 2.2137 mm\ :sup:`2`,
 A\ :sub:`core` comes to 6.236 mm\ :sup:`2`. Rounded to whole rows and sites the core is 10,884 sites by 457 rows
 (5,006.64 by 1,243.04 um, 6.223 mm\ :sup:`2`, 44.09%), and the die is 5,015.84 by 1,253.92 um
-(6.289 mm\ :sup:`2`). The column table below gives the plan's widths; the placed columns take the free width in
-the same proportions.
+(6.289 mm\ :sup:`2`, 6,289,462 um\ :sup:`2`). The sign-off limits hold every revision to this outline with the goal
+``die_area_um2`` of at most 6,289,463 um\ :sup:`2`. The column table below gives the plan's widths; the placed
+columns take the free width in the same proportions.
 
 The macros stand in two rows along the long edges, in five columns that follow the data flow from west to east, with
 a region of logic between columns. Columns are 456, 480 and 684 um wide for the 455.3, 479.78 and 683.1 um macros.
@@ -750,10 +808,49 @@ flip-flops join existing clock-tree leaves and scan chains. Each ECO is proven e
 
 Only the rotator index changes in the rounding revision. The tone trackers keep the truncated index in every
 revision. In step2 the first frame of an integration still writes V, which always fits, and every later add that
-leaves the 32-bit range gives the bound. OVF0 and OVF1 read 0 in the other revisions.
+leaves the 32-bit range gives the bound. An add in bank b whose real or imaginary sum is clamped sets OVF\ *b*,
+also in an integration that a flush later discards. Writing 1 to the bit clears it, and an add that clamps at the
+same core edge as the clear keeps it set. OVF0 and OVF1 read 0 in the other revisions.
 
 The floorplan keeps placement room beside the rotators and the accumulator adder, and the clock-tree leaves and scan
 segments there can take the new flip-flops. The routed base must keep at least 2.5 ns of setup slack at the
 accumulator adder and 1 ns at the rotator's table index. Saturation adds about 2.1 ns after the adder, and placement
-to routing loses 0.3 to 0.6 ns, so a reserve at placement alone would not do. The rounding adds an 8-bit increment
-in front of the table. A script checks both reserves on the routed base.
+to routing loses 0.3 to 0.6 ns, so a reserve at placement alone would not do. A script checks both reserves on the
+routed base.
+
+The rounding revision adds half a table step (2\ :sup:`51` of the phase, bit 23 of PHASE) to the phase word as the
+sequencer writes it into a station's shadow register, and the table index stays the truncated phi[59:52]. Every
+later step of the rotator carries the offset unchanged, so the truncated index equals (phi[59:52] + phi[51]) mod 256
+of the phase without the offset for every sample of the segment. The incrementer sits between the model memory's
+capture register and the shadow register, off the one-cycle phase and rate loop and off the path from the phase
+register to the table, so the 1 ns reserve at the table index is not used. It is also the smallest change to the
+routed base (one 9-bit incrementer per station). The shadow and phase registers reset to 0 without the offset, which
+no output sample uses, because every sample of a run follows the load of the run's first record.
+
+Each revision is made as an ECO on its start layout. The patched RTL is synthesized, every register, macro input and
+clock-gate enable whose function differs from the start layout is found by simulating both netlists on shared random
+values of every register, port and macro output, and each such endpoint is patched. Where the patched function
+differs from the start logic only under a condition that three start nets or fewer can give, a multiplexer or gate
+on that condition is added in front of the endpoint and the start logic stays. Otherwise the changed part of the
+cone is copied from the patched netlist, down to the nets whose function the start layout already has. New
+registers take their scan twin, join the clock leaf and the scan chain of the nearest register on the same clock,
+and keep their patched names. Unchanged cells never move, and the new cells take free sites within 40 um of the
+cells that they connect to.
+
+.. list-table:: ECO plan, from the patched netlists against the routed base
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Revision
+     - Change at the registers
+     - Where the new cells go
+   * - round
+     - ``u_sequencer.shadow_phase_a[31:23]`` and ``shadow_phase_b[31:23]`` take an incrementer; CONFIG reads 1
+     - beside the sequencer's shadow registers, and beside ``u_regs`` for the CONFIG read
+   * - step2
+     - ``u_accumulator.acc_sum[31:0]`` take a saturating multiplexer behind the start adder, with the overflow
+       condition made from start nets of the adder; new registers ``u_accumulator.ev_overflow[1:0]``,
+       ``u_status.sticky_overflow[7:6]``, ``u_status.clear_overflow_prev[7:6]`` and ``u_regs.clear_overflow[7:6]``;
+       STATUS, IRQ and CONFIG reads
+     - beside the accumulator adder at the east end, beside ``u_status`` and ``u_regs`` in the west; the overflow
+       event crosses the strip as a registered signal, with a whole core cycle for the crossing
