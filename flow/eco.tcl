@@ -263,15 +263,26 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# repair of the new logic only: every start cell, and every start net that the edits left alone, is held
+# repair of the new logic only: every start cell and every net that a start cell drives is held
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [[$inst getMaster] getName] ni $fill_masters} {
     $inst setDoNotTouch 1
   }
 }
+# A start net that only gained a load keeps its buffering too, since the repair would otherwise buffer the whole
+# net again, start loads and all.
 set held_nets {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driven_by_new 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $start_status [[$iterm getInst] getName]]} {
+      set driven_by_new 1
+    }
+  }
+  if {!$driven_by_new} {
     $net setDoNotTouch 1
     lappend held_nets $net
   }

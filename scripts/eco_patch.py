@@ -399,6 +399,27 @@ def main():
                 raise SystemExit(f"eco: {layout_name} has no pin {pin}")
             if patched_sim.value(net) != layout_sim.value(layout_pins[pin]):
                 changed.append((layout_name, pin, net))
+
+    # Every endpoint that a new register reaches changes, even where the patterns never show it (a register read
+    # through an address decode, say).
+    front = [net for name in new_registers for pin, net in patched.insts[name][1].items()
+             if pin_direction(library, patched.insts[name][0], pin) == "output"]
+    seen = set(front)
+    listed = {(name, pin) for name, pin, _ in changed}
+    while front:
+        net = front.pop()
+        for name, pin in patched.loads.get(net, []):
+            master, pins = patched.insts[name]
+            if sequential(patched, name):
+                layout_name = layout_registers.get(register_key(name))
+                if layout_name is not None and pin not in clock_pins and (layout_name, pin) not in listed:
+                    changed.append((layout_name, pin, net if pins.get(pin) == net else pins[pin]))
+                    listed.add((layout_name, pin))
+                continue
+            for out_pin, out_net in pins.items():
+                if pin_direction(library, master, out_pin) == "output" and out_net not in seen:
+                    seen.add(out_net)
+                    front.append(out_net)
     layout_port_nets = {}
     for name, (master, pins) in layout.insts.items():
         for pin, net in pins.items():
