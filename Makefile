@@ -241,6 +241,12 @@ picture: $(FLOW_DIR)/3_place.odb
 	  openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 	@echo "picture: build/flow/3_place.png"
 
+# the pictures of the run records, drawn from a revision's final DEF: make record-picture LAYOUT=... PICTURE=...
+record-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT) PICTURE=$(PICTURE) PICTURE_WIDTH=1200 \
+	  openroad -exit -no_init flow/picture.tcl > build/record_picture.log 2>&1 || { tail -20 build/record_picture.log; exit 1; }
+	@echo "picture: $(PICTURE)"
+
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/early
 

@@ -144,6 +144,37 @@ the time given in the interface description. A slower
 receiver loses whole integrations, which the block reports through STATUS.OVERRUN and OVERRUN_COUNT. The sample
 stream has no such demand, since ``samp_tready`` paces it.
 
+Revisions
+=========
+
+The three revisions share the outline, the pins and their positions and layers, the power grid with its feed points,
+the macros and the clock-tree cells, since both revisions are ECOs that add cells in free sites and move none. Each
+revision's own views must be used with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Register map
+     - Cells added by its ECO
+   * - base
+     - rotator index truncated, accumulators wrap
+     - CONFIG[7:4] reads 0; STATUS[7:6] read 0
+     -
+   * - round
+     - rotator index rounded to the nearest table step
+     - CONFIG[7:4] reads 1; STATUS[7:6] read 0
+     - 142 on the base
+   * - step2
+     - rounding, and both accumulator banks saturate
+     - CONFIG[7:4] reads 2; STATUS[6] OVF0 and STATUS[7] OVF1, W1C, can raise ``cfg_irq``
+     - 215 on round
+
+The port budgets, the reset rules and the IR drop assumption (5 mW in each macro) are the same for every revision.
+The insertion delays of round and step2 are those of the base within the figures that their run records give. Every
+figure that involves an SRAM read or the SRAMs' power rests on the macros' typical-only views, and is an estimate.
+
 Hand-off views
 ==============
 

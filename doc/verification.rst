@@ -91,9 +91,21 @@ Other checks
 - ``make xcheck``: a four-state run of the RTL in which no control output is unknown from one cycle after both
   reset synchronizers release.
 - ``make scan-sim``: a shift through each of the eight chains of a layout netlist, in shift mode at 40 ns.
-- ``make clock-report``: skew and insertion delay of both clock trees at the slow and fast corners in each mode.
+- ``make clock-report``: skew and insertion delay of both clock trees at the slow, typical and fast corners in each
+  mode, SRAM clock pins counted, against the 300 ps target.
 - ``make reserve``: the setup slack at the spectral accumulator's adder (at least 2.5 ns) and at the rotators'
   table index (at least 1 ns) that the two revisions need.
+- ``make sram-slew``: the slew at every input pin of every SRAM macro, in each mode and corner on the final layout,
+  against the limits of the specification (section Timing budgets).
+- ``make eco-checks REVISION=<revision>``: on a revision's final layout, the cells added, moved, removed and resized
+  against its start (added plus moved at most 300), macros, pins, clock-tree cells and supply wiring unchanged, each
+  new flip-flop on an existing clock-tree leaf, and the floorplan check, the scan shift, the clock report and the
+  SRAM pin slew check as on the base.
+- The ECO stage itself proves every net that it takes from the start layout, and every patched endpoint, equal to
+  the patched netlist by SAT, and ends with the equivalence check of the final netlist against the patched RTL. One
+  build of the rounding revision whose patch was wrong was stopped there (run record r07).
+
+Each of these checks has its own test in ``tests/``, which shows it failing on a bad input.
 
 Known gaps
 ----------

@@ -4,6 +4,7 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
 
 # the display controls exist only inside the viewer, so the drawing runs there
 gui::show {
@@ -11,5 +12,5 @@ gui::show {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2400 $::env(PICTURE)
+  save_image -width $width $::env(PICTURE)
 } false
