@@ -69,3 +69,33 @@ placed standard cells without taps and macros.
      - 0
      - 64,500
      - 649,601
+   * - `r06 <r06_base_closure.rst>`_
+     - 72ffe86
+     - whole sign-off of the base: SIGNOFF PASS
+     - +0.1150
+     - 0
+     - +0.0516
+     - 0
+     - 0
+     - 63,016
+     - 646,260
+   * - `r07 <r07_eco_round.rst>`_
+     - 8144e2a
+     - rounding ECO on r06, whole sign-off: open (run under way)
+     - open (run under way)
+     - 0
+     - open (run under way)
+     - 0
+     - open (run under way)
+     - open (run under way)
+     - open (run under way)
+   * - `r08 <r08_eco_step2.rst>`_
+     - 8144e2a
+     - step2 ECO on r07, whole sign-off: open (run under way)
+     - open (run under way)
+     - 0
+     - open (run under way)
+     - 0
+     - open (run under way)
+     - open (run under way)
+     - open (run under way)
