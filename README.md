@@ -47,7 +47,8 @@ and [signoff/corr_slice_step2.toml](signoff/corr_slice_step2.toml), which includ
 `signoff/corr_slice.limits.toml` and the shared settings `signoff/corr_slice_layout.toml`. Synthesis, place and
 route, simulation and equivalence use the installed tools listed, with versions and the step each one runs, in
 [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures and KLayout merges the GDS. Python 3 with
-numpy, pytest and python-sat runs the reference model, the ECO's netlist patch and the project's own checks.
+numpy, pytest and python-sat runs the reference model, the ECO's netlist patch and the project's own checks. Install
+them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does; without python-sat the ECO stage stops.
 
 ## Use
 
