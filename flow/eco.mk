@@ -9,6 +9,20 @@ ECO_HOLD_MARGIN = 0.05
 # setup margin of the repair on placement estimates, for what routing the new nets costs
 ECO_SETUP_MARGIN = 0.15
 ECO_CELL_LIMIT = 300
+# a start net's new loads go on a branch buffer when one lies farther than ECO_BRANCH_DISTANCE (um, Manhattan) from
+# every start pin of the net, or when the net's slew at the slow corner on placement estimates passes ECO_BRANCH_SLEW
+# (ns; 70% of the 0.5 ns limit)
+ECO_BRANCH_DISTANCE = 150
+ECO_BRANCH_SLEW = 0.35
+ECO_BRANCH_CELL = sky130_fd_sc_hd__buf_2
+# least drive strength of a new gate
+ECO_MIN_DRIVE = 2
+# percent of each slew and capacitance limit that the repair of the new nets keeps in hand on placement estimates
+ECO_SLEW_MARGIN = 30
+# decap and fill within this margin (um) of the pins of each net of a new cell, on nets of at most ECO_CLEAR_FANOUT pins,
+# give way to the repair's buffers
+ECO_CLEAR_MARGIN = 10
+ECO_CLEAR_FANOUT = 40
 ECO_LIBERTY = $(SC_LIB_SLOW)
 ECO_SDC = constraints/eco.sdc
 
@@ -37,7 +51,7 @@ endif
 	@$(MAKE) --no-print-directory eco-synth REVISION=$(REVISION)
 
 $(ECO_LAYOUT)/eco.sha256: FORCE
-	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) ECO_MAX_DISPLACEMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN)
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) ECO_MAX_DISPLACEMENT ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_BRANCH_DISTANCE ECO_BRANCH_SLEW ECO_BRANCH_CELL ECO_MIN_DRIVE ECO_SLEW_MARGIN ECO_CLEAR_MARGIN ECO_CLEAR_FANOUT)
 
 $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_LAYOUT)/eco.sha256
 	@mkdir -p $(ECO_LAYOUT)/logs
@@ -47,7 +61,8 @@ $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $
 	@start=$$(date +%s); \
 	FLOW_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) ECO_START=$(ECO_START).odb ECO_OPS=$(ECO_LAYOUT)/ops.tsv \
 	  ECO_PREFIX=$(ECO_PREFIX_$(REVISION)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) \
+	  ECO_MAX_DISPLACEMENT=$(ECO_MAX_DISPLACEMENT) ECO_BRANCH_DISTANCE=$(ECO_BRANCH_DISTANCE) ECO_BRANCH_SLEW=$(ECO_BRANCH_SLEW) ECO_BRANCH_CELL=$(ECO_BRANCH_CELL) ECO_MIN_DRIVE=$(ECO_MIN_DRIVE) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLEAR_MARGIN=$(ECO_CLEAR_MARGIN) ECO_CLEAR_FANOUT=$(ECO_CLEAR_FANOUT) \
 	  $(PNR) flow/eco.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/logs/eco.log; exit 1; }; \
 	echo "eco $(REVISION): $$(( $$(date +%s) - start )) s, log $(ECO_LAYOUT)/logs/eco.log"
 	@grep -E '^(eco:|clock [a-z_]+ (slow|fast)|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' \

@@ -60,6 +60,10 @@ while {[gets $stream line] >= 0} {
       if {$master eq "NULL"} {
         error "eco: no master $master_name"
       }
+      # the start layout holds the brackets of a register's name escaped, as read from the netlist, and the
+      # parasitics name a new register the same way only if it is made so too
+      set name [string map {\\[ [ \\] ]} $name]
+      set name [string map {[ \\[ ] \\]} $name]
       odb::dbInst_create $block $master $name
       lappend added $name
     }
@@ -111,6 +115,26 @@ foreach name [dict keys $touched] {
 
 # placement: each new cell takes the nearest free run of its row wide enough for it, and the decap and fill cells
 # under it go. Start cells never move.
+# The patched synthesis sized its gates for wires of its own estimate. Placed in the gaps of a full layout, a new
+# gate drives longer wires than that, so each takes at least the drive strength ECO_MIN_DRIVE of its function.
+set upsized 0
+foreach name $added {
+  set inst [eco_inst $name]
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {__s?df|__dl|__conb} $master_name] || ![regexp {^(.*_)(\d+)$} $master_name - stem drive]} {
+    continue
+  }
+  if {$drive >= $::env(ECO_MIN_DRIVE)} {
+    continue
+  }
+  set stronger [$db findMaster "$stem$::env(ECO_MIN_DRIVE)"]
+  if {$stronger ne "NULL"} {
+    $inst swapMaster $stronger
+    incr upsized
+  }
+}
+puts "eco: $upsized new gates taken to drive strength $::env(ECO_MIN_DRIVE)"
+
 set fill_masters [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
 # rows are cut by the macros, so one y can hold several row segments
 set rows [dict create]
@@ -255,6 +279,129 @@ proc place_in_runs {hints} {
 
 place_in_runs $hints
 
+# A start net whose new loads lie away from all its start pins, or weigh on a weak driver, would pass its slew or
+# capacitance limit behind a driver that the repair may not touch. The new loads of such a net move to a branch: a
+# buffer placed by the start pin nearest the farthest of them drives them on a net of its own, which the repair
+# below may buffer.
+proc pin_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set branch_reach [ord::microns_to_dbu $::env(ECO_BRANCH_DISTANCE)]
+set branch_master [$db findMaster $::env(ECO_BRANCH_CELL)]
+if {$branch_master eq "NULL"} {
+  error "eco: no master $::env(ECO_BRANCH_CELL)"
+}
+set branch_hints [dict create]
+# the start pins and new loads of a start net that gained new loads, or nothing
+proc new_loads_of {net} {
+  if {[$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
+    return {}
+  }
+  set start_pins {}
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set is_start [dict exists $::start_status [[$iterm getInst] getName]]
+    if {[$iterm isOutputSignal] && !$is_start} {
+      return {}
+    }
+    if {$is_start} {
+      lappend start_pins $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0 || [llength $start_pins] == 0} {
+    return {}
+  }
+  return [list $start_pins $new_loads]
+}
+# every new load of the net moves to a branch buffer, placed by the start pin nearest the farthest of them, so that
+# the start driver gains one input only
+proc eco_branch {net start_pins new_loads} {
+  set far {}
+  foreach load $new_loads {
+    lassign [pin_xy $load] x y
+    set nearest ""
+    foreach pin $start_pins {
+      lassign [pin_xy $pin] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $px $py]
+      }
+    }
+    lappend far [list $load [lindex $nearest 1] [lindex $nearest 2] [lindex $nearest 0]]
+  }
+  set far [lsort -integer -decreasing -index 3 $far]
+  set index [dict size $::branch_hints]
+  set name "$::env(ECO_PREFIX)_branch_$index"
+  set branch_net [odb::dbNet_create $::block "$::env(ECO_PREFIX)_branch_net_$index"]
+  set buffer [odb::dbInst_create $::block $::branch_master $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch_net
+  foreach entry $far {
+    set load [lindex $entry 0]
+    $load disconnect
+    $load connect $branch_net
+  }
+  dict set ::touched [$net getName] 1
+  dict set ::touched [$branch_net getName] 1
+  dict set ::branch_hints $name [lrange [lindex $far 0] 1 2]
+  lappend ::added $name
+}
+# first the nets whose new loads lie far from every start pin
+set far_branches 0
+foreach net [$block getNets] {
+  set found [new_loads_of $net]
+  if {$found eq ""} {
+    continue
+  }
+  lassign $found start_pins new_loads
+  set farthest 0
+  foreach load $new_loads {
+    lassign [pin_xy $load] x y
+    set nearest ""
+    foreach pin $start_pins {
+      lassign [pin_xy $pin] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  if {$farthest > $branch_reach} {
+    eco_branch $net $start_pins $new_loads
+    incr far_branches
+  }
+}
+# then the nets whose slew, on placement estimates at the slow corner, would pass the bound with the new loads on
+estimate_parasitics -placement
+set slew_branches 0
+foreach net [$block getNets] {
+  set found [new_loads_of $net]
+  if {$found eq ""} {
+    continue
+  }
+  lassign $found start_pins new_loads
+  set worst 0
+  foreach iterm [concat $start_pins $new_loads] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "eco: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $::env(ECO_BRANCH_SLEW)} {
+    eco_branch $net $start_pins $new_loads
+    incr slew_branches
+  }
+}
+puts "eco: [dict size $branch_hints] start nets take their new loads on a branch buffer, $far_branches for distance and $slew_branches for slew"
+if {[dict size $branch_hints] > 0} {
+  place_in_runs $branch_hints
+}
+
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
@@ -287,17 +434,63 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# The slew repair would move the cells that it works on, so the new cells are locked in the runs that they took
-# while it runs. The timing repair may resize them, and each goes back to its run afterwards.
+# The repairs may size the new cells up and move them on the way; each goes back to the run that it took
+# afterwards, so its place is kept here.
 set new_places [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} {
     dict set new_places [$inst getName] [$inst getLocation]
-    $inst setPlacementStatus LOCKED
   }
 }
+# The rows of the start layout are full of decap and fill, which the repair cannot push aside. Those along each net
+# of a new cell give way, so that its buffers find room on the wire's path; the gaps are filled again at the end.
+set clear_margin [ord::microns_to_dbu $::env(ECO_CLEAR_MARGIN)]
+set boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box ""
+  set new_pin 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $start_status [$inst getName]]} {
+      set new_pin 1
+    }
+    set pin_box [$inst getBBox]
+    if {$box eq ""} {
+      set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$pin_box xMin])}] [expr {min($y0, [$pin_box yMin])}] \
+        [expr {max($x1, [$pin_box xMax])}] [expr {max($y1, [$pin_box yMax])}]]
+    }
+  }
+  if {$new_pin && $box ne "" && [llength [$net getITerms]] <= $::env(ECO_CLEAR_FANOUT)} {
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $clear_margin}] [expr {$y0 - $clear_margin}] [expr {$x1 + $clear_margin}] \
+      [expr {$y1 + $clear_margin}]]
+  }
+}
+set cleared 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_masters || [string match TIE_FLANK_* [$inst getName]]} {
+    continue
+  }
+  set cell_box [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr cleared
+      break
+    }
+  }
+}
+puts "eco: $cleared decap and fill cells cleared along [llength $boxes] nets of the new cells"
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 foreach inst [$block getInsts] {
   if {![dict exists $start_status [$inst getName]]} {
     $inst setPlacementStatus PLACED
@@ -404,3 +597,38 @@ extract_corners eco
 report_clock_latencies {core_clk ctl_clk}
 stage_reports eco
 
+# the start layout met every slew, capacitance and fanout limit, and so must the revision
+set electrical [open $reports/eco_electrical.rpt]
+set violations [regexp -all {VIOLATED} [read $electrical]]
+close $electrical
+if {$violations > 0} {
+  # where each such net runs: its driver and loads with their places (um)
+  set electrical [open $reports/eco_electrical.rpt]
+  set listed {}
+  foreach line [split [read $electrical] "\n"] {
+    if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line - inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    if {[$net getName] in $listed} {
+      continue
+    }
+    lappend listed [$net getName]
+    set pins {}
+    foreach pin [$net getITerms] {
+      lassign [[$pin getInst] getLocation] x y
+      lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]\
+        ([[[$pin getInst] getMaster] getName]) [format %.1f,%.1f [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]"
+    }
+    puts "eco: over a limit on [$net getName]: [join $pins {, }]"
+  }
+  close $electrical
+  foreach file {6_final.def 6_final.v 6_final.odb} {
+    file delete $::env(FLOW_DIR)/$file
+  }
+  error "eco: $violations pins over their slew, capacitance or fanout limits, listed in $reports/eco_electrical.rpt"
+}
+puts "eco: no pin over its slew, capacitance or fanout limit"

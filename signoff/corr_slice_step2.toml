@@ -15,8 +15,8 @@ gds = "build/eco/$variant/layout/6_final.gds"
 start = "build/eco/round/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["u_accumulator.ev_overflow*", "u_status.sticky_overflow*", "u_status.clear_overflow_prev*", "u_regs.clear_overflow*"]
-reason = "the saturation ECO adds cells named eco_step2_* in free sites of the routed round revision and moves none; the eight new registers keep their RTL names and join existing clock-tree leaves, which adds them as sinks of the tree"
+except = ["u_accumulator.ev_overflow*", "u_status.sticky_overflow*", "u_status.clear_overflow_prev*", "u_regs.clear_overflow*", "eco_round_*"]
+reason = "the saturation ECO adds cells named eco_step2_* in free sites of the routed round revision and moves none; the eight new registers keep their RTL names and join existing clock-tree leaves, which adds them as sinks of the tree; cells of the rounding ECO (eco_round_*) that are left without a load once this ECO rewires its endpoints are removed, and no other start cell is"
 
 # hand-off views, committed by make handoff-views and built again by make handoff
 [[rebuilt]]
