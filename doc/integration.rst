@@ -165,11 +165,11 @@ revision's own views must be used with it.
    * - round
      - rotator index rounded to the nearest table step
      - CONFIG[7:4] reads 1; STATUS[7:6] read 0
-     - 142 on the base
+     - 180 on the base
    * - step2
      - rounding, and both accumulator banks saturate
      - CONFIG[7:4] reads 2; STATUS[6] OVF0 and STATUS[7] OVF1, W1C, can raise ``cfg_irq``
-     - 215 on round
+     - 273 on round, and 101 cells of round removed
 
 The port budgets, the reset rules and the IR drop assumption (5 mW in each macro) are the same for every revision.
 The insertion delays of round and step2 are those of the base within the figures that their run records give. Every
@@ -244,3 +244,21 @@ and least period fall from ss to tt to ff. The views carry no date, path or tool
 builds the abstract and models a second time and requires them to be equal to the first. ``make handoff-views``
 copies the abstract and models into ``views/<revision>/``. Sign-off compares the committed views with a new build,
 the abstract exactly and the models within 1% or 0.5 ps.
+
+Open items
+==========
+
+These stand open for every revision unless a revision is named. The run records give the figures behind each.
+
+- The SRAM macros have typical views only. Every setup and hold figure of a path that starts or ends at a macro,
+  the macros' share of the power (5 mW each) and of the static IR drop, and the slew limits at the macro pins are
+  estimates at ss and ff.
+- The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
+  and is not simulated; the chip must hold it.
+- The scan enable's buffer tree grows from 650 buffers on 14 levels after placement to 1,288 on 24 levels in the
+  clock-tree stage of the base (run record r06). It meets its timing; the cause of the growth was not found. It
+  costs area and power in every revision, since the ECOs keep the base's trees.
+- The functional paths of the base have 0.414 ns of setup slack at ss, the FFT 0.472 ns and the cross-multiplier
+  0.461 ns, 17 and 165 ps less than in the run before (run record r06, path classes).
+- The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
+  verification overview, Known gaps). The other known gaps of the bench are listed there.

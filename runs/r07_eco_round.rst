@@ -45,6 +45,54 @@ The stage then ends with the equivalence check, which proved the netlist::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
 
+Slew and load on the routed revision
+------------------------------------
+
+Sign-off of the revision as built by commit 4f245d0 (all checks but ``drc`` and ``record``, run on the layouts of
+that commit in the working tree) failed the electrical check, 11 of 19 items passed::
+
+    fail slew/func/ss_100C_1v60: 130 pins over; worst eco_round_32/B 1.958 ns (at most 0.5), eco_round_17/B 1.958 ns (at most 0.5)
+    fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_axil.addr_q[5]$_DFFE_PP_/Q 134.6 fF (at most 102.5), _040355_/Y 94.59 fF (at most 86.07)
+
+The stage's own report after extraction (``reports/eco_electrical.rpt``) had listed 154 such pins, and nothing had
+read it. The pins show the cause. ``u_axil.addr_q[5]`` sits at x 418 um with its start loads, and the patch hung
+three new gates on it at x 934 to 1,073 um. The stage held every net that a start cell drives, so that the repair
+could not buffer it, and a single-drive register pulled 650 um of wire. The same held for ``_040355_``, whose new
+load lies 650 um east of the driver. Where the repair was free to work, on nets of new cells, its buffers found no
+room, since the rows of the routed base are full of decap and fill (the repair reported "Room is short" and 25
+limits it could not mend).
+
+The stage now does five things that it did not do before:
+
+* Each new gate takes at least drive strength 2 of its function (``ECO_MIN_DRIVE``), since it drives the longer
+  wires of the gaps that it is placed in.
+* A start net whose new loads lie more than 150 um from every start pin of the net, or whose slew at ss on
+  placement estimates passes 0.35 ns with them, gives all its new loads to a branch buffer (``buf_2``), placed by
+  the start pin nearest the farthest of them. The start driver gains one input; the branch's net is the repair's
+  to buffer.
+* Decap and fill within 10 um of the pins of each net of a new cell are taken out before the repair, so that its
+  buffers find room along the wire. The gaps are filled again at the end, as before.
+* The slew repair keeps 30% of each slew and capacitance limit in hand, for the wire that routing adds to the
+  placement estimate, and it may size the new cells up; every new cell then goes back to the run that it took.
+* The stage fails, and removes its layout, when any pin is over its slew, capacitance or fanout limit on its
+  extracted wires, and lists where each such net runs.
+
+That last check stopped the stage six times on the way, each time on the flow's own extraction:
+
+#. branches at 25 um, no margin, rows not cleared: 23 pins over in this revision, on nets of the repair's buffers;
+#. branches at 50 um, margin 30%: 27 pins over, among them a branch buffer driving 750 um of wire to the repair's
+   first buffer, for want of room between them;
+#. rows cleared: 7 pins over, on one start net that kept two near new loads behind a single-drive gate;
+#. every new load of a branched net on the branch, and branches for slew as well: this revision passed with 209
+   cells, and the second stepping stopped with 2 pins over and 306 cells, over the 300 allowed;
+#. margin 15%, which would have saved buffers: 11 pins over in this revision;
+#. margin 30%, new cells free to be sized up by the repair: this revision passed with 186 cells, the second
+   stepping stopped with 4 pins over on nets of new single-drive gates (an ``or2_0`` driving 84 um).
+
+The settings above, with new gates at drive 2, are the first that passed both revisions. This revision now adds 180
+cells: 118 gates of the patch (78 of them taken to drive 2), 38 branch buffers (18 for distance, 20 for slew) and 24
+buffers of the repair, which also resized 28 cells. It removes none.
+
 RESULT
 ------
 
