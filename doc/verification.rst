@@ -103,7 +103,9 @@ Other checks
   SRAM pin slew check as on the base.
 - The ECO stage itself proves every net that it takes from the start layout, and every patched endpoint, equal to
   the patched netlist by SAT, and ends with the equivalence check of the final netlist against the patched RTL. One
-  build of the rounding revision whose patch was wrong was stopped there (run record r07).
+  build of the rounding revision whose patch was wrong was stopped there (run record r07). The stage also fails when
+  any pin of its routed layout, on the flow's own extraction, is over its slew, capacitance or fanout limit; this
+  stopped it six times while its repair was being set up (run record r07).
 
 Each of these checks has its own test in ``tests/``, which shows it failing on a bad input.
 

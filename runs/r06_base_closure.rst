@@ -595,4 +595,29 @@ with the larger one.
 Sign-off result
 ---------------
 
-The clean ``make signoff`` of commit 4f245d0 is under way. Its verdict line and figures are added here when it ends.
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` was run in a clean checkout of commit 79f5d6d (the base's RTL,
+constraints and flow are those of commit 72ffe86, and its DEF is byte for byte the one of this record). The whole
+sign-off of the base took 59 minutes, of which the DRC deck took most, beside other runs on the machine::
+
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 323 s
+    PASS  slack        45 of 45 items passed, 329 s
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 3540 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Its figures: setup slack +0.115 ns (func, ss), hold slack +0.0516 ns (func, ff), shift +3.307 ns setup and
++0.114 ns hold, the sign-off command's clock_skew_ns 0.356 and port_skew_ns 0.272, clock slew 118.1 ps, IR drop
+0.585% (10.5 mV), power 159.05 mW, 63,016 placed cells, cell area 646,260 um2, die area 6,289,462 um2, no DRC or
+router violation, ``FIGURE frame_cycles 512``. The project's own checks then passed on the same layout and the
+run's parasitics: the floorplan check, the scan shift through every chain, the four-state run, the clock report
+at ss, tt and ff in both modes, the slack reserve and the SRAM pin slew::
+
+    clock report: core_clk tree (core_clk), 8738 sinks, insertion delay min 3.432 max 3.618 mean 3.508 ns, skew 0.186 ns (limit 0.300): pass
+    clock report: ctl_clk tree (ctl_clk), 553 sinks, insertion delay min 3.494 max 3.629 mean 3.537 ns, skew 0.135 ns (limit 0.300): pass
+
+The sign-off command's clock_skew_ns (0.356 ns) is the command's own figure, and the
+project's clock report gives the spread of insertion delay over the sinks of one tree, SRAM clock pins counted,
+which the 300 ps target of the plan is held to. The definition of the command's figure was not read, so the two
+are not reconciled here. This layout is the start of both ECOs.
