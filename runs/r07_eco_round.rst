@@ -96,4 +96,72 @@ buffers of the repair, which also resized 28 cells. It removes none.
 RESULT
 ------
 
-The clean ``make signoff`` of commit 4f245d0, which builds this revision and runs its whole sign-off, is under way. Its verdict and figures are added here when it ends.
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean checkout of commit 79f5d6d built this revision on the
+base of run r06 (the ECO stage and its equivalence check, then the hand-off views) and ran its whole sign-off, which
+ended after 66 minutes with the DRC deck, beside other runs on the machine. The layout is byte for byte the one built in the working
+tree for the pre-runs above.
+
+.. image:: img/r07_round.png
+
+Verdict and excerpts::
+
+    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
+    PASS  equiv        6 of 6 items passed, 268 s
+    PASS  electrical   19 of 19 items passed, 301 s
+    PASS  slack        45 of 45 items passed, 310 s
+    PASS  frozen       8 of 8 items passed, 549 s
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  drc          3 of 3 items passed, 3974 s
+
+The bench's bias case, from the run's own log (``tone phase bias``), on the patched RTL of this revision and on the
+base::
+
+    tone phase bias, revision base: station A 0.556 steps (0.782 degrees), station B 0.470 steps (0.661 degrees), 31 results each
+    tone phase bias, revision round: station A 0.013 steps (0.019 degrees), station B -0.006 steps (-0.009 degrees), 31 results each
+
+.. list-table:: Figures of the sign-off runs of the base (r06) and of this revision
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - round
+   * - setup_slack_ns (func, ss)
+     - +0.1150
+     - +0.1008
+   * - hold_slack_ns (func, ff)
+     - +0.0516
+     - +0.0636
+   * - setup and hold slack in shift (ss, ff)
+     - +3.307, +0.114
+     - +3.290, +0.120
+   * - clock_skew_ns, port_skew_ns (the command's)
+     - 0.356, 0.272
+     - 0.343, 0.258
+   * - core_clk skew and insertion delay at ss (project's clock report)
+     - 0.186, 3.432 to 3.618 ns
+     - 0.203, 3.448 to 3.651 ns
+   * - ir_drop_pct
+     - 0.585
+     - 0.585
+   * - power_mw
+     - 159.05
+     - 159.08
+   * - placed_cells, cell_area_um2
+     - 63,016, 646,260
+     - 63,196, 647,587
+   * - die_area_um2
+     - 6,289,462
+     - 6,289,462
+   * - drc_violations, router_violations
+     - 0, 0
+     - 0, 0
+   * - wire_length_um, vias
+     - 2,346,157, 468,412
+     - 2,364,222, 470,687
+
+The project's checks on this layout then passed (``make eco-checks`` and the four-state run): 180 cells added, 0
+moved, 0 removed, 0 resized; the floorplan check; the scan shift through every chain; the clock report in both
+modes at ss, tt and ff; the SRAM pin slew. Decap cells are 89 fewer than in the base (7,711 placed again after
+7,800 were taken out), fill apart. The core_clk tree gained 17 ps of skew at ss without a change to it: the
+latest sinks arrive 33 ps later, which was not traced to a net. The slack reserve of the base is not run on
+the revisions.

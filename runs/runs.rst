@@ -80,15 +80,15 @@ placed standard cells without taps and macros.
      - 63,016
      - 646,260
    * - `r07 <r07_eco_round.rst>`_
-     - 8144e2a
-     - rounding ECO on r06, whole sign-off: open (run under way)
-     - open (run under way)
+     - 79f5d6d
+     - rounding ECO on r06, whole sign-off: SIGNOFF PASS
+     - +0.1008
      - 0
-     - open (run under way)
+     - +0.0636
      - 0
-     - open (run under way)
-     - open (run under way)
-     - open (run under way)
+     - 0
+     - 63,196
+     - 647,587
    * - `r08 <r08_eco_step2.rst>`_
      - 8144e2a
      - step2 ECO on r07, whole sign-off: open (run under way)
