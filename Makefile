@@ -1,5 +1,9 @@
 DESIGN = corr_slice
 THREADS ?= 8
+# where the machine keeps the process kit and the flow scripts, unless the environment says otherwise
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 include flow/config.mk
 include tools/tools.mk
