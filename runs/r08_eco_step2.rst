@@ -65,4 +65,22 @@ drive 2, and the 8 registers), 53 branch buffers (11 for distance, 42 for slew),
 RESULT
 ------
 
-The clean ``make signoff`` of commit 4f245d0, which builds this revision and runs its whole sign-off, is under way. Its verdict and figures are added here when it ends.
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean checkout of commit 79f5d6d built this revision on the
+rounding revision of run r07 and ran its whole sign-off, then the project's checks. The layout is byte for byte the
+one built in the working tree for the pre-runs above.
+
+.. image:: img/r08_step2.png
+
+Verdict and excerpts::
+
+    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
+    make signoff: every revision passed
+    PASS cells: 273 added, 0 moved, 101 removed, 0 resized; added and moved 273 (at most 300)
+    tone phase bias, revision step2: station A 0.013 steps (0.019 degrees), station B -0.006 steps (-0.009 degrees), 31 results each
+
+Figures (sign-off command): setup slack +0.0760 ns (func, ss), hold slack +0.0695 ns (func, ff), shift +3.290 ns
+setup and +0.128 ns hold, clock_skew_ns 0.326, port_skew_ns 0.238, IR drop 0.59%, power 159.2 mW, 63,368 placed
+cells, cell area 649,224 um2, die area 6,289,462 um2, no DRC or router violation. The project's clock report gives
+core_clk skew 0.199 ns and ctl_clk 0.140 ns at ss. The eco-cells, floorplan, scan shift, clock (new registers on
+existing leaves), SRAM pin slew and four-state checks passed. Setup slack is 25 ps less than in round; the path
+was not read for this record.

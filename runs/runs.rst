@@ -90,12 +90,22 @@ placed standard cells without taps and macros.
      - 63,196
      - 647,587
    * - `r08 <r08_eco_step2.rst>`_
-     - 8144e2a
-     - step2 ECO on r07, whole sign-off: open (run under way)
-     - open (run under way)
+     - 79f5d6d
+     - step2 ECO on r07, whole sign-off: SIGNOFF PASS
+     - +0.0760
      - 0
-     - open (run under way)
+     - +0.0695
      - 0
-     - open (run under way)
-     - open (run under way)
-     - open (run under way)
+     - 0
+     - 63,368
+     - 649,224
+   * - `r09 <r09_release.rst>`_
+     - 79f5d6d
+     - release runs: base and round SIGNOFF PASS, step2 not run
+     - as r06, r07
+     - 0
+     - as r06, r07
+     - 0
+     - 0
+     - as r06 to r08
+     - as r06 to r08

@@ -16,25 +16,25 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base and corr_slice-round, with every project check passing; the run of step2 is under way. The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86.
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. The release runs (`--release`) passed for corr_slice-base and corr_slice-round; the release run of corr_slice-step2 was not run, for want of time, so release 1.0 is not yet declared: it stands open until that run passes (run record r09).
 
 | Target (specification) | base (r06) | round (r07) | step2 (r08) |
 |---|---|---|---|
-| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.115 ns | +0.101 ns | open (run under way) |
-| Hold, including ff, 1.95 V, -40 C: hold slack | +0.052 ns | +0.064 ns | open (run under way) |
-| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +3.307, +0.114 ns | +3.290, +0.120 ns | open (run under way) |
+| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.115 ns | +0.101 ns | +0.076 ns |
+| Hold, including ff, 1.95 V, -40 C: hold slack | +0.052 ns | +0.064 ns | +0.070 ns |
+| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +3.307, +0.114 ns | +3.290, +0.120 ns | +3.290, +0.128 ns |
 | Uncertainty 0.33 ns setup, 50 ps hold; 0.3 ns between the clocks | in the constraints; sdc check passes | same | same |
-| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.272 ns | clocks check passes, port skew 0.258 ns | clocks check passes, open (run under way) |
+| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.272 ns | clocks check passes, port skew 0.258 ns | clocks check passes, port skew 0.238 ns |
 | One cross-spectrum frame every 512 cycles | `FIGURE frame_cycles 512` | 512 | 512 |
 | Outline 4:1 at 44% starting utilization (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 6,289,462 um2, 44.07% at start | same outline, goal passes | same outline, goal passes |
 | Pins on the short edges only | west and east only | unchanged (frozen check) | unchanged (frozen check) |
 | Signals on met1 to met4, met5 for power | routing check passes with met4 as top signal layer | same | same |
-| Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | open (run under way) |
-| Clock skew 300 ps (the plan's target; project's clock report, SRAM clock pins counted) | core_clk 0.186 ns, ctl_clk 0.135 ns at ss | core_clk 0.203 ns, ctl_clk 0.136 ns at ss | open (run under way) |
-| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 63,016 | 63,196 | open (run under way) |
-| ECO: at most 300 cells added or moved | | 180 added, 0 moved (0 removed) | open (run under way) |
+| Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | 0.59% |
+| Clock skew 300 ps (the plan's target; project's clock report, SRAM clock pins counted) | core_clk 0.186 ns, ctl_clk 0.135 ns at ss | core_clk 0.203 ns, ctl_clk 0.136 ns at ss | core_clk 0.199 ns, ctl_clk 0.140 ns at ss |
+| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 63,016 | 63,196 | 63,368 |
+| ECO: at most 300 cells added or moved | | 180 added, 0 moved (0 removed) | 273 added, 0 moved (101 removed) |
 | Full scan, eight chains, clock gating | 9,265 scan flip-flops on 8 chains, shift simulated through every chain | same | 9,273 on 8 chains, shift simulated |
-| Power of the workload at tt | 159.1 mW (SRAMs at 5 mW each) | 159.1 mW | open (run under way) |
+| Power of the workload at tt | 159.1 mW (SRAMs at 5 mW each) | 159.1 mW | 159.2 mW |
 
 Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures are in
 [runs/signoff.csv](runs/signoff.csv). Open items stand in [signoff/pending](signoff/pending).
