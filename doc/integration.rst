@@ -26,55 +26,156 @@ Clock insertion delay
 ---------------------
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
-and the SRAM clock pins. The figures below are those of the base revision, extracted by sign-off from the final
-layout (run r06) and timed in the functional mode at each corner. The ECOs add eight registers on existing leaves
-and move no clock-tree cell, so the round and step2 revisions keep these figures within a few picoseconds; the
-run record of each revision gives its own.
+and the SRAM clock pins. The figures below are those of the project's clock report on each revision's final layout,
+with sign-off's parasitics, timed in the functional mode at each corner: the base's from its checks in run record r06,
+those of round and step2 from their ECO checks in the clean ``make signoff`` of commit 79f5d6d (run records r07 and
+r08). The report includes the constraints' late derate of 1.05 on cells and wires, so its arrivals are 5% above the
+clock arrivals without derate that the sign-off command records (3.340 ns mean for ``core_clk`` at ss on the base,
+against 3.508 ns here).
+
+The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves (six on ``core_clk``, two on
+``ctl_clk``). Even so, in sign-off's timing at ss, every ``core_clk`` sink of round arrives 15 to 41 ps later than
+on the base, and every one of step2 another 16 to 44 ps later than on round. The clock wires of round are those of
+the base within 4 um. The cause is the new nets that the ECOs route beside the upper levels of the tree: in
+sign-off's parasitics at ss the root net of ``core_clk`` grows from 126.1 fF on the base to 139.9 fF on round,
+9.5 fF of it coupling to three new nets of round (run record r09). A chip that balances to these figures must take
+them from the revision that it integrates.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
+     - Revision
      - Sinks
      - Insertion delay, min to max (ns)
      - Mean (ns)
      - Skew (ns)
    * - ``core_clk``
-     - ss, 1.60 V, 100 C
+     - ss
+     - base
      - 8,738
      - 3.432 to 3.618
      - 3.508
      - 0.186
    * - ``core_clk``
-     - tt, 1.80 V, 25 C
+     - ss
+     - round
+     - 8,738
+     - 3.448 to 3.651
+     - 3.526
+     - 0.203
+   * - ``core_clk``
+     - ss
+     - step2
+     - 8,744
+     - 3.472 to 3.670
+     - 3.551
+     - 0.199
+   * - ``core_clk``
+     - tt
+     - base
      - 8,738
      - 1.934 to 2.068
      - 1.986
      - 0.133
    * - ``core_clk``
-     - ff, 1.95 V, -40 C
+     - tt
+     - round
+     - 8,738
+     - 1.944 to 2.087
+     - 1.997
+     - 0.143
+   * - ``core_clk``
+     - tt
+     - step2
+     - 8,744
+     - 1.960 to 2.100
+     - 2.013
+     - 0.140
+   * - ``core_clk``
+     - ff
+     - base
      - 8,738
      - 1.299 to 1.388
      - 1.342
      - 0.089
+   * - ``core_clk``
+     - ff
+     - round
+     - 8,738
+     - 1.308 to 1.402
+     - 1.351
+     - 0.094
+   * - ``core_clk``
+     - ff
+     - step2
+     - 8,744
+     - 1.317 to 1.410
+     - 1.360
+     - 0.093
    * - ``ctl_clk``
      - ss
+     - base
      - 553
      - 3.494 to 3.629
      - 3.537
      - 0.135
    * - ``ctl_clk``
+     - ss
+     - round
+     - 553
+     - 3.499 to 3.635
+     - 3.541
+     - 0.136
+   * - ``ctl_clk``
+     - ss
+     - step2
+     - 555
+     - 3.500 to 3.640
+     - 3.547
+     - 0.140
+   * - ``ctl_clk``
      - tt
+     - base
      - 553
      - 1.907 to 1.971
      - 1.935
      - 0.064
    * - ``ctl_clk``
+     - tt
+     - round
+     - 553
+     - 1.909 to 1.974
+     - 1.937
+     - 0.065
+   * - ``ctl_clk``
+     - tt
+     - step2
+     - 555
+     - 1.913 to 1.976
+     - 1.940
+     - 0.063
+   * - ``ctl_clk``
      - ff
+     - base
      - 553
      - 1.266 to 1.310
      - 1.290
+     - 0.044
+   * - ``ctl_clk``
+     - ff
+     - round
+     - 553
+     - 1.267 to 1.311
+     - 1.291
+     - 0.043
+   * - ``ctl_clk``
+     - ff
+     - step2
+     - 555
+     - 1.269 to 1.313
+     - 1.293
      - 0.044
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, so the two mean insertion delays lie within
@@ -172,7 +273,7 @@ revision's own views must be used with it.
      - 273 on round, and 101 cells of round removed
 
 The port budgets, the reset rules and the IR drop assumption (5 mW in each macro) are the same for every revision.
-The insertion delays of round and step2 are those of the base within the figures that their run records give. Every
+The insertion delays of each revision are given under Clock insertion delay. Every
 figure that involves an SRAM read or the SRAMs' power rests on the macros' typical-only views, and is an estimate.
 
 Hand-off views
@@ -256,8 +357,9 @@ These stand open for every revision unless a revision is named. The run records 
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
 - The scan enable's buffer tree grows from 650 buffers on 14 levels after placement to 1,288 on 24 levels in the
-  clock-tree stage of the base (run record r06). It meets its timing; the cause of the growth was not found. It
-  costs area and power in every revision, since the ECOs keep the base's trees.
+  clock-tree stage of the base (run record r06). It meets its timing. The likely cause is the stage's timing
+  repair, whose buffering pass works on paths that met as well and adds 650 buffers to this tree (run record r09);
+  a run without that was not made. It costs area and power in every revision, since the ECOs keep the base's trees.
 - The functional paths of the base have 0.414 ns of setup slack at ss, the FFT 0.472 ns and the cross-multiplier
   0.461 ns, 17 and 165 ps less than in the run before (run record r06, path classes).
 - The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice

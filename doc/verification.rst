@@ -131,5 +131,16 @@ These were found by the checks' authors or by reasoning and are not covered:
 - The bias check holds only for tones near 45 and 225 degrees, where the rotator's output rounding changes the
   magnitude of a result and not its phase. At other phases that offset moves the mean by up to half a step.
 - The scan shift simulation has no delays.
-- Two mutants cannot be reached by a test: the delay buffer's write mask, which is constant, held at that constant,
-  and an inverted clock at a clock gate whose register loads data that is stable on both edges.
+- Three mutants of the sign-off command's draw survive on every revision (its mutant numbers 15, 18 and 104 in the
+  clean ``make signoff`` of commit 79f5d6d and in the release runs). By reasoning, none of them can be reached by a
+  test, and none was proved equivalent: the command's own analysis did not decide them.
+
+  - 15: the delay buffer's write mask, which is constant, held at that constant.
+  - 18: an inverted clock at a clock gate whose register loads data that is stable on both edges.
+  - 104: ``read_addr`` of the second FFT stage without its asynchronous reset. The same register is also cleared by
+    the restart pulse that begins every run, and the sample ingress lets no sample or flush pair into the datapath
+    before that pulse after a reset (it accepts samples only in its running state, which it enters with the pulse).
+    Between the reset and the first start the mutant changes only the address of the reads that the stage issues
+    while idle. Their data can reach only the first frame after the start, which the FFT drops unread, as it drops
+    that frame's other start-up contents such as the SRAMs' old data. The corresponding mutant of the first stage's
+    ``write_addr`` was proved equivalent by the command.
