@@ -182,6 +182,46 @@ The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, so the two m
 0.05 ns of each other at every corner. In shift mode ``core_clk`` also reaches the control registers through the
 test clock multiplexer, about 0.19 ns later than ``ctl_clk`` does at ss.
 
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's registers, in both directions (corr_slice
+interface description, Ports). The budgets are the same for every revision: ``samp_*`` 4.4 ns and ``spec_*`` 5.0 ns
+of ``core_clk``, ``cfg_*`` 10 ns of ``ctl_clk``, and in the functional mode ``scan_in*`` and ``scan_out*`` 8.0 ns of
+``core_clk``, since the scan ports are timed there though they do not toggle. In the hand-off SDC of each revision the
+mean is given as the clock pin of the register nearest it, through ``-reference_pin``. The chip meets a budget
+against that pin's arrival, which follows the revision's clock tree (see Clock insertion delay).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk`` reference (func)
+     - ``ctl_clk`` reference (func)
+     - ``scan_clk`` reference (shift)
+     - Mean arrival at ss, ``core_clk`` / ``ctl_clk``, no derate (ns)
+   * - base
+     - ``u_fft.u_stage5.line[4][19]``
+     - ``u_regs.g_slot[4].g_present.freq_q[12]``
+     - ``u_fft.u_twiddle1.rr_high[12]``
+     - 3.340 / 3.367
+   * - round
+     - ``u_fft.u_stage2.fifo[3][12]``
+     - ``u_regs.fft_shift[2]``
+     - ``u_fft.u_stage2.fifo[4][0]``
+     - 3.358 / 3.372
+   * - step2
+     - ``u_fft.u_stage5.line[1][8]``
+     - ``u_regs.g_slot[5].g_present.freq_q[5]``
+     - ``u_fft.u_stage1.out_q[5]``
+     - 3.382 / 3.377
+
+The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
+from the clean ``make signoff`` of commit 79f5d6d, whose register names carry the synthesis suffixes (such as
+``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same run; sign-off picks its own
+reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
+arrival.
+
 Resets
 ======
 

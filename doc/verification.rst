@@ -101,6 +101,9 @@ Other checks
   against its start (added plus moved at most 300), macros, pins, clock-tree cells and supply wiring unchanged, each
   new flip-flop on an existing clock-tree leaf, and the floorplan check, the scan shift, the clock report and the
   SRAM pin slew check as on the base.
+- ``make equiv``: the equivalence check of the base's final netlist against the RTL (scan enable held at 0, scan
+  outputs left out). It stands beside the sign-off command's check, which leaves about 1,014 of 28,422 compare
+  points to random simulation, and proved them all on the build of record (run record r09).
 - The ECO stage itself proves every net that it takes from the start layout, and every patched endpoint, equal to
   the patched netlist by SAT, and ends with the equivalence check of the final netlist against the patched RTL. One
   build of the rounding revision whose patch was wrong was stopped there (run record r07). The stage also fails when
