@@ -101,7 +101,7 @@ placed standard cells without taps and macros.
      - 649,224
    * - `r09 <r09_release.rst>`_
      - 79f5d6d
-     - release runs: base and round SIGNOFF PASS, step2 not run
+     - release runs: SIGNOFF PASS for base, round and step2; release 1.0
      - as r06, r07
      - 0
      - as r06, r07

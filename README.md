@@ -16,7 +16,17 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 
 ## Status
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. The release runs (`--release`) passed for corr_slice-base and corr_slice-round; the release run of corr_slice-step2 was not run, for want of time, so release 1.0 is not yet declared: it stands open until that run passes (run record r09).
+**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). `signoff run ... --release` then passed on each of the three configurations on that build (run record r09): base 31 checks passed, round 32, step2 32. The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. Commits after 79f5d6d change documents, the CI script, the Makefile's default kit and flow folders and a reading aid for the records (`scripts/trace_layout.py`), none of which changes a layout.
+
+Closed: every target in the table below, on all three revisions, and the ECO rules (at most 300 cells added or moved, proved equal to the patched RTL, frozen outline, pins, macros, clock tree and grid). Open, with figures and causes in the records and in the integration notes (Open items):
+
+- The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
+- The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
+- The scan enable's tree has 1,288 buffers on 24 levels. The clock-tree stage's whole-design timing repair adds 650 of them; confined to failing paths, that repair closed nothing (r09), so the flow is unchanged.
+- The FFT and cross-multiplier path classes have 17 and 165 ps less setup slack than in run r05 (r06).
+- The bench's phase-bias check holds only near 45 and 225 degrees, and three mutants survive, none reachable by a test by reasoning (verification overview, Known gaps).
+- The slack reserve check is run on the base only; the revisions' own sign-off times the paths that spend it.
+- The worst functional setup path of every revision is a scan input into a scan data pin, which does not toggle in that mode; its slack falls from revision to revision because the port budget's reference follows the clock tree, which the ECOs' new nets load (r09).
 
 | Target (specification) | base (r06) | round (r07) | step2 (r08) |
 |---|---|---|---|
@@ -30,14 +40,15 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 | Pins on the short edges only | west and east only | unchanged (frozen check) | unchanged (frozen check) |
 | Signals on met1 to met4, met5 for power | routing check passes with met4 as top signal layer | same | same |
 | Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | 0.59% |
-| Clock skew 300 ps (the plan's target; project's clock report, SRAM clock pins counted) | core_clk 0.186 ns, ctl_clk 0.135 ns at ss | core_clk 0.203 ns, ctl_clk 0.136 ns at ss | core_clk 0.199 ns, ctl_clk 0.140 ns at ss |
+| Clock skew 300 ps (the plan's target; project's clock report, SRAM clock pins counted) | core_clk 0.186 ns, ctl_clk 0.135 ns at ss (the command's clock_skew 0.356 ns spans both domains in shift mode, r09) | core_clk 0.203 ns, ctl_clk 0.136 ns at ss (command 0.343 ns) | core_clk 0.199 ns, ctl_clk 0.140 ns at ss (command 0.326 ns) |
 | Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 63,016 | 63,196 | 63,368 |
 | ECO: at most 300 cells added or moved | | 180 added, 0 moved (0 removed) | 273 added, 0 moved (101 removed) |
 | Full scan, eight chains, clock gating | 9,265 scan flip-flops on 8 chains, shift simulated through every chain | same | 9,273 on 8 chains, shift simulated |
 | Power of the workload at tt | 159.1 mW (SRAMs at 5 mW each) | 159.1 mW | 159.2 mW |
+| Sign-off: clean `make signoff` of 79f5d6d, then `--release` (r09) | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS |
 
 Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv). Open items stand in [signoff/pending](signoff/pending).
+[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty: no sign-off check is open.
 
 ## Tools
 
