@@ -169,6 +169,24 @@ insertion delay and least period to fall from ss to tt to ff; it passed for ever
 In the committed views of step2 the clock to output of ``spec_tvalid`` (rising, over the whole table) spans 4.62 to
 8.34 ns at ss, 2.50 to 3.66 ns at tt and 1.65 to 2.72 ns at ff.
 
+Slack reserve on the revisions
+------------------------------
+
+The base keeps setup slack in reserve on the two paths behind which the revisions add logic (at least 2.5 ns at
+the spectral accumulator's adder, 1 ns at the rotators' table index). ``make reserve`` was run in this session on
+the final layouts of round and step2 with their sign-off parasitics at ss (``CHECK_LAYOUT`` and
+``CHECK_SPEF_slow`` pointed at each, ``RESERVE_DIR`` apart)::
+
+    base  (make signoff)  accumulator 3.774 ns  rotator 4.977 ns
+    round                 accumulator 3.774 ns  rotator 4.975 ns
+    step2                 accumulator 0.900 ns  rotator 4.975 ns   (the check's verdict: FAIL, below 2.5)
+
+Step2's saturation sits behind the accumulator's adder and spends 2.874 ns of its reserve, as planned; the ECO stage
+times that path without the reserve's bound (``constraints/eco.sdc``, run record r08), and sign-off times it with
+the full period. The check's FAIL on step2 is therefore expected: the reserve is a bar for the base only, and the
+revisions are not held to it. Round's rounding leaves the worst table-index path (``u_rotator_b.phase_q[52]`` to
+``u_rotator_b.cosine_1_q[1]``) within 2 ps of the base's.
+
 Equivalence
 -----------
 
@@ -184,6 +202,5 @@ What was not run
 ----------------
 
 The release runs were not repeated in a second checkout. ``make signoff`` and the release runs of base and round
-shared the machine with other runs, so their times are not those of a quiet machine. The slack reserve check of the
-base is not run on the revisions, whose own sign-off times the paths that spend that reserve; the path-class
-sessions of run record r06 were run on the base only.
+shared the machine with other runs, so their times are not those of a quiet machine. The path-class sessions of
+run record r06 were run on the base only.

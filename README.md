@@ -25,7 +25,7 @@ Closed: every target in the table below, on all three revisions, and the ECO rul
 - The scan enable's tree has 1,288 buffers on 24 levels. The clock-tree stage's whole-design timing repair adds 650 of them; confined to failing paths, that repair closed nothing (r09), so the flow is unchanged.
 - The FFT and cross-multiplier path classes have 17 and 165 ps less setup slack than in run r05 (r06).
 - The bench's phase-bias check holds only near 45 and 225 degrees, and three mutants survive, none reachable by a test by reasoning (verification overview, Known gaps).
-- The slack reserve check is run on the base only; the revisions' own sign-off times the paths that spend it.
+- The slack reserve check is a bar for the base only. Run on the revisions by hand (r09), it gives 0.900 ns at the accumulator's adder on step2, whose saturation spends the reserve as planned; the revisions' own sign-off times that path at the full period.
 - The worst functional setup path of every revision is a scan input into a scan data pin, which does not toggle in that mode; its slack falls from revision to revision because the port budget's reference follows the clock tree, which the ECOs' new nets load (r09).
 
 | Target (specification) | base (r06) | round (r07) | step2 (r08) |
@@ -71,7 +71,7 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 | `make eco-layout REVISION=round` (or `step2`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/` |
 | `make eco-all` | both ECOs, `round` on the base and `step2` on `round` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
-| `make signoff` | every revision in turn: its layout, its views, the whole sign-off run, then the project's own checks (floorplan, scan shift, four-state run, clock report, slack reserve, SRAM pin slew, and for the revisions the ECO cell count and clock leaves); `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
+| `make signoff` | every revision in turn: its layout, its views, the whole sign-off run, then the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, on the base the slack reserve, and on the revisions the ECO cell count and clock leaves); `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
 | `make signoff-revision REVISION=<revision>` | the same for one revision |
 | `make picture` | the layout picture of the placed design |
 
