@@ -204,8 +204,8 @@ Rebuild from a later commit
 To show that the commits after 79f5d6d change no layout, a clean checkout of commit bfe1d98 ran ``make
 signoff-build THREADS=8`` for base, round and step2 in turn (layout, ECO stage and hand-off views, no sign-off run),
 in its own build folder. Every compared file equals the build of record byte for byte: the final DEF and netlist
-of each revision, the base's and each revision's abstract, timing models at ss, tt and ff, SDC of both modes and
-SPEF, and the committed ``views/<revision>/`` files. The GDS files differ only in the write times that the library
+of each revision, all 33 files of the three revisions' hand-off folders (netlist, abstract, timing models and SPEF
+at ss, tt and ff, SDC of both modes), and the committed ``views/<revision>/`` files. The GDS files differ only in the write times that the library
 and structure records carry; with those 732 records' dates zeroed, each GDS equals the build of record's.
 
 What was not run
