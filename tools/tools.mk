@@ -144,6 +144,9 @@ CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 # lengthened the reset trees' paths by up to 1.1 ns after the repair had closed them, so they are left out.
 REPAIR_SETUP_OPTIONS = -skip_cell_moves
 export PNR_SETUP CLOCK_TREE_OPTIONS REPAIR_SETUP_OPTIONS
+# these go into the layout stages' stamps, so that a stage is redone when one of them is set otherwise on make's
+# command line
+PNR_STAMP_SETTINGS = PNR_SETUP CLOCK_TREE_OPTIONS REPAIR_SETUP_OPTIONS
 
 # the lines of the layout tool's logs that each stage prints as its summary
 PNR_PLACE_SUMMARY = GRT-9011|GRT-0018
