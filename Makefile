@@ -74,7 +74,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) 
   flow/floorplan.tcl flow/scan_swap.tcl scripts/derive_floorplan.py scripts/layout_views.py \
   $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
 $(FLOW_DIR)/2_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(SETTINGS))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha256
 	python3 scripts/derive_floorplan.py --netlist $(NETLIST) --top $(DESIGN) --settings flow/config.mk \
@@ -87,7 +87,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) flow/config.mk flow/load.tcl \
   flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
 $(FLOW_DIR)/3_place.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),$(SETTINGS))
+	$(call stamp,$(PLACE_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.sha256
 	$(call run_stage,place,3_place)
@@ -101,7 +101,7 @@ STAGE_VIEWS = $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(SC_LIB_FAST) $(MACRO_LIBS)
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/clock_latency.tcl flow/fanout_tree.tcl flow/stage_reports.tcl flow/cts.tcl $(STAGE_VIEWS)
 $(FLOW_DIR)/4_cts.sha256: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),$(SETTINGS))
+	$(call stamp,$(CTS_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.sha256
 	$(call run_stage,cts,4_cts)
@@ -114,7 +114,7 @@ GRT_INPUTS = $(FLOW_DIR)/4_cts.odb $(sort $(SDC_FILE) $(wildcard constraints/*.s
   flow/stage_reports.tcl flow/clock_latency.tcl flow/sram_clock_trim.tcl flow/port_buffers.tcl flow/global_route.tcl \
   $(STAGE_VIEWS)
 $(FLOW_DIR)/5_1_grt.sha256: $(GRT_INPUTS) FORCE
-	$(call stamp,$(GRT_INPUTS),$(SETTINGS))
+	$(call stamp,$(GRT_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha256
 	$(call run_stage,global_route,5_1_grt)
@@ -123,7 +123,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.sha256
 ROUTE_INPUTS = $(FLOW_DIR)/5_1_grt.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/stage_reports.tcl flow/detail_route.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
 $(FLOW_DIR)/5_route.sha256: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS),$(SETTINGS))
+	$(call stamp,$(ROUTE_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call run_stage,detail_route,5_route)
@@ -135,7 +135,7 @@ route: $(FLOW_DIR)/5_route.odb
 FINISH_INPUTS = $(FLOW_DIR)/5_route.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/stage_reports.tcl flow/clock_latency.tcl flow/finish.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
 $(FLOW_DIR)/6_final.sha256: $(FINISH_INPUTS) FORCE
-	$(call stamp,$(FINISH_INPUTS),$(SETTINGS))
+	$(call stamp,$(FINISH_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/6_final.sha256
 	$(call run_stage,finish,6_final)
