@@ -205,8 +205,17 @@ To show that the commits after 79f5d6d change no layout, a clean checkout of com
 signoff-build THREADS=8`` for base, round and step2 in turn (layout, ECO stage and hand-off views, no sign-off run),
 in its own build folder. Every compared file equals the build of record byte for byte: the final DEF and netlist
 of each revision, all 33 files of the three revisions' hand-off folders (netlist, abstract, timing models and SPEF
-at ss, tt and ff, SDC of both modes), and the committed ``views/<revision>/`` files. The GDS files differ only in the write times that the library
-and structure records carry; with those 732 records' dates zeroed, each GDS equals the build of record's.
+at ss, tt and ff, SDC of both modes), and the committed ``views/<revision>/`` files. The GDS files differ only in
+the write times that their library and structure records carry; with those dates zeroed, each GDS equals the build
+of record's.
+
+Commit 3eed8bd then put the layout tool's settings into the stages' stamps, which makes every layout stage run
+again once. The same folder was rebuilt with that change from the floorplan on (synthesis was not redone, its
+stamp being unchanged): the 39 files compared above again equal the build of record's byte for byte. The folder
+was then moved to 3eed8bd with nothing left modified, and ``make signoff-build`` for each revision redid only the
+clock-tree stage, whose stamp the test below had touched; that stage's database came out the same, so no later
+stage ran. The test: setting ``REPAIR_SETUP_OPTIONS`` otherwise on make's command line changed the clock-tree
+stage's stamp, and setting it back restored the stamp's content.
 
 What was not run
 ----------------

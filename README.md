@@ -16,7 +16,7 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 
 ## Status
 
-**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). `signoff run ... --release` then passed on each of the three configurations on that build (run record r09): base 31 checks passed, round 32, step2 32. The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. Commits after 79f5d6d change documents, the CI script, the Makefile's default kit and flow folders and a reading aid for the records (`scripts/trace_layout.py`), none of which changes a layout: a clean checkout of bfe1d98 rebuilt every revision's DEF, netlist, SPEF, SDC and views byte for byte, and its GDS up to the write times (r09).
+**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). `signoff run ... --release` then passed on each of the three configurations on that build (run record r09): base 31 checks passed, round 32, step2 32. The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. Commits after 79f5d6d change documents, the CI script, the Makefile's default kit and flow folders, the stages' stamps (which now hold the layout tool's settings) and a reading aid for the records (`scripts/trace_layout.py`), none of which changes a layout: clean checkouts of bfe1d98 and 3eed8bd rebuilt every revision's DEF, netlist, SPEF, SDC and views byte for byte, and its GDS up to the write times (r09).
 
 Closed: every target in the table below, on all three revisions, and the ECO rules (at most 300 cells added or moved, proved equal to the patched RTL, frozen outline, pins, macros, clock tree and grid). Open, with figures and causes in the records and in the integration notes (Open items):
 
