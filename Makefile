@@ -232,6 +232,7 @@ sram-slew:
 
 test-checks:
 	python3 tests/test_checks.py
+	python3 tests/test_layout_census.py
 
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
