@@ -142,11 +142,15 @@ PNR_SETUP = tools/pnr_setup.tcl
 CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
 # The setup repair's cell moves (off the supply rails that sag most, and along late paths after new logic)
 # lengthened the reset trees' paths by up to 1.1 ns after the repair had closed them, so they are left out.
-REPAIR_SETUP_OPTIONS = -skip_cell_moves
-export PNR_SETUP CLOCK_TREE_OPTIONS REPAIR_SETUP_OPTIONS
+PLACE_REPAIR_SETUP_OPTIONS = -skip_cell_moves
+# From the clock tree on, the setup repair changes only cells of failing paths. Without -few_cells it sizes all cells
+# together, most of them on paths that met (RSZ-9969).
+REPAIR_SETUP_OPTIONS = -skip_cell_moves -few_cells
+ECO_REPAIR_SETUP_OPTIONS = -skip_cell_moves
+export PNR_SETUP CLOCK_TREE_OPTIONS PLACE_REPAIR_SETUP_OPTIONS REPAIR_SETUP_OPTIONS ECO_REPAIR_SETUP_OPTIONS
 # these go into the layout stages' stamps, so that a stage is redone when one of them is set otherwise on make's
 # command line
-PNR_STAMP_SETTINGS = PNR_SETUP CLOCK_TREE_OPTIONS REPAIR_SETUP_OPTIONS
+PNR_STAMP_SETTINGS = PNR_SETUP CLOCK_TREE_OPTIONS PLACE_REPAIR_SETUP_OPTIONS REPAIR_SETUP_OPTIONS ECO_REPAIR_SETUP_OPTIONS
 
 # the lines of the layout tool's logs that each stage prints as its summary
 PNR_PLACE_SUMMARY = GRT-9011|GRT-0018
