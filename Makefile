@@ -85,7 +85,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # placement
 PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) flow/config.mk flow/load.tcl \
-  flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
+  flow/place.tcl flow/scan_stitch.tcl tools/tools.mk $(PNR_SETUP) $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
 $(FLOW_DIR)/3_place.sha256: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 

@@ -3,12 +3,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
 # slew limit
-# the kit's Liberty gives the SRAM address and mask pins 0.04 ns, which no cell meets at the slow corner. At
-# ss_100C_1v60 a sdfxtp_1 at the pin drives the pin and a short wire (7.9 fF in all) with 0.142 ns rising and
-# 0.091 ns falling, so a register at the pin meets 0.15 ns. OpenSTA takes a slew limit on the design, ports and
-# clocks only, and 0.15 ns on the design would bind most of its nets. The design therefore takes 0.5 ns, the limit
-# that the macros' views give their other inputs, and sign-off holds those pins to it.
-set_max_transition 0.5 [current_design]
+# the kit's Liberty gives the SRAM address and mask pins 0.04 ns, which no cell meets at the slow corner, so a
+# register stands at each of them. OpenSTA takes a slew limit on the design, ports and clocks only. The SRAM inputs
+# keep their own limits (0.20 ns, 0.27 ns at the clock pins), which the flow's macro views and the SRAM pin slew
+# check hold. Elsewhere the design takes the library's own 1.5 ns, the end of its delay tables.
+set_max_transition 1.5 [current_design]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

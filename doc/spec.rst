@@ -624,7 +624,8 @@ derate (0.58 ns), the capture flip-flop's setup (about 0.45 ns) and the uncertai
 for the wire from the macro pin to the capture flip-flop. The macro figure comes from a typical-only model, so this is
 an estimate. The address and mask registers also stand at the pins, because those pins carry a 0.04 ns slew limit
 that no cell meets at the slow corner. The flow uses run-time copies of the macro views without that limit, the
-constraints hold the pins to the design's 0.5 ns, and the pins are listed as macro pins with that reason.
+constraints hold the pins to the design's limit (the library's 1.5 ns), and the pins are listed as macro pins with
+that reason. The limits below are held by the project's SRAM pin slew check.
 
 The macro views characterize every input up to 0.04 ns only, so each SRAM input pin of the final layout is held to
 a limit of its own, in both modes and at both corners. The macro views measure slew from 10% to 90% of the swing and

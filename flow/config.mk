@@ -63,6 +63,9 @@ MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 POWER_LAYERS = met1 met4 met5
 PLACE_DENSITY = 0.60
+# setup slack that the placement's repair aims at under ideal clocks: the stages' margin and the skew that the tree may
+# have (CTS_MAX_SKEW)
+PLACE_SETUP_MARGIN = 0.4
 # and2_0 broke the kit's npc.2 rule beside its neighbours in the GDS (96 markers in the first sign-off run). The
 # dlygate4sd delay cells serve hold repair: in their place the repair strung up to ten clkbuf_1 on one crossing
 # between the clocks.
@@ -82,11 +85,12 @@ CLOCK_INPUTS = core_clk ctl_clk
 
 # buffer trees for the nets with the most loads (scan enable, resets)
 FANOUT_TREE_LOADS = 400
-FANOUT_TREE_LEAF_SIZE = 32
-FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_4
-FANOUT_TREE_BRANCH_SIZE = 8
-FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_8
-FANOUT_TREE_ROOT_LOADS = 4
+FANOUT_TREE_LEAF_SIZE = 80
+FANOUT_TREE_LEAF_SPAN = 400
+FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_16
+FANOUT_TREE_BRANCH_SIZE = 4
+FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_16
+FANOUT_TREE_LAYERS = met3-met4
 
 # clock tree
 CLOCK_TRUNK_LAYERS = met3-met4
@@ -103,6 +107,8 @@ SETUP_SLACK_MARGIN = 0.1
 HOLD_SLACK_MARGIN = 0.15
 
 # route
+# share of the paths with slack whose cells may be made smaller on the global routes
+POWER_RECOVERY_PERCENT = 100
 ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.1
 # the most that setup and hold may miss by on global routes before detailed routing starts
 ROUTE_SETUP_LIMIT = 0.1

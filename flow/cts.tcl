@@ -7,9 +7,11 @@ source flow/fanout_tree.tcl
 source flow/stage_reports.tcl
 
 # buffer trees for the scan enable and the resets, whose repair chains would otherwise cross the die
+set fanout_tree_roots {}
 foreach net [high_fanout_nets] {
   build_fanout_tree $net fanout_tree
 }
+freeze_fanout_trees $fanout_tree_roots
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,7 +11,7 @@ ECO_SETUP_MARGIN = 0.15
 ECO_CELL_LIMIT = 300
 # a start net's new loads go on a branch buffer when one lies farther than ECO_BRANCH_DISTANCE (um, Manhattan) from
 # every start pin of the net, or when the net's slew at the slow corner on placement estimates passes ECO_BRANCH_SLEW
-# (ns; 70% of the 0.5 ns limit)
+# (ns; 70% of the 0.5 ns design limit of release 1.0, kept so that the ECOs' method stays as it was)
 ECO_BRANCH_DISTANCE = 150
 ECO_BRANCH_SLEW = 0.35
 ECO_BRANCH_CELL = sky130_fd_sc_hd__buf_2

@@ -496,7 +496,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set repair_hints [dict create]
 foreach inst [$block getInsts] {

@@ -10,6 +10,16 @@ source flow/sram_clock_trim.tcl
 source flow/port_buffers.tcl
 set reports $::env(FLOW_DIR)/reports
 
+# fanout trees on their layers
+set tree_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend tree_nets [get_nets [$net getName]]
+  }
+}
+keep_nets_on_layers $tree_nets $::env(FANOUT_TREE_LAYERS)
+puts "fanout trees: [llength $tree_nets] nets on $::env(FANOUT_TREE_LAYERS)"
+
 # global route
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,6 +35,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
+
+# power recovery
+# cells off the critical paths give back drive strength; slew, load and hold are then repaired again
+repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 buffer_bare_inputs $::env(PORT_BUFFER_CELL)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt

@@ -2,8 +2,9 @@ source flow/load.tcl
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock -layers {met3 met4}
+# wires are estimated with the slow corner's extraction rules, as in every later stage, so that placement and its
+# repairs see the loads and slews that the clock-tree stage's repair will see
+source $::env(PNR_SETUP)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -23,6 +24,10 @@ source flow/scan_stitch.tcl
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# setup repair on the placement, where cells can still move. Clocks are ideal here, so the repair aims past the skew,
+# clock slew and common-path credit of the tree to come (PLACE_SETUP_MARGIN).
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) {*}$::env(PLACE_REPAIR_SETUP_OPTIONS)
 
 # a tie cell abutting some cells breaks npc.2, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
