@@ -129,10 +129,20 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.sha256
 	$(call run_stage,detail_route,5_route)
 	@grep -E '^(Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' $(LOG_DIR)/5_route.log | tail -12
 
-route: $(FLOW_DIR)/5_route.odb
+route: $(FLOW_DIR)/5_2_hold.odb
+
+# hold on the extracted wires
+HOLD_INPUTS = $(FLOW_DIR)/5_route.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/stage_reports.tcl flow/route_hold.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+$(FLOW_DIR)/5_2_hold.sha256: $(HOLD_INPUTS) FORCE
+	$(call stamp,$(HOLD_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
+
+$(FLOW_DIR)/5_2_hold.odb: $(FLOW_DIR)/5_2_hold.sha256
+	$(call run_stage,route_hold,5_2_hold)
+	@grep -E '^(route hold|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' $(LOG_DIR)/5_2_hold.log | tail -12
 
 # final views, GDS and picture
-FINISH_INPUTS = $(FLOW_DIR)/5_route.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+FINISH_INPUTS = $(FLOW_DIR)/5_2_hold.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
   flow/stage_reports.tcl flow/clock_latency.tcl flow/finish.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
 $(FLOW_DIR)/6_final.sha256: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))

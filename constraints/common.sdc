@@ -47,4 +47,41 @@ port_budget $stream_clock 5.0 spec_*
 port_budget $control_clock 10.0 cfg_*
 
 # scan chains
-port_budget $stream_clock 8.0 {scan_in* scan_out*}
+# A scan input is timed against the clock of its chain's first register, which samples it. Where the chain begins
+# in the control domain this keeps the 0.3 ns window between the clocks off a path that carries no data in
+# functional mode. Before the chains are stitched it takes the sample stream's clock.
+proc sampling_clock {port default} {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {![llength $net]} {
+        return $default
+    }
+    set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
+    for {set step 0} {$step < 16 && [llength $pins]} {incr step} {
+        set next {}
+        foreach pin $pins {
+            set cell [get_cells -of_objects $pin]
+            foreach cell_pin [get_pins -of_objects $cell] {
+                if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+                    set clocks [get_property $cell_pin clocks]
+                    return [expr {[llength $clocks] == 1 ? [get_property $clocks full_name] : $default}]
+                }
+            }
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {[llength $net] && $net ne "NULL"} {
+                    lappend next {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+                }
+            }
+        }
+        set pins $next
+    }
+    return $default
+}
+foreach port [get_ports scan_in*] {
+    set outside [at_mean_arrival [sampling_clock $port $stream_clock]]
+    set_input_delay {*}$outside -max 8.0 $port
+    set_input_delay {*}$outside -min 0.0 $port
+}
+set outside [at_mean_arrival $stream_clock]
+set_output_delay {*}$outside -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -113,6 +113,8 @@ ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.15 met4 0.1
 # the most that setup and hold may miss by on global routes before detailed routing starts
 ROUTE_SETUP_LIMIT = 0.1
 ROUTE_HOLD_LIMIT = 0.05
+# hold slack that the extracted layout is repaired to
+ROUTE_HOLD_MARGIN = 0.05
 DIODE_CELL = sky130_fd_sc_hd__diode_2
 ANTENNA_RATIO_MARGIN = 30
 DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3

@@ -86,9 +86,10 @@ detailed_placement
 
 # timing repair at both corners
 estimate_parasitics -placement
+read_constraints_on_wires
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_on_fast_rules -placement
 
 # the hold buffers and the slew repair that follows can cost setup, so setup is repaired once more
 repair_design
@@ -100,6 +101,7 @@ global_connect
 
 # reports
 estimate_parasitics -placement
+read_constraints_on_wires
 report_clock_latencies {core_clk ctl_clk}
 stage_reports 4_cts
 

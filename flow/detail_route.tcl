@@ -9,6 +9,7 @@ set reports $::env(FLOW_DIR)/reports
 
 # detailed routing starts only from global routes that nearly meet timing
 estimate_parasitics -global_routing
+read_constraints_on_wires
 foreach {side limit} [list max $::env(ROUTE_SETUP_LIMIT) min $::env(ROUTE_HOLD_LIMIT)] {
   set worst [get_property [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0] slack]
   if {$worst < -$limit} {
@@ -69,4 +70,5 @@ write_db $::env(FLOW_DIR)/5_route.odb
 
 # reports
 extract_corners 5_route
+read_constraints_on_wires
 stage_reports 5_route

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $::env(FLOW_DIR)/5_route.odb
+read_db $::env(FLOW_DIR)/5_2_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -14,6 +14,7 @@ write_db $::env(FLOW_DIR)/6_final.odb
 
 # timing on extracted wires
 extract_corners 6_final
+read_constraints_on_wires
 report_clock_latencies {core_clk ctl_clk}
 stage_reports 6_final
 

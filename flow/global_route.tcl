@@ -28,19 +28,22 @@ global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # timing repair on the global routes
 estimate_parasitics -global_routing
+read_constraints_on_wires
 global_route -start_incremental
 sram_clock_trim
 estimate_parasitics -global_routing
+read_constraints_on_wires
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_on_fast_rules -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 
 # power recovery
 # cells off the critical paths give back drive strength; slew, load and hold are then repaired again
 repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold_on_fast_rules -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(REPAIR_SETUP_OPTIONS)
 buffer_bare_inputs $::env(PORT_BUFFER_CELL)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
@@ -53,6 +56,7 @@ global_connect
 
 # reports
 estimate_parasitics -global_routing
+read_constraints_on_wires
 stage_reports 5_1_grt
 
 write_def $::env(FLOW_DIR)/5_1_grt.def

@@ -1,3 +1,10 @@
+# The port budgets follow the mean clock arrival, which the constraints take from the parasitics loaded when they
+# are read, so they are read again once a stage's wires are estimated or extracted.
+proc read_constraints_on_wires {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # timing and limits of a stage, in the log and in reports/STAGE_*.rpt
 proc stage_reports {stage} {
   set reports $::env(FLOW_DIR)/reports

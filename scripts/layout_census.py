@@ -9,7 +9,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-STAGES = ("3_place", "4_cts", "5_1_grt", "5_route", "6_final")
+STAGES = ("3_place", "4_cts", "5_1_grt", "5_route", "5_2_hold", "6_final")
+# stages that older layouts do not have
+OPTIONAL_STAGES = ("5_2_hold",)
 KIT = "sky130_fd_sc_hd__"
 CELL_OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 BUFFER = re.compile(KIT + r"(buf|clkbuf|inv|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf)")
@@ -760,7 +762,9 @@ def main():
 
 
 def census(args):
+    global STAGES
     flow = Path(args.flow)
+    STAGES = tuple(stage for stage in STAGES if stage not in OPTIONAL_STAGES or (flow / f"{stage}.def").exists())
     areas = read_lef_areas(args.lef)
     stage_names = {stage: read_components(flow / f"{stage}.def") for stage in STAGES}
     components = stage_names["6_final"]
