@@ -103,7 +103,9 @@ CLOCK_LEAF_STRONG_CELL = sky130_fd_sc_hd__clkbuf_16
 # specification's 0.27 ns less a margin for the difference between the estimate and sign-off's extraction
 SRAM_CLOCK_SLEW = 0.22
 CLOCK_MATCH_TOLERANCE = 0.05
-SETUP_SLACK_MARGIN = 0.1
+# setup slack that the repairs from the clock tree on aim at: the functional paths keep 0.30 ns at sign-off, and the
+# flow reads them up to 0.15 ns worse than sign-off does
+SETUP_SLACK_MARGIN = 0.3
 HOLD_SLACK_MARGIN = 0.15
 
 # route

@@ -11,6 +11,16 @@ file mkdir $reports
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The fanout trees' nets are kept from repairs. New registers still join their leaves, so the nets are released
+# for the edits and kept again before the revision is written.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend tree_nets [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
 proc eco_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -587,6 +597,12 @@ foreach name [lsort $added] {
 close $list
 puts "eco: [llength $added] cells added in all, listed in $::env(FLOW_DIR)/cells.txt"
 
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 write_def $::env(FLOW_DIR)/6_final.def
 write_verilog $::env(FLOW_DIR)/6_final.v
 write_db $::env(FLOW_DIR)/6_final.odb
