@@ -292,7 +292,8 @@ def check_macros(design, lef, settings, report):
 
 def check_scan(design, settings, report):
     chain_count = int(number(settings, "SCAN_CHAINS"))
-    lockup = settings["LOCKUP_CELL"]
+    # the repairs may size a lockup latch, so any drive strength of the cell counts
+    lockup = re.sub(r"_\d+$", "", settings["LOCKUP_CELL"])
     problems = []
     pins_of = {}
     for net, data in design.nets.items():
@@ -332,7 +333,7 @@ def check_scan(design, settings, report):
                 master = design.components[inst]["master"]
                 if pin == "SCD" and inst in flops:
                     found.append(("flop", inst, inversions))
-                elif master == lockup and pin == "D":
+                elif re.sub(r"_\d+$", "", master) == lockup and pin == "D":
                     found.append(("lockup", inst, inversions))
                 elif pin == "A" and (through := pass_cell(master)):
                     output, inverting = through
