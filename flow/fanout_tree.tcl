@@ -82,7 +82,7 @@ proc pin_place {iterm} {
 # wires cross the die.
 proc build_fanout_tree {net prefix} {
   # a port's own buffer stays, and the tree starts behind it
-  while {1} {
+  while {[llength [$net getBTerms]] > 0} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
