@@ -26,20 +26,17 @@ Clock insertion delay
 ---------------------
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
-and the SRAM clock pins. The figures below are those of the project's clock report on each revision's final layout,
-with sign-off's parasitics, timed in the functional mode at each corner: the base's from its checks in run record r06,
-those of round and step2 from their ECO checks in the clean ``make signoff`` of commit 79f5d6d (run records r07 and
-r08). The report includes the constraints' late derate of 1.05 on cells and wires, so its arrivals are 5% above the
-clock arrivals without derate that the sign-off command records (3.340 ns mean for ``core_clk`` at ss on the base,
-against 3.508 ns here).
+and the SRAM clock pins. The figures below are those of the project's clock report on each revision's final layout of
+release 1.1, with sign-off's parasitics, timed in the functional mode at each corner (run records r11 and r12). The
+report includes the constraints' late derate of 1.05 on cells and wires, so its arrivals are 5% above the clock
+arrivals without derate that the sign-off command records (3.687 ns mean for ``core_clk`` at ss on the base, against
+3.873 ns here).
 
-The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves (six on ``core_clk``, two on
-``ctl_clk``). Even so, in sign-off's timing at ss, every ``core_clk`` sink of round arrives 15 to 41 ps later than
-on the base, and every one of step2 another 16 to 44 ps later than on round. The clock wires of round are those of
-the base within 4 um. The cause is the new nets that the ECOs route beside the upper levels of the tree: in
-sign-off's parasitics at ss the root net of ``core_clk`` grows from 126.1 fF on the base to 139.9 fF on round,
-9.5 fF of it coupling to three new nets of round (run record r09). A chip that balances to these figures must take
-them from the revision that it integrates.
+The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. Every ``core_clk`` sink of round
+still arrives about 12 ps later than on the base at ss, and of step2 another 5 ps later, because the ECOs' new nets
+beside the tree add load to it (release 1.0 saw the same, run record r09). A chip that balances to these figures must
+take them from the revision that it integrates. The extremes of ``core_clk`` at ss are SRAM clock pins, which is why
+its skew here exceeds that of the registers (run record r11).
 
 .. list-table::
    :header-rows: 1
@@ -55,140 +52,144 @@ them from the revision that it integrates.
      - ss
      - base
      - 8,738
-     - 3.432 to 3.618
-     - 3.508
-     - 0.186
+     - 3.800 to 4.095
+     - 3.873
+     - 0.295
    * - ``core_clk``
      - ss
      - round
      - 8,738
-     - 3.448 to 3.651
-     - 3.526
-     - 0.203
+     - 3.812 to 4.104
+     - 3.885
+     - 0.292
    * - ``core_clk``
      - ss
      - step2
      - 8,744
-     - 3.472 to 3.670
-     - 3.551
-     - 0.199
+     - 3.817 to 4.111
+     - 3.890
+     - 0.294
    * - ``core_clk``
      - tt
      - base
      - 8,738
-     - 1.934 to 2.068
-     - 1.986
-     - 0.133
+     - 2.118 to 2.300
+     - 2.192
+     - 0.183
    * - ``core_clk``
      - tt
      - round
      - 8,738
-     - 1.944 to 2.087
-     - 1.997
-     - 0.143
+     - 2.124 to 2.306
+     - 2.199
+     - 0.182
    * - ``core_clk``
      - tt
      - step2
      - 8,744
-     - 1.960 to 2.100
-     - 2.013
-     - 0.140
+     - 2.125 to 2.308
+     - 2.201
+     - 0.182
    * - ``core_clk``
      - ff
      - base
      - 8,738
-     - 1.299 to 1.388
-     - 1.342
-     - 0.089
+     - 1.417 to 1.548
+     - 1.478
+     - 0.131
    * - ``core_clk``
      - ff
      - round
      - 8,738
-     - 1.308 to 1.402
-     - 1.351
-     - 0.094
+     - 1.421 to 1.552
+     - 1.483
+     - 0.131
    * - ``core_clk``
      - ff
      - step2
      - 8,744
-     - 1.317 to 1.410
-     - 1.360
-     - 0.093
+     - 1.422 to 1.553
+     - 1.485
+     - 0.131
    * - ``ctl_clk``
      - ss
      - base
      - 553
-     - 3.494 to 3.629
-     - 3.537
-     - 0.135
+     - 3.698 to 3.773
+     - 3.748
+     - 0.074
    * - ``ctl_clk``
      - ss
      - round
      - 553
-     - 3.499 to 3.635
-     - 3.541
-     - 0.136
+     - 3.708 to 3.781
+     - 3.756
+     - 0.073
    * - ``ctl_clk``
      - ss
      - step2
      - 555
-     - 3.500 to 3.640
-     - 3.547
-     - 0.140
+     - 3.708 to 3.797
+     - 3.759
+     - 0.088
    * - ``ctl_clk``
      - tt
      - base
      - 553
-     - 1.907 to 1.971
-     - 1.935
-     - 0.064
+     - 2.015 to 2.082
+     - 2.055
+     - 0.067
    * - ``ctl_clk``
      - tt
      - round
      - 553
-     - 1.909 to 1.974
-     - 1.937
-     - 0.065
+     - 2.020 to 2.087
+     - 2.059
+     - 0.067
    * - ``ctl_clk``
      - tt
      - step2
      - 555
-     - 1.913 to 1.976
-     - 1.940
-     - 0.063
+     - 2.021 to 2.098
+     - 2.060
+     - 0.077
    * - ``ctl_clk``
      - ff
      - base
      - 553
-     - 1.266 to 1.310
-     - 1.290
-     - 0.044
+     - 1.343 to 1.393
+     - 1.371
+     - 0.050
    * - ``ctl_clk``
      - ff
      - round
      - 553
-     - 1.267 to 1.311
-     - 1.291
-     - 0.043
+     - 1.346 to 1.396
+     - 1.374
+     - 0.050
    * - ``ctl_clk``
      - ff
      - step2
      - 555
-     - 1.269 to 1.313
-     - 1.293
-     - 0.044
+     - 1.346 to 1.403
+     - 1.374
+     - 0.057
 
-The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, so the two mean insertion delays lie within
-0.05 ns of each other at every corner. In shift mode ``core_clk`` also reaches the control registers through the
-test clock multiplexer, about 0.19 ns later than ``ctl_clk`` does at ss.
+The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
+whole die its mean insertion delay lies 0.12 ns under that of ``core_clk`` at ss and 0.11 ns under it at ff in release
+1.1, since the ``core_clk`` mean includes the late SRAM clock pins. In shift mode ``core_clk`` also reaches the
+control registers through the test clock multiplexer.
 
 Port budgets
 ------------
 
 Every port budget counts from the mean clock arrival at the block's registers, in both directions (corr_slice
 interface description, Ports). The budgets are the same for every revision: ``samp_*`` 4.4 ns and ``spec_*`` 5.0 ns
-of ``core_clk``, ``cfg_*`` 10 ns of ``ctl_clk``, and in the functional mode ``scan_in*`` and ``scan_out*`` 8.0 ns of
-``core_clk``, since the scan ports are timed there though they do not toggle. In the hand-off SDC of each revision the
+of ``core_clk``, ``cfg_*`` 10 ns of ``ctl_clk``, and in the functional mode ``scan_out*`` 8.0 ns of ``core_clk`` and
+each ``scan_in`` 8.0 ns of the clock of its chain's first register, since the scan ports are timed there though they
+do not toggle. In release 1.1 six chains begin in the control domain, so ``scan_in[1]`` to ``scan_in[6]`` count from
+``ctl_clk`` and ``scan_in[0]`` and ``scan_in[7]`` from ``core_clk``, in every revision. In the hand-off SDC of each
+revision the
 mean is given as the clock pin of the register nearest it, through ``-reference_pin``. The chip meets a budget
 against that pin's arrival, which follows the revision's clock tree (see Clock insertion delay).
 
@@ -201,24 +202,24 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - ``scan_clk`` reference (shift)
      - Mean arrival at ss, ``core_clk`` / ``ctl_clk``, no derate (ns)
    * - base
-     - ``u_fft.u_stage5.line[4][19]``
-     - ``u_regs.g_slot[4].g_present.freq_q[12]``
-     - ``u_fft.u_twiddle1.rr_high[12]``
-     - 3.340 / 3.367
+     - ``u_tones.g_station[0].g_tracker[0].u_tracker.acc_q_q[1]``
+     - ``u_regs.g_slot[1].g_present.held_seq[30]``
+     - ``u_rotator_b.phase_q[57]``
+     - 3.687 / 3.568
    * - round
-     - ``u_fft.u_stage2.fifo[3][12]``
-     - ``u_regs.fft_shift[2]``
-     - ``u_fft.u_stage2.fifo[4][0]``
-     - 3.358 / 3.372
+     - ``u_egress.buffer[3][24]``
+     - ``u_regs.g_slot[1].g_present.held_q[26]``
+     - ``u_tones.g_station[1].seq_q[4]``
+     - 3.699 / 3.576
    * - step2
-     - ``u_fft.u_stage5.line[1][8]``
-     - ``u_regs.g_slot[5].g_present.freq_q[5]``
-     - ``u_fft.u_stage1.out_q[5]``
-     - 3.382 / 3.377
+     - ``u_fft.u_twiddle2.out_q[5]``
+     - ``u_regs.g_slot[4].g_present.held_q[25]``
+     - ``u_rotator_a.phase_q[44]``
+     - 3.704 / 3.578
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-from the clean ``make signoff`` of commit 79f5d6d, whose register names carry the synthesis suffixes (such as
-``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same run; sign-off picks its own
+of release 1.1 (run records r11 and r12), whose register names carry the synthesis suffixes (such as
+``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
 
@@ -276,6 +277,11 @@ supply rings of the ten SRAM macros.
 The block's share of the static IR drop is 3% on each rail, from its met5 feed points to every cell and macro, with
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
+
+The workload of the testbench draws 154.76 mW at tt on the base of release 1.1, 154.78 mW on round and 154.88 mW on
+step2 (run records r11 and r12). Of these, 89.1 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each,
+about 34.6 mW the registers and 16.7 mW the clock network. Static IR drop is 0.58% on each revision.
+
 
 Spectrum stream
 ===============
@@ -396,11 +402,9 @@ These stand open for every revision unless a revision is named. The run records 
   estimates at ss and ff.
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
-- The scan enable's buffer tree grows from 650 buffers on 14 levels after placement to 1,288 on 24 levels in the
-  clock-tree stage of the base (run record r06). It meets its timing. The likely cause is the stage's timing
-  repair, whose buffering pass works on paths that met as well and adds 650 buffers to this tree (run record r09);
-  a run without that was not made. It costs area and power in every revision, since the ECOs keep the base's trees.
-- The functional paths of the base have 0.414 ns of setup slack at ss, the FFT 0.472 ns and the cross-multiplier
-  0.461 ns, 17 and 165 ps less than in the run before (run record r06, path classes).
+- In release 1.1 the ``core_clk`` skew at ss with the SRAM clock pins counted is 0.295 ns on the base, over the
+  release's 0.25 ns and within the plan's 0.3 ns. The SRAM clock pins are the earliest and the latest sinks
+  (run record r11).
+- The workload's power at tt is 154.76 mW on the base of release 1.1, over the release's 151.1 mW (run record r11).
 - The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
   verification overview, Known gaps). The other known gaps of the bench are listed there.

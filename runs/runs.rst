@@ -109,3 +109,33 @@ placed standard cells without taps and macros.
      - 0
      - as r06 to r08
      - as r06 to r08
+   * - `r10 <r10_recovery_before.rst>`_
+     - 62c176f
+     - release 1.0's base rebuilt, layout census and sign-off power check
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - 63,016
+     - 646,260
+   * - `r11 <r11_recovery_base.rst>`_
+     - d1e930e
+     - 1.1 base, whole sign-off and project checks: all pass but record
+     - +0.4140
+     - 0
+     - +0.1201
+     - 0
+     - 0
+     - 50,590
+     - 557,919
+   * - `r12 <r12_recovery_revisions.rst>`_
+     - d1e930e
+     - round and step2 ECOs on r11, whole sign-off and project checks: all pass but record
+     - +0.4099, +0.4045
+     - 0
+     - +0.1210, +0.1180
+     - 0
+     - 0
+     - 50,695 / 50,795
+     - 558,570 / 559,560
