@@ -8,7 +8,7 @@ delivered in three revisions: `base`, `round` (the rotator rounds its phase to t
 (rounding, and the spectral accumulators saturate with a sticky overflow bit per bank), the last two made as
 functional ECOs on the routed databases.
 
-![Routed base layout, run r06](runs/img/r06_base.png)
+![Routed base layout of release 1.1, run r11](runs/img/r11_base.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -16,39 +16,67 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 
 ## Status
 
-**Release 1.0.** `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of commit 79f5d6d gave SIGNOFF PASS for corr_slice-base, corr_slice-round and corr_slice-step2, with every project check passing on each (run records r06, r07, r08). `signoff run ... --release` then passed on each of the three configurations on that build (run record r09): base 31 checks passed, round 32, step2 32. The ECOs start from the base database of that build, whose RTL, constraints and flow are those of commit 72ffe86. Commits after 79f5d6d change documents, the CI script, the Makefile's default kit and flow folders, the stages' stamps (which now hold the layout tool's settings) and a reading aid for the records (`scripts/trace_layout.py`), none of which changes a layout: clean checkouts of bfe1d98 and 3eed8bd rebuilt every revision's DEF, netlist, SPEF, SDC and views byte for byte, and its GDS up to the write times (r09).
+| Release | Commit | State | Placed cells (base) | Power at tt (base) | Setup / hold, base (ns) |
+|---|---|---|---|---|---|
+| 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
+| 1.1 | this commit | in progress: every revision rebuilt on the recovered base and run through the whole sign-off and every project check (r11, r12); the clean `--record` run and the release runs are not yet made | 50,590 | 154.76 mW | +0.414 / +0.120 |
 
-Closed: every target in the table below, on all three revisions, and the ECO rules (at most 300 cells added or moved, proved equal to the patched RTL, frozen outline, pins, macros, clock tree and grid). Open, with figures and causes in the records and in the integration notes (Open items):
+Release 1.0 stays as it was: a checkout of 79f5d6d or 62c176f builds it, and its figures are in runs/signoff.csv until the record run of 1.1 replaces them. Release 1.1 recovers area and power on the base, with the RTL, bench, outline, pins, macro placement, power grid and ECO patches unchanged. Its layout flow sees the wires at placement and closes setup there, keeps the scan enable and reset trees as designed, and repairs only failing paths from the clock tree on (run record r11); the two revisions are rebuilt by their ECOs on the new base (r12).
 
+The sign-off runs of 1.1 on the build of commit d1e930e (r11, r12):
+
+    SIGNOFF FAIL corr_slice-base (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
+    SIGNOFF FAIL corr_slice-round (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    SIGNOFF FAIL corr_slice-step2 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+
+`record` holds each figure within 2% of the one recorded for release 1.0, so it fails until the clean `--record` run of 1.1 writes the new figures. Until then 1.1 is not signed off.
+
+### Release 1.1 targets (base)
+
+| Figure | 1.0 (r06, r10) | 1.1 target | 1.1 (r11) |
+|---|---|---|---|
+| Placed cells | 63,016 | at most 60,000 | 50,590 |
+| Power of the workload at tt | 159.1 mW | at most 151.1 mW | 154.76 mW, open (see below) |
+| Scan enable tree | 1,288 buffers, 24 levels | at most 700 buffers, 6 levels | 222 buffers, 6 levels |
+| Core reset tree | 316 buffers, 22 levels | at most 6 levels | 83 buffers, 5 levels |
+| Setup slack, functional data pins, func ss | +0.414 ns | at least +0.30 ns | +0.415 ns |
+| Setup and hold slack, every mode | +0.115 / +0.052 ns | at least +0.05 ns each | +0.414 / +0.120 ns |
+| core_clk skew at ss, SRAM clock pins counted | 0.186 ns | at most 0.25 ns | 0.295 ns, open (see below) |
+| Slack reserve, accumulator adder / table index | 3.774 / 4.977 ns | at least 2.5 / 1.0 ns | 3.312 / 4.995 ns |
+
+Closed in 1.1: every figure of the table above but power and skew, each from the runs named there. Open (power and skew are in [signoff/pending](signoff/pending), the bench's gaps in the verification overview):
+
+- Power: 154.76 mW against 151.1 mW after three attempts (r11). The SRAMs (89.1 mW) and the clock pins of the 9,265 flip-flops (about 34 mW) are set by the RTL. Gating the clocks of the 5,378 flip-flops whose enables synthesis leaves as multiplexers is the largest saving left.
+- core_clk skew at ss: 0.295 ns against 0.25 ns. The SRAM clock pins are its earliest and latest sinks; the global-route stage's delay cell on SRAM clock pins that are only a few ps early overshoots, and a change of that rule has had one scratch build and no sign-off run (r11).
+- The sign-off runs of 1.1 fail only the `record` check, which holds the figures within 2% of those recorded for 1.0; the clean `make signoff SIGNOFF_FLAGS=--record` of 1.1 writes the new ones, and the release runs follow it.
 - The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
 - The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
-- The scan enable's tree has 1,288 buffers on 24 levels. The clock-tree stage's whole-design timing repair adds 650 of them; confined to failing paths, that repair closed nothing (r09), so the flow is unchanged.
-- The FFT and cross-multiplier path classes have 17 and 165 ps less setup slack than in run r05 (r06).
 - The bench's phase-bias check holds only near 45 and 225 degrees, and three mutants survive, none reachable by a test by reasoning (verification overview, Known gaps).
-- The slack reserve check is a bar for the base only. Run on the revisions by hand (r09), it gives 0.900 ns at the accumulator's adder on step2, whose saturation spends the reserve as planned; the revisions' own sign-off times that path at the full period.
-- The worst functional setup path of every revision is a scan input into a scan data pin, which does not toggle in that mode; its slack falls from revision to revision because the port budget's reference follows the clock tree, which the ECOs' new nets load (r09).
+- The slack reserve check is a bar for the base only (r09 gives the revisions' figures of 1.0).
 
-| Target (specification) | base (r06) | round (r07) | step2 (r08) |
+### Specification targets, release 1.1
+
+| Target (specification) | base (r11) | round (r12) | step2 (r12) |
 |---|---|---|---|
-| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.115 ns | +0.101 ns | +0.076 ns |
-| Hold, including ff, 1.95 V, -40 C: hold slack | +0.052 ns | +0.064 ns | +0.070 ns |
-| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +3.307, +0.114 ns | +3.290, +0.120 ns | +3.290, +0.128 ns |
+| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.414 ns | +0.410 ns | +0.404 ns |
+| Hold, including ff, 1.95 V, -40 C: hold slack | +0.120 ns | +0.121 ns | +0.118 ns |
+| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +2.126, +0.122 ns | +2.014, +0.125 ns | +2.028, +0.127 ns |
 | Uncertainty 0.33 ns setup, 50 ps hold; 0.3 ns between the clocks | in the constraints; sdc check passes | same | same |
-| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.272 ns | clocks check passes, port skew 0.258 ns | clocks check passes, port skew 0.238 ns |
+| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.133 ns | port skew 0.130 ns | port skew 0.131 ns |
 | One cross-spectrum frame every 512 cycles | `FIGURE frame_cycles 512` | 512 | 512 |
 | Outline 4:1 at 44% starting utilization (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 6,289,462 um2, 44.07% at start | same outline, goal passes | same outline, goal passes |
 | Pins on the short edges only | west and east only | unchanged (frozen check) | unchanged (frozen check) |
 | Signals on met1 to met4, met5 for power | routing check passes with met4 as top signal layer | same | same |
-| Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | 0.59% |
-| Clock skew 300 ps (the plan's target; project's clock report, SRAM clock pins counted) | core_clk 0.186 ns, ctl_clk 0.135 ns at ss (the command's clock_skew 0.356 ns spans both domains in shift mode, r09) | core_clk 0.203 ns, ctl_clk 0.136 ns at ss (command 0.343 ns) | core_clk 0.199 ns, ctl_clk 0.140 ns at ss (command 0.326 ns) |
-| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 63,016 | 63,196 | 63,368 |
-| ECO: at most 300 cells added or moved | | 180 added, 0 moved (0 removed) | 273 added, 0 moved (101 removed) |
+| Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | 0.58% |
+| Clock skew 300 ps (the plan's target; project's clock report at ss, SRAM clock pins counted) | core_clk 0.295 ns, ctl_clk 0.075 ns (the command's clock_skew 0.199 ns) | core_clk 0.292 ns, ctl_clk 0.073 ns (0.197 ns) | core_clk 0.294 ns, ctl_clk 0.089 ns (0.207 ns) |
+| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 50,590 | 50,695 | 50,795 |
+| ECO: at most 300 cells added or moved | | 129 added, 0 moved (24 removed) | 205 added, 0 moved (105 removed) |
 | Full scan, eight chains, clock gating | 9,265 scan flip-flops on 8 chains, shift simulated through every chain | same | 9,273 on 8 chains, shift simulated |
-| Power of the workload at tt | 159.1 mW (SRAMs at 5 mW each) | 159.1 mW | 159.2 mW |
-| Sign-off: clean `make signoff` of 79f5d6d, then `--release` (r09) | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS | SIGNOFF PASS, release PASS |
+| Power of the workload at tt | 154.76 mW (SRAMs at 5 mW each) | 154.78 mW | 154.88 mW |
+| Sign-off: whole run and every project check (not yet the clean `--record` run) | all pass but record | all pass but record | all pass but record |
 
-Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty: no sign-off check is open.
+Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of release 1.0 are in
+[runs/signoff.csv](runs/signoff.csv).
 
 ## Tools
 
@@ -67,7 +95,7 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 |---|---|
 | `make ci` | the test command: model tests, RTL lint, the checks' own tests, the bench with coverage and mutants and the patched benches of both revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make synth` | synthesis into `build/synth/` |
-| `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `finish` writes the DEF, netlist, SPEF and GDS |
+| `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `route` ends with the hold repair on the extracted layout (`5_2_hold`), and `finish` writes the DEF, netlist, SPEF and GDS |
 | `make eco-layout REVISION=round` (or `step2`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/` |
 | `make eco-all` | both ECOs, `round` on the base and `step2` on `round` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
