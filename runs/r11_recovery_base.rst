@@ -287,8 +287,10 @@ The skew is set by the SRAM clock pins: the earliest sink is ``u_history_ram``'s
 ``u_acc_bank0``'s ``clk1``. The global-route stage gives every SRAM clock pin that arrives before the earliest register a
 delay cell of about 0.15 ns. On this build ten pins were 3 to 56 ps early on the global routes, and with their cells
 they end among the latest sinks once routed. A scratch build that gives the cell only to pins more than 0.08 ns early
-(half the cell's delay) read 0.201 ns on the flow's own extraction, against 0.247 ns for this build, whose sign-off
-parasitics read 0.295 ns. It was not run through sign-off, so the flow keeps the old rule and the skew stays open.
+(half the cell's delay, at 6 threads) read 0.201 ns on the flow's own extraction, against 0.247 ns for this build,
+and 0.241 ns with the parasitics of a sign-off run of its ``parasitics`` and ``clocks`` checks, against 0.295 ns for
+this build. The whole sign-off of all three revisions had been made on this build by then, so the flow keeps the old
+rule and the skew stays open; the new rule needs its own build and sign-off.
 
 .. image:: img/r11_base.png
 

@@ -47,7 +47,7 @@ The sign-off runs of 1.1 on the build of commit d1e930e (r11, r12):
 Closed in 1.1: every figure of the table above but power and skew, each from the runs named there. Open (power and skew are in [signoff/pending](signoff/pending), the bench's gaps in the verification overview):
 
 - Power: 154.76 mW against 151.1 mW after three attempts (r11). The SRAMs (89.1 mW) and the clock pins of the 9,265 flip-flops (about 34 mW) are set by the RTL. Gating the clocks of the 5,378 flip-flops whose enables synthesis leaves as multiplexers is the largest saving left.
-- core_clk skew at ss: 0.295 ns against 0.25 ns. The SRAM clock pins are its earliest and latest sinks; the global-route stage's delay cell on SRAM clock pins that are only a few ps early overshoots, and a change of that rule has had one scratch build and no sign-off run (r11).
+- core_clk skew at ss: 0.295 ns against 0.25 ns. The SRAM clock pins are its earliest and latest sinks; the global-route stage's delay cell on SRAM clock pins that are only a few ps early overshoots, and a change of that rule read 0.241 ns with sign-off's parasitics on a scratch build and is not in the flow yet (r11).
 - The sign-off runs of 1.1 fail only the `record` check, which holds the figures within 2% of those recorded for 1.0; the clean `make signoff SIGNOFF_FLAGS=--record` of 1.1 writes the new ones, and the release runs follow it.
 - The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
 - The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
