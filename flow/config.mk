@@ -102,6 +102,10 @@ CLOCK_LEAF_STRONG_CELL = sky130_fd_sc_hd__clkbuf_16
 # slew at an SRAM clock pin on global routes, in the macro's measure, above which its leaf is made stronger: the
 # specification's 0.27 ns less a margin for the difference between the estimate and sign-off's extraction
 SRAM_CLOCK_SLEW = 0.22
+# how far an SRAM clock pin may come before the earliest register on global routes and keep its leaf: the delay cell
+# adds about 0.15 ns at ss, so a pin less early than this would end among the latest sinks (run record r11: pins 3 to
+# 56 ps early took 0.295 ns of core_clk skew with the cell, 0.241 ns on a scratch build without it)
+SRAM_CLOCK_EARLY = 0.08
 CLOCK_MATCH_TOLERANCE = 0.05
 # setup slack that the repairs from the clock tree on aim at: the functional paths keep 0.30 ns at sign-off, and the
 # flow reads them up to 0.15 ns worse than sign-off does
