@@ -265,22 +265,35 @@ record-picture:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off from a clean checkout, revision by revision: the layout to GDS (the base by the flow, the
-# others by their ECO on the layout before), its hand-off views, the sign-off command, then the project's own checks
-# of what the command does not measure, on the final layout with the command's own parasitics. SIGNOFF_FLAGS passes
-# --record or --release to the command.
+# The whole sign-off from a clean checkout: the layout of each revision to GDS in turn (the base by the flow, the
+# others by their ECO on the layout before) with its hand-off views, then the sign-off command on every revision at
+# once, each followed by the project's own checks of what the command does not measure, on the final layout with the
+# command's own parasitics. The three runs share the cores (SIGNOFF_JOBS each) and write their output to
+# build/signoff/<revision>.log, which is printed when all have ended. SIGNOFF_FLAGS passes --record or --release to
+# the command.
 SIGNOFF_REVISIONS = base round step2
 SIGNOFF_CONFIG_base = signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_round = signoff/$(DESIGN)_round.toml
 SIGNOFF_CONFIG_step2 = signoff/$(DESIGN)_step2.toml
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 5
 OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew
-.PHONY: signoff-revision signoff-build
+.PHONY: signoff signoff-revision signoff-build signoff-judge
 
 signoff:
-	@failed=""; \
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-build REVISION=$$revision \
+	    || { echo "make signoff: $$revision was not built, and no revision is judged"; exit 1; }; \
+	done
+	@mkdir -p build/signoff; pids=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-revision REVISION=$$revision || failed="$$failed $$revision"; \
+	  $(MAKE) --no-print-directory signoff-judge REVISION=$$revision SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	    > build/signoff/$$revision.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=""; set -- $(SIGNOFF_REVISIONS); \
+	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "== $$revision (build/signoff/$$revision.log)"; cat build/signoff/$$revision.log; \
 	done; \
 	if [ -z "$$failed" ]; then echo "make signoff: every revision passed"; \
 	else echo "make signoff: failed:$$failed"; exit 1; fi
@@ -293,11 +306,17 @@ else
 endif
 	@$(MAKE) --no-print-directory handoff REVISION=$(REVISION)
 
+# one revision built and judged alone, on THREADS cores
 signoff-revision:
 	@test -n "$(SIGNOFF_CONFIG_$(REVISION))" || { echo "make signoff-revision: REVISION is one of $(SIGNOFF_REVISIONS)"; exit 1; }
 	@$(MAKE) --no-print-directory signoff-build REVISION=$(REVISION)
+	@$(MAKE) --no-print-directory signoff-judge REVISION=$(REVISION) SIGNOFF_JOBS=$(THREADS)
+
+# the sign-off command and the own checks on a built revision; they read the layout and never make it
+signoff-judge:
+	@test -n "$(SIGNOFF_CONFIG_$(REVISION))" || { echo "make signoff-judge: REVISION is one of $(SIGNOFF_REVISIONS)"; exit 1; }
 	@out=build/signoff/$(DESIGN)-$(REVISION); status=0; \
-	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j $(THREADS) $(SIGNOFF_FLAGS) --out $$out || status=1; \
+	signoff run $(SIGNOFF_CONFIG_$(REVISION)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $$out || status=1; \
 	spef="CHECK_SPEF_slow=$$out/parasitics/ss_100C_1v60.spef CHECK_SPEF_fast=$$out/parasitics/ff_n40C_1v95.spef \
 	  CHECK_SPEF_typical=$$out/parasitics/tt_025C_1v80.spef"; \
 	if [ "$(REVISION)" = base ]; then \
