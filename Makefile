@@ -269,14 +269,17 @@ signoff-early: $(FLOW_DIR)/3_place.odb
 # others by their ECO on the layout before) with its hand-off views, then the sign-off command on every revision at
 # once, each followed by the project's own checks of what the command does not measure, on the final layout with the
 # command's own parasitics. The three runs share the cores (SIGNOFF_JOBS each) and write their output to
-# build/signoff/<revision>.log, which is printed when all have ended. SIGNOFF_FLAGS passes --record or --release to
-# the command.
+# build/signoff/<revision>.log, which is printed when all have ended. They start SIGNOFF_STAGGER seconds apart: started
+# together at 5 cores each, their first checks peaked at once and the kernel ended the base's routing check for want
+# of memory (47 GB machine; one router session of that check holds 8 GB). SIGNOFF_FLAGS passes --record or --release
+# to the command.
 SIGNOFF_REVISIONS = base round step2
 SIGNOFF_CONFIG_base = signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_round = signoff/$(DESIGN)_round.toml
 SIGNOFF_CONFIG_step2 = signoff/$(DESIGN)_step2.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STAGGER ?= 300
 OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew
 .PHONY: signoff signoff-revision signoff-build signoff-judge
 
@@ -287,6 +290,8 @@ signoff:
 	done
 	@mkdir -p build/signoff; pids=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
+	  [ -z "$$pids" ] || sleep $(SIGNOFF_STAGGER); \
+	  echo "make signoff: judging $$revision, output in build/signoff/$$revision.log"; \
 	  $(MAKE) --no-print-directory signoff-judge REVISION=$$revision SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	    > build/signoff/$$revision.log 2>&1 & pids="$$pids $$!"; \
 	done; \

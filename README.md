@@ -99,7 +99,7 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 | `make eco-layout REVISION=round` (or `step2`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/` |
 | `make eco-all` | both ECOs, `round` on the base and `step2` on `round` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
-| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of all three at once (`SIGNOFF_JOBS` cores each, default 5), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, on the base the slack reserve, and on the revisions the ECO cell count and clock leaves); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
+| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of all three at once, started `SIGNOFF_STAGGER` seconds apart (default 300) on `SIGNOFF_JOBS` cores each (default 4), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, on the base the slack reserve, and on the revisions the ECO cell count and clock leaves); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
 | `make signoff-revision REVISION=<revision>` | the same for one revision alone, on `THREADS` cores |
 | `make picture` | the layout picture of the placed design |
 
