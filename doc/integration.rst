@@ -27,16 +27,17 @@ Clock insertion delay
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
 and the SRAM clock pins. The figures below are those of the project's clock report on each revision's final layout of
-release 1.1, with sign-off's parasitics, timed in the functional mode at each corner (run records r11 and r12). The
+release 1.1, with sign-off's parasitics, timed in the functional mode at each corner (sign-off of record, run record r13). The
 report includes the constraints' late derate of 1.05 on cells and wires, so its arrivals are 5% above the clock
-arrivals without derate that the sign-off command records (3.687 ns mean for ``core_clk`` at ss on the base, against
-3.873 ns here).
+arrivals without derate that the sign-off command records (3.685 ns mean for ``core_clk`` at ss on the base, against
+3.870 ns here).
 
-The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. Every ``core_clk`` sink of round
-still arrives about 12 ps later than on the base at ss, and of step2 another 5 ps later, because the ECOs' new nets
-beside the tree add load to it (release 1.0 saw the same, run record r09). A chip that balances to these figures must
-take them from the revision that it integrates. The extremes of ``core_clk`` at ss are SRAM clock pins, which is why
-its skew here exceeds that of the registers (run record r11).
+The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. The mean ``core_clk`` arrival of
+round at ss is 11 ps later than the base's, and step2's another 13 ps later, because the ECOs' new nets beside the
+tree add load to it (release 1.0 saw the same, run record r09). A chip that balances to these figures must take them
+from the revision that it integrates. The extremes of ``core_clk`` at ss are SRAM clock pins (on the base the
+earliest is ``u_acc_bank1``'s ``clk1`` and the latest ``u_fft_delay1``'s ``clk1``), which is why its skew here
+exceeds that of the registers (run record r13).
 
 .. list-table::
    :header-rows: 1
@@ -52,128 +53,128 @@ its skew here exceeds that of the registers (run record r11).
      - ss
      - base
      - 8,738
-     - 3.800 to 4.095
-     - 3.873
-     - 0.295
+     - 3.768 to 4.009
+     - 3.869
+     - 0.241
    * - ``core_clk``
      - ss
      - round
      - 8,738
-     - 3.812 to 4.104
-     - 3.885
-     - 0.292
+     - 3.776 to 4.017
+     - 3.880
+     - 0.241
    * - ``core_clk``
      - ss
      - step2
      - 8,744
-     - 3.817 to 4.111
-     - 3.890
-     - 0.294
+     - 3.790 to 4.026
+     - 3.893
+     - 0.237
    * - ``core_clk``
      - tt
      - base
      - 8,738
-     - 2.118 to 2.300
-     - 2.192
-     - 0.183
+     - 2.119 to 2.260
+     - 2.189
+     - 0.141
    * - ``core_clk``
      - tt
      - round
      - 8,738
-     - 2.124 to 2.306
-     - 2.199
-     - 0.182
+     - 2.124 to 2.265
+     - 2.196
+     - 0.141
    * - ``core_clk``
      - tt
      - step2
      - 8,744
-     - 2.125 to 2.308
-     - 2.201
-     - 0.182
+     - 2.132 to 2.270
+     - 2.203
+     - 0.139
    * - ``core_clk``
      - ff
      - base
      - 8,738
-     - 1.417 to 1.548
-     - 1.478
-     - 0.131
+     - 1.417 to 1.516
+     - 1.477
+     - 0.098
    * - ``core_clk``
      - ff
      - round
      - 8,738
-     - 1.421 to 1.552
-     - 1.483
-     - 0.131
+     - 1.421 to 1.524
+     - 1.482
+     - 0.103
    * - ``core_clk``
      - ff
      - step2
      - 8,744
-     - 1.422 to 1.553
-     - 1.485
-     - 0.131
+     - 1.426 to 1.528
+     - 1.486
+     - 0.102
    * - ``ctl_clk``
      - ss
      - base
      - 553
-     - 3.698 to 3.773
-     - 3.748
-     - 0.074
+     - 3.700 to 3.771
+     - 3.746
+     - 0.071
    * - ``ctl_clk``
      - ss
      - round
      - 553
-     - 3.708 to 3.781
-     - 3.756
-     - 0.073
+     - 3.709 to 3.777
+     - 3.753
+     - 0.068
    * - ``ctl_clk``
      - ss
      - step2
      - 555
-     - 3.708 to 3.797
-     - 3.759
-     - 0.088
+     - 3.706 to 3.786
+     - 3.751
+     - 0.080
    * - ``ctl_clk``
      - tt
      - base
      - 553
-     - 2.015 to 2.082
-     - 2.055
+     - 2.016 to 2.084
+     - 2.054
      - 0.067
    * - ``ctl_clk``
      - tt
      - round
      - 553
-     - 2.020 to 2.087
-     - 2.059
-     - 0.067
+     - 2.023 to 2.086
+     - 2.058
+     - 0.063
    * - ``ctl_clk``
      - tt
      - step2
      - 555
-     - 2.021 to 2.098
-     - 2.060
-     - 0.077
+     - 2.021 to 2.092
+     - 2.057
+     - 0.071
    * - ``ctl_clk``
      - ff
      - base
      - 553
-     - 1.343 to 1.393
-     - 1.371
-     - 0.050
+     - 1.344 to 1.395
+     - 1.372
+     - 0.051
    * - ``ctl_clk``
      - ff
      - round
      - 553
-     - 1.346 to 1.396
+     - 1.347 to 1.396
      - 1.374
-     - 0.050
+     - 0.049
    * - ``ctl_clk``
      - ff
      - step2
      - 555
-     - 1.346 to 1.403
-     - 1.374
-     - 0.057
+     - 1.346 to 1.400
+     - 1.373
+     - 0.054
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
 whole die its mean insertion delay lies 0.12 ns under that of ``core_clk`` at ss and 0.11 ns under it at ff in release
@@ -202,23 +203,23 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - ``scan_clk`` reference (shift)
      - Mean arrival at ss, ``core_clk`` / ``ctl_clk``, no derate (ns)
    * - base
-     - ``u_tones.g_station[0].g_tracker[0].u_tracker.acc_q_q[1]``
-     - ``u_regs.g_slot[1].g_present.held_seq[30]``
-     - ``u_rotator_b.phase_q[57]``
-     - 3.687 / 3.568
+     - ``u_model_ram.p0_wdata_q[23]``
+     - ``u_regs.g_slot[0].g_present.held_q[7]``
+     - ``u_cross.index_q[1][6]``
+     - 3.685 / 3.566
    * - round
-     - ``u_egress.buffer[3][24]``
-     - ``u_regs.g_slot[1].g_present.held_q[26]``
-     - ``u_tones.g_station[1].seq_q[4]``
-     - 3.699 / 3.576
+     - ``u_fft.u_stage1.fifo[1][22]``
+     - ``u_regs.g_slot[0].g_present.held_q[1]``
+     - ``u_fft.u_twiddle2.ii_high[22]``
+     - 3.695 / 3.573
    * - step2
-     - ``u_fft.u_twiddle2.out_q[5]``
-     - ``u_regs.g_slot[4].g_present.held_q[25]``
-     - ``u_rotator_a.phase_q[44]``
-     - 3.704 / 3.578
+     - ``u_sequencer.active_record_q[2]``
+     - ``u_regs.g_slot[0].g_present.held_q[6]``
+     - ``u_rotator_b.rate_q[29]``
+     - 3.707 / 3.571
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-of release 1.1 (run records r11 and r12), whose register names carry the synthesis suffixes (such as
+of release 1.1 as built by the sign-off of record (run record r13), whose register names carry the synthesis suffixes (such as
 ``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
@@ -278,8 +279,8 @@ The block's share of the static IR drop is 3% on each rail, from its met5 feed p
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
 
-The workload of the testbench draws 154.76 mW at tt on the base of release 1.1, 154.78 mW on round and 154.88 mW on
-step2 (run records r11 and r12). Of these, 89.1 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each,
+The workload of the testbench draws 154.71 mW at tt on the base of release 1.1, 154.73 mW on round and 154.84 mW on
+step2 (sign-off of record, run record r13). Of these, 89.1 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each,
 about 34.6 mW the registers and 16.7 mW the clock network. Static IR drop is 0.58% on each revision.
 
 
@@ -402,9 +403,7 @@ These stand open for every revision unless a revision is named. The run records 
   estimates at ss and ff.
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
-- In release 1.1 the ``core_clk`` skew at ss with the SRAM clock pins counted is 0.295 ns on the base, over the
-  release's 0.25 ns and within the plan's 0.3 ns. The SRAM clock pins are the earliest and the latest sinks
-  (run record r11).
-- The workload's power at tt is 154.76 mW on the base of release 1.1, over the release's 151.1 mW (run record r11).
+- The workload's power at tt is 154.71 mW on the base of release 1.1, over the release's 151.1 mW (run records r11
+  and r13).
 - The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
   verification overview, Known gaps). The other known gaps of the bench are listed there.

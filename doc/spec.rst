@@ -116,7 +116,8 @@ the placed count under a ceiling of 76,000 cells.
 
 The back end adds cells for scan, timing and slew repair, hold, the clock trees and the ports. Their breakdown by
 kind and cause is in the run records. The table is that of release 1.0. The layout flow of release 1.1 takes the
-same RTL to 44,913 cells in synthesis and 50,748 placed cells on the base (run record r11).
+same RTL to 44,903 cells in synthesis and 50,580 placed cells on the base (sign-off of record of release 1.1,
+run record r13).
 
 Arithmetic
 ==========

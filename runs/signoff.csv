@@ -2,48 +2,48 @@ name,figure,value
 corr_slice-base,bench_frame_cycles,512
 corr_slice-base,bench_stream_end_ns,103521
 corr_slice-base,bench_stream_start_ns,26144
-corr_slice-base,cell_area_um2,646260
+corr_slice-base,cell_area_um2,557860
 corr_slice-base,core_area_um2,6.22345e+06
 corr_slice-base,die_area_um2,6.28946e+06
 corr_slice-base,excepted_endpoints,6516
 corr_slice-base,exceptions,6
-corr_slice-base,hold_slack_ns,0.051608
+corr_slice-base,hold_slack_ns,0.116585
 corr_slice-base,max_delays_ns,11.111
 corr_slice-base,period_ns,11.111
-corr_slice-base,power_mw,159.053
-corr_slice-base,setup_slack_ns,0.114967
-corr_slice-base,synth_cells,45970
+corr_slice-base,power_mw,154.707
+corr_slice-base,setup_slack_ns,0.410912
+corr_slice-base,synth_cells,44903
 corr_slice-base,timed_endpoints,44320
-corr_slice-base,wire_length_um,2.34616e+06
+corr_slice-base,wire_length_um,2.41473e+06
 corr_slice-round,bench_frame_cycles,512
 corr_slice-round,bench_stream_end_ns,103521
 corr_slice-round,bench_stream_start_ns,26144
-corr_slice-round,cell_area_um2,647587
+corr_slice-round,cell_area_um2,558513
 corr_slice-round,core_area_um2,6.22345e+06
 corr_slice-round,die_area_um2,6.28946e+06
-corr_slice-round,excepted_endpoints,6518
+corr_slice-round,excepted_endpoints,6516
 corr_slice-round,exceptions,6
-corr_slice-round,hold_slack_ns,0.063648
+corr_slice-round,hold_slack_ns,0.117025
 corr_slice-round,max_delays_ns,11.111
 corr_slice-round,period_ns,11.111
-corr_slice-round,power_mw,159.083
-corr_slice-round,setup_slack_ns,0.100844
-corr_slice-round,synth_cells,46380
-corr_slice-round,timed_endpoints,44321
-corr_slice-round,wire_length_um,2.36422e+06
+corr_slice-round,power_mw,154.729
+corr_slice-round,setup_slack_ns,0.402397
+corr_slice-round,synth_cells,44616
+corr_slice-round,timed_endpoints,44320
+corr_slice-round,wire_length_um,2.43313e+06
 corr_slice-step2,bench_frame_cycles,512
 corr_slice-step2,bench_stream_end_ns,103521
 corr_slice-step2,bench_stream_start_ns,26144
-corr_slice-step2,cell_area_um2,649224
+corr_slice-step2,cell_area_um2,559500
 corr_slice-step2,core_area_um2,6.22345e+06
 corr_slice-step2,die_area_um2,6.28946e+06
-corr_slice-step2,excepted_endpoints,6544
+corr_slice-step2,excepted_endpoints,6536
 corr_slice-step2,exceptions,6
-corr_slice-step2,hold_slack_ns,0.069502
+corr_slice-step2,hold_slack_ns,0.117751
 corr_slice-step2,max_delays_ns,11.111
 corr_slice-step2,period_ns,11.111
-corr_slice-step2,power_mw,159.195
-corr_slice-step2,setup_slack_ns,0.075968
-corr_slice-step2,synth_cells,46241
-corr_slice-step2,timed_endpoints,44372
-corr_slice-step2,wire_length_um,2.38463e+06
+corr_slice-step2,power_mw,154.838
+corr_slice-step2,setup_slack_ns,0.405183
+corr_slice-step2,synth_cells,44686
+corr_slice-step2,timed_endpoints,44368
+corr_slice-step2,wire_length_um,2.44978e+06
