@@ -139,3 +139,13 @@ placed standard cells without taps and macros.
      - 0
      - 50,695 / 50,795
      - 558,570 / 559,560
+   * - `r13 <r13_release.rst>`_
+     - ba46c1f
+     - release 1.1: SRAM clock rule, sign-off of record (SIGNOFF PASS on base, round, step2) and release runs
+     - +0.4109, +0.4024, +0.4052
+     - 0
+     - +0.1166, +0.1170, +0.1178
+     - 0
+     - 0
+     - 50,580 / 50,685 / 50,785
+     - 557,860 / 558,513 / 559,500

@@ -8,7 +8,7 @@ delivered in three revisions: `base`, `round` (the rotator rounds its phase to t
 (rounding, and the spectral accumulators saturate with a sticky overflow bit per bank), the last two made as
 functional ECOs on the routed databases.
 
-![Routed base layout of release 1.1, run r11](runs/img/r11_base.png)
+![Routed base layout of release 1.1, run r13](runs/img/r13_base.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -19,36 +19,52 @@ the review of the plan is [doc/design_review.rst](doc/design_review.rst), the in
 | Release | Commit | State | Placed cells (base) | Power at tt (base) | Setup / hold, base (ns) |
 |---|---|---|---|---|---|
 | 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
-| 1.1 | this commit | in progress: every revision rebuilt on the recovered base and run through the whole sign-off and every project check (r11, r12); the clean `--record` run and the release runs are not yet made | 50,590 | 154.76 mW | +0.414 / +0.120 |
+| 1.1 | ba46c1f (README at this commit) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target (below) | 50,580 | 154.71 mW | +0.411 / +0.117 |
 
-Release 1.0 stays as it was: a checkout of 79f5d6d or 62c176f builds it, and its figures are in runs/signoff.csv until the record run of 1.1 replaces them. Release 1.1 recovers area and power on the base, with the RTL, bench, outline, pins, macro placement, power grid and ECO patches unchanged. Its layout flow sees the wires at placement and closes setup there, keeps the scan enable and reset trees as designed, and repairs only failing paths from the clock tree on (run record r11); the two revisions are rebuilt by their ECOs on the new base (r12).
+A checkout of 79f5d6d or 62c176f still builds release 1.0 (its figures are in run record r09). Release 1.1 recovers
+area and power on the base, with the RTL, bench, outline, pins, macro placement, power grid and ECO patches unchanged.
+Its layout flow sees the wires at placement and closes setup there, keeps the scan enable and reset trees as designed,
+and repairs only failing paths from the clock tree on (run record r11); the two revisions are rebuilt by their ECOs on
+the new base (r12), and the SRAM clock pins keep their leaves unless they come well before the registers (r13).
 
-The sign-off runs of 1.1 on the build of commit d1e930e (r11, r12):
+The sign-off of record of 1.1, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of ba46c1f
+(r13), whose figures are in [runs/signoff.csv](runs/signoff.csv):
 
-    SIGNOFF FAIL corr_slice-base (not signed off): 30 passed; failed: record; not applicable: frozen, levels, faults
-    SIGNOFF FAIL corr_slice-round (not signed off): 31 passed; failed: record; not applicable: levels, faults
-    SIGNOFF FAIL corr_slice-step2 (not signed off): 31 passed; failed: record; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
+    make signoff: every revision passed
 
-`record` holds each figure within 2% of the one recorded for release 1.0, so it fails until the clean `--record` run of 1.1 writes the new figures. Until then 1.1 is not signed off.
+and the release runs on that build (r13):
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+Every project check passed on each revision in the sign-off of record: floorplan, scan shift through every chain, four-state
+run, clock report, SRAM pin slew, the slack reserve on the base, and the ECO checks on round and step2.
 
 ### Release 1.1 targets (base)
 
-| Figure | 1.0 (r06, r10) | 1.1 target | 1.1 (r11) |
+| Figure | 1.0 (r06, r10) | 1.1 target | 1.1 (r13) |
 |---|---|---|---|
-| Placed cells | 63,016 | at most 60,000 | 50,590 |
-| Power of the workload at tt | 159.1 mW | at most 151.1 mW | 154.76 mW, open (see below) |
+| Placed cells | 63,016 | at most 60,000 | 50,580 |
+| Power of the workload at tt | 159.1 mW | at most 151.1 mW | 154.71 mW, missed (see below) |
 | Scan enable tree | 1,288 buffers, 24 levels | at most 700 buffers, 6 levels | 222 buffers, 6 levels |
 | Core reset tree | 316 buffers, 22 levels | at most 6 levels | 83 buffers, 5 levels |
-| Setup slack, functional data pins, func ss | +0.414 ns | at least +0.30 ns | +0.415 ns |
-| Setup and hold slack, every mode | +0.115 / +0.052 ns | at least +0.05 ns each | +0.414 / +0.120 ns |
-| core_clk skew at ss, SRAM clock pins counted | 0.186 ns | at most 0.25 ns | 0.295 ns, open (see below) |
-| Slack reserve, accumulator adder / table index | 3.774 / 4.977 ns | at least 2.5 / 1.0 ns | 3.312 / 4.995 ns |
+| Setup slack, functional data pins, func ss | +0.414 ns | at least +0.30 ns | +0.411 ns |
+| Setup and hold slack, every mode | +0.115 / +0.052 ns | at least +0.05 ns each | +0.411 / +0.117 ns |
+| core_clk skew at ss, SRAM clock pins counted | 0.186 ns | at most 0.25 ns | 0.241 ns |
+| Slack reserve, accumulator adder / table index | 3.774 / 4.977 ns | at least 2.5 / 1.0 ns | 3.298 / 4.999 ns |
 
-Closed in 1.1: every figure of the table above but power and skew, each from the runs named there. Open (power and skew are in [signoff/pending](signoff/pending), the bench's gaps in the verification overview):
+Every figure is from the sign-off of record (r13): the trees from its layout census, the functional data pins from
+the path classes, skew from the project's clock report and the reserve from the reserve check, each on the command's
+parasitics. round and step2 keep the base's trees; their cell counts, slack and skew are in the table below.
 
-- Power: 154.76 mW against 151.1 mW after three attempts (r11). The SRAMs (89.1 mW) and the clock pins of the 9,265 flip-flops (about 34 mW) are set by the RTL. Gating the clocks of the 5,378 flip-flops whose enables synthesis leaves as multiplexers is the largest saving left.
-- core_clk skew at ss: 0.295 ns against 0.25 ns. The SRAM clock pins are its earliest and latest sinks; the global-route stage's delay cell on SRAM clock pins that are only a few ps early overshoots, and a change of that rule read 0.241 ns with sign-off's parasitics on a scratch build and is not in the flow yet (r11).
-- The sign-off runs of 1.1 fail only the `record` check, which holds the figures within 2% of those recorded for 1.0; the clean `make signoff SIGNOFF_FLAGS=--record` of 1.1 writes the new ones, and the release runs follow it.
+Closed in 1.1: every figure of the table above but power. Open (power is in [signoff/pending](signoff/pending), the
+bench's gaps in the verification overview):
+
+- Power: 154.71 mW against 151.1 mW after three attempts (r11, r13). The SRAMs (89.1 mW) and the clock pins of the 9,265 flip-flops (about 34 mW) are set by the RTL. Gating the clocks of the 5,378 flip-flops whose enables synthesis leaves as multiplexers is the largest saving left.
 - The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
 - The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
 - The bench's phase-bias check holds only near 45 and 225 degrees, and three mutants survive, none reachable by a test by reasoning (verification overview, Known gaps).
@@ -56,26 +72,26 @@ Closed in 1.1: every figure of the table above but power and skew, each from the
 
 ### Specification targets, release 1.1
 
-| Target (specification) | base (r11) | round (r12) | step2 (r12) |
+| Target (specification) | base (r13) | round (r13) | step2 (r13) |
 |---|---|---|---|
-| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.414 ns | +0.410 ns | +0.404 ns |
-| Hold, including ff, 1.95 V, -40 C: hold slack | +0.120 ns | +0.121 ns | +0.118 ns |
-| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +2.126, +0.122 ns | +2.014, +0.125 ns | +2.028, +0.127 ns |
+| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.411 ns | +0.402 ns | +0.405 ns |
+| Hold, including ff, 1.95 V, -40 C: hold slack | +0.117 ns | +0.117 ns | +0.118 ns |
+| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +2.087, +0.117 ns | +2.020, +0.120 ns | +2.009, +0.124 ns |
 | Uncertainty 0.33 ns setup, 50 ps hold; 0.3 ns between the clocks | in the constraints; sdc check passes | same | same |
-| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.133 ns | port skew 0.130 ns | port skew 0.131 ns |
+| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | from the mean clock arrival; clocks check passes, port skew 0.134 ns | port skew 0.130 ns | port skew 0.121 ns |
 | One cross-spectrum frame every 512 cycles | `FIGURE frame_cycles 512` | 512 | 512 |
-| Outline 4:1 at 44% starting utilization (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 6,289,462 um2, 44.07% at start | same outline, goal passes | same outline, goal passes |
+| Outline 4:1 at 44% starting utilization (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 6,289,462 um2, 43.91% at start | same outline, goal passes | same outline, goal passes |
 | Pins on the short edges only | west and east only | unchanged (frozen check) | unchanged (frozen check) |
 | Signals on met1 to met4, met5 for power | routing check passes with met4 as top signal layer | same | same |
-| Static IR drop within 3% per rail, 5 mW per SRAM | 0.58% (an estimate: the SRAMs have typical views only) | 0.58% | 0.58% |
-| Clock skew 300 ps (the plan's target; project's clock report at ss, SRAM clock pins counted) | core_clk 0.295 ns, ctl_clk 0.075 ns (the command's clock_skew 0.199 ns) | core_clk 0.292 ns, ctl_clk 0.073 ns (0.197 ns) | core_clk 0.294 ns, ctl_clk 0.089 ns (0.207 ns) |
-| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 50,590 | 50,695 | 50,795 |
+| Static IR drop within 3% per rail, 5 mW per SRAM | 0.575% (an estimate: the SRAMs have typical views only) | 0.575% | 0.576% |
+| Clock skew 300 ps (the plan's target; project's clock report at ss, SRAM clock pins counted) | core_clk 0.241 ns, ctl_clk 0.072 ns (the command's clock_skew 0.196 ns) | core_clk 0.241 ns, ctl_clk 0.068 ns (0.194 ns) | core_clk 0.237 ns, ctl_clk 0.080 ns (0.190 ns) |
+| Placed cells (the requirements' estimate was about 38,000; measured size in the specification) | 50,580 | 50,685 | 50,785 |
 | ECO: at most 300 cells added or moved | | 129 added, 0 moved (24 removed) | 205 added, 0 moved (105 removed) |
 | Full scan, eight chains, clock gating | 9,265 scan flip-flops on 8 chains, shift simulated through every chain | same | 9,273 on 8 chains, shift simulated |
-| Power of the workload at tt | 154.76 mW (SRAMs at 5 mW each) | 154.78 mW | 154.88 mW |
-| Sign-off: whole run and every project check (not yet the clean `--record` run) | all pass but record | all pass but record | all pass but record |
+| Power of the workload at tt | 154.71 mW (SRAMs at 5 mW each) | 154.73 mW | 154.84 mW |
+| Sign-off: whole run and every project check | SIGNOFF PASS, record and release | SIGNOFF PASS, record and release | SIGNOFF PASS, record and release |
 
-Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of release 1.0 are in
+Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of release 1.1 are in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Tools
