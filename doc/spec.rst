@@ -483,7 +483,7 @@ synchronizer as ordinary single-cycle paths of the faster clock. The chip may pl
 apart in phase, and the constraints add this window to the uncertainty between the two clocks for setup and hold.
 
 Only the AXI4-Lite slave and the control registers run on ``ctl_clk``, and they stand at the west edge. Every SRAM
-port is clocked by ``core_clk``. The control domain samples every second core edge, so a one-cycle core event that it
+port is clocked by ``core_clk``, through a clock gate of its own. The control domain samples every second core edge, so a one-cycle core event that it
 must see is held for two core cycles or made sticky.
 
 Commands from the control domain to the core are one-control-cycle pulses, which the core takes on their rising
@@ -492,6 +492,128 @@ pulse would be seen at two core edges if taken as a level, and a toggle would fl
 
 A test clock mux behind the wrapper ``clock_mux`` feeds the control domain from ``core_clk`` when ``test_mode`` is
 high, so that shift uses one clock.
+
+Clock gating
+============
+
+A register that keeps its value in some cycles takes its clock through a clock gate, so that it is clocked only in
+the cycles in which it loads. The gating was added after the RTL freeze as the power recovery of release 1.2. At
+release 1.1 the workload drew 154.71 mW at tt against a target of 151.1 mW (run record r13), of which the SRAM
+macros took 89.1 mW, the registers 34.6 mW, the clock network 16.7 mW and the logic 14.3 mW, and 5,378 flip-flops
+held their value through a multiplexer and took every clock edge. Every gate is the wrapper ``clock_gate``, the kit's integrated gate
+(``sky130_fd_sc_hd__sdlclkp``) with its test enable tied to ``scan_en``. The gate's enable is the condition under
+which the registers behind it are written, and those registers load on every edge that the gate passes, so none of
+them holds its value through a multiplexer. Registers that load under different conditions stand behind different
+gates. A group of three bits or fewer stays on the free clock, because a gate and its branch of the tree would cost
+more than the clock pins that it stops. The gates and the registers behind each are listed in the clock gate list
+(``doc/clock_gates.rst``, generated from the RTL).
+
+.. list-table:: Gated register groups by unit
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Unit
+     - Gates
+     - Bits
+     - Enables
+   * - SRAM wrappers (10)
+     - 54
+     - 848
+     - port requests (``p0_en``, ``p1_en``), read data arrival, and the macro clock pins by the port selects
+   * - ``u_fft``
+     - 52
+     - 4,201
+     - each stage's and twiddle multiplier's valid bits, the FIFO entry writes and read issue of stages 1 to 3, ``dp_start``
+   * - ``u_cross``
+     - 6
+     - 464
+     - the station pair, the multiplier's valid bits, ``dp_start``
+   * - ``u_pfb``
+     - 4
+     - 217
+     - ``rot_valid``, the product and sum valid bits, ``dp_start``
+   * - ``u_egress``
+     - 5
+     - 325
+     - the write of each buffer row, the load of the output beat
+   * - ``u_accumulator``
+     - 6
+     - 178
+     - ``accept``, ``op_valid[3]``, ``op_valid[4]``, ``dp_start``, frame and flush ends, read-out issue
+   * - ``u_tones``
+     - 21
+     - 911
+     - tone beats used (``in_used``, ``used_2_q``), result and frequency loads, ``dp_start``
+   * - ``u_rotator_a``, ``u_rotator_b``
+     - 4
+     - 272
+     - phase load or step, rate load
+   * - ``u_sequencer``
+     - 17
+     - 346
+     - record word loads, queue pushes and fetches, segment activation and switch
+   * - ``u_delay_buffer_a``, ``u_delay_buffer_b``
+     - 4
+     - 30
+     - sample beats, ``dp_start``
+   * - ``u_ingress``
+     - 2
+     - 19
+     - flush issue and drain
+   * - ``u_status``
+     - 4
+     - 128
+     - the counted events, ``dp_start``
+   * - ``u_regs``
+     - 29
+     - 447
+     - register writes, one gate for each byte lane
+   * - ``u_axil``
+     - 2
+     - 78
+     - accepted requests, read data
+   * - Total
+     - 210
+     - 8,464
+     -
+
+The gate stands at its group in the data flow: each gated branch of the tree starts at a leaf of ``core_clk`` or
+``ctl_clk`` beside the registers that it drives, and the clock tree is balanced to the registers behind the gates
+as to the free ones. The skew limit counts these registers and the SRAM clock pins.
+
+SRAM clocks
+-----------
+
+A macro draws the same energy at each clock edge whether or not its port is selected, so each port's clock pin is
+gated too. The gate of port 0 opens in the cycles in which the pin register ``csb0`` is low, and that of port 1 in
+those in which ``csb1`` is low, which are exactly the edges at which the macro acts. A deselected macro does nothing
+at its edge, so the gated clock changes no read or write. The pin registers themselves load only on a request
+(``p0_en``, ``p1_en``), and the capture registers only in the cycle in which read data arrives. Port 0 read data
+that no unit reads (the delay buffers, the filter history and the FFT delay lines) has no capture register.
+
+Behaviour of the gates
+----------------------
+
+- Reset. Registers behind a gate keep their asynchronous resets, which need no clock, so a reset clears them
+  whatever the gate's state. A register with a synchronous reset or clear stands behind a gate only where the clear
+  is part of the gate's enable: registers that a run start, a restart or a stop clears or presets (the positions and write and read
+  addresses of the FFT stages and twiddle multipliers, ``u_fft.in_position`` and ``frame_flush``, ``u_pfb.branch``,
+  the trackers' ``psi_q``, the stations' counts, both ``frame_count`` registers, ``last_frame``, the sequencer's
+  ``queue_head`` and ``request_word_q``, the ingress ``flush_count_q`` and ``drain_q``, the delay buffers'
+  ``write_index_q``) have the clearing condition in their enable, and ``acc_old`` and ``u_axil.rdata_q``, which
+  load 0 in some cycles, load it inside their load condition. The gate of every register that has an asynchronous
+  reset is also open while that reset is asserted. This changes nothing in silicon, where the reset holds the
+  register, but a simulator that starts with the reset already low sees no reset edge and applies the reset only at
+  a clock edge.
+- Run start, segment switch and frame boundary. The enables are the data path's valid bits and the load strobes of
+  the units, so a gate opens in exactly the cycles in which its registers took new data before. The start of a run
+  (``dp_start``), a segment switch and the frame boundary (every 512 cycles) are themselves load conditions of the
+  registers that they set or clear, and they are part of those gates' enables.
+- Mode change. In shift mode ``scan_en`` opens every gate, so every flip-flop shifts on ``scan_clk``. The gate's
+  latch is transparent while its clock is low and takes the enable for the next edge there, so on return to func the
+  first core edge is already gated by the enable that the shifted-in state gives, and no edge is lost or added.
+- Timing. The enable of each gate is timed against the gate's clock as a setup and hold check, in both modes and at
+  every corner, as any other endpoint.
 
 Resets
 ======
@@ -626,15 +748,19 @@ derate (0.58 ns), the capture flip-flop's setup (about 0.45 ns) and the uncertai
 for the wire from the macro pin to the capture flip-flop. The macro figure comes from a typical-only model, so this is
 an estimate. The address and mask registers also stand at the pins, because those pins carry a 0.04 ns slew limit
 that no cell meets at the slow corner. The flow uses run-time copies of the macro views without that limit, the
-constraints hold the pins to the design's limit (the library's 1.5 ns), and the pins are listed as macro pins with
-that reason. The limits below are held by the project's SRAM pin slew check.
+constraints hold the pins to the design's data limit, and the pins are listed as macro pins with that reason. The
+limits below are held by the project's SRAM pin slew check.
+
+Every other data net is held to 1.0 ns at every corner, a third below 1.5 ns, where the cells' delay tables end, so
+that derating and coupling at the slow corner stay inside the tables. Clock nets are held to 0.5 ns. Both limits
+stand in the constraints of each mode.
 
 The macro views characterize every input up to 0.04 ns only, so each SRAM input pin of the final layout is held to
 a limit of its own, in both modes and at both corners. The macro views measure slew from 10% to 90% of the swing and
 the cell library from 20% to 80%. The timer therefore gives a macro pin 4/3 of the slew that its driver has in the
 cell library, and the limits below are in the macro's measure. Data and control pins take what a register at the pin
-gives, with a small margin. The clock pins each hang on a leaf buffer of the ``core_clk`` tree, which the tree
-builder sizes for skew rather than slew, so they take the slowest edge that the tree gives its registers.
+gives, with a small margin. The clock pins each hang behind their port's clock gate on a leaf of the ``core_clk``
+tree, and take the slowest edge that the tree gives its registers.
 
 .. list-table::
    :header-rows: 1
