@@ -506,7 +506,7 @@ which the registers behind it are written, and those registers load on every edg
 them holds its value through a multiplexer. Registers that load under different conditions stand behind different
 gates. A group of three bits or fewer stays on the free clock, because a gate and its branch of the tree would cost
 more than the clock pins that it stops. The gates and the registers behind each are listed in the clock gate list
-(``doc/clock_gates.rst``, generated from the RTL).
+(document Clock gates, generated from the RTL).
 
 .. list-table:: Gated register groups by unit
    :header-rows: 1

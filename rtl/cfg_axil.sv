@@ -3,6 +3,7 @@ module cfg_axil #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [11:0] awaddr,
   input  logic        awvalid,
@@ -121,12 +122,19 @@ module cfg_axil #(
   assign reg_read = state == READ_ACCEPT && !target_memory && !refused;
 
   // requests latched when chosen, stable until the next one
-  always_ff @(posedge clk) begin
-    if (free && (write_go || read_go)) begin
-      addr_q <= write_go ? awaddr[11:2] : araddr[11:2];
-      wdata_q <= wdata;
-      wstrb_q <= wstrb;
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .en(free && (write_go || read_go)),
+    .test_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    addr_q <= write_go ? awaddr[11:2] : araddr[11:2];
+    wdata_q <= wdata;
+    wstrb_q <= wstrb;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,7 +144,6 @@ module cfg_axil #(
       memory_step <= 1'b0;
       fault_q <= 1'b0;
       resp_q <= OKAY;
-      rdata_q <= '0;
       mem_request <= 1'b0;
     end else begin
       case (state)
@@ -154,9 +161,6 @@ module cfg_axil #(
 
         WRITE_ACCEPT, READ_ACCEPT: begin
           resp_q <= refused ? SLVERR : OKAY;
-          if (!write_q) begin
-            rdata_q <= refused ? '0 : reg_rdata;
-          end
           if (target_memory && !refused) begin
             state <= MEMORY;
             mem_request <= 1'b1;
@@ -179,7 +183,6 @@ module cfg_axil #(
           end else if (memory_step) begin
             state <= READ_RESPONSE;
             resp_q <= (fault_q || core_closed) ? SLVERR : OKAY;
-            rdata_q <= (fault_q || core_closed) ? '0 : mem_rdata;
           end else begin
             fault_q <= core_closed;
           end
@@ -189,6 +192,33 @@ module cfg_axil #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // read data
+  logic accept_read;
+  logic memory_read;
+  logic read_clk;
+
+  assign accept_read = (state == WRITE_ACCEPT || state == READ_ACCEPT) && !write_q;
+  assign memory_read = state == MEMORY && !write_q && memory_step;
+
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  clock_gate u_read_gate (
+    .clk(clk),
+    .en(accept_read || memory_read || !rst_n),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (memory_read) begin
+      rdata_q <= (fault_q || core_closed) ? '0 : mem_rdata;
+    end else begin
+      rdata_q <= refused ? '0 : reg_rdata;
     end
   end
 

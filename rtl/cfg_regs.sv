@@ -58,36 +58,144 @@ module cfg_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      fft_shift <= 8'hFF;
-      xshift <= 5'd0;
-      integ_frames <= 16'd1;
-      tone_interval <= 24'h010000;
-      irq_enable <= '0;
-    end else if (reg_write) begin
-      case (reg_addr)
-        CTRL[11:2]: begin
-          run <= lanes[0] ? reg_wdata[0] : run;
-        end
-        FFT_SHIFT[11:2]: begin
-          fft_shift <= fft_shift & ~lanes[7:0] | reg_wdata[7:0] & lanes[7:0];
-        end
-        XSHIFT[11:2]: begin
-          xshift <= xshift & ~lanes[4:0] | reg_wdata[4:0] & lanes[4:0];
-        end
-        INTEG_FRAMES[11:2]: begin
-          integ_frames <= integ_frames & ~lanes[15:0] | reg_wdata[15:0] & lanes[15:0];
-        end
-        TONE_INTERVAL[11:2]: begin
-          tone_interval <= tone_interval & ~lanes[23:0] | reg_wdata[23:0] & lanes[23:0];
-        end
-        IRQ_ENABLE[11:2]: begin
-          irq_enable <= irq_enable & ~lanes[11:2] | reg_wdata[11:2] & lanes[11:2];
-        end
-        default: begin
-        end
-      endcase
+    end else if (reg_write && reg_addr == CTRL[11:2] && lanes[0]) begin
+      run <= reg_wdata[0];
     end
   end
+
+  // each setting loads through one clock gate per byte lane
+  localparam logic [7:0] FFT_SHIFT_RESET = 8'hFF;
+  localparam logic [15:0] INTEG_FRAMES_RESET = 16'd1;
+  localparam logic [23:0] TONE_INTERVAL_RESET = 24'h010000;
+
+  logic write_fft_shift;
+  logic write_xshift;
+  logic write_integ_frames;
+  logic write_tone_interval;
+  logic write_irq_enable;
+
+  assign write_fft_shift = reg_write && reg_addr == FFT_SHIFT[11:2];
+  assign write_xshift = reg_write && reg_addr == XSHIFT[11:2];
+  assign write_integ_frames = reg_write && reg_addr == INTEG_FRAMES[11:2];
+  assign write_tone_interval = reg_write && reg_addr == TONE_INTERVAL[11:2];
+  assign write_irq_enable = reg_write && reg_addr == IRQ_ENABLE[11:2];
+
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  logic fft_shift_clk;
+  logic xshift_clk;
+
+  clock_gate u_fft_shift_gate (
+    .clk(clk),
+    .en((write_fft_shift && reg_wstrb[0]) || !rst_n),
+    .test_en(scan_en),
+    .gclk(fft_shift_clk)
+  );
+
+  clock_gate u_xshift_gate (
+    .clk(clk),
+    .en((write_xshift && reg_wstrb[0]) || !rst_n),
+    .test_en(scan_en),
+    .gclk(xshift_clk)
+  );
+
+  always_ff @(posedge fft_shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_shift <= FFT_SHIFT_RESET;
+    end else begin
+      fft_shift <= reg_wdata[7:0];
+    end
+  end
+
+  always_ff @(posedge xshift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xshift <= 5'd0;
+    end else begin
+      xshift <= reg_wdata[4:0];
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_integ_frames
+    logic       lane_clk;
+    logic [7:0] lane_q;
+
+    clock_gate u_lane_gate (
+      .clk(clk),
+      .en((write_integ_frames && reg_wstrb[lane]) || !rst_n),
+      .test_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_q <= INTEG_FRAMES_RESET[8*lane +: 8];
+      end else begin
+        lane_q <= reg_wdata[8*lane +: 8];
+      end
+    end
+
+    assign integ_frames[8*lane +: 8] = lane_q;
+  end
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_tone_interval
+    logic       lane_clk;
+    logic [7:0] lane_q;
+
+    clock_gate u_lane_gate (
+      .clk(clk),
+      .en((write_tone_interval && reg_wstrb[lane]) || !rst_n),
+      .test_en(scan_en),
+      .gclk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_q <= TONE_INTERVAL_RESET[8*lane +: 8];
+      end else begin
+        lane_q <= reg_wdata[8*lane +: 8];
+      end
+    end
+
+    assign tone_interval[8*lane +: 8] = lane_q;
+  end
+
+  // IRQ_ENABLE holds bits 7:2 in lane 0 and bits 11:8 in lane 1
+  logic        irq_low_clk;
+  logic        irq_high_clk;
+  logic [7:2]  irq_low_q;
+  logic [11:8] irq_high_q;
+
+  clock_gate u_irq_low_gate (
+    .clk(clk),
+    .en((write_irq_enable && reg_wstrb[0]) || !rst_n),
+    .test_en(scan_en),
+    .gclk(irq_low_clk)
+  );
+
+  clock_gate u_irq_high_gate (
+    .clk(clk),
+    .en((write_irq_enable && reg_wstrb[1]) || !rst_n),
+    .test_en(scan_en),
+    .gclk(irq_high_clk)
+  );
+
+  always_ff @(posedge irq_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_low_q <= '0;
+    end else begin
+      irq_low_q <= reg_wdata[7:2];
+    end
+  end
+
+  always_ff @(posedge irq_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_high_q <= '0;
+    end else begin
+      irq_high_q <= reg_wdata[11:8];
+    end
+  end
+
+  assign irq_enable = {irq_high_q, irq_low_q};
 
   // push and status clears last one control cycle
   logic clear;
@@ -135,12 +243,26 @@ module cfg_regs #(
       assign load_freq = reg_write && reg_addr == 10'h040 + 10'(slot * 4);
       assign load_hold = reg_read && reg_addr == 10'h041 + 10'(slot * 4);
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          freq_q <= '0;
-        end else if (load_freq) begin
-          freq_q <= freq_q & ~lanes | reg_wdata & lanes;
+      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        logic       lane_clk;
+        logic [7:0] lane_q;
+
+        clock_gate u_lane_gate (
+          .clk(clk),
+          .en((load_freq && reg_wstrb[lane]) || !rst_n),
+          .test_en(scan_en),
+          .gclk(lane_clk)
+        );
+
+        always_ff @(posedge lane_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            lane_q <= '0;
+          end else begin
+            lane_q <= reg_wdata[8*lane +: 8];
+          end
         end
+
+        assign freq_q[8*lane +: 8] = lane_q;
       end
 
       // results are read rarely, so the hold bank runs on a gated clock

@@ -124,6 +124,7 @@ module corr_slice #(
   ) u_axil (
     .clk(ctl_clock),
     .rst_n(ctl_reset_n),
+    .scan_en(scan_en),
     .awaddr(cfg_awaddr),
     .awvalid(cfg_awvalid),
     .awready(cfg_awready),
@@ -219,6 +220,7 @@ module corr_slice #(
   mem_window u_window (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .request(mem_request),
     .write(mem_write),
     .coeff(mem_coeff),
@@ -243,6 +245,7 @@ module corr_slice #(
   sram_32x256 u_model_ram (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(model_p0_en),
     .p0_we(model_p0_we),
     .p0_wmask(model_p0_wmask),
@@ -257,6 +260,7 @@ module corr_slice #(
   sram_32x256 u_coeff_ram (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(coeff_p0_en),
     .p0_we(coeff_p0_we),
     .p0_wmask(coeff_p0_wmask),
@@ -282,6 +286,7 @@ module corr_slice #(
   samp_ingress u_ingress (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .samp_tdata(samp_tdata),
     .samp_tvalid(samp_tvalid),
     .samp_tready(samp_tready),
@@ -376,6 +381,7 @@ module corr_slice #(
   delay_buffer u_delay_buffer_a (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .beat_valid(beat_valid),
     .beat_flush(beat_flush),
@@ -400,6 +406,7 @@ module corr_slice #(
   delay_buffer u_delay_buffer_b (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .beat_valid(beat_valid),
     .beat_flush(beat_flush),
@@ -421,9 +428,12 @@ module corr_slice #(
     .out_sample(delayed_b_sample)
   );
 
-  sram_8x1024 u_delay_a (
+  sram_8x1024 #(
+    .P0_READ(1'b0)
+  ) u_delay_a (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(delay_a_p0_en),
     .p0_we(delay_a_p0_we),
     .p0_wmask(delay_a_p0_wmask),
@@ -435,9 +445,12 @@ module corr_slice #(
     .p1_rdata(delay_a_p1_rdata)
   );
 
-  sram_8x1024 u_delay_b (
+  sram_8x1024 #(
+    .P0_READ(1'b0)
+  ) u_delay_b (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(delay_b_p0_en),
     .p0_we(delay_b_p0_we),
     .p0_wmask(delay_b_p0_wmask),
@@ -566,6 +579,7 @@ module corr_slice #(
   pfb u_pfb (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .rot_valid(rotated_a_valid),
     .rot_flush(rotated_a_flush),
@@ -591,9 +605,12 @@ module corr_slice #(
     .pfb_q(pfb_q)
   );
 
-  sram_32x512 u_history_ram (
+  sram_32x512 #(
+    .P0_READ(1'b0)
+  ) u_history_ram (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(hist_p0_en),
     .p0_we(hist_p0_we),
     .p0_wmask(hist_p0_wmask),
@@ -680,9 +697,12 @@ module corr_slice #(
     .out_q(fft_q)
   );
 
-  sram_32x256 u_fft_delay1 (
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay1 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(delay1_p0_en),
     .p0_we(delay1_p0_we),
     .p0_wmask(delay1_p0_wmask),
@@ -694,9 +714,12 @@ module corr_slice #(
     .p1_rdata(delay1_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay2 (
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay2 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(delay2_p0_en),
     .p0_we(delay2_p0_we),
     .p0_wmask(delay2_p0_wmask),
@@ -708,9 +731,12 @@ module corr_slice #(
     .p1_rdata(delay2_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay3 (
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay3 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(delay3_p0_en),
     .p0_we(delay3_p0_we),
     .p0_wmask(delay3_p0_wmask),
@@ -733,6 +759,7 @@ module corr_slice #(
   cross_multiplier u_cross (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .cfg_xshift(xshift),
     .in_valid(fft_valid),
@@ -778,6 +805,7 @@ module corr_slice #(
   spectral_accumulator u_accumulator (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .flush_end(flush_end),
     .cfg_integ_frames(integ_frames),
@@ -817,6 +845,7 @@ module corr_slice #(
   sram_32x512 u_acc_bank0 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(bank0_p0_en),
     .p0_we(bank0_p0_we),
     .p0_wmask(bank0_p0_wmask),
@@ -831,6 +860,7 @@ module corr_slice #(
   sram_32x512 u_acc_bank1 (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .p0_en(bank1_p0_en),
     .p0_we(bank1_p0_we),
     .p0_wmask(bank1_p0_wmask),
@@ -848,6 +878,7 @@ module corr_slice #(
   spec_egress u_egress (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .beat_valid(readout_valid),
     .beat_data(readout_data),
     .beat_last(readout_last),
@@ -863,6 +894,7 @@ module corr_slice #(
   dp_status u_status (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .running(running),
     .flushing(flushing),

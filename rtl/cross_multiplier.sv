@@ -1,6 +1,7 @@
 module cross_multiplier (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               dp_start,
   input  logic [4:0]         cfg_xshift,
   input  logic               in_valid,
@@ -17,14 +18,24 @@ module cross_multiplier (
   output logic signed [31:0] prod_im
 );
 
+  logic               shift_clk;
+  logic               hold_clk;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               sum_clk;
+  logic               output_clk;
   logic [4:0]         xshift_q;
   logic signed [15:0] held_i;
   logic signed [15:0] held_q;
   logic               pair;
 
   logic [2:0]         valid_q;
-  logic [7:0]         index_q [3];
-  logic               drop_q [3];
+  logic [7:0]         operand_index;
+  logic               operand_drop;
+  logic [7:0]         product_index;
+  logic               product_drop;
+  logic [7:0]         sum_index;
+  logic               sum_drop;
 
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
@@ -48,10 +59,17 @@ module cross_multiplier (
   logic signed [31:0] re_scaled;
   logic signed [31:0] im_scaled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .en(dp_start),
+    .test_en(scan_en),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       xshift_q <= '0;
-    end else if (dp_start) begin
+    end else begin
       xshift_q <= cfg_xshift;
     end
   end
@@ -59,31 +77,33 @@ module cross_multiplier (
   // A waits for B of the same position
   assign pair = in_valid && in_station;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && !in_station) begin
-      held_i <= in_i;
-      held_q <= in_q;
-    end
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .en(in_valid && !in_station),
+    .test_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_i <= in_i;
+    held_q <= in_q;
   end
 
   // operands
-  always_ff @(posedge clk) begin
-    if (pair) begin
-      a_i <= held_i;
-      a_q <= held_q;
-      b_i <= in_i;
-      b_q <= in_q;
-      index_q[0] <= in_index;
-      drop_q[0] <= in_drop;
-    end
-    if (valid_q[0]) begin
-      index_q[1] <= index_q[0];
-      drop_q[1] <= drop_q[0];
-    end
-    if (valid_q[1]) begin
-      index_q[2] <= index_q[1];
-      drop_q[2] <= drop_q[1];
-    end
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .en(pair),
+    .test_en(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    a_i <= held_i;
+    a_q <= held_q;
+    b_i <= in_i;
+    b_q <= in_q;
+    operand_index <= in_index;
+    operand_drop <= in_drop;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -100,27 +120,41 @@ module cross_multiplier (
   assign b_q_high = b_q[15:8];
   assign b_q_low = {1'b0, b_q[7:0]};
 
-  always_ff @(posedge clk) begin
-    if (valid_q[0]) begin
-      ii_high <= a_i * b_i_high;
-      ii_low <= a_i * b_i_low;
-      qq_high <= a_q * b_q_high;
-      qq_low <= a_q * b_q_low;
-      qi_high <= a_q * b_i_high;
-      qi_low <= a_q * b_i_low;
-      iq_high <= a_i * b_q_high;
-      iq_low <= a_i * b_q_low;
-    end
+  clock_gate u_product_gate (
+    .clk(clk),
+    .en(valid_q[0]),
+    .test_en(scan_en),
+    .gclk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    ii_high <= a_i * b_i_high;
+    ii_low <= a_i * b_i_low;
+    qq_high <= a_q * b_q_high;
+    qq_low <= a_q * b_q_low;
+    qi_high <= a_q * b_i_high;
+    qi_low <= a_q * b_i_low;
+    iq_high <= a_i * b_q_high;
+    iq_low <= a_i * b_q_low;
+    product_index <= operand_index;
+    product_drop <= operand_drop;
   end
 
   // A * conj(B) with the rounding term of the shift
   assign round_term = (xshift_q == 5'd0) ? 33'sd0 : (33'sd1 <<< (xshift_q - 5'd1));
 
-  always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
-      re_full <= (33'(ii_high) <<< 8) + 33'(ii_low) + (33'(qq_high) <<< 8) + 33'(qq_low) + round_term;
-      im_full <= (33'(qi_high) <<< 8) + 33'(qi_low) - (33'(iq_high) <<< 8) - 33'(iq_low) + round_term;
-    end
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .en(valid_q[1]),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    re_full <= (33'(ii_high) <<< 8) + 33'(ii_low) + (33'(qq_high) <<< 8) + 33'(qq_low) + round_term;
+    im_full <= (33'(qi_high) <<< 8) + 33'(qi_low) - (33'(iq_high) <<< 8) - 33'(iq_low) + round_term;
+    sum_index <= product_index;
+    sum_drop <= product_drop;
   end
 
   function automatic logic [7:0] reverse(input logic [7:0] value);
@@ -132,14 +166,19 @@ module cross_multiplier (
   assign re_scaled = 32'(re_full >>> xshift_q);
   assign im_scaled = 32'(im_full >>> xshift_q);
 
-  always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
-      prod_re <= re_scaled;
-      prod_im <= im_scaled;
-      prod_chan <= reverse(index_q[2]);
-      prod_last <= (index_q[2] == 8'd255);
-      prod_drop <= drop_q[2];
-    end
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(valid_q[2]),
+    .test_en(scan_en),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    prod_re <= re_scaled;
+    prod_im <= im_scaled;
+    prod_chan <= reverse(sum_index);
+    prod_last <= (sum_index == 8'd255);
+    prod_drop <= sum_drop;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 module delay_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dp_start,
   input  logic        beat_valid,
   input  logic        beat_flush,
@@ -34,24 +35,50 @@ module delay_buffer (
   assign zero_fill = !wrapped_q && (write_index_q < delay);
   assign read_index = write_index_q - delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  logic index_clk;
+  logic sample_clk;
+
+  clock_gate u_index_gate (
+    .clk(clk),
+    .en(dp_start || sample_beat || !rst_n),
+    .test_en(scan_en),
+    .gclk(index_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .en((sample_beat && !write_index_q[0]) || !rst_n),
+    .test_en(scan_en),
+    .gclk(sample_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index_q <= '0;
+    end else if (dp_start) begin
+      write_index_q <= '0;
+    end else begin
+      write_index_q <= write_index_q + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       wrapped_q <= 1'b0;
+    end else if (dp_start) begin
+      wrapped_q <= 1'b0;
+    end else if (sample_beat && &write_index_q) begin
+      wrapped_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       even_sample_q <= '0;
     end else begin
-      if (dp_start) begin
-        write_index_q <= '0;
-        wrapped_q <= 1'b0;
-      end else if (sample_beat) begin
-        write_index_q <= write_index_q + 11'd1;
-        if (&write_index_q) begin
-          wrapped_q <= 1'b1;
-        end
-      end
-      if (sample_beat && !write_index_q[0]) begin
-        even_sample_q <= beat_sample;
-      end
+      even_sample_q <= beat_sample;
     end
   end
 

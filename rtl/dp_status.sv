@@ -1,6 +1,7 @@
 module dp_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dp_start,
   input  logic        running,
@@ -65,27 +66,72 @@ module dp_status (
   assign status = {sticky_high, wait_model, 2'b00, sticky_low, flushing, running};
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic overrun_clk;
+  logic discard_clk;
+  logic frame_clk;
+  logic spec_clk;
+
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  clock_gate u_overrun_gate (
+    .clk(clk),
+    .en(overrun || !rst_n),
+    .test_en(scan_en),
+    .gclk(overrun_clk)
+  );
+
+  clock_gate u_discard_gate (
+    .clk(clk),
+    .en(discard || !rst_n),
+    .test_en(scan_en),
+    .gclk(discard_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .en(dp_start || frame_done || !rst_n),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  clock_gate u_spec_gate (
+    .clk(clk),
+    .en(spec_done || !rst_n),
+    .test_en(scan_en),
+    .gclk(spec_clk)
+  );
+
+  always_ff @(posedge overrun_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_count <= '0;
+    end else begin
+      overrun_count <= overrun_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
       discard_count <= '0;
+    end else begin
+      discard_count <= discard_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_count <= '0;
+    end else if (dp_start) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge spec_clk or negedge rst_n) begin
+    if (!rst_n) begin
       spec_count <= '0;
     end else begin
-      if (overrun) begin
-        overrun_count <= overrun_count + 32'd1;
-      end
-      if (discard) begin
-        discard_count <= discard_count + 32'd1;
-      end
-      if (dp_start) begin
-        frame_count <= '0;
-      end else if (frame_done) begin
-        frame_count <= frame_count + 32'd1;
-      end
-      if (spec_done) begin
-        spec_count <= spec_count + 32'd1;
-      end
+      spec_count <= spec_count + 32'd1;
     end
   end
 

@@ -47,6 +47,9 @@ module fft256 (
   localparam int TAG_FIRST = 2;
   localparam int TAG_REAL = 3;
 
+  logic        shift_clk;
+  logic        position_clk;
+  logic        output_clk;
   logic [7:0]  shift_q;
   logic [8:0]  in_position;
   logic        primed;
@@ -62,10 +65,17 @@ module fft256 (
 
   logic [8:0]  out_position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk(clk),
+    .en(dp_start),
+    .test_en(scan_en),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_q <= 8'hFF;
-    end else if (dp_start) begin
+    end else begin
       shift_q <= cfg_fft_shift;
     end
   end
@@ -75,28 +85,41 @@ module fft256 (
   // Its tags are made here, from what is known of that frame at this point.
   assign frame_end = (in_position == 9'd510);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // input position and flush seen in the frame
+  clock_gate u_position_gate (
+    .clk(clk),
+    .en(dp_start || in_valid),
+    .test_en(scan_en),
+    .gclk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_position <= '0;
-      primed <= 1'b0;
       frame_flush <= 1'b0;
-      frame_drop <= 1'b0;
     end else if (dp_start) begin
       in_position <= '0;
-      primed <= 1'b0;
       frame_flush <= 1'b0;
-      frame_drop <= 1'b0;
-    end else if (in_valid) begin
+    end else begin
       in_position <= in_position + 9'd1;
-      if (frame_end) begin
-        primed <= 1'b1;
-        frame_drop <= frame_flush || in_flush;
-      end
       if (in_position == 9'd511) begin
         frame_flush <= 1'b0;
       end else begin
         frame_flush <= frame_flush || in_flush;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+      frame_drop <= 1'b0;
+    end else if (dp_start) begin
+      primed <= 1'b0;
+      frame_drop <= 1'b0;
+    end else if (in_valid && frame_end) begin
+      primed <= 1'b1;
+      frame_drop <= frame_flush || in_flush;
     end
   end
 
@@ -115,6 +138,7 @@ module fft256 (
   fft_stage_sram #(.DELAY_LOG2(7), .SECOND(1'b0), .START(9'd0)) u_stage1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .shift(shift_q[0]),
     .in_valid(valid[0]),
@@ -138,6 +162,7 @@ module fft256 (
   fft_stage_sram #(.DELAY_LOG2(6), .SECOND(1'b1), .START(9'd256)) u_stage2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .shift(shift_q[1]),
     .in_valid(valid[1]),
@@ -161,6 +186,7 @@ module fft256 (
   fft_twiddle #(.SIZE_LOG2(8), .START(9'd128)) u_twiddle1 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .in_valid(valid[2]),
     .in_tag(tag[2]),
@@ -175,6 +201,7 @@ module fft256 (
   fft_stage_sram #(.DELAY_LOG2(5), .SECOND(1'b0), .START(9'd128)) u_stage3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .shift(shift_q[2]),
     .in_valid(valid[3]),
@@ -214,6 +241,7 @@ module fft256 (
   fft_twiddle #(.SIZE_LOG2(6), .START(9'd32)) u_twiddle2 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .in_valid(valid[5]),
     .in_tag(tag[5]),
@@ -260,6 +288,7 @@ module fft256 (
   fft_twiddle #(.SIZE_LOG2(4), .START(9'd8)) u_twiddle3 (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .restart(dp_start),
     .in_valid(valid[8]),
     .in_tag(tag[8]),
@@ -303,31 +332,38 @@ module fft256 (
     .out_q(data_q[11])
   );
 
-  // output position, restarted by the first-sample tag of every frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_position <= '0;
       out_valid <= 1'b0;
     end else begin
       out_valid <= valid[11] && tag[11][TAG_REAL];
-      if (valid[11]) begin
-        if (tag[11][TAG_FIRST]) begin
-          out_position <= 9'd1;
-        end else begin
-          out_position <= out_position + 9'd1;
-        end
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      out_station <= tag[11][TAG_STATION];
-      out_drop <= tag[11][TAG_DROP];
-      out_index <= tag[11][TAG_FIRST] ? 8'd0 : out_position[8:1];
-      out_i <= data_i[11];
-      out_q <= data_q[11];
+  // output position, restarted by the first-sample tag of every frame
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(valid[11]),
+    .test_en(scan_en),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_position <= '0;
+    end else if (tag[11][TAG_FIRST]) begin
+      out_position <= 9'd1;
+    end else begin
+      out_position <= out_position + 9'd1;
     end
+  end
+
+  always_ff @(posedge output_clk) begin
+    out_station <= tag[11][TAG_STATION];
+    out_drop <= tag[11][TAG_DROP];
+    out_index <= tag[11][TAG_FIRST] ? 8'd0 : out_position[8:1];
+    out_i <= data_i[11];
+    out_q <= data_q[11];
   end
 
 endmodule

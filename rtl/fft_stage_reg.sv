@@ -22,10 +22,11 @@ module fft_stage_reg #(
   localparam int PHASE_BIT = DELAY_LOG2 + 1;
 
   logic [8:0]         position;
+  logic               position_clk;
   logic               phase;
   logic               rotate;
   logic               line_clk;
-  logic [31:0]        line [WORDS];
+  logic [WORDS-1:0][31:0] line;
   logic signed [15:0] old_i;
   logic signed [15:0] old_q;
   logic signed [15:0] sum_i;
@@ -36,12 +37,19 @@ module fft_stage_reg #(
   logic signed [15:0] rot_q;
   logic [31:0]        feedback;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk(clk),
+    .en(restart || in_valid),
+    .test_en(scan_en),
+    .gclk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= START;
     end else if (restart) begin
       position <= START;
-    end else if (in_valid) begin
+    end else begin
       position <= position + 9'd1;
     end
   end
@@ -92,16 +100,15 @@ module fft_stage_reg #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_tag <= in_tag;
-      if (phase) begin
-        out_i <= sum_i;
-        out_q <= sum_q;
-      end else begin
-        out_i <= old_i;
-        out_q <= old_q;
-      end
+  // outputs load with the line
+  always_ff @(posedge line_clk) begin
+    out_tag <= in_tag;
+    if (phase) begin
+      out_i <= sum_i;
+      out_q <= sum_q;
+    end else begin
+      out_i <= old_i;
+      out_q <= old_q;
     end
   end
 

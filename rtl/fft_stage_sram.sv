@@ -5,6 +5,7 @@ module fft_stage_sram #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               restart,
   input  logic               shift,
   input  logic               in_valid,
@@ -30,6 +31,9 @@ module fft_stage_sram #(
   localparam int AHEAD = 5;
 
   logic [8:0]           position;
+  logic                 sample_clk;
+  logic                 read_clk;
+  logic                 output_clk;
   logic                 phase;
   logic                 rotate;
   logic [ADDR_BITS-1:0] write_addr;
@@ -52,14 +56,24 @@ module fft_stage_sram #(
   logic signed [15:0]   rot_i;
   logic signed [15:0]   rot_q;
 
-  // position in the frame as {index, station}
-  always_ff @(posedge clk or negedge rst_n) begin
+  // position in the frame as {index, station}, and the write address
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .en(restart || in_valid),
+    .test_en(scan_en),
+    .gclk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= START;
+      write_addr <= '0;
     end else if (restart) begin
       position <= START;
-    end else if (in_valid) begin
+      write_addr <= '0;
+    end else begin
       position <= position + 9'd1;
+      write_addr <= write_addr + 1'b1;
     end
   end
 
@@ -71,26 +85,33 @@ module fft_stage_sram #(
   assign issue = (outstanding < 3'(AHEAD)) && !restart;
   assign arrive = in_flight[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk(clk),
+    .en(restart || issue),
+    .test_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_addr <= '0;
-      write_addr <= '0;
+    end else if (restart) begin
+      read_addr <= '0;
+    end else begin
+      read_addr <= read_addr + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       outstanding <= '0;
       in_flight <= '0;
       fill <= '0;
     end else if (restart) begin
-      read_addr <= '0;
-      write_addr <= '0;
       outstanding <= '0;
       in_flight <= '0;
       fill <= '0;
     end else begin
-      if (issue) begin
-        read_addr <= read_addr + 1'b1;
-      end
-      if (in_valid) begin
-        write_addr <= write_addr + 1'b1;
-      end
       outstanding <= outstanding + 3'(issue) - 3'(in_valid);
       in_flight <= {in_flight[1:0], issue};
       fill <= fill + 3'(arrive) - 3'(in_valid);
@@ -99,25 +120,36 @@ module fft_stage_sram #(
 
   // read-ahead buffer, head in entry 0
   for (genvar entry = 0; entry < AHEAD; entry++) begin : g_fifo
+    logic        arrival;
+    logic        shift_in;
     logic [31:0] next_entry;
+    logic        entry_clk;
+    logic [31:0] word;
 
+    // an arriving word lands behind the last full entry, after this cycle's shift
+    assign arrival = arrive && (3'(entry) == fill - 3'(in_valid));
+
+    // the last entry has nothing behind it, so a shift leaves it as it is
     if (entry < AHEAD - 1) begin : g_inner
+      assign shift_in = in_valid;
       assign next_entry = fifo[entry+1];
     end else begin : g_last
-      assign next_entry = fifo[entry];
+      assign shift_in = 1'b0;
+      assign next_entry = ram_p1_rdata;
     end
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        if (arrive && (3'(entry) == fill - 3'd1)) begin
-          fifo[entry] <= ram_p1_rdata;
-        end else begin
-          fifo[entry] <= next_entry;
-        end
-      end else if (arrive && (3'(entry) == fill)) begin
-        fifo[entry] <= ram_p1_rdata;
-      end
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .en(shift_in || arrival),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= arrival ? ram_p1_rdata : next_entry;
     end
+
+    assign fifo[entry] = word;
   end
 
   assign old_i = fifo[0][15:0];
@@ -148,19 +180,24 @@ module fft_stage_sram #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      out_tag <= in_tag;
-      write_addr_q <= write_addr;
-      if (phase) begin
-        out_i <= sum_i;
-        out_q <= sum_q;
-        write_data_q <= {diff_q, diff_i};
-      end else begin
-        out_i <= old_i;
-        out_q <= old_q;
-        write_data_q <= {rot_q, rot_i};
-      end
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(in_valid),
+    .test_en(scan_en),
+    .gclk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_tag <= in_tag;
+    write_addr_q <= write_addr;
+    if (phase) begin
+      out_i <= sum_i;
+      out_q <= sum_q;
+      write_data_q <= {diff_q, diff_i};
+    end else begin
+      out_i <= old_i;
+      out_q <= old_q;
+      write_data_q <= {rot_q, rot_i};
     end
   end
 

@@ -4,6 +4,7 @@ module fft_twiddle #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               restart,
   input  logic               in_valid,
   input  logic [3:0]         in_tag,
@@ -16,11 +17,18 @@ module fft_twiddle #(
 );
 
   logic [8:0]           position;
+  logic                 position_clk;
+  logic                 operand_clk;
+  logic                 product_clk;
+  logic                 sum_clk;
+  logic                 output_clk;
   logic signed [15:0]   rom_re;
   logic signed [15:0]   rom_im;
 
   logic [2:0]           valid_q;
-  logic [3:0]           tag_q [3];
+  logic [3:0]           operand_tag;
+  logic [3:0]           product_tag;
+  logic [3:0]           sum_tag;
   logic signed [15:0]   x_i;
   logic signed [15:0]   x_q;
   logic signed [15:0]   w_re;
@@ -41,12 +49,19 @@ module fft_twiddle #(
   logic signed [32:0]   im_full;
 
   // position in the frame as {index, station}
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_position_gate (
+    .clk(clk),
+    .en(restart || in_valid),
+    .test_en(scan_en),
+    .gclk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= START;
     end else if (restart) begin
       position <= START;
-    end else if (in_valid) begin
+    end else begin
       position <= position + 9'd1;
     end
   end
@@ -58,13 +73,19 @@ module fft_twiddle #(
   );
 
   // operands
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      x_i <= in_i;
-      x_q <= in_q;
-      w_re <= rom_re;
-      w_im <= rom_im;
-    end
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .en(in_valid),
+    .test_en(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    x_i <= in_i;
+    x_q <= in_q;
+    w_re <= rom_re;
+    w_im <= rom_im;
+    operand_tag <= in_tag;
   end
 
   // half products, each coefficient split into a signed high and an unsigned low byte
@@ -73,25 +94,37 @@ module fft_twiddle #(
   assign w_im_high = w_im[15:8];
   assign w_im_low = {1'b0, w_im[7:0]};
 
-  always_ff @(posedge clk) begin
-    if (valid_q[0]) begin
-      rr_high <= x_i * w_re_high;
-      rr_low <= x_i * w_re_low;
-      ii_high <= x_q * w_im_high;
-      ii_low <= x_q * w_im_low;
-      ri_high <= x_i * w_im_high;
-      ri_low <= x_i * w_im_low;
-      ir_high <= x_q * w_re_high;
-      ir_low <= x_q * w_re_low;
-    end
+  clock_gate u_product_gate (
+    .clk(clk),
+    .en(valid_q[0]),
+    .test_en(scan_en),
+    .gclk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    rr_high <= x_i * w_re_high;
+    rr_low <= x_i * w_re_low;
+    ii_high <= x_q * w_im_high;
+    ii_low <= x_q * w_im_low;
+    ri_high <= x_i * w_im_high;
+    ri_low <= x_i * w_im_low;
+    ir_high <= x_q * w_re_high;
+    ir_low <= x_q * w_re_low;
+    product_tag <= operand_tag;
   end
 
   // sums with the rounding constant for the 14-bit shift
-  always_ff @(posedge clk) begin
-    if (valid_q[1]) begin
-      re_full <= (33'(rr_high) <<< 8) + 33'(rr_low) - (33'(ii_high) <<< 8) - 33'(ii_low) + 33'sd8192;
-      im_full <= (33'(ri_high) <<< 8) + 33'(ri_low) + (33'(ir_high) <<< 8) + 33'(ir_low) + 33'sd8192;
-    end
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .en(valid_q[1]),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    re_full <= (33'(rr_high) <<< 8) + 33'(rr_low) - (33'(ii_high) <<< 8) - 33'(ii_low) + 33'sd8192;
+    im_full <= (33'(ri_high) <<< 8) + 33'(ri_low) + (33'(ir_high) <<< 8) + 33'(ir_low) + 33'sd8192;
+    sum_tag <= product_tag;
   end
 
   function automatic logic signed [15:0] clamp(input logic signed [32:0] value);
@@ -106,24 +139,17 @@ module fft_twiddle #(
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (valid_q[2]) begin
-      out_i <= clamp(re_full);
-      out_q <= clamp(im_full);
-      out_tag <= tag_q[2];
-    end
-  end
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(valid_q[2]),
+    .test_en(scan_en),
+    .gclk(output_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      tag_q[0] <= in_tag;
-    end
-    if (valid_q[0]) begin
-      tag_q[1] <= tag_q[0];
-    end
-    if (valid_q[1]) begin
-      tag_q[2] <= tag_q[1];
-    end
+  always_ff @(posedge output_clk) begin
+    out_i <= clamp(re_full);
+    out_q <= clamp(im_full);
+    out_tag <= sum_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

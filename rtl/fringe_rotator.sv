@@ -31,14 +31,25 @@ module fringe_rotator (
   assign step = in_valid && !in_flush;
   assign accel_wide = {{44{accel_q[15]}}, accel_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  logic phase_clk;
+
+  clock_gate u_phase_gate (
+    .clk(clk),
+    .en(load || step || !rst_n),
+    .test_en(scan_en),
+    .gclk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= '0;
       rate_q <= '0;
     end else if (load) begin
       phase_q <= {shadow_phase, 28'd0};
       rate_q <= shadow_rate;
-    end else if (step) begin
+    end else begin
       phase_q <= phase_q + rate_q;
       rate_q <= rate_q + accel_wide;
     end

@@ -1,6 +1,7 @@
 module mem_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic        write,

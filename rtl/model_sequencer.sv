@@ -62,20 +62,47 @@ module model_sequencer (
   assign push_accept = push_request_q && (count_base != 5'd16);
 
   // queue pointers, emptied at a start that keeps a push of the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_clk;
+  logic tail_clk;
+
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  clock_gate u_head_gate (
+    .clk(clk),
+    .en(dp_start || fetch_start || !rst_n),
+    .test_en(scan_en),
+    .gclk(head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk(clk),
+    .en(push_accept || !rst_n),
+    .test_en(scan_en),
+    .gclk(tail_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
+    end else if (dp_start) begin
+      queue_head <= queue_tail;
+    end else begin
+      queue_head <= queue_head + 4'd1;
+    end
+  end
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_tail <= '0;
+    end else begin
+      queue_tail <= queue_tail + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      if (dp_start) begin
-        queue_head <= queue_tail;
-      end else if (fetch_start) begin
-        queue_head <= queue_head + 4'd1;
-      end
-      if (push_accept) begin
-        queue_tail <= queue_tail + 4'd1;
-      end
       queue_count <= count_base + {4'd0, push_accept} - {4'd0, fetch_start};
     end
   end
@@ -113,19 +140,12 @@ module model_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_busy_q <= 1'b0;
-      fetch_record_q <= '0;
       request_q <= 1'b0;
-      request_word_q <= '0;
     end else begin
       if (fetch_start) begin
         fetch_busy_q <= 1'b1;
-        fetch_record_q <= queue_head;
         request_q <= 1'b1;
-        request_word_q <= '0;
       end else begin
-        if (request_q) begin
-          request_word_q <= request_word_q + 4'd1;
-        end
         if (request_q && (request_word_q == 4'(RECORD_WORDS - 1))) begin
           request_q <= 1'b0;
         end
@@ -133,6 +153,41 @@ module model_sequencer (
           fetch_busy_q <= 1'b0;
         end
       end
+    end
+  end
+
+  logic record_clk;
+  logic request_clk;
+
+  clock_gate u_record_gate (
+    .clk(clk),
+    .en(fetch_start || !rst_n),
+    .test_en(scan_en),
+    .gclk(record_clk)
+  );
+
+  clock_gate u_request_gate (
+    .clk(clk),
+    .en(fetch_start || request_q || !rst_n),
+    .test_en(scan_en),
+    .gclk(request_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_record_q <= '0;
+    end else begin
+      fetch_record_q <= queue_head;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_word_q <= '0;
+    end else if (fetch_start) begin
+      request_word_q <= '0;
+    end else begin
+      request_word_q <= request_word_q + 4'd1;
     end
   end
 
@@ -305,11 +360,9 @@ module model_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      remaining_q <= '0;
       last_q <= 1'b0;
       overdue_q <= 1'b0;
       active_q <= 1'b0;
-      active_record_q <= '0;
       shadow_valid_q <= 1'b0;
       model_load <= 1'b0;
       model_empty <= 1'b0;
@@ -326,17 +379,14 @@ module model_sequencer (
       end
 
       if (activate || switch_now) begin
-        remaining_q <= shadow_length_q;
         last_q <= 1'b0;
         overdue_q <= 1'b0;
         active_q <= 1'b1;
-        active_record_q <= fetch_record_q;
         shadow_valid_q <= 1'b0;
       end else if (sample_beat && last_q) begin
         last_q <= 1'b0;
         overdue_q <= 1'b1;
       end else if (sample_beat && !overdue_q) begin
-        remaining_q <= remaining_q - 32'd1;
         last_q <= (remaining_q == 32'd2);
       end
 
@@ -351,6 +401,25 @@ module model_sequencer (
     end
   end
 
+  logic remaining_clk;
+
+  clock_gate u_remaining_gate (
+    .clk(clk),
+    .en(activate || switch_now || (sample_beat && !last_q && !overdue_q) || !rst_n),
+    .test_en(scan_en),
+    .gclk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+    end else if (activate || switch_now) begin
+      remaining_q <= shadow_length_q;
+    end else begin
+      remaining_q <= remaining_q - 32'd1;
+    end
+  end
+
   assign model_active = active_q;
 
   // active delays
@@ -358,7 +427,7 @@ module model_sequencer (
 
   clock_gate u_delay_gate (
     .clk(clk),
-    .en(activate || switch_now),
+    .en(activate || switch_now || !rst_n),
     .test_en(scan_en),
     .gclk(delay_clk)
   );
@@ -370,6 +439,15 @@ module model_sequencer (
     end else begin
       delay_a <= shadow_delay_a_q;
       delay_b <= shadow_delay_b_q;
+    end
+  end
+
+  // the active record loads with the delays
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_record_q <= '0;
+    end else begin
+      active_record_q <= fetch_record_q;
     end
   end
 

@@ -3,6 +3,7 @@ module samp_ingress #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic [7:0] samp_tdata,
   input  logic       samp_tvalid,
   output logic       samp_tready,
@@ -80,27 +81,58 @@ module samp_ingress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_phase_q <= 1'b0;
-      flush_count_q <= '0;
       draining_q <= 1'b0;
-      drain_q <= '0;
     end else begin
       if (stop) begin
         flush_phase_q <= 1'b0;
-        flush_count_q <= '0;
       end else if (state_q == FLUSHING) begin
         flush_phase_q <= !flush_phase_q;
       end
-      if (flush_issue) begin
-        flush_count_q <= flush_count_q + 9'd1;
-      end
       if (flush_last) begin
         draining_q <= 1'b1;
-        drain_q <= DRAIN_WIDTH'(DRAIN_COUNT);
       end else if (drain_done) begin
         draining_q <= 1'b0;
-      end else if (draining_q) begin
-        drain_q <= drain_q - DRAIN_WIDTH'(1);
       end
+    end
+  end
+
+  // flush pair count and drain timer
+  logic flush_clk;
+  logic drain_clk;
+
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  clock_gate u_flush_gate (
+    .clk(clk),
+    .en(stop || flush_issue || !rst_n),
+    .test_en(scan_en),
+    .gclk(flush_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk(clk),
+    .en(flush_last || (draining_q && !drain_done) || !rst_n),
+    .test_en(scan_en),
+    .gclk(drain_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count_q <= '0;
+    end else if (stop) begin
+      flush_count_q <= '0;
+    end else begin
+      flush_count_q <= flush_count_q + 9'd1;
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_q <= '0;
+    end else if (flush_last) begin
+      drain_q <= DRAIN_WIDTH'(DRAIN_COUNT);
+    end else begin
+      drain_q <= drain_q - DRAIN_WIDTH'(1);
     end
   end
 

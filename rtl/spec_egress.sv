@@ -3,6 +3,7 @@ module spec_egress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic [63:0] beat_data,
   input  logic        beat_last,
@@ -24,6 +25,7 @@ module spec_egress #(
   logic        load;
   logic        from_buffer;
   logic        push;
+  logic        output_clk;
 
   assign take = spec_tvalid && spec_tready;
   assign load = !spec_tvalid || take;
@@ -58,24 +60,48 @@ module spec_egress #(
     end
   end
 
+  // buffer rows, written at the tail
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic        row_clk;
+    logic [64:0] word;
+
+    clock_gate u_row_gate (
+      .clk(clk),
+      .en(push && (tail == 2'(row))),
+      .test_en(scan_en),
+      .gclk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      word <= {beat_last, beat_data};
+    end
+
+    assign buffer[row] = word;
+  end
+
+  // output register
+  clock_gate u_output_gate (
+    .clk(clk),
+    .en(from_buffer || (load && beat_valid)),
+    .test_en(scan_en),
+    .gclk(output_clk)
+  );
+
   // tlast is a control output, so it is known from reset on
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       spec_tlast <= 1'b0;
     end else if (from_buffer) begin
       spec_tlast <= buffer[head][64];
-    end else if (load && beat_valid) begin
+    end else begin
       spec_tlast <= beat_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[tail] <= {beat_last, beat_data};
-    end
+  always_ff @(posedge output_clk) begin
     if (from_buffer) begin
       spec_tdata <= buffer[head][63:0];
-    end else if (load && beat_valid) begin
+    end else begin
       spec_tdata <= beat_data;
     end
   end

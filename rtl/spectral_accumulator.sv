@@ -3,6 +3,7 @@ module spectral_accumulator #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               dp_start,
   input  logic               flush_end,
   input  logic [15:0]        cfg_integ_frames,
@@ -62,10 +63,10 @@ module spectral_accumulator #(
   logic [8:0]  read_addr;
   logic [31:0] read_value;
   logic        op_valid [1:5];
-  logic        op_bank [1:5];
-  logic        op_first [1:5];
-  logic [8:0]  op_addr [1:5];
-  logic [31:0] op_value [1:5];
+  logic [5:1]  op_bank;
+  logic [5:1]  op_first;
+  logic [5:1][8:0] op_addr;
+  logic [5:1][31:0] op_value;
   logic [31:0] acc_old;
   logic [31:0] acc_addend;
   logic [31:0] acc_sum;
@@ -82,10 +83,21 @@ module spectral_accumulator #(
   logic [2:0]  readout_last;
   logic        pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  logic last_frame_clk;
+
+  clock_gate u_last_frame_gate (
+    .clk(clk),
+    .en(dp_start || !rst_n),
+    .test_en(scan_en),
+    .gclk(last_frame_clk)
+  );
+
+  always_ff @(posedge last_frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_frame <= '0;
-    end else if (dp_start) begin
+    end else begin
       last_frame <= (cfg_integ_frames == 16'd0) ? 16'd0 : cfg_integ_frames - 16'd1;
     end
   end
@@ -96,7 +108,6 @@ module spectral_accumulator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count <= '0;
       active_bank <= 1'b0;
       ev_frame <= 1'b0;
       ev_overrun <= 1'b0;
@@ -105,14 +116,28 @@ module spectral_accumulator #(
       ev_frame <= accept && prod_last;
       ev_overrun <= integration_end && readout_busy;
       ev_discard <= flush_end && (frame_count != 16'd0);
-      if (dp_start || flush_end || integration_end) begin
-        frame_count <= '0;
-      end else if (accept && prod_last) begin
-        frame_count <= frame_count + 16'd1;
-      end
       if (integration_end && !readout_busy) begin
         active_bank <= !active_bank;
       end
+    end
+  end
+
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .en(dp_start || flush_end || (accept && prod_last) || !rst_n),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (dp_start || flush_end || integration_end) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 16'd1;
     end
   end
 
@@ -126,14 +151,21 @@ module spectral_accumulator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_bank <= active_bank;
-      hold_first <= (frame_count == 16'd0);
-      hold_chan <= prod_chan;
-      hold_re <= prod_re;
-      hold_im <= prod_im;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .en(accept),
+    .test_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_bank <= active_bank;
+    hold_first <= (frame_count == 16'd0);
+    hold_chan <= prod_chan;
+    hold_re <= prod_re;
+    hold_im <= prod_im;
   end
 
   assign read_valid = hold_valid || hold_imag;
@@ -173,17 +205,31 @@ module spectral_accumulator #(
   // revision.
   assign acc_addend = op_first[3] ? 32'd0 : (op_bank[3] ? bank1_p1_rdata : bank0_p1_rdata);
 
-  always_ff @(posedge clk) begin
-    if (op_valid[3]) begin
-      acc_old <= acc_addend;
-    end
+  logic addend_clk;
+
+  clock_gate u_addend_gate (
+    .clk(clk),
+    .en(op_valid[3]),
+    .test_en(scan_en),
+    .gclk(addend_clk)
+  );
+
+  always_ff @(posedge addend_clk) begin
+    acc_old <= acc_addend;
   end
 
   // accumulator adder
-  always_ff @(posedge clk) begin
-    if (op_valid[4]) begin
-      acc_sum <= acc_old + op_value[4];
-    end
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .en(op_valid[4]),
+    .test_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    acc_sum <= acc_old + op_value[4];
   end
 
   // read-out starts once the last write into its bank has gone out
@@ -202,7 +248,6 @@ module spectral_accumulator #(
       readout_bank <= 1'b0;
       readout_drain <= 1'b0;
       readout_issuing <= 1'b0;
-      readout_chan <= '0;
       readout_flight <= '0;
       readout_last <= '0;
       credits <= 3'(CREDITS);
@@ -220,12 +265,26 @@ module spectral_accumulator #(
       end else if (readout_issue && readout_chan == 8'd255) begin
         readout_issuing <= 1'b0;
       end
-      if (readout_issue) begin
-        readout_chan <= readout_chan + 8'd1;
-      end
       readout_flight <= {readout_flight[1:0], readout_issue};
       readout_last <= {readout_last[1:0], readout_issue && readout_chan == 8'd255};
       credits <= credits + 3'(beat_taken) - 3'(readout_issue);
+    end
+  end
+
+  logic channel_clk;
+
+  clock_gate u_channel_gate (
+    .clk(clk),
+    .en(readout_issue || !rst_n),
+    .test_en(scan_en),
+    .gclk(channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_chan <= '0;
+    end else begin
+      readout_chan <= readout_chan + 8'd1;
     end
   end
 

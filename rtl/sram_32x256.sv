@@ -1,6 +1,9 @@
-module sram_32x256 (
+module sram_32x256 #(
+  parameter bit P0_READ = 1'b1
+) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            p0_en,
   input  logic            p0_we,
   input  logic [3:0]      p0_wmask,
@@ -44,39 +47,97 @@ module sram_32x256 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (p0_en) begin
-      p0_addr_q <= p0_addr;
-      p0_wmask_q <= p0_wmask;
-      p0_wdata_q <= p0_wdata;
-    end
-    if (p1_en) begin
-      p1_addr_q <= p1_addr;
-    end
+  // pin registers
+  logic p0_pin_clk;
+  logic p1_pin_clk;
+
+  clock_gate u_p0_pin_gate (
+    .clk(clk),
+    .en(p0_en),
+    .test_en(scan_en),
+    .gclk(p0_pin_clk)
+  );
+
+  clock_gate u_p1_pin_gate (
+    .clk(clk),
+    .en(p1_en),
+    .test_en(scan_en),
+    .gclk(p1_pin_clk)
+  );
+
+  always_ff @(posedge p0_pin_clk) begin
+    p0_addr_q <= p0_addr;
+    p0_wmask_q <= p0_wmask;
+    p0_wdata_q <= p0_wdata;
   end
 
+  always_ff @(posedge p1_pin_clk) begin
+    p1_addr_q <= p1_addr;
+  end
+
+  // A deselected port does nothing on its clock edge, yet the macro's clock pins draw the same energy on every
+  // edge. Each port's clock therefore runs only in the cycles in which the port is selected.
+  logic macro_clk0;
+  logic macro_clk1;
+
+  clock_gate u_p0_macro_gate (
+    .clk(clk),
+    .en(!p0_csb_q),
+    .test_en(scan_en),
+    .gclk(macro_clk0)
+  );
+
+  clock_gate u_p1_macro_gate (
+    .clk(clk),
+    .en(!p1_csb_q),
+    .test_en(scan_en),
+    .gclk(macro_clk1)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0(clk),
+    .clk0(macro_clk0),
     .csb0(p0_csb_q),
     .web0(p0_web_q),
     .wmask0(p0_wmask_q),
     .addr0(p0_addr_q),
     .din0(p0_wdata_q),
     .dout0(p0_dout),
-    .clk1(clk),
+    .clk1(macro_clk1),
     .csb1(p1_csb_q),
     .addr1(p1_addr_q),
     .dout1(p1_dout)
   );
 
   // read data comes after the falling edge, so it is captured with no logic in front
-  always_ff @(posedge clk) begin
-    if (p0_read_qq) begin
+  logic p1_read_clk;
+
+  clock_gate u_p1_read_gate (
+    .clk(clk),
+    .en(p1_read_q),
+    .test_en(scan_en),
+    .gclk(p1_read_clk)
+  );
+
+  always_ff @(posedge p1_read_clk) begin
+    p1_rdata <= p1_dout;
+  end
+
+  // port 0 read data only where a reader takes it
+  if (P0_READ) begin : g_p0_read
+    logic p0_read_clk;
+
+    clock_gate u_p0_read_gate (
+      .clk(clk),
+      .en(p0_read_qq),
+      .test_en(scan_en),
+      .gclk(p0_read_clk)
+    );
+
+    always_ff @(posedge p0_read_clk) begin
       p0_rdata <= p0_dout;
     end
-    if (p1_read_q) begin
-      p1_rdata <= p1_dout;
-    end
+  end else begin : g_p0_unread
+    assign p0_rdata = '0;
   end
 
 endmodule

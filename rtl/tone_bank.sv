@@ -72,7 +72,18 @@ module tone_bank #(
 
     assign used = station_valid[station] && !station_flush[station] && (started_q || !station_zero[station]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+    // and a register behind a closed gate would keep its start value
+    logic count_clk;
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .en(dp_start || used || !rst_n),
+      .test_en(scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         started_q <= 1'b0;
         remaining_q <= '0;
@@ -83,7 +94,7 @@ module tone_bank #(
         remaining_q <= interval_setting;
         first_q <= 1'b1;
         last_q <= (interval_setting == 24'd1);
-      end else if (used) begin
+      end else begin
         started_q <= 1'b1;
         if (last_q) begin
           remaining_q <= interval_q;

@@ -34,14 +34,24 @@ module tone_tracker (
   end
 
   // oscillator
+  logic        oscillator_clk;
   logic [31:0] psi_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the gates also open in reset, because a simulation that starts in reset has no falling edge of rst_n
+  // and a register behind a closed gate would keep its start value
+  clock_gate u_oscillator_gate (
+    .clk(clk),
+    .en(dp_start || in_used || !rst_n),
+    .test_en(scan_en),
+    .gclk(oscillator_clk)
+  );
+
+  always_ff @(posedge oscillator_clk or negedge rst_n) begin
     if (!rst_n) begin
       psi_q <= '0;
     end else if (dp_start) begin
       psi_q <= '0;
-    end else if (in_used) begin
+    end else begin
       psi_q <= psi_q + freq_q;
     end
   end
@@ -126,15 +136,28 @@ module tone_tracker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_i_q <= '0;
-      acc_q_q <= '0;
       done_q <= 1'b0;
     end else begin
       done_q <= used_2_q && last_2_q;
-      if (used_2_q) begin
-        acc_i_q <= first_2_q ? mix_i_wide : acc_i_q + mix_i_wide;
-        acc_q_q <= first_2_q ? mix_q_wide : acc_q_q + mix_q_wide;
-      end
+    end
+  end
+
+  logic accumulator_clk;
+
+  clock_gate u_accumulator_gate (
+    .clk(clk),
+    .en(used_2_q || !rst_n),
+    .test_en(scan_en),
+    .gclk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_i_q <= '0;
+      acc_q_q <= '0;
+    end else begin
+      acc_i_q <= first_2_q ? mix_i_wide : acc_i_q + mix_i_wide;
+      acc_q_q <= first_2_q ? mix_q_wide : acc_q_q + mix_q_wide;
     end
   end
 
