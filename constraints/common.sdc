@@ -2,12 +2,14 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
-# slew limit
+# slew limits
 # the kit's Liberty gives the SRAM address and mask pins 0.04 ns, which no cell meets at the slow corner, so a
 # register stands at each of them. OpenSTA takes a slew limit on the design, ports and clocks only. The SRAM inputs
 # keep their own limits (0.20 ns, 0.27 ns at the clock pins), which the flow's macro views and the SRAM pin slew
-# check hold. Elsewhere the design takes the library's own 1.5 ns, the end of its delay tables.
-set_max_transition 1.5 [current_design]
+# check hold. Data nets elsewhere take 1.0 ns, a third below 1.5 ns, the end of the cells' delay tables, so that
+# derating and coupling at the slow corner stay inside the tables. Clock nets take 0.5 ns.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

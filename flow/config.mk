@@ -86,19 +86,29 @@ CLOCK_INPUTS = core_clk ctl_clk
 # buffer trees for the nets with the most loads (scan enable, resets)
 FANOUT_TREE_LOADS = 400
 FANOUT_TREE_LEAF_SIZE = 80
+# register pins that a fanout tree takes; other loads stay on its root net
+FANOUT_TREE_PINS = RESET_B SET_B SCE
 FANOUT_TREE_LEAF_SPAN = 400
 FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_16
 FANOUT_TREE_BRANCH_SIZE = 4
 FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_16
+# branch lengths of a fanout tree, in microns: longest without a repeater, and longest segment between repeaters
+FANOUT_TREE_DIRECT_SPAN = 700
+FANOUT_TREE_REPEATER_SPAN = 1500
 FANOUT_TREE_LAYERS = met3-met4
 
 # clock tree
 CLOCK_TRUNK_LAYERS = met3-met4
 CTS_MAX_SKEW = 0.3
+# slew that the tree's leaves aim at on register clock pins, in ns. Without it the tree builder takes the SDC's
+# clock limit of 0.5 ns as its aim, and its leaves reached 0.33 ns at ss and 0.20 ns at tt, over the 0.15 ns that
+# sign-off allows at a clock pin at tt. 0.18 ns is the aim that the libraries' own pace gave release 1.1.
+CTS_MAX_SLEW = 0.18
 CLOCK_MUX = u_ctl_clock.u_mux
 CLOCK_MUX_TEST_INPUT = A1
 CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_2
 CLOCK_LEAF_STRONG_CELL = sky130_fd_sc_hd__clkbuf_16
+CLOCK_GATE_STRONG_CELL = sky130_fd_sc_hd__sdlclkp_4
 # slew at an SRAM clock pin on global routes, in the macro's measure, above which its leaf is made stronger: the
 # specification's 0.27 ns less a margin for the difference between the estimate and sign-off's extraction
 SRAM_CLOCK_SLEW = 0.22

@@ -24,7 +24,7 @@ proc output_iterm {object} {
 
 # the loads behind the buffers and inverters of a net, with the cells passed and whether any load sees the
 # inverted signal
-proc fanout_loads {net} {
+proc fanout_loads {net {through_inverters 1}} {
   set loads {}
   set cells {}
   set inverted 0
@@ -38,7 +38,7 @@ proc fanout_loads {net} {
       }
       set inst [$iterm getInst]
       set kind [buffer_kind $inst]
-      if {$kind eq ""} {
+      if {$kind eq "" || ($kind eq "inverter" && !$through_inverters)} {
         lappend loads $iterm
         set inverted [expr {$inverted || $parity}]
         continue
@@ -94,9 +94,25 @@ proc build_fanout_tree {net prefix} {
     }
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
   }
-  lassign [fanout_loads $net] loads cells inverted
-  if {$inverted} {
-    puts "fanout tree: [$net getName] left as it is, some of its loads take the inverted signal"
+  # an inverter among the loads stays with what it drives, as a logic input
+  lassign [fanout_loads $net 0] loads cells
+  # Logic inputs among the loads do not join the tree, so that a path through the net into logic does not pass
+  # the whole tree: the control domain reads the core reset, and at the end of the tree that read missed setup by
+  # 0.2 ns of the functional margin. They take a buffer of their own beside the root, whose net the later repairs
+  # may buffer further.
+  set tree_loads {}
+  set logic_loads {}
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+      lappend tree_loads $iterm
+    } else {
+      lappend logic_loads $iterm
+    }
+  }
+  set direct [llength $logic_loads]
+  if {[llength $tree_loads] < $::env(FANOUT_TREE_LOADS)} {
+    puts "fanout tree: [$net getName] left to the repairs, [llength $tree_loads] of its loads are register pins\
+      that a tree takes"
     return
   }
   foreach iterm $loads {
@@ -117,7 +133,14 @@ proc build_fanout_tree {net prefix} {
       }
     }
   }
-
+  if {$direct > 0} {
+    set root_driver [output_iterm $net]
+    lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $logic_loads 0]}]] - x y
+    insert_buffer -buffer_cell $::env(FANOUT_TREE_BRANCH_CELL) \
+      -load_pins [lmap iterm $logic_loads {get_pins [lindex [pin_place $iterm] 0]}] -location [list $x $y] \
+      -buffer_name ${prefix}_logic -net_name ${prefix}_logic
+  }
+  set loads $tree_loads
   set pins [lmap iterm $loads {pin_place $iterm}]
   set size $::env(FANOUT_TREE_LEAF_SIZE)
   set span $::env(FANOUT_TREE_LEAF_SPAN)
@@ -150,9 +173,76 @@ proc build_fanout_tree {net prefix} {
     incr buffers
     incr levels
   }
+  set repeaters [repeat_long_branches $net $prefix]
   lappend ::fanout_tree_roots [$net getName]
-  puts "fanout tree: [$net getName] drives [llength $loads] loads through $buffers buffers on $levels levels,\
-    [llength $cells] old buffers removed"
+  puts "fanout tree: [$net getName] drives [llength $loads] loads through $buffers buffers on $levels levels and\
+    $repeaters repeaters, $direct logic inputs behind a buffer of their own, [llength $cells] old buffers removed"
+}
+
+# A branch from one tree buffer to the next that runs longer than FANOUT_TREE_DIRECT_SPAN starts with a repeater
+# beside its driver, unless it is the driver's only long branch, so that no net carries more than one long branch,
+# and gets further repeaters so that no segment is longer than FANOUT_TREE_REPEATER_SPAN, along its Manhattan path,
+# x first. With repeaters every 1500 um
+# alone, one buffer in the middle of the die drove 3.75 mm of branches and its far loads saw 1.14 ns at the slow
+# corner.
+proc repeat_long_branches {root prefix} {
+  set span $::env(FANOUT_TREE_REPEATER_SPAN)
+  set cell $::env(FANOUT_TREE_BRANCH_CELL)
+  set added 0
+  set stack [list $root]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set driver [output_iterm $net]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[buffer_kind $inst] ne "buffer"} {
+        continue
+      }
+      set output [output_iterm $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend stack [$output getNet]
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [pin_place $driver] - from_x from_y
+      lassign [pin_place $iterm] name to_x to_y
+      if {abs($to_x - $from_x) + abs($to_y - $from_y) > $::env(FANOUT_TREE_DIRECT_SPAN)} {
+        lappend far [list $name $from_x $from_y $to_x $to_y]
+      }
+    }
+    # a driver with one long branch drives its first segment itself
+    set first [expr {[llength $far] == 1 ? 1 : 0}]
+    foreach branch $far {
+      lassign $branch name from_x from_y to_x to_y
+      set dx [expr {$to_x - $from_x}]
+      set dy [expr {$to_y - $from_y}]
+      set length [expr {abs($dx) + abs($dy)}]
+      set load [get_pins $name]
+      # from the load back towards the driver, so that each repeater drives the one behind it
+      set segments [expr {int(ceil($length / $span))}]
+      for {set step [expr {$segments - 1}]} {$step >= $first} {incr step -1} {
+        set along [expr {$step * $length / $segments}]
+        if {$along <= abs($dx)} {
+          set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
+          set y $from_y
+        } else {
+          set x $to_x
+          set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set repeater [insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] \
+          -buffer_name ${prefix}_repeater -net_name ${prefix}_repeater]
+        set load [get_pins "[get_full_name $repeater]/A"]
+        incr added
+      }
+    }
+  }
+  return $added
 }
 
 # nets with at least FANOUT_TREE_LOADS loads behind their buffers, clock nets aside
@@ -201,7 +291,7 @@ proc freeze_fanout_trees {roots} {
       set levels [expr {max($levels, $depth)}]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [buffer_kind $inst] eq ""} {
+        if {[$iterm isOutputSignal] || [buffer_kind $inst] eq "" || [string match *_logic* [$inst getName]]} {
           continue
         }
         incr buffers

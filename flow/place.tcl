@@ -21,6 +21,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 source flow/scan_stitch.tcl
 
+# every constant input gets a tie cell of its own beside it: the registers of unused SRAM address bits load a
+# constant, and one tie cell across two macros gave their inputs a 1.3 ns edge at ss
+repair_tie_fanout -separation 1
+
 buffer_ports
 estimate_parasitics -placement
 repair_design
