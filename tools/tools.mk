@@ -139,7 +139,7 @@ FORCE:
 
 # laypnr's own commands and options for the layout stages (flow/*.tcl)
 PNR_SETUP = tools/pnr_setup.tcl
-CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 # The setup repair's cell moves (off the supply rails that sag most, and along late paths after new logic)
 # lengthened the reset trees' paths by up to 1.1 ns after the repair had closed them, so they are left out.
 PLACE_REPAIR_SETUP_OPTIONS = -skip_cell_moves
