@@ -956,6 +956,11 @@ register to the table, so the 1 ns reserve at the table index is not used. It is
 routed base (one 9-bit incrementer per station). The shadow and phase registers reset to 0 without the offset, which
 no output sample uses, because every sample of a run follows the load of the run's first record.
 
+Release 1.2 carries both patches onto the gated RTL with the same function. The rounding patch applies unchanged.
+The step2 patch writes the saturating adder into the block of ``acc_sum``, which now loads on the clock of its gate
+(enable ``op_valid[4]``) with no enable test of its own, and its status counter hunk follows the gated counters of
+``u_status``; the overflow event registers stay on the free clock.
+
 Each revision is made as an ECO on its start layout. The patched RTL is synthesized, every register, macro input and
 clock-gate enable whose function differs from the start layout is found by simulating both netlists on shared random
 values of every register, port and macro output, and each such endpoint is patched. Where the patched function

@@ -1,6 +1,6 @@
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -92,6 +92,7 @@
+@@ -200,6 +200,7 @@
    // push and status clears last one control cycle
    logic clear;
    logic [11:8] clear_high;
@@ -8,7 +8,7 @@
    logic [5:2] clear_low;
  
    assign clear = reg_write && reg_addr == STATUS[11:2];
-@@ -100,16 +101,17 @@
+@@ -208,16 +209,17 @@
      if (!rst_n) begin
        push <= 1'b0;
        clear_high <= '0;
@@ -28,7 +28,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -197,7 +199,7 @@
+@@ -319,7 +321,7 @@
          INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
          TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
          IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
@@ -39,7 +39,7 @@
          OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;
 --- a/rtl/corr_slice.sv
 +++ b/rtl/corr_slice.sv
-@@ -774,6 +774,7 @@
+@@ -801,6 +801,7 @@
    logic        frame_done;
    logic        overrun;
    logic        discard;
@@ -47,7 +47,7 @@
  
    spectral_accumulator u_accumulator (
      .clk(core_clk),
-@@ -811,7 +812,8 @@
+@@ -839,7 +840,8 @@
      .beat_taken(readout_taken),
      .ev_frame(frame_done),
      .ev_overrun(overrun),
@@ -57,7 +57,7 @@
    );
  
    sram_32x512 u_acc_bank0 (
-@@ -875,6 +877,7 @@
+@@ -907,6 +909,7 @@
      .tone_ready(tone_ready),
      .spec_done(spec_done),
      .frame_done(frame_done),
@@ -67,7 +67,7 @@
      .overrun_count(overrun_count),
 --- a/rtl/dp_status.sv
 +++ b/rtl/dp_status.sv
-@@ -14,6 +14,7 @@
+@@ -15,6 +15,7 @@
    input  logic        tone_ready,
    input  logic        spec_done,
    input  logic        frame_done,
@@ -75,7 +75,7 @@
  
    input  logic [11:2] status_clear,
  
-@@ -26,27 +27,33 @@
+@@ -27,27 +28,33 @@
  
    // clear commands are taken on their rising edge
    logic [11:9] clear_high_prev;
@@ -109,7 +109,7 @@
    logic [5:2] sticky_low;
  
    assign set_high = {spec_done, tone_ready, push_full};
-@@ -55,14 +62,16 @@
+@@ -56,14 +63,16 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        sticky_high <= '0;
@@ -126,10 +126,10 @@
 +  assign status = {sticky_high, wait_model, sticky_overflow, sticky_low, flushing, running};
  
    // counters
-   always_ff @(posedge clk or negedge rst_n) begin
+   logic overrun_clk;
 --- a/rtl/spectral_accumulator.sv
 +++ b/rtl/spectral_accumulator.sv
-@@ -36,7 +36,8 @@
+@@ -37,7 +37,8 @@
    input  logic               beat_taken,
    output logic               ev_frame,
    output logic               ev_overrun,
@@ -139,23 +139,28 @@
  );
  
    logic [15:0] last_frame;
-@@ -179,10 +180,26 @@
-     end
+@@ -218,8 +219,13 @@
+     acc_old <= acc_addend;
    end
  
 -  // accumulator adder
+-  logic sum_clk;
 +  // saturating accumulator adder
 +  logic [31:0] acc_total;
 +  logic        acc_overflow;
++  logic        sum_clk;
 +
 +  assign acc_total = acc_old + op_value[4];
 +  assign acc_overflow = (acc_old[31] == op_value[4][31]) && (acc_total[31] != acc_old[31]);
-+
-   always_ff @(posedge clk) begin
-     if (op_valid[4]) begin
--      acc_sum <= acc_old + op_value[4];
-+      acc_sum <= acc_overflow ? {acc_old[31], {31{!acc_old[31]}}} : acc_total;
-+    end
+ 
+   clock_gate u_sum_gate (
+     .clk(clk),
+@@ -229,7 +235,17 @@
+   );
+ 
+   always_ff @(posedge sum_clk) begin
+-    acc_sum <= acc_old + op_value[4];
++    acc_sum <= acc_overflow ? {acc_old[31], {31{!acc_old[31]}}} : acc_total;
 +  end
 +
 +  // one overflow event per bank
@@ -165,6 +170,7 @@
 +    end else begin
 +      ev_overflow[0] <= op_valid[4] && acc_overflow && !op_bank[4];
 +      ev_overflow[1] <= op_valid[4] && acc_overflow && op_bank[4];
-     end
++    end
    end
  
+   // read-out starts once the last write into its bank has gone out
