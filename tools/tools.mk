@@ -133,6 +133,48 @@ xcheck:
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/sim.log)" = "XCHECK PASS" ]; then echo "pass xcheck"; \
 	else echo "FAIL xcheck (exit $$status, logs $(XCHECK_DIR)/sim.log and .err)"; exit 1; fi
 
+# the bench's cases on the RTL with a checker bound to every SRAM macro. A write of one port into a word whose row
+# the other port holds open, with its clock stopped low, fails the case. Rows held open past half a cycle are
+# counted and only reported.
+SRAM_ROWS_DIR ?= build/checks/sram_rows
+SRAM_ROWS_MACROS = 10
+.PHONY: sram-rows
+sram-rows:
+	@rm -rf $(SRAM_ROWS_DIR) && mkdir -p $(SRAM_ROWS_DIR)
+	@echo $(SIM_MODELS) | python3 tools/bench_runs.py $(DESIGN_JSON) $(SRAM_ROWS_DIR)/files.f > $(SRAM_ROWS_DIR)/runs.txt \
+	  && test -s $(SRAM_ROWS_DIR)/runs.txt || { echo "FAIL sram-rows: no cases from $(DESIGN_JSON)"; exit 1; }
+	@failed=0; while read name top plusargs; do \
+	  log=$(SRAM_ROWS_DIR)/$$name.log; \
+	  timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(SRAM_ROWS_DIR)/files.f tests/sram_rows/sram_row_check.sv --top $$top \
+	    --seed $(SIM_SEED) --threads $(THREADS) $$plusargs < /dev/null > $$log 2> $(SRAM_ROWS_DIR)/$$name.err; \
+	  status=$$?; \
+	  set -- $$(awk '$$1 == "sram" && $$2 == "rows:" && $$4 == "conflicts" { macros++; conflicts += $$5; \
+	    held += $$7; cycles += $$9; if ($$11 > longest) longest = $$11 } \
+	    END { print macros + 0, conflicts + 0, held + 0, cycles + 0, longest + 0 }' $$log); \
+	  line="$$name: $$2 conflicts, $$3 rows held $$4 cycles (longest $$5), $$1 of $(SRAM_ROWS_MACROS) macros"; \
+	  if [ $$status -eq 0 ] && [ $$1 -eq $(SRAM_ROWS_MACROS) ] && [ $$2 -eq 0 ] && grep -qx 'BENCH PASS' $$log \
+	    && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$line"; \
+	  else echo "FAIL $$line (exit $$status, logs $$log and .err)"; failed=1; fi; \
+	done < $(SRAM_ROWS_DIR)/runs.txt; \
+	if [ $$failed -eq 0 ]; then echo "SRAM ROWS PASS"; else echo "SRAM ROWS FAIL"; exit 1; fi
+
+# the same check on a copy of the RTL whose macro clock gates pass only the selected edges must fail
+SRAM_ROWS_FAULT_DIR = build/checks/sram_rows_fault
+.PHONY: sram-rows-fault
+sram-rows-fault:
+	@rm -rf $(SRAM_ROWS_FAULT_DIR) && mkdir -p $(SRAM_ROWS_FAULT_DIR)/rtl
+	@cp rtl/*.sv $(SRAM_ROWS_FAULT_DIR)/rtl/
+	@sed -i -e 's/ || p0_selected_q || !rst_n//' -e 's/ || p1_read_q || !rst_n//' $(SRAM_ROWS_FAULT_DIR)/rtl/sram_*.sv
+	@test $$(grep -c 'en(!p[01]_csb_q),' $(SRAM_ROWS_FAULT_DIR)/rtl/sram_*.sv | awk -F: '{s += $$2} END {print s}') -eq 6 \
+	  || { echo "FAIL sram-rows-fault: the fault was not planted"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+	  d["files"] = ["$(SRAM_ROWS_FAULT_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open("$(SRAM_ROWS_FAULT_DIR)/design.json", "w"), indent=1)'
+	@if $(MAKE) --no-print-directory sram-rows DESIGN_JSON=$(SRAM_ROWS_FAULT_DIR)/design.json \
+	  SRAM_ROWS_DIR=$(SRAM_ROWS_FAULT_DIR)/run > $(SRAM_ROWS_FAULT_DIR)/run.log 2>&1; then \
+	  echo "FAIL sram-rows-fault: the check passed on gates that leave rows open"; exit 1; \
+	else grep -c '^FAIL test=' $(SRAM_ROWS_FAULT_DIR)/run.log | sed 's/$$/ cases failed: the planted fault was found/'; fi
+
 .PHONY: synth FORCE
 synth: $(SYNTH_NETLIST)
 FORCE:
