@@ -280,7 +280,7 @@ SIGNOFF_CONFIG_step2 = signoff/$(DESIGN)_step2.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_STAGGER ?= 300
-OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew
+OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew sram-rows
 .PHONY: signoff signoff-revision signoff-build signoff-judge
 
 signoff:
@@ -358,7 +358,8 @@ signoff-function-revisions:
 	done; \
 	exit $$status
 
-CI_STEPS = model-test rtl-lint test test-checks signoff-function signoff-function-revisions place-checks check-floorplan \
+CI_STEPS = model-test rtl-lint test test-checks sram-rows sram-rows-fault signoff-function signoff-function-revisions \
+  place-checks check-floorplan \
   equiv-place signoff-early
 ci:
 	@passed=0; failed=0; \

@@ -239,3 +239,65 @@ Second review
        previous-value register reset to 1.
      - bench runs resets and reset_min (push and reset in each relative cycle, QUEUE checked)
      - fixed
+
+Clock gating review
+===================
+
+The clock gating of release 1.2 (specification, section Clock gating) and its RTL were reviewed before layout by
+reading and by scratch simulations: each gated module beside its release 1.1 version on shared random inputs, the
+patched revisions, reset from time zero under Verilator, and a copy of the SRAM models with a check for rows held
+open. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - CG-01
+     - A macro port's clock gate shut after each access. The macro keeps the word line of a port selected at the
+       last rising edge on while its clock is low, so the row stayed open until the port's next access, also from
+       power-up and across a core reset. Port 0 then wrote words whose port 1 row was still open (accumulator
+       banks when a new integration writes word 255 after the read-out, filter history, coefficient reload), which
+       the macros do not define. Seen in every bench case with an open-row check, and in none on release 1.1.
+     - serious
+     - Each port's gate also passes the edge after each access and every edge in reset, at which the macro takes
+       the deselect.
+     - ``make sram-rows`` (every bench case, open-row check on each macro); scratch bench with the fix, 0 open-row
+       meetings in all 12 cases
+     - fixed
+   * - CG-02
+     - Inputs reach clock gate enables with no register between (``cfg_*`` into the AXI request registers,
+       ``spec_tready`` into the spectrum output registers). A testbench that changes them with nonblocking
+       assignments at the rising edge makes Verilator load the gated registers one cycle early; the AXI settings
+       read back 0. Silicon and the project's bench, which drives at the falling edge, are not affected.
+     - minor
+     - The interface description requires inputs to change away from the rising edge in simulation, as they do in
+       silicon.
+     - bench runs axil and backpressure (inputs at the falling edge)
+     - documented
+   * - CG-03
+     - The specification said every gate of a register with an asynchronous reset opens in reset; 17 gates do not.
+       With the reset low from time zero their registers keep the simulator's start value until their first load.
+     - minor
+     - The specification names the gates that open in reset and why the others need not: every run start loads
+       or clears their registers before use.
+     - bench run reset_min (random start state), four-state run
+     - fixed
+   * - CG-04
+     - The SRAM models' collision assertion skips the first eight edges of ``clk0``, which with the gated clock
+       are the first eight port 0 accesses rather than the first eight cycles.
+     - minor
+     - None in the locked models; listed as a known gap of the verification overview.
+     - none
+     - open
+   * - CG-05
+     - The rounding patch applied only at line offsets of 122 and 55 after the gating changes.
+     - minor
+     - The patch was made again against the gated RTL; both patches apply with no offset.
+     - ``make eco-src REVISION=step2``
+     - fixed

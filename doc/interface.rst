@@ -163,6 +163,12 @@ The parameter ``TONE_TRACKERS`` (2 to 4, default 3) sets the number of tone trac
 Every input and output of an interface has the same budget in both directions, counted from the mean clock arrival
 at the registers.
 
+In simulation of the RTL, inputs must change away from the rising edge of their clock, as they do in silicon after
+the clock-to-output time of their driver. Several inputs reach the enables of clock gates (``cfg_*`` the AXI request
+registers, ``spec_tready`` the spectrum output registers), and a simulator that runs the design's flip-flops before
+an input written at the same edge may let a gated register take the new value one cycle early. The project's
+testbench changes its inputs at the falling edge.
+
 .. list-table::
    :header-rows: 1
 

@@ -585,9 +585,12 @@ SRAM clocks
 -----------
 
 A macro draws the same energy at each clock edge whether or not its port is selected, so each port's clock pin is
-gated too. The gate of port 0 opens in the cycles in which the pin register ``csb0`` is low, and that of port 1 in
-those in which ``csb1`` is low, which are exactly the edges at which the macro acts. A deselected macro does nothing
-at its edge, so the gated clock changes no read or write. The pin registers themselves load only on a request
+gated too. The macro takes its select at the rising edge and holds it to the next one, and a selected port keeps its
+word line on while the clock is low. Each port's gate therefore passes the edges at which the port is selected (its
+pin register ``csb`` low), the edge after each of them, at which the macro takes the deselect and closes the row,
+and every edge while the core reset is asserted. A row left open would meet a write of the other port to the same
+word, which the macros do not define. A deselected port does nothing at its edge, so the gated clock changes no
+read or write. The pin registers themselves load only on a request
 (``p0_en``, ``p1_en``), and the capture registers only in the cycle in which read data arrives. Port 0 read data
 that no unit reads (the delay buffers, the filter history and the FFT delay lines) has no capture register.
 
@@ -601,10 +604,15 @@ Behaviour of the gates
   the trackers' ``psi_q``, the stations' counts, both ``frame_count`` registers, ``last_frame``, the sequencer's
   ``queue_head`` and ``request_word_q``, the ingress ``flush_count_q`` and ``drain_q``, the delay buffers'
   ``write_index_q``) have the clearing condition in their enable, and ``acc_old`` and ``u_axil.rdata_q``, which
-  load 0 in some cycles, load it inside their load condition. The gate of every register that has an asynchronous
-  reset is also open while that reset is asserted. This changes nothing in silicon, where the reset holds the
-  register, but a simulator that starts with the reset already low sees no reset edge and applies the reset only at
-  a clock edge.
+  load 0 in some cycles, load it inside their load condition. The gates of the control registers, the status
+  counters, the sequencer's queue and segment registers, the rotators' phase and rate, the trackers' oscillators
+  and accumulators, the station counts, the delay buffers, the ingress, the AXI read data and the accumulator's
+  counters are also open while their reset is asserted. This changes nothing in
+  silicon, where the reset holds the register, but a simulator that starts with the reset already low sees no reset
+  edge and applies the reset only at a clock edge, and these registers are read before their first load. The other
+  gates of registers with a reset (the FFT stages, twiddle multipliers, cross-multiplier, filter and egress, and the
+  gates of release 1.1 in the tone, rotator, sequencer and control register units) stay shut in reset: every run start loads or clears those
+  registers before their value is used.
 - Run start, segment switch and frame boundary. The enables are the data path's valid bits and the load strobes of
   the units, so a gate opens in exactly the cycles in which its registers took new data before. The start of a run
   (``dp_start``), a segment switch and the frame boundary (every 512 cycles) are themselves load conditions of the

@@ -90,6 +90,14 @@ Other checks
 
 - ``make xcheck``: a four-state run of the RTL in which no control output is unknown from one cycle after both
   reset synchronizers release.
+- ``make sram-rows``: every case of the testbench on the RTL, with a checker bound to each of the ten SRAM macros.
+  The checker follows each port's row as the macro latches it, open from a rising edge that samples the select low
+  until the port's next rising edge. A case fails when port 0 writes a word whose port 1 row is held open by a clock
+  stopped low, or port 1 reads a word in which a port 0 write is held open, and when the simulator exits non-zero,
+  the testbench does not end in its pass line or a macro's summary line is missing. The cycles for which rows were
+  held open past half a cycle are counted and reported, not judged. It compares words, not the macros' physical rows
+  of 2 to 8 words. ``make sram-rows-fault`` runs it on a copy of the RTL whose macro clock gates pass only the
+  selected edges, and must see every case fail (25 conflicts in the workload case).
 - ``make scan-sim``: a shift through each of the eight chains of a layout netlist, in shift mode at 40 ns.
 - ``make clock-report``: skew and insertion delay of both clock trees at the slow, typical and fast corners in each
   mode, SRAM clock pins counted, against the 300 ps target.
@@ -133,6 +141,28 @@ These were found by the checks' authors or by reasoning and are not covered:
   integration.
 - The bias check holds only for tones near 45 and 225 degrees, where the rotator's output rounding changes the
   magnitude of a result and not its phase. At other phases that offset moves the mean by up to half a step.
+- The unit testbenches were written for the RTL before clock gating and are locked with the rest of ``tb/``. On
+  the gated RTL (release 1.2) ``run_front_units.sh`` and ``run_ctl_units.sh`` pass at their default seed, while
+  ``run_fft256.sh`` and ``run_back_chain.sh`` fail and ``run_accumulator.sh`` does not build. Their instances leave
+  the new ``scan_en`` input of several units unconnected, so the gates are unknown in a four-state run, the
+  accumulator script names neither the clock gate wrapper nor the kit's cell models, and the testbenches change
+  their inputs with nonblocking assignments at the clock edge, so that under Verilator a register behind a clock gate
+  whose enable comes from such an input loads one cycle early. ``run_ctl_units.sh`` also fails at seeds 3, 4 and 6. ``run_back_chain.sh`` and
+  ``run_accumulator.sh`` already failed at release 1.1, whose final line check read the simulator's closing report.
+  The top-level bench covers the same units and passes on every revision.
+- On the gated RTL of release 1.2 the sign-off command's draw (one ``make signoff-function``) has one survivor,
+  its mutant 108: the MEMORY arm of the AXI slave's state machine no longer sets ``fault_q``. The line is unchanged
+  since release 1.1. By reasoning the mutant changes the response of a memory-window read only when a core reset
+  is seen in the first control cycle of the access and is gone in the second, since the response also takes the
+  reset state of the second cycle. The resets case does not release a core reset in that window. 13 of the 55
+  mutants of that draw lie on lines that release 1.2 changed, and all 13 were caught.
+- The SRAM models' collision assertion skips the first eight edges of ``clk0``. With the macro clocks gated these
+  are the first eight port 0 accesses of each macro rather than the first eight cycles after power-up, so a
+  collision among them would not be flagged.
+- The SRAM models act only at the clock edges and do not model the word line that a selected port keeps on while
+  its clock is low. The gate's closing edge after each access (specification, section Clock gating) is therefore
+  not shown by the bench; it was found and checked by a scratch bench with an open-row checker, which is not part
+  of the project.
 - The scan shift simulation has no delays.
 - Three mutants of the sign-off command's draw survive on every revision (its mutant numbers 15, 18 and 104 in the
   clean ``make signoff`` of commit 79f5d6d and in the release runs). By reasoning, none of them can be reached by a

@@ -23,6 +23,7 @@ module sram_32x512 #(
   logic [31:0]     p0_wdata_q;
   logic            p1_csb_q;
   logic [8:0]      p1_addr_q;
+  logic            p0_selected_q;
   logic            p0_read_q;
   logic            p0_read_qq;
   logic            p1_read_q;
@@ -34,6 +35,7 @@ module sram_32x512 #(
       p0_csb_q <= 1'b1;
       p0_web_q <= 1'b1;
       p1_csb_q <= 1'b1;
+      p0_selected_q <= 1'b0;
       p0_read_q <= 1'b0;
       p0_read_qq <= 1'b0;
       p1_read_q <= 1'b0;
@@ -41,6 +43,7 @@ module sram_32x512 #(
       p0_csb_q <= !p0_en;
       p0_web_q <= !(p0_en && p0_we);
       p1_csb_q <= !p1_en;
+      p0_selected_q <= !p0_csb_q;
       p0_read_q <= p0_en && !p0_we;
       p0_read_qq <= p0_read_q;
       p1_read_q <= !p1_csb_q;
@@ -76,20 +79,23 @@ module sram_32x512 #(
   end
 
   // A deselected port does nothing on its clock edge, yet the macro's clock pins draw the same energy on every
-  // edge. Each port's clock therefore runs only in the cycles in which the port is selected.
+  // edge, so each port's clock runs only around its accesses. The macro holds its select from one rising edge to
+  // the next and keeps the word line of a selected port on while the clock is low, so one more edge after each
+  // access, and every edge in reset, must pass to deselect it. A row left open would meet a write of the other
+  // port to the same word.
   logic macro_clk0;
   logic macro_clk1;
 
   clock_gate u_p0_macro_gate (
     .clk(clk),
-    .en(!p0_csb_q),
+    .en(!p0_csb_q || p0_selected_q || !rst_n),
     .test_en(scan_en),
     .gclk(macro_clk0)
   );
 
   clock_gate u_p1_macro_gate (
     .clk(clk),
-    .en(!p1_csb_q),
+    .en(!p1_csb_q || p1_read_q || !rst_n),
     .test_en(scan_en),
     .gclk(macro_clk1)
   );

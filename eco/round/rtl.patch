@@ -1,6 +1,6 @@
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -197,7 +197,7 @@
+@@ -319,7 +319,7 @@
          INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
          TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
          IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
@@ -11,7 +11,7 @@
          OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;
 --- a/rtl/model_sequencer.sv
 +++ b/rtl/model_sequencer.sv
-@@ -212,11 +212,16 @@
+@@ -267,11 +267,16 @@
      end
    end
  
@@ -29,7 +29,7 @@
      end
    end
  
-@@ -258,7 +263,7 @@
+@@ -313,7 +318,7 @@
      if (!rst_n) begin
        shadow_phase_b <= '0;
      end else begin
