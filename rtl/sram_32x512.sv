@@ -24,6 +24,7 @@ module sram_32x512 #(
   logic            p1_csb_q;
   logic [8:0]      p1_addr_q;
   logic            p0_selected_q;
+  logic            in_reset_q;
   logic            p0_read_q;
   logic            p0_read_qq;
   logic            p1_read_q;
@@ -48,6 +49,12 @@ module sram_32x512 #(
       p0_read_qq <= p0_read_q;
       p1_read_q <= !p1_csb_q;
     end
+  end
+
+  // Set from the second edge of a reset on. It has no reset of its own, so that it can keep the macro clocks
+  // running while the reset holds every other register.
+  always_ff @(posedge clk) begin
+    in_reset_q <= !rst_n;
   end
 
   // pin registers
@@ -81,21 +88,21 @@ module sram_32x512 #(
   // A deselected port does nothing on its clock edge, yet the macro's clock pins draw the same energy on every
   // edge, so each port's clock runs only around its accesses. The macro holds its select from one rising edge to
   // the next and keeps the word line of a selected port on while the clock is low, so one more edge after each
-  // access, and every edge in reset, must pass to deselect it. A row left open would meet a write of the other
+  // access, and the edges of a reset, must pass to deselect it. A row left open would meet a write of the other
   // port to the same word.
   logic macro_clk0;
   logic macro_clk1;
 
   clock_gate u_p0_macro_gate (
     .clk(clk),
-    .en(!p0_csb_q || p0_selected_q || !rst_n),
+    .en(!p0_csb_q || p0_selected_q || in_reset_q),
     .test_en(scan_en),
     .gclk(macro_clk0)
   );
 
   clock_gate u_p1_macro_gate (
     .clk(clk),
-    .en(!p1_csb_q || p1_read_q || !rst_n),
+    .en(!p1_csb_q || p1_read_q || in_reset_q),
     .test_en(scan_en),
     .gclk(macro_clk1)
   );
