@@ -164,7 +164,7 @@ SRAM_ROWS_FAULT_DIR = build/checks/sram_rows_fault
 sram-rows-fault:
 	@rm -rf $(SRAM_ROWS_FAULT_DIR) && mkdir -p $(SRAM_ROWS_FAULT_DIR)/rtl
 	@cp rtl/*.sv $(SRAM_ROWS_FAULT_DIR)/rtl/
-	@sed -i -e 's/ || p0_selected_q || !rst_n//' -e 's/ || p1_read_q || !rst_n//' $(SRAM_ROWS_FAULT_DIR)/rtl/sram_*.sv
+	@sed -i -e 's/ || p0_selected_q || in_reset_q//' -e 's/ || p1_read_q || in_reset_q//' $(SRAM_ROWS_FAULT_DIR)/rtl/sram_*.sv
 	@test $$(grep -c 'en(!p[01]_csb_q),' $(SRAM_ROWS_FAULT_DIR)/rtl/sram_*.sv | awk -F: '{s += $$2} END {print s}') -eq 6 \
 	  || { echo "FAIL sram-rows-fault: the fault was not planted"; exit 1; }
 	@python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
