@@ -92,6 +92,7 @@ FANOUT_TREE_LEAF_SPAN = 400
 FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_16
 FANOUT_TREE_BRANCH_SIZE = 4
 FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_16
+FANOUT_TREE_INVERTER_CELL = sky130_fd_sc_hd__inv_4
 # branch lengths of a fanout tree, in microns: longest without a repeater, and longest segment between repeaters
 FANOUT_TREE_DIRECT_SPAN = 700
 FANOUT_TREE_REPEATER_SPAN = 1500
@@ -99,7 +100,9 @@ FANOUT_TREE_LAYERS = met3-met4
 
 # clock tree
 CLOCK_TRUNK_LAYERS = met3-met4
-CTS_MAX_SKEW = 0.3
+# The tree builder keeps its whole skew limit back for what routing may add, so the limit sets its own balance: at
+# 0.3 ns it left 0.20 ns of skew in the tree of the gated design, at 0.15 ns 0.10 ns.
+CTS_MAX_SKEW = 0.15
 # slew that the tree's leaves aim at on register clock pins, in ns. Without it the tree builder takes the SDC's
 # clock limit of 0.5 ns as its aim, and its leaves reached 0.33 ns at ss and 0.20 ns at tt, over the 0.15 ns that
 # sign-off allows at a clock pin at tt. 0.18 ns is the aim that the libraries' own pace gave release 1.1.
@@ -114,8 +117,10 @@ CLOCK_GATE_STRONG_CELL = sky130_fd_sc_hd__sdlclkp_4
 SRAM_CLOCK_SLEW = 0.22
 # how far an SRAM clock pin may come before the earliest register on global routes and keep its leaf: the delay cell
 # adds about 0.15 ns at ss, so a pin less early than this would end among the latest sinks (run record r11: pins 3 to
-# 56 ps early took 0.295 ns of core_clk skew with the cell, 0.241 ns on a scratch build without it)
-SRAM_CLOCK_EARLY = 0.08
+# 56 ps early took 0.295 ns of core_clk skew with the cell, 0.241 ns on a scratch build without it). With the tree
+# balanced to 0.10 ns (CTS_MAX_SKEW 0.15), 0.08 and 0.05 ns each left two SRAM clock pins the earliest sinks at
+# sign-off, 0.04 ns before the earliest register, with 0.302 ns of skew (run record r15).
+SRAM_CLOCK_EARLY = 0.02
 CLOCK_MATCH_TOLERANCE = 0.05
 # setup slack that the repairs from the clock tree on aim at: the functional paths keep 0.30 ns at sign-off, and the
 # flow reads them up to 0.15 ns worse than sign-off does

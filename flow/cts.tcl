@@ -15,6 +15,21 @@ freeze_fanout_trees $fanout_tree_roots
 detailed_placement
 estimate_parasitics -placement
 
+# clock gates
+# Most gates drive their registers with no buffer behind them, and the tree builder balances a gate by its clock
+# pin. With the RTL's smallest gate cell the registers behind the small gates came up to 0.17 ns after the mean at
+# ss, so every gate takes the strongest cell before the tree is built.
+set stronger 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *dlclkp* $master] && $master ne $::env(CLOCK_GATE_STRONG_CELL)} {
+    replace_cell [get_cells [$inst getName]] $::env(CLOCK_GATE_STRONG_CELL)
+    incr stronger
+  }
+}
+puts "clock gates: $stronger gates take $::env(CLOCK_GATE_STRONG_CELL)"
+detailed_placement
+
 # clock trees
 # The test clock mux passes core_clk to the control registers in test mode only. Its core_clk input is taken off
 # while the trees are built, so that these registers form the tree of ctl_clk and are not balanced through a path

@@ -11,14 +11,15 @@ ECO_SETUP_MARGIN = 0.15
 ECO_CELL_LIMIT = 300
 # a start net's new loads go on a branch buffer when one lies farther than ECO_BRANCH_DISTANCE (um, Manhattan) from
 # every start pin of the net, or when the net's slew at the slow corner on placement estimates passes ECO_BRANCH_SLEW
-# (ns; 70% of the design's 1.5 ns limit)
+# (ns; 70% of the design's 1.0 ns limit)
 ECO_BRANCH_DISTANCE = 150
-ECO_BRANCH_SLEW = 1.05
+ECO_BRANCH_SLEW = 0.7
 ECO_BRANCH_CELL = sky130_fd_sc_hd__buf_2
 # least drive strength of a new gate
 ECO_MIN_DRIVE = 2
 # percent of each slew and capacitance limit that the repair of the new nets keeps in hand on placement estimates.
-# Against the 1.5 ns limit, a buf_1 that the estimate gave 1.0 ns drove a 280 um net with 1.55 ns once routed.
+# Against release 1.1's 1.5 ns limit, a buf_1 that the estimate gave 1.0 ns drove a 280 um net with 1.55 ns once
+# routed.
 ECO_SLEW_MARGIN = 50
 # decap and fill within this margin (um) of the pins of each net of a new cell, on nets of at most ECO_CLEAR_FANOUT pins,
 # give way to the repair's buffers

@@ -24,9 +24,10 @@ proc output_iterm {object} {
 
 # the loads behind the buffers and inverters of a net, with the cells passed and whether any load sees the
 # inverted signal
-proc fanout_loads {net {through_inverters 1}} {
+proc fanout_loads {net} {
   set loads {}
   set cells {}
+  set parities {}
   set inverted 0
   set stack [list [list $net 0]]
   while {[llength $stack]} {
@@ -38,8 +39,9 @@ proc fanout_loads {net {through_inverters 1}} {
       }
       set inst [$iterm getInst]
       set kind [buffer_kind $inst]
-      if {$kind eq "" || ($kind eq "inverter" && !$through_inverters)} {
+      if {$kind eq ""} {
         lappend loads $iterm
+        lappend parities $parity
         set inverted [expr {$inverted || $parity}]
         continue
       }
@@ -51,7 +53,7 @@ proc fanout_loads {net {through_inverters 1}} {
       }
     }
   }
-  list $loads $cells $inverted
+  list $loads $cells $inverted $parities
 }
 
 # split pins into groups of at most size pins and span microns, halving along the longer side each time
@@ -94,22 +96,25 @@ proc build_fanout_tree {net prefix} {
     }
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
   }
-  # an inverter among the loads stays with what it drives, as a logic input
-  lassign [fanout_loads $net 0] loads cells
+  lassign [fanout_loads $net] loads cells inverted parities
   # Logic inputs among the loads do not join the tree, so that a path through the net into logic does not pass
   # the whole tree: the control domain reads the core reset, and at the end of the tree that read missed setup by
   # 0.2 ns of the functional margin. They take a buffer of their own beside the root, whose net the later repairs
   # may buffer further.
+  # Loads that take the inverted signal get one inverter of their own beside the root in the same way.
   set tree_loads {}
   set logic_loads {}
-  foreach iterm $loads {
-    if {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+  set inverted_loads {}
+  foreach iterm $loads parity $parities {
+    if {$parity} {
+      lappend inverted_loads $iterm
+    } elseif {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
       lappend tree_loads $iterm
     } else {
       lappend logic_loads $iterm
     }
   }
-  set direct [llength $logic_loads]
+  set direct [expr {[llength $logic_loads] + [llength $inverted_loads]}]
   if {[llength $tree_loads] < $::env(FANOUT_TREE_LOADS)} {
     puts "fanout tree: [$net getName] left to the repairs, [llength $tree_loads] of its loads are register pins\
       that a tree takes"
@@ -133,12 +138,31 @@ proc build_fanout_tree {net prefix} {
       }
     }
   }
-  if {$direct > 0} {
-    set root_driver [output_iterm $net]
-    lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $logic_loads 0]}]] - x y
+  set root_driver [output_iterm $net]
+  lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $loads 0]}]] - root_x root_y
+  if {[llength $logic_loads] > 0} {
     insert_buffer -buffer_cell $::env(FANOUT_TREE_BRANCH_CELL) \
-      -load_pins [lmap iterm $logic_loads {get_pins [lindex [pin_place $iterm] 0]}] -location [list $x $y] \
+      -load_pins [lmap iterm $logic_loads {get_pins [lindex [pin_place $iterm] 0]}] -location [list $root_x $root_y] \
       -buffer_name ${prefix}_logic -net_name ${prefix}_logic
+  }
+  if {[llength $inverted_loads] > 0} {
+    set block [ord::get_db_block]
+    set name "${prefix}_inverted_[llength $::fanout_tree_roots]"
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FANOUT_TREE_INVERTER_CELL)] $name]
+    $inverter setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $root_y]
+    $inverter setPlacementStatus PLACED
+    set inverted_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$inverter getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $inverted_net
+      }
+    }
+    foreach iterm $inverted_loads {
+      $iterm disconnect
+      $iterm connect $inverted_net
+    }
   }
   set loads $tree_loads
   set pins [lmap iterm $loads {pin_place $iterm}]
@@ -274,9 +298,11 @@ proc high_fanout_nets {} {
   return $found
 }
 
-# The nets of each tree, from its root through buffers and inverters, are kept from later repairs, which may size
-# the tree's cells but add none to its nets and take none out. The nets are routed on the upper signal layers, so
-# that the branches across the die need no repeaters.
+# The branch nets of each tree and their drivers, from the root through buffers and inverters, are kept from later
+# repairs, which neither size those cells nor add any to their nets or take any out, so that no repair chain crosses
+# the die. The leaf nets stay open to the repairs: the loads of one leaf, within 400 um when the tree was built, lay
+# 1,170 um apart at the end of the clock-tree stage, and their scan enable pins reached 1.04 ns at ss. The nets are
+# routed on the upper signal layers, and the repeaters that the tree was built with carry the long branches.
 proc freeze_fanout_trees {roots} {
   foreach name $roots {
     set root [[ord::get_db_block] findNet $name]
@@ -291,7 +317,7 @@ proc freeze_fanout_trees {roots} {
       set levels [expr {max($levels, $depth)}]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [buffer_kind $inst] eq "" || [string match *_logic* [$inst getName]]} {
+        if {[$iterm isOutputSignal] || [buffer_kind $inst] eq "" || [regexp {_(logic|inverted)} [$inst getName]]} {
           continue
         }
         incr buffers
@@ -301,8 +327,21 @@ proc freeze_fanout_trees {roots} {
         }
       }
     }
+    # a branch net and its driver are held; a leaf net, whose loads are the registers, stays open to the repairs
     foreach net $nets {
-      $net setDoNotTouch 1
+      set branch 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [buffer_kind [$iterm getInst]] ne ""} {
+          set branch 1
+        }
+      }
+      if {$branch} {
+        $net setDoNotTouch 1
+        set driver [output_iterm $net]
+        if {$driver ne ""} {
+          [$driver getInst] setDoNotTouch 1
+        }
+      }
     }
     keep_nets_on_layers [lmap net $nets {get_nets [$net getName]}] $::env(FANOUT_TREE_LAYERS)
     puts "fanout tree: $name kept with $buffers buffers on $levels levels"

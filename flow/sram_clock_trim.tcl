@@ -2,7 +2,7 @@
 # Each SRAM clock pin hangs alone on a leaf of the tree, behind the clock gate that runs the port only in the cycles
 # in which it is selected. The tree builder balances the gate's clock input, not the pin behind it, and its wire
 # estimates do not see the detour round the macros. On global routes a pin that comes after the latest register
-# first has its gate take the clock one level up the tree, where the gate's leaf buffer drives that gate alone.
+# first has its gate take the clock one level up the tree, from the input of the leaf buffer that fed it.
 # A pin that then comes more than SRAM_CLOCK_EARLY before the earliest register gets a delay cell, and one that still
 # comes after the latest, or whose edge is slower than SRAM_CLOCK_SLEW, gets a stronger driver, so that the pins stay
 # within the registers' spread and under their slew limit. A pin only a few ps early keeps its leaf: the delay cell
@@ -17,7 +17,7 @@ proc sram_clock_gate_up {pin} {
   set gate_clock [[$block findInst [get_full_name $driver]] findITerm CLK]
   set leaf_net [$gate_clock getNet]
   set leaf [$leaf_net getFirstOutput]
-  if {$leaf eq "NULL" || [llength [$leaf_net getITerms]] != 2} {
+  if {$leaf eq "NULL"} {
     return 0
   }
   set leaf_inst [$leaf getInst]
@@ -27,10 +27,13 @@ proc sram_clock_gate_up {pin} {
   set parent_net [[$leaf_inst findITerm A] getNet]
   $gate_clock disconnect
   $gate_clock connect $parent_net
-  $leaf disconnect
-  [$leaf_inst findITerm A] disconnect
-  odb::dbInst_destroy $leaf_inst
-  odb::dbNet_destroy $leaf_net
+  # a leaf left with no load goes
+  if {[llength [$leaf_net getITerms]] == 1} {
+    $leaf disconnect
+    [$leaf_inst findITerm A] disconnect
+    odb::dbInst_destroy $leaf_inst
+    odb::dbNet_destroy $leaf_net
+  }
   return 1
 }
 

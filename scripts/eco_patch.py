@@ -899,7 +899,8 @@ def main():
     front = list(dropped)
     while front:
         net = front.pop()
-        if net in layout.outputs or net not in layout.driver:
+        # a net that new logic reads keeps its driver, however its start loads were counted
+        if net in layout.outputs or net not in layout.driver or new_loads.get(net, 0) > 0:
             continue
         remaining = len(layout.loads.get(net, [])) - dropped[net] + new_loads.get(net, 0)
         if remaining > 0:

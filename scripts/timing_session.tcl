@@ -35,7 +35,8 @@ proc clock_sinks {ports} {
         foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
           dict set network $output $port
           set next [get_nets -quiet -of_objects $output]
-          if {$next ne "" && ![dict exists $seen [get_full_name $next]]} {
+          # an antenna load's output is left unconnected
+          if {$next ne "" && $next ne "NULL" && ![dict exists $seen [get_full_name $next]]} {
             dict set seen [get_full_name $next] 1
             lappend front [list $next $next_buffers $next_inverted]
           }
