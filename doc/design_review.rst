@@ -265,8 +265,8 @@ open. The findings and their fixes follow.
        banks when a new integration writes word 255 after the read-out, filter history, coefficient reload), which
        the macros do not define. Seen in every bench case with an open-row check, and in none on release 1.1.
      - serious
-     - Each port's gate also passes the edge after each access and every edge in reset, at which the macro takes
-       the deselect.
+     - Each port's gate also passes the edge after each access, and every edge of a reset from its second edge
+       on, at which the macro takes the deselect.
      - ``make sram-rows`` (every bench case, open-row check on each macro); scratch bench with the fix, 0 open-row
        meetings in all 12 cases
      - fixed

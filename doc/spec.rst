@@ -588,7 +588,8 @@ A macro draws the same energy at each clock edge whether or not its port is sele
 gated too. The macro takes its select at the rising edge and holds it to the next one, and a selected port keeps its
 word line on while the clock is low. Each port's gate therefore passes the edges at which the port is selected (its
 pin register ``csb`` low), the edge after each of them, at which the macro takes the deselect and closes the row,
-and every edge while the core reset is asserted. A row left open would meet a write of the other port to the same
+and every edge of a core reset from its second edge on. A register of the reset (``in_reset_q``) holds the gates
+open then, so that the reset net itself reaches no gate enable. A row left open would meet a write of the other port to the same
 word, which the macros do not define. A deselected port does nothing at its edge, so the gated clock changes no
 read or write. The pin registers themselves load only on a request
 (``p0_en``, ``p1_en``), and the capture registers only in the cycle in which read data arrives. Port 0 read data
