@@ -19,8 +19,9 @@ ECO_BRANCH_CELL = sky130_fd_sc_hd__buf_2
 ECO_MIN_DRIVE = 2
 # percent of each slew and capacitance limit that the repair of the new nets keeps in hand on placement estimates.
 # Against release 1.1's 1.5 ns limit, a buf_1 that the estimate gave 1.0 ns drove a 280 um net with 1.55 ns once
-# routed.
-ECO_SLEW_MARGIN = 50
+# routed. Under the 1.0 ns limit of release 1.2, 50% took 77 buffers in the saturation ECO and 344 cells in all, over
+# the 300 that an ECO may add; at 20% it added 293 and no routed pin passed a limit (run record r16).
+ECO_SLEW_MARGIN = 20
 # decap and fill within this margin (um) of the pins of each net of a new cell, on nets of at most ECO_CLEAR_FANOUT pins,
 # give way to the repair's buffers
 ECO_CLEAR_MARGIN = 10

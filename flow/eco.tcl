@@ -55,6 +55,7 @@ global_route -start_incremental
 # netlist edits
 set touched [dict create]
 set added {}
+set rewired_pins [dict create]
 set removed 0
 set hints [dict create]
 set stream [open $::env(ECO_OPS)]
@@ -79,8 +80,10 @@ while {[gets $stream line] >= 0} {
     }
     connect {
       lassign $fields - name pin net_name
-      [eco_iterm $name $pin] connect [eco_net $net_name]
+      set iterm [eco_iterm $name $pin]
+      $iterm connect [eco_net $net_name]
       dict set touched $net_name 1
+      dict set ::rewired_pins "[[$iterm getInst] getName]/$pin" 1
     }
     disconnect {
       lassign $fields - name pin
@@ -315,7 +318,9 @@ proc new_loads_of {net} {
     if {[$iterm isOutputSignal] && !$is_start} {
       return {}
     }
-    if {$is_start} {
+    # for the slew bound, an input of a start cell that the ECO connected to this net is a new load too
+    set rewired [dict exists $::rewired_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$is_start && !($::rewired_as_new && $rewired && [$iterm isInputSignal])} {
       lappend start_pins $iterm
     } elseif {[$iterm isInputSignal]} {
       lappend new_loads $iterm
@@ -360,6 +365,7 @@ proc eco_branch {net start_pins new_loads} {
   lappend ::added $name
 }
 # first the nets whose new loads lie far from every start pin
+set rewired_as_new 0
 set far_branches 0
 foreach net [$block getNets] {
   set found [new_loads_of $net]
@@ -387,6 +393,7 @@ foreach net [$block getNets] {
 }
 # then the nets whose slew, on placement estimates at the slow corner, would pass the bound with the new loads on
 estimate_parasitics -placement
+set rewired_as_new 1
 set slew_branches 0
 foreach net [$block getNets] {
   set found [new_loads_of $net]

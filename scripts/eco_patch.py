@@ -909,6 +909,12 @@ def main():
         master, pins = layout.insts[name]
         if name in removed or sequential(layout, name) or re.search(r"clkbuf|clkinv|conb|dlclkp", master):
             continue
+        # a cell with several outputs (a full adder) goes only when every one of them is left without a load
+        others = [cell_net for cell_pin, cell_net in pins.items()
+                  if cell_net != net and pin_direction(library, master, cell_pin) == "output"]
+        if any(new_loads.get(other, 0) > 0 or other in layout.outputs
+               or len(layout.loads.get(other, [])) - dropped[other] > 0 for other in others):
+            continue
         removed.add(name)
         ops.append(["remove", name])
         for cell_pin, cell_net in pins.items():
