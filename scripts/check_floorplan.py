@@ -122,10 +122,16 @@ def check_utilization(design, lef, settings, floorplan, report):
             start, start_core, _ = utilization(floorplan, lef)
             if any(abs(a - b) > GRID for a, b in zip(start_core, core)):
                 problems.append(f"core {core} differs from the floorplan's {start_core}")
-    if abs(start - target) > UTILIZATION_TOLERANCE:
-        problems.append(f"start utilization {start:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%")
+    # With the outline frozen (CORE_SITES and CORE_ROWS set), the RTL may shrink after the freeze but must not
+    # outgrow the plan's density: the start may then fall below the target, never rise above it.
+    frozen = "CORE_SITES" in settings and "CORE_ROWS" in settings
+    if start > target + UTILIZATION_TOLERANCE or (not frozen and start < target - UTILIZATION_TOLERANCE):
+        problems.append(f"start utilization {start:.2f}% is not within {UTILIZATION_TOLERANCE} of {target}%"
+                        + (" or below it (outline frozen)" if frozen else ""))
+    bound = f"at most {target + UTILIZATION_TOLERANCE}%, outline frozen" if frozen \
+        else f"target {target}% +- {UTILIZATION_TOLERANCE}"
     report.result("utilization", problems,
-                  f"start {start:.2f}% (target {target}% +- {UTILIZATION_TOLERANCE}), now {now:.2f}% "
+                  f"start {start:.2f}% ({bound}), now {now:.2f}% "
                   f"with the cells that placement added, core {core_area / 1e6:.3f} mm2")
 
 

@@ -9,7 +9,7 @@ SCAN_FLOP = re.compile(r"__sdf")
 LATCH = re.compile(r"__dlx")
 # bufinv is an inverter despite its name
 BUFFER = re.compile(r"__(clk)?buf_|__bufbuf_|__dlygate|__dlymetal")
-INVERTER = re.compile(r"__(clk)?inv_|__bufinv_")
+INVERTER = re.compile(r"__(clk)?inv(lp)?_|__bufinv_")
 NAME = r"(?:\\\S+(?:\s*\[\d+\])?|[A-Za-z_][\w$]*(?:\[\d+\])?)"
 PORT = re.compile(r"(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_][\w$]*)", re.S)
 ASSIGN = re.compile(rf"assign\s+({NAME})\s*=\s*({NAME}|\d+'[bh][0-9a-fA-F]+)", re.S)
