@@ -3,8 +3,9 @@ import re
 import sys
 
 # The reset ports are asynchronous inputs bounded by set_max_delay. The timer lists the first stage of their
-# synchronizers as unconstrained because the ports carry no clock, so those two endpoints are expected.
-EXPECTED_UNCONSTRAINED = re.compile(r"^u_(core|ctl)_reset\.stage_q\[0\]\S*/D$")
+# synchronizers as unconstrained because the ports carry no clock, so those two endpoints are expected. In shift
+# mode the reset bypass lets the core reset port reach the SRAM wrappers' in_reset_q registers the same way.
+EXPECTED_UNCONSTRAINED = re.compile(r"^(u_(core|ctl)_reset\.stage_q\[0\]|u_\w+\.in_reset_q)\S*/D$")
 NAMES_NOTHING = re.compile(r"names nothing|keeps nothing|not found|matches nothing", re.IGNORECASE)
 UNCONSTRAINED = re.compile(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.")
 RESULT = re.compile(r"^place checks: (\d+) failures$")
