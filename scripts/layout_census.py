@@ -34,7 +34,8 @@ BACK_END = (
     (r"clkbuf_\w+", "clock trees", "clkbuf_"),
     (r"ctl_clk_delay\d+", "clock trees", "ctl_clk_delay"),
     (r"sram_clock_delay\d+", "clock trees", "sram_clock_delay"),
-    (r"fanout_tree\d+", "designed fanout trees", "fanout_tree"),
+    (r"fanout_tree\d+|fanout_tree_(repeater|logic)\d+|fanout_tree_inverted_\d+(_net)?", "designed fanout trees",
+     "fanout_tree"),
     (r"rebuffer\d+", "repair", "rebuffer"),
     (r"remap\d+", "repair", "remap"),
     (r"load_slew\d+", "repair", "load_slew"),
@@ -43,6 +44,7 @@ BACK_END = (
     (r"hold\d+", "repair", "hold"),
     (r"ANTENNA_\d+", "repair", "ANTENNA_"),
     (r"antbuf\d+", "repair", "antbuf"),
+    (r".+\$_\w+__\d+", "repair", "tie cells per load"),
 )
 BACK_END_NAMES = [(re.compile(pattern), cause, prefix) for pattern, cause, prefix in BACK_END]
 REPAIR_PREFIXES = [prefix for _, cause, prefix in BACK_END if cause == "repair"]
@@ -62,6 +64,7 @@ POWER_LINES = {
     "fanout_tree": "designed fanout trees off the scan enable and reset trees",
     "ANTENNA_": "antenna diodes (ANTENNA_)",
     "antbuf": "antenna buffers (antbuf)",
+    "tie cells per load": "tie cells per load (named after their load)",
 }
 POWER_GROUPS = {"sram": "SRAM macros", "clock": "clock network", "registers": "registers",
                 "logic": "synthesis logic by unit", "back-end": "back-end cells", "fill": "fill, decap and tap"}
