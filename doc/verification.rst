@@ -141,21 +141,22 @@ These were found by the checks' authors or by reasoning and are not covered:
   integration.
 - The bias check holds only for tones near 45 and 225 degrees, where the rotator's output rounding changes the
   magnitude of a result and not its phase. At other phases that offset moves the mean by up to half a step.
-- The unit testbenches were written for the RTL before clock gating and are locked with the rest of ``tb/``. On
-  the gated RTL (release 1.2) ``run_front_units.sh`` and ``run_ctl_units.sh`` pass at their default seed, while
+- The unit testbenches were written for the RTL before clock gating and are locked with the rest of ``tb/``. On the
+  gated RTL (release 1.2) ``run_front_units.sh`` and ``run_ctl_units.sh`` pass at their default seed, while
   ``run_fft256.sh`` and ``run_back_chain.sh`` fail and ``run_accumulator.sh`` does not build. Their instances leave
   the new ``scan_en`` input of several units unconnected, so the gates are unknown in a four-state run, the
   accumulator script names neither the clock gate wrapper nor the kit's cell models, and the testbenches change
-  their inputs with nonblocking assignments at the clock edge, so that under Verilator a register behind a clock gate
-  whose enable comes from such an input loads one cycle early. ``run_ctl_units.sh`` also fails at seeds 3, 4 and 6. ``run_back_chain.sh`` and
-  ``run_accumulator.sh`` already failed at release 1.1, whose final line check read the simulator's closing report.
-  The top-level bench covers the same units and passes on every revision.
-- On the gated RTL of release 1.2 the sign-off command's draw (one ``make signoff-function``) has one survivor,
-  its mutant 108: the MEMORY arm of the AXI slave's state machine no longer sets ``fault_q``. The line is unchanged
-  since release 1.1. By reasoning the mutant changes the response of a memory-window read only when a core reset
-  is seen in the first control cycle of the access and is gone in the second, since the response also takes the
-  reset state of the second cycle. The resets case does not release a core reset in that window. 13 of the 55
-  mutants of that draw lie on lines that release 1.2 changed, and all 13 were caught.
+  their inputs with nonblocking assignments at the clock edge, so that under Verilator a register behind a clock
+  gate whose enable comes from such an input loads one cycle early. ``run_ctl_units.sh`` also fails at seeds 3, 4
+  and 6. ``run_back_chain.sh`` and ``run_accumulator.sh`` already failed at release 1.1, whose final line check read
+  the simulator's closing report. The top-level bench covers the same units and passes on every revision.
+- On the gated RTL of release 1.2 the sign-off command's draw (one ``make signoff-function``) has one survivor, its
+  mutant 108 (109 in the sign-off of record of commit 39c351e, whose RTL draws anew): the MEMORY arm of the AXI
+  slave's state machine no longer sets ``fault_q``. The line is unchanged since release 1.1. By reasoning the mutant
+  changes the response of a memory-window read only when a core reset is seen in the first control cycle of the
+  access and is gone in the second, since the response also takes the reset state of the second cycle. The resets
+  case does not release a core reset in that window. 13 of the 55 mutants of that draw lie on lines that release 1.2
+  changed, and all 13 were caught.
 - The SRAM models' collision assertion skips the first eight edges of ``clk0``. With the macro clocks gated these
   are the first eight port 0 accesses of each macro rather than the first eight cycles after power-up, so a
   collision among them would not be flagged.
