@@ -117,7 +117,8 @@ the placed count under a ceiling of 76,000 cells.
 The back end adds cells for scan, timing and slew repair, hold, the clock trees and the ports. Their breakdown by
 kind and cause is in the run records. The table is that of release 1.0. The layout flow of release 1.1 takes the
 same RTL to 44,903 cells in synthesis and 50,580 placed cells on the base (sign-off of record of release 1.1,
-run record r13).
+run record r13). The gated RTL of release 1.2 has no hold multiplexers and takes 38,139 cells in synthesis and
+45,805 placed cells on the base (run record r17).
 
 Arithmetic
 ==========
@@ -483,8 +484,8 @@ synchronizer as ordinary single-cycle paths of the faster clock. The chip may pl
 apart in phase, and the constraints add this window to the uncertainty between the two clocks for setup and hold.
 
 Only the AXI4-Lite slave and the control registers run on ``ctl_clk``, and they stand at the west edge. Every SRAM
-port is clocked by ``core_clk``, through a clock gate of its own. The control domain samples every second core edge, so a one-cycle core event that it
-must see is held for two core cycles or made sticky.
+port is clocked by ``core_clk``, through a clock gate of its own. The control domain samples every second core edge,
+so a one-cycle core event that it must see is held for two core cycles or made sticky.
 
 Commands from the control domain to the core are one-control-cycle pulses, which the core takes on their rising
 edge. The core's previous-value register resets to 1, so a reset of either domain alone never creates a command. A
@@ -500,13 +501,13 @@ A register that keeps its value in some cycles takes its clock through a clock g
 the cycles in which it loads. The gating was added after the RTL freeze as the power recovery of release 1.2. At
 release 1.1 the workload drew 154.71 mW at tt against a target of 151.1 mW (run record r13), of which the SRAM
 macros took 89.1 mW, the registers 34.6 mW, the clock network 16.7 mW and the logic 14.3 mW, and 5,378 flip-flops
-held their value through a multiplexer and took every clock edge. Every gate is the wrapper ``clock_gate``, the kit's integrated gate
-(``sky130_fd_sc_hd__sdlclkp``) with its test enable tied to ``scan_en``. The gate's enable is the condition under
-which the registers behind it are written, and those registers load on every edge that the gate passes, so none of
-them holds its value through a multiplexer. Registers that load under different conditions stand behind different
-gates. A group of three bits or fewer stays on the free clock, because a gate and its branch of the tree would cost
-more than the clock pins that it stops. The gates and the registers behind each are listed in the clock gate list
-(document Clock gates, generated from the RTL).
+held their value through a multiplexer and took every clock edge. Every gate is the wrapper ``clock_gate``, the
+kit's integrated gate (``sky130_fd_sc_hd__sdlclkp``) with its test enable tied to ``scan_en``. The gate's enable is
+the condition under which the registers behind it are written, and those registers load on every edge that the gate
+passes, so none of them holds its value through a multiplexer. Registers that load under different conditions stand
+behind different gates. A group of three bits or fewer stays on the free clock, because a gate and its branch of the
+tree would cost more than the clock pins that it stops. The gates and the registers behind each are listed in the
+clock gate list (document Clock gates, generated from the RTL).
 
 .. list-table:: Gated register groups by unit
    :header-rows: 1
@@ -589,31 +590,31 @@ gated too. The macro takes its select at the rising edge and holds it to the nex
 word line on while the clock is low. Each port's gate therefore passes the edges at which the port is selected (its
 pin register ``csb`` low), the edge after each of them, at which the macro takes the deselect and closes the row,
 and every edge of a core reset from its second edge on. A register of the reset (``in_reset_q``) holds the gates
-open then, so that the reset net itself reaches no gate enable. A row left open would meet a write of the other port to the same
-word, which the macros do not define. A deselected port does nothing at its edge, so the gated clock changes no
-read or write. The pin registers themselves load only on a request
-(``p0_en``, ``p1_en``), and the capture registers only in the cycle in which read data arrives. Port 0 read data
-that no unit reads (the delay buffers, the filter history and the FFT delay lines) has no capture register.
+open then, so that the reset net itself reaches no gate enable. A row left open would meet a write of the other port
+to the same word, which the macros do not define. A deselected port does nothing at its edge, so the gated clock
+changes no read or write. The pin registers themselves load only on a request (``p0_en``, ``p1_en``), and the
+capture registers only in the cycle in which read data arrives. Port 0 read data that no unit reads (the delay
+buffers, the filter history and the FFT delay lines) has no capture register.
 
 Behaviour of the gates
 ----------------------
 
 - Reset. Registers behind a gate keep their asynchronous resets, which need no clock, so a reset clears them
   whatever the gate's state. A register with a synchronous reset or clear stands behind a gate only where the clear
-  is part of the gate's enable: registers that a run start, a restart or a stop clears or presets (the positions and write and read
-  addresses of the FFT stages and twiddle multipliers, ``u_fft.in_position`` and ``frame_flush``, ``u_pfb.branch``,
-  the trackers' ``psi_q``, the stations' counts, both ``frame_count`` registers, ``last_frame``, the sequencer's
-  ``queue_head`` and ``request_word_q``, the ingress ``flush_count_q`` and ``drain_q``, the delay buffers'
-  ``write_index_q``) have the clearing condition in their enable, and ``acc_old`` and ``u_axil.rdata_q``, which
-  load 0 in some cycles, load it inside their load condition. The gates of the control registers, the status
-  counters, the sequencer's queue and segment registers, the rotators' phase and rate, the trackers' oscillators
-  and accumulators, the station counts, the delay buffers, the ingress, the AXI read data and the accumulator's
-  counters are also open while their reset is asserted. This changes nothing in
-  silicon, where the reset holds the register, but a simulator that starts with the reset already low sees no reset
-  edge and applies the reset only at a clock edge, and these registers are read before their first load. The other
-  gates of registers with a reset (the FFT stages, twiddle multipliers, cross-multiplier, filter and egress, and the
-  gates of release 1.1 in the tone, rotator, sequencer and control register units) stay shut in reset: every run start loads or clears those
-  registers before their value is used.
+  is part of the gate's enable: registers that a run start, a restart or a stop clears or presets (the positions and
+  write and read addresses of the FFT stages and twiddle multipliers, ``u_fft.in_position`` and ``frame_flush``,
+  ``u_pfb.branch``, the trackers' ``psi_q``, the stations' counts, both ``frame_count`` registers, ``last_frame``,
+  the sequencer's ``queue_head`` and ``request_word_q``, the ingress ``flush_count_q`` and ``drain_q``, the delay
+  buffers' ``write_index_q``) have the clearing condition in their enable, and ``acc_old`` and ``u_axil.rdata_q``,
+  which load 0 in some cycles, load it inside their load condition. The gates of the control registers, the status
+  counters, the sequencer's queue and segment registers, the rotators' phase and rate, the trackers' oscillators and
+  accumulators, the station counts, the delay buffers, the ingress, the AXI read data and the accumulator's counters
+  are also open while their reset is asserted. This changes nothing in silicon, where the reset holds the register,
+  but a simulator that starts with the reset already low sees no reset edge and applies the reset only at a clock
+  edge, and these registers are read before their first load. The other gates of registers with a reset (the FFT
+  stages, twiddle multipliers, cross-multiplier, filter and egress, and the gates of release 1.1 in the tone,
+  rotator, sequencer and control register units) stay shut in reset: every run start loads or clears those registers
+  before their value is used.
 - Run start, segment switch and frame boundary. The enables are the data path's valid bits and the load strobes of
   the units, so a gate opens in exactly the cycles in which its registers took new data before. The start of a run
   (``dp_start``), a segment switch and the frame boundary (every 512 cycles) are themselves load conditions of the
