@@ -118,7 +118,8 @@ Other checks
   any pin of its routed layout, on the flow's own extraction, is over its slew, capacitance or fanout limit; this
   stopped it six times while its repair was being set up (run record r07).
 
-Each of these checks has its own test in ``tests/``, which shows it failing on a bad input.
+Each of these checks has its own test in ``tests/``, which shows it failing on a bad input; ``make sram-rows`` has
+``make sram-rows-fault`` instead, which CI runs.
 
 Known gaps
 ----------
