@@ -22,22 +22,43 @@ phase difference is not covered by the block's sign-off.
 In shift mode the chip drives the scan clock (25 MHz) on ``core_clk``, and both domains shift on it. ``ctl_clk`` is
 not used in shift mode.
 
+Clock gates
+-----------
+
+In release 1.2 most registers and every SRAM clock pin take their clock through one of 210 integrated clock gates,
+whose enables are the registers' load conditions (corr_slice specification, section Clock gating). The corr_slice
+clock gate list gives each gate with the registers behind it. The chip sees no difference at the ports, but:
+
+- In shift mode ``scan_en`` opens every gate through its test enable, so the chains shift on every edge of the scan
+  clock as before. ``scan_en`` must be held at 0 in functional mode, as the modes already require.
+- The enables of the AXI request registers and of the spectrum output registers come from the ports. A chip-level
+  simulation of the RTL must change the block's inputs away from the rising edge of their clock, as the interface
+  description says; in silicon the inputs' own clock-to-output time does that.
+- The hand-off Liberty models carry the gates inside the block; the chip times nothing of them.
+
+Slew limits
+-----------
+
+The block's constraints hold data nets to 1.0 ns and clock nets to 0.5 ns at every corner (release 1.1: 1.5 ns on
+both). The input ports carry the same 1.0 ns limit at their pins, with a ``sky130_fd_sc_hd__buf_4`` as the driver
+that the block's timing assumes. A chip driver whose edge at the pin is slower than 1.0 ns at ss is outside the
+block's sign-off.
+
 Clock insertion delay
 ---------------------
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
-and the SRAM clock pins. The figures below are those of the project's clock report on each revision's final layout of
-release 1.1, with sign-off's parasitics, timed in the functional mode at each corner (sign-off of record, run record r13). The
-report includes the constraints' late derate of 1.05 on cells and wires, so its arrivals are 5% above the clock
-arrivals without derate that the sign-off command records (3.685 ns mean for ``core_clk`` at ss on the base, against
-3.870 ns here).
+and the SRAM clock pins, the registers behind the clock gates included. The figures below are those of the project's
+clock report on each revision's final layout of release 1.2, with sign-off's parasitics, timed in the functional mode
+at each corner (sign-off of record, run record r17). The report includes the constraints' late derate of 1.05 on
+cells and wires, so its arrivals are about 5% above the clock arrivals without derate that the sign-off command
+records (4.301 ns mean for ``core_clk`` at ss on the base, against 4.517 ns here).
 
-The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. The mean ``core_clk`` arrival of
-round at ss is 11 ps later than the base's, and step2's another 13 ps later, because the ECOs' new nets beside the
-tree add load to it (release 1.0 saw the same, run record r09). A chip that balances to these figures must take them
-from the revision that it integrates. The extremes of ``core_clk`` at ss are SRAM clock pins (on the base the
-earliest is ``u_acc_bank1``'s ``clk1`` and the latest ``u_fft_delay1``'s ``clk1``), which is why its skew here
-exceeds that of the registers (run record r13).
+The tree of release 1.2 is about 0.65 ns longer at ss than that of 1.1, because every gated branch passes an
+integrated clock gate. The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves of the
+free tree; the mean ``core_clk`` arrival at ss of round is 1 ps from the base's and step2's 4 ps, from the ECOs' new nets beside the tree. A chip that balances to these figures must take them from the revision that it
+integrates. On the base the earliest ``core_clk`` sink at ss is a register of the accumulator's operand pipeline and
+the latest a read data register of the model memory behind its gate.
 
 .. list-table::
    :header-rows: 1
@@ -52,134 +73,134 @@ exceeds that of the registers (run record r13).
    * - ``core_clk``
      - ss
      - base
-     - 8,738
-     - 3.768 to 4.009
-     - 3.869
-     - 0.241
+     - 8,758
+     - 4.400 to 4.649
+     - 4.516
+     - 0.249
    * - ``core_clk``
      - ss
      - round
-     - 8,738
-     - 3.776 to 4.017
-     - 3.880
-     - 0.241
+     - 8,758
+     - 4.400 to 4.680
+     - 4.518
+     - 0.279
    * - ``core_clk``
      - ss
      - step2
-     - 8,744
-     - 3.790 to 4.026
-     - 3.893
-     - 0.237
+     - 8,764
+     - 4.418 to 4.679
+     - 4.521
+     - 0.261
    * - ``core_clk``
      - tt
      - base
-     - 8,738
-     - 2.119 to 2.260
-     - 2.189
-     - 0.141
+     - 8,758
+     - 2.453 to 2.607
+     - 2.523
+     - 0.154
    * - ``core_clk``
      - tt
      - round
-     - 8,738
-     - 2.124 to 2.265
-     - 2.196
-     - 0.141
+     - 8,758
+     - 2.453 to 2.607
+     - 2.523
+     - 0.154
    * - ``core_clk``
      - tt
      - step2
-     - 8,744
-     - 2.132 to 2.270
-     - 2.203
-     - 0.139
+     - 8,764
+     - 2.454 to 2.610
+     - 2.524
+     - 0.156
    * - ``core_clk``
      - ff
      - base
-     - 8,738
-     - 1.417 to 1.516
-     - 1.477
-     - 0.098
+     - 8,758
+     - 1.638 to 1.752
+     - 1.690
+     - 0.114
    * - ``core_clk``
      - ff
      - round
-     - 8,738
-     - 1.421 to 1.524
-     - 1.482
-     - 0.103
+     - 8,758
+     - 1.638 to 1.752
+     - 1.691
+     - 0.114
    * - ``core_clk``
      - ff
      - step2
-     - 8,744
-     - 1.426 to 1.528
-     - 1.486
-     - 0.102
+     - 8,764
+     - 1.638 to 1.753
+     - 1.691
+     - 0.115
    * - ``ctl_clk``
      - ss
      - base
      - 553
-     - 3.700 to 3.771
-     - 3.746
-     - 0.071
+     - 4.468 to 4.606
+     - 4.565
+     - 0.138
    * - ``ctl_clk``
      - ss
      - round
      - 553
-     - 3.709 to 3.777
-     - 3.753
-     - 0.068
+     - 4.475 to 4.609
+     - 4.566
+     - 0.135
    * - ``ctl_clk``
      - ss
      - step2
      - 555
-     - 3.706 to 3.786
-     - 3.751
-     - 0.080
+     - 4.477 to 4.639
+     - 4.574
+     - 0.162
    * - ``ctl_clk``
      - tt
      - base
      - 553
-     - 2.016 to 2.084
-     - 2.054
+     - 2.425 to 2.515
+     - 2.489
+     - 0.090
+   * - ``ctl_clk``
+     - tt
+     - round
+     - 553
+     - 2.428 to 2.515
+     - 2.490
+     - 0.087
+   * - ``ctl_clk``
+     - tt
+     - step2
+     - 555
+     - 2.430 to 2.530
+     - 2.494
+     - 0.100
+   * - ``ctl_clk``
+     - ff
+     - base
+     - 553
+     - 1.591 to 1.658
+     - 1.635
      - 0.067
    * - ``ctl_clk``
-     - tt
-     - round
-     - 553
-     - 2.023 to 2.086
-     - 2.058
-     - 0.063
-   * - ``ctl_clk``
-     - tt
-     - step2
-     - 555
-     - 2.021 to 2.092
-     - 2.057
-     - 0.071
-   * - ``ctl_clk``
-     - ff
-     - base
-     - 553
-     - 1.344 to 1.395
-     - 1.372
-     - 0.051
-   * - ``ctl_clk``
      - ff
      - round
      - 553
-     - 1.347 to 1.396
-     - 1.374
-     - 0.049
+     - 1.593 to 1.659
+     - 1.635
+     - 0.066
    * - ``ctl_clk``
      - ff
      - step2
      - 555
-     - 1.346 to 1.400
-     - 1.373
-     - 0.054
+     - 1.594 to 1.661
+     - 1.638
+     - 0.067
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
-whole die its mean insertion delay lies 0.12 ns under that of ``core_clk`` at ss and 0.11 ns under it at ff in release
-1.1, since the ``core_clk`` mean includes the late SRAM clock pins. In shift mode ``core_clk`` also reaches the
-control registers through the test clock multiplexer.
+whole die its mean insertion delay lies 0.05 ns over that of ``core_clk`` at ss and 0.06 ns under it at ff on the
+base of release 1.2. In shift mode ``core_clk`` also reaches the control registers through the test clock
+multiplexer.
 
 Port budgets
 ------------
@@ -188,7 +209,7 @@ Every port budget counts from the mean clock arrival at the block's registers, i
 interface description, Ports). The budgets are the same for every revision: ``samp_*`` 4.4 ns and ``spec_*`` 5.0 ns
 of ``core_clk``, ``cfg_*`` 10 ns of ``ctl_clk``, and in the functional mode ``scan_out*`` 8.0 ns of ``core_clk`` and
 each ``scan_in`` 8.0 ns of the clock of its chain's first register, since the scan ports are timed there though they
-do not toggle. In release 1.1 six chains begin in the control domain, so ``scan_in[1]`` to ``scan_in[6]`` count from
+do not toggle. In releases 1.1 and 1.2 six chains begin in the control domain, so ``scan_in[1]`` to ``scan_in[6]`` count from
 ``ctl_clk`` and ``scan_in[0]`` and ``scan_in[7]`` from ``core_clk``, in every revision. In the hand-off SDC of each
 revision the
 mean is given as the clock pin of the register nearest it, through ``-reference_pin``. The chip meets a budget
@@ -203,23 +224,23 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - ``scan_clk`` reference (shift)
      - Mean arrival at ss, ``core_clk`` / ``ctl_clk``, no derate (ns)
    * - base
-     - ``u_model_ram.p0_wdata_q[23]``
-     - ``u_regs.g_slot[0].g_present.held_q[7]``
-     - ``u_cross.index_q[1][6]``
-     - 3.685 / 3.566
+     - ``u_fft_delay3.p1_rdata[5]``
+     - ``u_regs.g_slot[0].g_present.g_lane[2].lane_q[6]``
+     - ``u_fft.u_stage4.line[912]``
+     - 4.301 / 4.346
    * - round
-     - ``u_fft.u_stage1.fifo[1][22]``
-     - ``u_regs.g_slot[0].g_present.held_q[1]``
-     - ``u_fft.u_twiddle2.ii_high[22]``
-     - 3.695 / 3.573
+     - ``u_tones.g_station[0].seq_q[28]``
+     - ``u_regs.g_slot[0].g_present.g_lane[2].lane_q[1]``
+     - ``u_fft.u_stage4.line[209]``
+     - 4.303 / 4.348
    * - step2
-     - ``u_sequencer.active_record_q[2]``
-     - ``u_regs.g_slot[0].g_present.held_q[6]``
-     - ``u_rotator_b.rate_q[29]``
-     - 3.707 / 3.571
+     - ``u_fft.u_stage5.out_tag[1]``
+     - ``u_regs.g_slot[5].g_present.held_q[5]``
+     - ``u_egress.spec_tdata[49]``
+     - 4.305 / 4.354
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-of release 1.1 as built by the sign-off of record (run record r13), whose register names carry the synthesis suffixes (such as
+of release 1.2 as built by the sign-off of record (run record r17), whose register names carry the synthesis suffixes (such as
 ``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
@@ -279,9 +300,11 @@ The block's share of the static IR drop is 3% on each rail, from its met5 feed p
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
 
-The workload of the testbench draws 154.71 mW at tt on the base of release 1.1, 154.73 mW on round and 154.84 mW on
-step2 (sign-off of record, run record r13). Of these, 89.1 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each,
-about 34.6 mW the registers and 16.7 mW the clock network. Static IR drop is 0.58% on each revision.
+The workload of the testbench draws 118.63 mW at tt on the base of release 1.2, 118.65 mW on round and
+118.91 mW on step2 (sign-off of record, run record r17; 154.71 mW on the base of release 1.1). Of the base's figure,
+67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 22.6 mW the registers and 15.5 mW the
+clock network. The SRAMs' Liberty power is clock power, which the gates of their clock pins now stop between
+accesses. Static IR drop is 0.49% on each revision.
 
 
 Spectrum stream
@@ -403,7 +426,7 @@ These stand open for every revision unless a revision is named. The run records 
   estimates at ss and ff.
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
-- The workload's power at tt is 154.71 mW on the base of release 1.1, over the release's 151.1 mW (run records r11
-  and r13).
+- The scan enable and core reset trees have more than the 8 levels that release 1.2 aimed at (run record r15);
+  every load is within the 1.0 ns limit.
 - The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
   verification overview, Known gaps). The other known gaps of the bench are listed there.

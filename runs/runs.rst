@@ -149,3 +149,43 @@ placed standard cells without taps and macros.
      - 0
      - 50,580 / 50,685 / 50,785
      - 557,860 / 558,513 / 559,500
+   * - `r14 <r14_enables_and_accesses.rst>`_
+     - 932433a
+     - release 1.1 measured: enable groups and their duty, SRAM accesses, transitions at ss
+     - +0.4109 (r13)
+     - 0
+     - +0.1166 (r13)
+     - 0
+     - 0
+     - 50,580
+     - 557,860
+   * - `r15 <r15_gating_base.rst>`_
+     - 6ee9659
+     - 1.2 base: clock gating, SRAM clock gates, slew limits; scratch power, slack, clocks and electrical: all pass
+     - +0.4374
+     - 0
+     - +0.1120
+     - 0
+     - 0
+     - 45,805
+     - 535,166
+   * - `r16 <r16_gating_revisions.rst>`_
+     - a662c5d
+     - round and step2 ECOs on r15 (62 and 293 cells), each proved equal to its patched RTL
+     - see r17
+     - 0
+     - see r17
+     - 0
+     - 0
+     - see r17
+     - see r17
+   * - `r17 <r17_release.rst>`_
+     - 39c351e
+     - release 1.2: sign-off of record (SIGNOFF PASS base, SIGNOFF PASS round, SIGNOFF PASS step2) and release runs
+     - +0.437, +0.437, +0.438
+     - 0
+     - +0.112, +0.112, +0.061
+     - 0
+     - 0
+     - 45,805 / 45,867 / 46,081
+     - 535,166 / 535,664 / 537,389
