@@ -128,7 +128,8 @@ Open
 ----
 
 The core_clk skew of round and step2 at ss is 0.279 and 0.261 ns on the project's clock report (the release's
-0.25 ns target is the base's, 0.249 ns): the ECOs' new cells and nets beside the tree move some leaves.
+0.25 ns target is the base's, 0.249 ns): the ECOs' new cells and nets beside the tree move some leaves. Hold on
+step2 is +0.061 ns, inside the +0.05 ns margin but below the base's +0.112 ns.
 
 
 - The scan enable and core reset trees have 291 buffers on 12 levels and 88 on 10, against the 8 levels that the
