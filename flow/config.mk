@@ -85,12 +85,16 @@ CLOCK_INPUTS = core_clk ctl_clk
 
 # buffer trees for the nets with the most loads (scan enable, resets)
 FANOUT_TREE_LOADS = 400
-FANOUT_TREE_LEAF_SIZE = 80
-# register pins that a fanout tree takes; other loads stay on its root net
+# Loads and span of a leaf, and buffers under a branch. The leaves are held from the repairs, so each must stay
+# within the 1.0 ns limit on its own: leaves of 80 loads over 400 um reached 0.77 ns at ss with the repairs' help and
+# took up to three levels of repair buffers (run record r17). Branches of 8 take the 307 leaves of the scan enable
+# tree in three levels, where branches of 4 would take five.
+FANOUT_TREE_LEAF_SIZE = 48
+# register pins that a fanout tree takes; other loads near the root stay on a buffer of their own
 FANOUT_TREE_PINS = RESET_B SET_B SCE
-FANOUT_TREE_LEAF_SPAN = 400
+FANOUT_TREE_LEAF_SPAN = 300
 FANOUT_TREE_LEAF_CELL = sky130_fd_sc_hd__buf_16
-FANOUT_TREE_BRANCH_SIZE = 4
+FANOUT_TREE_BRANCH_SIZE = 8
 FANOUT_TREE_BRANCH_CELL = sky130_fd_sc_hd__buf_16
 FANOUT_TREE_INVERTER_CELL = sky130_fd_sc_hd__inv_4
 # branch lengths of a fanout tree, in microns: longest without a repeater, and longest segment between repeaters
@@ -121,6 +125,9 @@ SRAM_CLOCK_SLEW = 0.22
 # balanced to 0.10 ns (CTS_MAX_SKEW 0.15), 0.08 and 0.05 ns each left two SRAM clock pins the earliest sinks at
 # sign-off, 0.04 ns before the earliest register, with 0.302 ns of skew (run record r15).
 SRAM_CLOCK_EARLY = 0.02
+# how far after the mean of core_clk's registers on the route's extracted wires the latest register behind a clock
+# gate may come before the gate takes its clock one level up, and how far before it the earliest may then come
+CLOCK_GATE_LATE = 0.08
 CLOCK_MATCH_TOLERANCE = 0.05
 # setup slack that the repairs from the clock tree on aim at: the functional paths keep 0.30 ns at sign-off, and the
 # flow reads them up to 0.15 ns worse than sign-off does

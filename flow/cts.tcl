@@ -99,6 +99,9 @@ set_dont_touch $delay_cells
 puts [format "clock match: %d delay cells" [llength $delay_cells]]
 detailed_placement
 
+# the clock gates' test enables join the scan enable tree where the clock trees left the gates
+attach_late_loads
+
 # timing repair at both corners
 estimate_parasitics -placement
 read_constraints_on_wires

@@ -97,26 +97,48 @@ proc build_fanout_tree {net prefix} {
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
   }
   lassign [fanout_loads $net] loads cells inverted parities
-  # Logic inputs among the loads do not join the tree, so that a path through the net into logic does not pass
-  # the whole tree: the control domain reads the core reset, and at the end of the tree that read missed setup by
-  # 0.2 ns of the functional margin. They take a buffer of their own beside the root, whose net the later repairs
-  # may buffer further.
-  # Loads that take the inverted signal get one inverter of their own beside the root in the same way.
+  # Logic inputs among the loads within FANOUT_TREE_DIRECT_SPAN of the root do not join the tree, so that a path
+  # through the net into logic does not pass the whole tree: the control domain reads the core reset, and at the end
+  # of the tree that read missed setup by 0.2 ns of the functional margin. They take a buffer of their own beside the
+  # root, whose net the later repairs may buffer further. Logic inputs farther away join the tree's leaves: left on
+  # that buffer, the repair strung nine buffers across the die to one of them.
+  # Loads that take the inverted signal get an inverter of their own in the same way: one beside the root for the
+  # near ones, and one in the middle of each group of the far ones, whose input joins the tree's leaves.
+  set root_driver [output_iterm $net]
+  lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $loads 0]}]] - root_x root_y
   set tree_loads {}
   set logic_loads {}
   set inverted_loads {}
+  set far_inverted {}
+  set far_logic 0
+  set register_pins 0
+  set late_loads {}
   foreach iterm $loads parity $parities {
-    if {$parity} {
-      lappend inverted_loads $iterm
+    lassign [pin_place $iterm] - x y
+    set near [expr {abs($x - $root_x) + abs($y - $root_y) <= $::env(FANOUT_TREE_DIRECT_SPAN)}]
+    if {!$parity && [[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+      incr register_pins
+    }
+    if {!$parity && [is_clock_gate [$iterm getInst]]} {
+      lappend late_loads $iterm
+    } elseif {$parity} {
+      if {$near} {
+        lappend inverted_loads $iterm
+      } else {
+        lappend far_inverted $iterm
+      }
     } elseif {[[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
       lappend tree_loads $iterm
+    } elseif {!$near} {
+      lappend tree_loads $iterm
+      incr far_logic
     } else {
       lappend logic_loads $iterm
     }
   }
   set direct [expr {[llength $logic_loads] + [llength $inverted_loads]}]
-  if {[llength $tree_loads] < $::env(FANOUT_TREE_LOADS)} {
-    puts "fanout tree: [$net getName] left to the repairs, [llength $tree_loads] of its loads are register pins\
+  if {$register_pins < $::env(FANOUT_TREE_LOADS)} {
+    puts "fanout tree: [$net getName] left to the repairs, $register_pins of its loads are register pins\
       that a tree takes"
     return
   }
@@ -138,8 +160,6 @@ proc build_fanout_tree {net prefix} {
       }
     }
   }
-  set root_driver [output_iterm $net]
-  lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $loads 0]}]] - root_x root_y
   if {[llength $logic_loads] > 0} {
     insert_buffer -buffer_cell $::env(FANOUT_TREE_BRANCH_CELL) \
       -load_pins [lmap iterm $logic_loads {get_pins [lindex [pin_place $iterm] 0]}] -location [list $root_x $root_y] \
@@ -164,6 +184,40 @@ proc build_fanout_tree {net prefix} {
       $iterm connect $inverted_net
     }
   }
+  set far_inverters 0
+  set far_pins {}
+  if {[llength $far_inverted] > 0} {
+    set block [ord::get_db_block]
+    set places [dict create]
+    foreach iterm $far_inverted {
+      set pin [pin_place $iterm]
+      dict set places [lindex $pin 0] $iterm
+      lappend far_pins $pin
+    }
+    foreach group [cluster_pins $far_pins $::env(FANOUT_TREE_LEAF_SIZE) $::env(FANOUT_TREE_LEAF_SPAN)] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+      set name "${prefix}_inverted_[llength $::fanout_tree_roots]_far$far_inverters"
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FANOUT_TREE_INVERTER_CELL)] $name]
+      $inverter setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $inverter setPlacementStatus PLACED
+      set inverted_net [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$inverter getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $net
+          lappend tree_loads $iterm
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $inverted_net
+        }
+      }
+      foreach pin $group {
+        set iterm [dict get $places [lindex $pin 0]]
+        $iterm disconnect
+        $iterm connect $inverted_net
+      }
+      incr far_inverters
+    }
+  }
   set loads $tree_loads
   set pins [lmap iterm $loads {pin_place $iterm}]
   set size $::env(FANOUT_TREE_LEAF_SIZE)
@@ -177,7 +231,7 @@ proc build_fanout_tree {net prefix} {
       set x [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
       set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap pin $group {lindex $pin 0}] \
-        -location [list $x $y] -buffer_name $prefix -net_name $prefix]
+        -location [list $x $y] -buffer_name $prefix -net_name [expr {$levels == 0 ? "${prefix}_leaf" : $prefix}]]
       lappend next [list "[get_full_name $buffer]/A" $x $y]
       incr buffers
     }
@@ -199,16 +253,89 @@ proc build_fanout_tree {net prefix} {
   }
   set repeaters [repeat_long_branches $net $prefix]
   lappend ::fanout_tree_roots [$net getName]
+  dict set ::fanout_tree_late [$net getName] $late_loads
   puts "fanout tree: [$net getName] drives [llength $loads] loads through $buffers buffers on $levels levels and\
-    $repeaters repeaters, $direct logic inputs behind a buffer of their own, [llength $cells] old buffers removed"
+    $repeaters repeaters, $direct logic inputs beside the root behind a buffer or inverter of their own, $far_logic\
+    logic inputs in its leaves, $far_inverters inverters for [llength $far_inverted] far inverted inputs in its leaves,\
+    [llength $late_loads] clock gate inputs left on the root until the clock trees stand, [llength $cells] old buffers\
+    removed"
 }
 
-# A branch from one tree buffer to the next that runs longer than FANOUT_TREE_DIRECT_SPAN starts with a repeater
-# beside its driver, unless it is the driver's only long branch, so that no net carries more than one long branch,
-# and gets further repeaters so that no segment is longer than FANOUT_TREE_REPEATER_SPAN, along its Manhattan path,
-# x first. With repeaters every 1500 um
-# alone, one buffer in the middle of the die drove 3.75 mm of branches and its far loads saw 1.14 ns at the slow
-# corner.
+proc is_clock_gate {inst} {
+  regexp {dlclkp} [[$inst getMaster] getName]
+}
+
+# The tree builder moves clock gates towards their registers, up to 1.1 mm (run record r18), and their test enables
+# are loads of the scan enable tree. They wait on the tree's root net while the clock trees are built, and then each
+# joins the leaf whose buffer lies nearest to it.
+set ::fanout_tree_late [dict create]
+proc attach_late_loads {} {
+  set block [ord::get_db_block]
+  foreach root [dict keys $::fanout_tree_late] {
+    set late [dict get $::fanout_tree_late $root]
+    if {![llength $late]} {
+      continue
+    }
+    # the leaf buffers of the tree
+    set leaves {}
+    set stack [list [$block findNet $root]]
+    while {[llength $stack]} {
+      set net [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [buffer_kind $inst] ne "buffer"} {
+          continue
+        }
+        set output [output_iterm $inst]
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[string match *_leaf* [[$output getNet] getName]]} {
+          lappend leaves [list [$output getNet] {*}[lrange [pin_place $output] 1 2]]
+        } else {
+          lappend stack [$output getNet]
+        }
+      }
+    }
+    if {![llength $leaves]} {
+      error "fanout tree: $root has no leaf for its [llength $late] clock gate inputs"
+    }
+    set farthest 0
+    foreach iterm $late {
+      lassign [pin_place $iterm] - x y
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+          set best [list $leaf_net $distance]
+        }
+      }
+      # a net that the repairs may not touch takes no new pin, so each is released for the move
+      set from [$iterm getNet]
+      set to [lindex $best 0]
+      foreach moved [list $from $to] {
+        $moved setDoNotTouch 0
+      }
+      $iterm disconnect
+      $iterm connect $to
+      foreach moved [list $from $to] {
+        $moved setDoNotTouch 1
+      }
+      set farthest [expr {max($farthest, [lindex $best 1])}]
+    }
+    puts [format "fanout tree: %s takes %d clock gate inputs into its nearest leaves, the farthest %.0f um from its\
+      buffer" $root [llength $late] $farthest]
+  }
+}
+
+# A branch from one tree buffer to the next that runs longer than FANOUT_TREE_DIRECT_SPAN starts at a copy of its
+# driver beside it, fed from the driver's input, unless it is the driver's only long branch, so that no net carries
+# more than one long branch, and gets repeaters so that no segment is longer than FANOUT_TREE_REPEATER_SPAN, along
+# its Manhattan path, x first. With repeaters every 1500 um alone, one buffer in the middle of the die drove 3.75 mm
+# of branches and its far loads saw 1.14 ns at the slow corner.
+set ::fanout_tree_clones 0
 proc repeat_long_branches {root prefix} {
   set span $::env(FANOUT_TREE_REPEATER_SPAN)
   set cell $::env(FANOUT_TREE_BRANCH_CELL)
@@ -237,20 +364,32 @@ proc repeat_long_branches {root prefix} {
       lassign [pin_place $driver] - from_x from_y
       lassign [pin_place $iterm] name to_x to_y
       if {abs($to_x - $from_x) + abs($to_y - $from_y) > $::env(FANOUT_TREE_DIRECT_SPAN)} {
-        lappend far [list $name $from_x $from_y $to_x $to_y]
+        lappend far [list $name $from_x $from_y $to_x $to_y $iterm]
       }
     }
-    # a driver with one long branch drives its first segment itself
+    # A driver with one long branch drives its first segment itself. Where a tree buffer has several, each long
+    # branch takes a copy of that buffer beside it, fed from the buffer's own input, so that the branch costs no
+    # level; a repeater behind the driver cost one on each long branch (run record r17: 12 levels on the scan
+    # enable tree). A port's buffer keeps the repeater, since the port drives its own buffer alone.
     set first [expr {[llength $far] == 1 ? 1 : 0}]
+    set clone_input ""
+    if {!$first && $driver ne "" && [buffer_kind [$driver getInst]] eq "buffer"} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] == 0} {
+          set clone_input [$input getNet]
+        }
+      }
+    }
     foreach branch $far {
-      lassign $branch name from_x from_y to_x to_y
+      lassign $branch name from_x from_y to_x to_y load_iterm
       set dx [expr {$to_x - $from_x}]
       set dy [expr {$to_y - $from_y}]
       set length [expr {abs($dx) + abs($dy)}]
       set load [get_pins $name]
       # from the load back towards the driver, so that each repeater drives the one behind it
       set segments [expr {int(ceil($length / $span))}]
-      for {set step [expr {$segments - 1}]} {$step >= $first} {incr step -1} {
+      set last [expr {$clone_input ne "" ? 1 : $first}]
+      for {set step [expr {$segments - 1}]} {$step >= $last} {incr step -1} {
         set along [expr {$step * $length / $segments}]
         if {$along <= abs($dx)} {
           set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
@@ -262,6 +401,26 @@ proc repeat_long_branches {root prefix} {
         set repeater [insert_buffer -buffer_cell $cell -load_pins $load -location [list $x $y] \
           -buffer_name ${prefix}_repeater -net_name ${prefix}_repeater]
         set load [get_pins "[get_full_name $repeater]/A"]
+        set load_iterm [[[ord::get_db_block] findInst [get_full_name $repeater]] findITerm A]
+        incr added
+      }
+      if {$clone_input ne ""} {
+        set block [ord::get_db_block]
+        set name "${prefix}_clone[incr ::fanout_tree_clones]"
+        set clone [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+        lassign [[$driver getInst] getLocation] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$clone getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm connect $clone_input
+          } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $clone_net
+          }
+        }
+        $load_iterm disconnect
+        $load_iterm connect $clone_net
         incr added
       }
     }
@@ -298,11 +457,14 @@ proc high_fanout_nets {} {
   return $found
 }
 
-# The branch nets of each tree and their drivers, from the root through buffers and inverters, are kept from later
-# repairs, which neither size those cells nor add any to their nets or take any out, so that no repair chain crosses
-# the die. The leaf nets stay open to the repairs: the loads of one leaf, within 400 um when the tree was built, lay
-# 1,170 um apart at the end of the clock-tree stage, and their scan enable pins reached 1.04 ns at ss. The nets are
-# routed on the upper signal layers, and the repeaters that the tree was built with carry the long branches.
+# Every net of each tree and its driver, from the root through buffers and inverters to the leaves, are kept from
+# later repairs, which neither size those cells nor add any to their nets or take any out, so that no repair chain
+# crosses the die and no repair adds a level. The trees are built once the clock trees stand, since the tree builder
+# moves clock gates, whose scan enable pins are loads: built before it, one leaf's loads, within 400 um then, lay
+# 1,170 um apart after it (run record r15). With the leaves open to the repairs instead, the repairs added up to
+# three levels in them (run record r17). The branch nets are routed on the upper signal layers, and the repeaters
+# that the tree was built with carry the long branches. The buffer or inverter beside the root for near logic and
+# inverted inputs stays open to the repairs, as do the inverters of far inverted inputs.
 proc freeze_fanout_trees {roots} {
   foreach name $roots {
     set root [[ord::get_db_block] findNet $name]
@@ -327,23 +489,19 @@ proc freeze_fanout_trees {roots} {
         }
       }
     }
-    # a branch net and its driver are held; a leaf net, whose loads are the registers, stays open to the repairs
+    # every net and its driver are held; the branch nets, not the leaves, go on the upper layers
+    set branches {}
     foreach net $nets {
-      set branch 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [buffer_kind [$iterm getInst]] ne ""} {
-          set branch 1
-        }
+      $net setDoNotTouch 1
+      set driver [output_iterm $net]
+      if {$driver ne ""} {
+        [$driver getInst] setDoNotTouch 1
       }
-      if {$branch} {
-        $net setDoNotTouch 1
-        set driver [output_iterm $net]
-        if {$driver ne ""} {
-          [$driver getInst] setDoNotTouch 1
-        }
+      if {![string match *_leaf* [$net getName]]} {
+        lappend branches [get_nets [$net getName]]
       }
     }
-    keep_nets_on_layers [lmap net $nets {get_nets [$net getName]}] $::env(FANOUT_TREE_LAYERS)
+    keep_nets_on_layers $branches $::env(FANOUT_TREE_LAYERS)
     puts "fanout tree: $name kept with $buffers buffers on $levels levels"
   }
 }

@@ -10,10 +10,10 @@ source flow/sram_clock_trim.tcl
 source flow/port_buffers.tcl
 set reports $::env(FLOW_DIR)/reports
 
-# fanout trees on their layers
+# fanout trees on their layers, their leaves aside
 set tree_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+  if {[$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK} && ![string match *_leaf* [$net getName]]} {
     lappend tree_nets [get_nets [$net getName]]
   }
 }

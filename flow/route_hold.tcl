@@ -5,14 +5,46 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source flow/stage_setup.tcl
 source flow/stage_reports.tcl
+source flow/clock_latency.tcl
+source flow/sram_clock_trim.tcl
 set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
 
-# hold on the route stage's extracted wires
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLOW_DIR)/5_route_$corner.spef
 }
 read_constraints_on_wires
+
+# late clock gates on the route stage's extracted wires
+# On global routes the groups behind the FIFO gates of the FFT's third stage lay within the spread of core_clk's
+# registers; once routed and extracted they came 0.12 ns after its mean, and at sign-off 0.13 ns (run record r18).
+# A gate whose latest register comes more than CLOCK_GATE_LATE after the mean takes its clock one level up, from the
+# input of the leaf buffer that fed it, where that leaf's delay would not put its earliest register more than
+# CLOCK_GATE_LATE before the mean. Only the two clock nets of each such gate are routed again, and the wires are
+# extracted anew before hold is read.
+set rewired [routed_clock_gate_trim]
+if {[llength $rewired]} {
+  global_route -start_incremental
+  foreach net $rewired {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_2_hold_congestion.rpt
+  detailed_route -output_drc $reports/5_2_hold_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
+    write_spef $::env(FLOW_DIR)/5_2_trim_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_DIR)/5_2_trim_$corner.spef
+  }
+  read_constraints_on_wires
+  report_clock_latencies core_clk
+}
+
+# hold on the extracted wires
 set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
 puts [format "route hold: worst hold slack %.3f ns on the extracted wires" $worst]
 

@@ -91,3 +91,79 @@ proc sram_clock_trim {} {
   }
   puts "sram clock: $trimmed of the SRAM clock pins trimmed against registers at $least to $most ns"
 }
+
+# Registers behind a clock gate against the rest of core_clk, on extracted wires
+# The tree builder balances a gate by its clock pin, and the gate's own delay into the registers that it drives comes
+# on top. The clock nets of the gates taken one level up are returned, to be routed again.
+proc clock_gate_of {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match *dlclkp* $master]} {
+      return [get_full_name $cell]
+    }
+    if {![regexp {__(clk)?(buf|inv)} $master]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return ""
+}
+
+proc routed_clock_gate_trim {} {
+  set sinks [clock_sinks core_clk slow]
+  lassign [latency_summary $sinks] count least mean most
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink pin - arrival
+    set gate [clock_gate_of $pin]
+    if {$gate ne ""} {
+      dict lappend groups $gate $arrival
+    }
+  }
+  set block [ord::get_db_block]
+  set limit $::env(CLOCK_GATE_LATE)
+  set rewired {}
+  set late 0
+  dict for {gate arrivals} $groups {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    if {$latest <= $mean + $limit} {
+      continue
+    }
+    incr late
+    set gate_clock [[$block findInst $gate] findITerm CLK]
+    set leaf_net [$gate_clock getNet]
+    set leaf [$leaf_net getFirstOutput]
+    if {$leaf eq "NULL" || ![regexp {__(clk)?buf_\d+$} [[[$leaf getInst] getMaster] getName]]} {
+      puts [format "clock gate: %s, %d registers up to %.3f ns (mean %.3f ns), has no leaf buffer" $gate \
+        [llength $arrivals] $latest $mean]
+      continue
+    }
+    set leaf_input [[$leaf getInst] findITerm A]
+    set gain [expr {[clock_arrival [get_pins $gate/CLK] core_clk slow] - \
+      [clock_arrival [get_pins [[$leaf getInst] getName]/A] core_clk slow]}]
+    if {$earliest - $gain < $mean - $limit} {
+      puts [format "clock gate: %s, %d registers %.3f to %.3f ns (mean %.3f ns), would gain %.3f ns one level up:\
+        kept on its leaf" $gate [llength $arrivals] $earliest $latest $mean $gain]
+      continue
+    }
+    set parent_net [$leaf_input getNet]
+    foreach net [list $leaf_net $parent_net] {
+      $net setDoNotTouch 0
+    }
+    $gate_clock disconnect
+    $gate_clock connect $parent_net
+    lappend rewired $leaf_net $parent_net
+    puts [format "clock gate: %s, %d registers %.3f to %.3f ns (mean %.3f ns), takes its clock one level up from\
+      %s, about %.3f ns earlier" $gate [llength $arrivals] $earliest $latest $mean [[$leaf getInst] getName] $gain]
+  }
+  puts "clock gate: [expr {[llength $rewired] / 2}] of $late late gates take their clock one level up, against\
+    registers at [format %.3f $least] to [format %.3f $most] ns"
+  return [lsort -unique $rewired]
+}

@@ -823,9 +823,11 @@ def main():
         ops.append(["connect", layout_name, pin, target])
         rewired.append((layout_name, pin, target))
 
-    # New registers take the scan twin of the patched master and keep the patched name. Each joins the clock leaf
-    # of the nearest placed register that shares its clock in the patched netlist, and enters that register's scan
-    # chain right behind it, with the same scan enable net.
+    # New registers take the scan twin of the patched master and keep the patched name. Each enters the scan chain
+    # of the nearest placed register that shares its clock in the patched netlist, right behind it, with the same
+    # scan enable net, and joins the clock leaf of the nearest such register whose leaf driver is stronger than the
+    # kit's smallest: on the base of run record r18, a buf_1 leaf with one register took a new register 70 um away
+    # and reached 0.56 ns at its clock pins, against the clock limit of 0.5 ns.
     patched_clock_users = defaultdict(list)
     for name, (master, pins) in patched.insts.items():
         if sequential(patched, name) and "CLK" in pins and register_key(name) in layout_registers:
@@ -873,12 +875,20 @@ def main():
         peer, (follower, follower_pin) = link
         chain_taken.add(peer)
         peer_pins = layout.insts[peer][1]
-        ops.append(["connect", name, "CLK", peer_pins["CLK"]])
+        clock_leaf = peer_pins["CLK"]
+        for other in sorted(family, key=lambda other: abs(locations[other][0] - place[0]) + abs(locations[other][1] - place[1])):
+            leaf = layout.insts[other][1].get("CLK")
+            driver = layout.driver.get(leaf)
+            strength = re.search(r"_(\d+)$", layout.insts[driver[0]][0]) if driver else None
+            if strength and int(strength.group(1)) > 1:
+                clock_leaf = leaf
+                break
+        ops.append(["connect", name, "CLK", clock_leaf])
         ops.append(["connect", name, "SCE", peer_pins["SCE"]])
         ops.append(["connect", name, "SCD", peer_pins["Q"]])
         ops.append(["disconnect", follower, follower_pin])
         ops.append(["connect", follower, follower_pin, output])
-        added_registers.append({"name": name, "master": twin, "place": place, "clock_leaf": peer_pins["CLK"],
+        added_registers.append({"name": name, "master": twin, "place": place, "clock_leaf": clock_leaf,
                                 "chain": f"{peer} -> {name} -> {follower}"})
 
     # start cells that feed nothing once the endpoints are rewired
