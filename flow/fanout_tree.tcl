@@ -80,8 +80,7 @@ proc pin_place {iterm} {
 
 # Every load is moved onto the net and the old buffers go. Buffers are then put at the middle of each group of
 # loads, level by level, until one is left. A port's own buffer takes the size of the tree's buffers and drives
-# that one, and another driver gets a buffer of that size beside it. The branches take few loads each, since their
-# wires cross the die.
+# that one, and another driver gets a buffer of that size beside it.
 proc build_fanout_tree {net prefix} {
   # a port's own buffer stays, and the tree starts behind it
   while {[llength [$net getBTerms]] > 0} {
@@ -97,13 +96,9 @@ proc build_fanout_tree {net prefix} {
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
   }
   lassign [fanout_loads $net] loads cells inverted parities
-  # Logic inputs among the loads within FANOUT_TREE_DIRECT_SPAN of the root do not join the tree, so that a path
-  # through the net into logic does not pass the whole tree: the control domain reads the core reset, and at the end
-  # of the tree that read missed setup by 0.2 ns of the functional margin. They take a buffer of their own beside the
-  # root, whose net the later repairs may buffer further. Logic inputs farther away join the tree's leaves: left on
-  # that buffer, the repair strung nine buffers across the die to one of them.
-  # Loads that take the inverted signal get an inverter of their own in the same way: one beside the root for the
-  # near ones, and one in the middle of each group of the far ones, whose input joins the tree's leaves.
+  # Logic inputs near the root take a buffer of their own beside it, since the control domain's read of the core
+  # reset missed setup at the end of the tree. Far ones join the leaves: on that buffer the repair strung nine
+  # buffers across the die to one of them. Inverted inputs get inverters the same way.
   set root_driver [output_iterm $net]
   lassign [pin_place [expr {$root_driver ne "" ? $root_driver : [lindex $loads 0]}]] - root_x root_y
   set tree_loads {}
@@ -367,10 +362,8 @@ proc repeat_long_branches {root prefix} {
         lappend far [list $name $from_x $from_y $to_x $to_y $iterm]
       }
     }
-    # A driver with one long branch drives its first segment itself. Where a tree buffer has several, each long
-    # branch takes a copy of that buffer beside it, fed from the buffer's own input, so that the branch costs no
-    # level; a repeater behind the driver cost one on each long branch (run record r17: 12 levels on the scan
-    # enable tree). A port's buffer keeps the repeater, since the port drives its own buffer alone.
+    # a copy of the driver, in place of a repeater behind it, costs the branch no level; a port drives its own
+    # buffer alone, so that buffer keeps the repeater
     set first [expr {[llength $far] == 1 ? 1 : 0}]
     set clone_input ""
     if {!$first && $driver ne "" && [buffer_kind [$driver getInst]] eq "buffer"} {
@@ -457,14 +450,8 @@ proc high_fanout_nets {} {
   return $found
 }
 
-# Every net of each tree and its driver, from the root through buffers and inverters to the leaves, are kept from
-# later repairs, which neither size those cells nor add any to their nets or take any out, so that no repair chain
-# crosses the die and no repair adds a level. The trees are built once the clock trees stand, since the tree builder
-# moves clock gates, whose scan enable pins are loads: built before it, one leaf's loads, within 400 um then, lay
-# 1,170 um apart after it (run record r15). With the leaves open to the repairs instead, the repairs added up to
-# three levels in them (run record r17). The branch nets are routed on the upper signal layers, and the repeaters
-# that the tree was built with carry the long branches. The buffer or inverter beside the root for near logic and
-# inverted inputs stays open to the repairs, as do the inverters of far inverted inputs.
+# Every net of a tree and its driver, the leaves included, are held from the repairs, which added up to three
+# levels inside open leaves (run record r17). The buffers and inverters for logic and inverted inputs stay open.
 proc freeze_fanout_trees {roots} {
   foreach name $roots {
     set root [[ord::get_db_block] findNet $name]

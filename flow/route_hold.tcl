@@ -15,13 +15,9 @@ foreach corner {slow fast} {
 }
 read_constraints_on_wires
 
-# late clock gates on the route stage's extracted wires
-# On global routes the groups behind the FIFO gates of the FFT's third stage lay within the spread of core_clk's
-# registers; once routed and extracted they came 0.12 ns after its mean, and at sign-off 0.13 ns (run record r18).
-# A gate whose latest register comes more than CLOCK_GATE_LATE after the mean takes its clock one level up, from the
-# input of the leaf buffer that fed it, where that leaf's delay would not put its earliest register more than
-# CLOCK_GATE_LATE before the mean. Only the two clock nets of each such gate are routed again, and the wires are
-# extracted anew before hold is read.
+# late clock gates one level up
+# Groups behind some gates lie within the registers' spread on global routes and come 0.12 ns late once routed
+# (run record r18), so they are judged on the extracted wires. Only their two clock nets are routed again.
 set rewired [routed_clock_gate_trim]
 if {[llength $rewired]} {
   global_route -start_incremental

@@ -825,9 +825,9 @@ def main():
 
     # New registers take the scan twin of the patched master and keep the patched name. Each enters the scan chain
     # of the nearest placed register that shares its clock in the patched netlist, right behind it, with the same
-    # scan enable net, and joins the clock leaf of the nearest such register whose leaf driver is stronger than the
-    # kit's smallest: on the base of run record r18, a buf_1 leaf with one register took a new register 70 um away
-    # and reached 0.56 ns at its clock pins, against the clock limit of 0.5 ns.
+    # scan enable net, and joins the clock leaf of the nearest such flip-flop whose leaf is a tree buffer stronger
+    # than the kit's smallest: on the base of run record r18, a buf_1 leaf with one register took a new register
+    # 70 um away and reached 0.56 ns at its clock pins, against the clock limit of 0.5 ns.
     patched_clock_users = defaultdict(list)
     for name, (master, pins) in patched.insts.items():
         if sequential(patched, name) and "CLK" in pins and register_key(name) in layout_registers:
@@ -877,10 +877,14 @@ def main():
         peer_pins = layout.insts[peer][1]
         clock_leaf = peer_pins["CLK"]
         for other in sorted(family, key=lambda other: abs(locations[other][0] - place[0]) + abs(locations[other][1] - place[1])):
+            # a flip-flop's leaf; a clock gate's clock net is a branch of the tree, not a leaf
+            if not re.match(r"sky130_fd_sc_hd__s?df", layout.insts[other][0]):
+                continue
             leaf = layout.insts[other][1].get("CLK")
             driver = layout.driver.get(leaf)
-            strength = re.search(r"_(\d+)$", layout.insts[driver[0]][0]) if driver else None
-            if strength and int(strength.group(1)) > 1:
+            driver_master = layout.insts[driver[0]][0] if driver else ""
+            strength = re.search(r"_(\d+)$", driver_master)
+            if strength and int(strength.group(1)) > 1 and "dlclkp" not in driver_master:
                 clock_leaf = leaf
                 break
         ops.append(["connect", name, "CLK", clock_leaf])
