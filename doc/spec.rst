@@ -977,9 +977,9 @@ values of every register, port and macro output, and each such endpoint is patch
 differs from the start logic only under a condition that three start nets or fewer can give, a multiplexer or gate
 on that condition is added in front of the endpoint and the start logic stays. Otherwise the changed part of the
 cone is copied from the patched netlist, down to the nets whose function the start layout already has. New
-registers take their scan twin, join the scan chain of the nearest register on the same clock and the clock leaf
-of the nearest such flip-flop whose leaf is a tree buffer stronger than the kit's smallest, and keep their patched
-names. Unchanged cells never move, and the new cells take free sites within 40 um of the cells that they connect
+registers take their scan twin, join the scan chain of the nearest register on the same clock and the flip-flop
+leaf on that clock whose tree buffer, stronger than the kit's smallest, stands nearest, are placed beside that buffer,
+and keep their patched names. Unchanged cells never move, and the new cells take free sites within 40 um of the cells that they connect
 to. New gates take at least drive strength 2. A start net whose new loads lie more than
 150 um from every start pin of the net, or whose slew at ss would pass 0.35 ns with them, gives them all to one
 branch buffer beside its start pins, so that a start driver gains at most one input. Decap and fill along the new

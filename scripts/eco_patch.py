@@ -825,9 +825,10 @@ def main():
 
     # New registers take the scan twin of the patched master and keep the patched name. Each enters the scan chain
     # of the nearest placed register that shares its clock in the patched netlist, right behind it, with the same
-    # scan enable net, and joins the clock leaf of the nearest such flip-flop whose leaf is a tree buffer stronger
-    # than the kit's smallest: on the base of run record r18, a buf_1 leaf with one register took a new register
-    # 70 um away and reached 0.56 ns at its clock pins, against the clock limit of 0.5 ns.
+    # scan enable net, and joins the flip-flop leaf on that clock whose tree buffer, stronger than the kit's smallest,
+    # stands nearest to it, and is placed beside that buffer: on the base of run record r18, a buf_1 leaf took a new
+    # register 70 um away and reached 0.56 ns against the clock limit of 0.5 ns, and a clkbuf_4 leaf whose buffer
+    # stood 82 um away 151 ps at tt against sign-off's 150 ps.
     patched_clock_users = defaultdict(list)
     for name, (master, pins) in patched.insts.items():
         if sequential(patched, name) and "CLK" in pins and register_key(name) in layout_registers:
@@ -876,7 +877,8 @@ def main():
         chain_taken.add(peer)
         peer_pins = layout.insts[peer][1]
         clock_leaf = peer_pins["CLK"]
-        for other in sorted(family, key=lambda other: abs(locations[other][0] - place[0]) + abs(locations[other][1] - place[1])):
+        leaves = {}
+        for other in family:
             # a flip-flop's leaf; a clock gate's clock net is a branch of the tree, not a leaf
             if not re.match(r"sky130_fd_sc_hd__s?df", layout.insts[other][0]):
                 continue
@@ -884,9 +886,11 @@ def main():
             driver = layout.driver.get(leaf)
             driver_master = layout.insts[driver[0]][0] if driver else ""
             strength = re.search(r"_(\d+)$", driver_master)
-            if strength and int(strength.group(1)) > 1 and "dlclkp" not in driver_master:
-                clock_leaf = leaf
-                break
+            if strength and int(strength.group(1)) > 1 and "dlclkp" not in driver_master and driver[0] in locations:
+                leaves[leaf] = locations[driver[0]]
+        if leaves:
+            clock_leaf = min(leaves, key=lambda leaf: abs(leaves[leaf][0] - place[0]) + abs(leaves[leaf][1] - place[1]))
+            place = leaves[clock_leaf]
         ops.append(["connect", name, "CLK", clock_leaf])
         ops.append(["connect", name, "SCE", peer_pins["SCE"]])
         ops.append(["connect", name, "SCD", peer_pins["Q"]])
