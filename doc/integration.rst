@@ -50,15 +50,17 @@ Clock insertion delay
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
 and the SRAM clock pins, the registers behind the clock gates included. The figures below are those of the project's
 clock report on each revision's final layout of release 1.2, with sign-off's parasitics, timed in the functional mode
-at each corner (sign-off of record, run record r17). The report includes the constraints' late derate of 1.05 on
+at each corner (sign-off of record, run record r19). The report includes the constraints' late derate of 1.05 on
 cells and wires, so its arrivals are about 5% above the clock arrivals without derate that the sign-off command
-records (4.301 ns mean for ``core_clk`` at ss on the base, against 4.517 ns here).
+records (4.628 ns mean for ``core_clk`` at ss on the base, against 4.859 ns here).
 
-The tree of release 1.2 is about 0.65 ns longer at ss than that of 1.1, because every gated branch passes an
-integrated clock gate. The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves of the
-free tree; the mean ``core_clk`` arrival at ss of round is 1 ps from the base's and step2's 4 ps, from the ECOs' new nets beside the tree. A chip that balances to these figures must take them from the revision that it
-integrates. On the base the earliest ``core_clk`` sink at ss is a register of the accumulator's operand pipeline and
-the latest a read data register of the model memory behind its gate.
+The tree of release 1.2 is about 1.0 ns longer at ss than that of 1.1. Every gated branch passes an integrated
+clock gate, and the tree builder balanced the layout with the fanout trees of run record r18 about 0.3 ns later than
+that of r17. The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. The mean
+``core_clk`` arrival at ss of round is 4 ps from the base's and step2's 12 ps, from the ECOs' new nets beside the
+tree. A chip that balances to these figures must take them from the revision that it integrates. On the base the
+earliest ``core_clk`` sink at ss is port 0's clock pin of an accumulator bank's SRAM and the latest a read data
+register of the third FFT delay memory behind its gate.
 
 .. list-table::
    :header-rows: 1
@@ -74,131 +76,131 @@ the latest a read data register of the model memory behind its gate.
      - ss
      - base
      - 8,758
-     - 4.400 to 4.649
-     - 4.516
-     - 0.249
+     - 4.739 to 4.982
+     - 4.859
+     - 0.243
    * - ``core_clk``
      - ss
      - round
      - 8,758
-     - 4.400 to 4.680
-     - 4.518
-     - 0.279
+     - 4.742 to 4.985
+     - 4.863
+     - 0.243
    * - ``core_clk``
      - ss
      - step2
      - 8,764
-     - 4.418 to 4.679
-     - 4.521
-     - 0.261
+     - 4.757 to 4.991
+     - 4.871
+     - 0.234
    * - ``core_clk``
      - tt
      - base
      - 8,758
-     - 2.453 to 2.607
-     - 2.523
-     - 0.154
+     - 2.639 to 2.799
+     - 2.729
+     - 0.160
    * - ``core_clk``
      - tt
      - round
      - 8,758
-     - 2.453 to 2.607
-     - 2.523
-     - 0.154
+     - 2.644 to 2.802
+     - 2.732
+     - 0.157
    * - ``core_clk``
      - tt
      - step2
      - 8,764
-     - 2.454 to 2.610
-     - 2.524
-     - 0.156
+     - 2.646 to 2.804
+     - 2.736
+     - 0.157
    * - ``core_clk``
      - ff
      - base
      - 8,758
-     - 1.638 to 1.752
-     - 1.690
-     - 0.114
+     - 1.757 to 1.889
+     - 1.827
+     - 0.133
    * - ``core_clk``
      - ff
      - round
      - 8,758
-     - 1.638 to 1.752
-     - 1.691
-     - 0.114
+     - 1.759 to 1.891
+     - 1.829
+     - 0.132
    * - ``core_clk``
      - ff
      - step2
      - 8,764
-     - 1.638 to 1.753
-     - 1.691
-     - 0.115
+     - 1.760 to 1.892
+     - 1.831
+     - 0.132
    * - ``ctl_clk``
      - ss
      - base
      - 553
-     - 4.468 to 4.606
-     - 4.565
-     - 0.138
-   * - ``ctl_clk``
-     - ss
-     - round
-     - 553
-     - 4.475 to 4.609
-     - 4.566
-     - 0.135
-   * - ``ctl_clk``
-     - ss
-     - step2
-     - 555
-     - 4.477 to 4.639
-     - 4.574
-     - 0.162
-   * - ``ctl_clk``
-     - tt
-     - base
-     - 553
-     - 2.425 to 2.515
-     - 2.489
-     - 0.090
-   * - ``ctl_clk``
-     - tt
-     - round
-     - 553
-     - 2.428 to 2.515
-     - 2.490
-     - 0.087
-   * - ``ctl_clk``
-     - tt
-     - step2
-     - 555
-     - 2.430 to 2.530
-     - 2.494
-     - 0.100
-   * - ``ctl_clk``
-     - ff
-     - base
-     - 553
-     - 1.591 to 1.658
-     - 1.635
-     - 0.067
-   * - ``ctl_clk``
-     - ff
-     - round
-     - 553
-     - 1.593 to 1.659
-     - 1.635
+     - 4.774 to 4.840
+     - 4.811
      - 0.066
    * - ``ctl_clk``
+     - ss
+     - round
+     - 553
+     - 4.775 to 4.840
+     - 4.812
+     - 0.065
+   * - ``ctl_clk``
+     - ss
+     - step2
+     - 555
+     - 4.783 to 4.847
+     - 4.819
+     - 0.064
+   * - ``ctl_clk``
+     - tt
+     - base
+     - 553
+     - 2.593 to 2.648
+     - 2.622
+     - 0.055
+   * - ``ctl_clk``
+     - tt
+     - round
+     - 553
+     - 2.593 to 2.648
+     - 2.622
+     - 0.054
+   * - ``ctl_clk``
+     - tt
+     - step2
+     - 555
+     - 2.596 to 2.651
+     - 2.626
+     - 0.055
+   * - ``ctl_clk``
+     - ff
+     - base
+     - 553
+     - 1.703 to 1.755
+     - 1.732
+     - 0.053
+   * - ``ctl_clk``
+     - ff
+     - round
+     - 553
+     - 1.703 to 1.755
+     - 1.732
+     - 0.052
+   * - ``ctl_clk``
      - ff
      - step2
      - 555
-     - 1.594 to 1.661
-     - 1.638
-     - 0.067
+     - 1.704 to 1.757
+     - 1.734
+     - 0.052
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
-whole die its mean insertion delay lies 0.05 ns over that of ``core_clk`` at ss and 0.06 ns under it at ff on the
+whole die its mean insertion delay lies 0.05 ns under that of ``core_clk`` at ss and 0.10 ns under it at ff on the
 base of release 1.2. In shift mode ``core_clk`` also reaches the control registers through the test clock
 multiplexer.
 
@@ -224,23 +226,23 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - ``scan_clk`` reference (shift)
      - Mean arrival at ss, ``core_clk`` / ``ctl_clk``, no derate (ns)
    * - base
-     - ``u_fft_delay3.p1_rdata[5]``
-     - ``u_regs.g_slot[0].g_present.g_lane[2].lane_q[6]``
-     - ``u_fft.u_stage4.line[912]``
-     - 4.301 / 4.346
+     - ``u_fft_delay2.p0_wmask_q[0]``
+     - ``u_regs.g_slot[4].g_present.g_lane[1].lane_q[6]``
+     - ``u_sequencer.shadow_rate_high_b_q[25]``
+     - 4.628 / 4.580
    * - round
-     - ``u_tones.g_station[0].seq_q[28]``
-     - ``u_regs.g_slot[0].g_present.g_lane[2].lane_q[1]``
-     - ``u_fft.u_stage4.line[209]``
-     - 4.303 / 4.348
+     - ``u_rotator_a.phase_q[7]``
+     - ``u_regs.g_slot[4].g_present.g_lane[1].lane_q[1]``
+     - ``u_fft.u_twiddle1.sum_tag[1]``
+     - 4.631 / 4.581
    * - step2
-     - ``u_fft.u_stage5.out_tag[1]``
-     - ``u_regs.g_slot[5].g_present.held_q[5]``
-     - ``u_egress.spec_tdata[49]``
-     - 4.305 / 4.354
+     - ``u_status.spec_count[22]``
+     - ``u_regs.g_slot[1].g_present.held_seq[1]``
+     - ``u_tones.g_station[1].g_tracker[0].u_tracker.acc_q_q[7]``
+     - 4.639 / 4.588
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-of release 1.2 as built by the sign-off of record (run record r17), whose register names carry the synthesis suffixes (such as
+of release 1.2 as built by the sign-off of record (run record r19), whose register names carry the synthesis suffixes (such as
 ``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
@@ -300,11 +302,11 @@ The block's share of the static IR drop is 3% on each rail, from its met5 feed p
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
 
-The workload of the testbench draws 118.63 mW at tt on the base of release 1.2, 118.65 mW on round and
-118.91 mW on step2 (sign-off of record, run record r17; 154.71 mW on the base of release 1.1). Of the base's figure,
-67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 22.6 mW the registers and 15.5 mW the
+The workload of the testbench draws 119.51 mW at tt on the base of release 1.2, 119.52 mW on round and
+119.77 mW on step2 (sign-off of record, run record r19; 154.71 mW on the base of release 1.1). Of the base's figure,
+67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 22.6 mW the registers and 16.1 mW the
 clock network. The SRAMs' Liberty power is clock power, which the gates of their clock pins now stop between
-accesses. Static IR drop is 0.49% on each revision.
+accesses. Static IR drop is 0.50% on each revision.
 
 
 Spectrum stream
@@ -426,7 +428,5 @@ These stand open for every revision unless a revision is named. The run records 
   estimates at ss and ff.
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
-- The scan enable and core reset trees have more than the 8 levels that release 1.2 aimed at (run record r15);
-  every load is within the 1.0 ns limit.
 - The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
   verification overview, Known gaps). The other known gaps of the bench are listed there.
