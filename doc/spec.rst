@@ -118,7 +118,7 @@ The back end adds cells for scan, timing and slew repair, hold, the clock trees 
 kind and cause is in the run records. The table is that of release 1.0. The layout flow of release 1.1 takes the
 same RTL to 44,903 cells in synthesis and 50,580 placed cells on the base (sign-off of record of release 1.1,
 run record r13). The gated RTL of release 1.2 has no hold multiplexers and takes 38,139 cells in synthesis and
-45,805 placed cells on the base (run record r17).
+46,490 placed cells on the base, with scan enable and reset trees of at most 8 levels (run record r19).
 
 Arithmetic
 ==========
