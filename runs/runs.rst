@@ -189,3 +189,24 @@ placed standard cells without taps and macros.
      - 0
      - 45,805 / 45,867 / 46,081
      - 535,166 / 535,664 / 537,389
+   * - `r18 <r18_fanout_trees.rst>`_
+     - 82dc3e5
+     - 1.2 base: fanout trees of 7 and 6 levels, late clock gates one level up on the route's extraction; scratch
+       power, slack, clocks and electrical: all pass
+     - +0.6154
+     - 0
+     - +0.0960
+     - 0
+     - 0
+     - 46,490
+     - 546,636
+   * - `r19 <r19_release.rst>`_
+     - 4fa7efa
+     - release 1.2: sign-off of record (SIGNOFF PASS base, SIGNOFF PASS round, SIGNOFF PASS step2) and release runs
+     - +0.615, +0.610, +0.371
+     - 0
+     - +0.096, +0.096, +0.096
+     - 0
+     - 0
+     - 46,490 / 46,552 / 46,776
+     - 546,636 / 547,128 / 548,943

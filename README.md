@@ -8,7 +8,7 @@ delivered in three revisions: `base`, `round` (the rotator rounds its phase to t
 (rounding, and the spectral accumulators saturate with a sticky overflow bit per bank), the last two made as
 functional ECOs on the routed databases.
 
-![Routed base layout of release 1.2, run r17](runs/img/r17_base.png)
+![Routed base layout of release 1.2, run r19](runs/img/r19_base.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -21,7 +21,7 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 |---|---|---|---|---|---|
 | 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
 | 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
-| 1.2 | 39c351e (README at this commit) | sign-off of record: SIGNOFF PASS on base, round and step2 (round and step2 judged again on the same build, r17); release runs not yet made | 45,805 | 118.63 mW | +0.437 / +0.112 |
+| 1.2 | 4fa7efa (README at this commit) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
 
 A checkout of 79f5d6d or 62c176f still builds release 1.0 (run record r09), and one of ba46c1f or 932433a release
 1.1 (r13). Release 1.2 recovers power in the RTL: every register group of 4 bits or more that held its value through
@@ -30,61 +30,72 @@ runs only around its accesses, since the macros draw the same clock energy selec
 held to 1.0 ns and clock nets to 0.5 ns. The outline, pins, macro placement, power grid, bench and the function of
 every revision are those of 1.1; the ECO patches were carried onto the gated RTL (r16).
 
+The scan enable and reset trees hold every leaf back from the repairs, so each stays within 8 levels, and a clock
+gate whose registers come late on the routed layout takes its clock one level up (r18).
+
 The sign-off of record of 1.2, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
-39c351e (r17), whose figures are in [runs/signoff.csv](runs/signoff.csv):
+4fa7efa (r19), whose figures are in [runs/signoff.csv](runs/signoff.csv):
 
     SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
 
-Every project check passed on each revision: floorplan, scan shift through every chain, four-state run, clock report, SRAM pin slew, SRAM open rows and the slack reserve on the base, and the ECO checks on round and step2. The release runs (`signoff run --release` on each configuration on that build) were not made in this session: they take another 45 minutes after the sign-off of record, and are listed as open in [signoff/pending](signoff/pending).
+Every project check passed on each revision: floorplan, scan shift through every chain, four-state run, clock report,
+SRAM pin slew, SRAM open rows and the slack reserve on the base, and the ECO checks on round and step2. The release
+runs on that build (`signoff run --release` on each configuration, r19):
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+Base and round were run again after their first release runs ran out of memory side by side (r19).
 
 ### Release 1.2 targets (base)
 
-| Figure | 1.1 (r13) | 1.2 target | 1.2 (r17) |
+| Figure | 1.1 (r13) | 1.2 target | 1.2 (r19) |
 |---|---|---|---|
-| Power of the workload at tt | 154.71 mW | at most 145.0 mW | 118.63 mW |
+| Power of the workload at tt | 154.71 mW | at most 145.0 mW | 119.51 mW |
 | Flip-flops in groups of 4 or more holding through an enable | 5,378 | none but those listed with a reason | none (0 groups of 4 bits or more on a free clock in the Yosys view; 29 enables of 1 to 3 bits remain) |
-| Placed cells | 50,580 | at most 50,580 | 45,805 |
-| Worst transition at ss, data / clock nets | not recorded (r14 measured 1.132 / 0.390 ns) | at most 1.0 / 0.5 ns | 0.770 / 0.410 ns |
-| Setup slack, functional data pins, func ss | +0.411 ns | at least +0.30 ns | +0.437 ns |
-| Setup and hold slack, every mode, gate enable checks included | +0.411 / +0.117 ns | at least +0.05 ns each | +0.437 / +0.112 ns |
-| core_clk skew at ss, SRAM clock pins and registers behind gates counted | 0.241 ns | at most 0.25 ns | 0.249 ns |
-| Scan enable tree / core reset tree | 222 buffers on 6 levels / 83 on 5 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 291 buffers on 12 levels / 88 on 10, missed on levels (below) |
-| Slack reserve, accumulator adder / table index | 3.298 / 4.999 ns | at least 2.5 / 1.0 ns | 3.234 / 4.380 ns |
+| Placed cells | 50,580 | at most 50,580 | 46,490 |
+| Worst transition at ss, data / clock nets | not recorded (r14 measured 1.132 / 0.390 ns) | at most 1.0 / 0.5 ns | 0.798 / 0.478 ns |
+| Setup slack, functional data pins, func ss | +0.411 ns | at least +0.30 ns | +0.615 ns |
+| Setup and hold slack, every mode, gate enable checks included | +0.411 / +0.117 ns | at least +0.05 ns each | +0.615 / +0.096 ns |
+| core_clk skew at ss, SRAM clock pins and registers behind gates counted | 0.241 ns | at most 0.25 ns | 0.243 ns |
+| Scan enable tree / core reset tree | 222 buffers on 6 levels / 83 on 5 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 393 buffers on 7 levels / 124 on 6, slowest tree net 0.783 ns |
+| Slack reserve, accumulator adder / table index | 3.298 / 4.999 ns | at least 2.5 / 1.0 ns | 2.922 / 4.533 ns |
 
-Every figure is from the sign-off of record (r17): power and slack from the command, the trees and cells from the
+Every figure is from the sign-off of record (r19): power and slack from the command, the trees and cells from the
 layout census, transitions from the transition report on the command's parasitics, the functional data pins from the
-path classes, skew from the project's clock report and the reserve from the reserve check.
+path classes, skew from the project's clock report and the reserve from the reserve check. The first sign-off of
+record of 1.2, on 39c351e (r17), had trees of 12 and 10 levels.
 
 Closed in 1.2: power (and the 151.1 mW target of 1.1, which leaves [signoff/pending](signoff/pending)), the gated
-groups, cells, slew limits, slack, skew and reserve. Open, each in [signoff/pending](signoff/pending) or the
+groups, cells, slew limits, slack, skew, reserve and the trees. Open, each in [signoff/pending](signoff/pending) or the
 verification overview's known gaps:
 
-- The release runs of 1.2 (`--release` on each configuration on the build of record) are not yet made.
-- The scan enable and core reset trees have more than 8 levels: the repeaters that the 1.0 ns limit needs across the 5 mm die, and the repairs inside the leaves, add levels (r15). Every load is within the limit.
 - The locked unit testbenches of the FFT, the back chain and the accumulator fail or do not build on the gated RTL, and the control units' fails at three seeds; the top-level bench passes on every revision.
-- Mutant 109 of the command's draw in the sign-off of record survives (a core reset released between the two cycles of a memory-window read); in the draw of one `make signoff-function` before the record, the 13 mutants on lines that 1.2 changed were all caught.
+- Mutant 109 of the command's draw in the sign-off of record survives (a core reset released between the two cycles of a memory-window read); in the draw of one `make signoff-function` before the record of r17, the 13 mutants on lines that 1.2 changed were all caught.
+- step2 adds 300 cells, the whole of its ECO allowance (r18).
 - The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
 - The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
 - The bench's phase-bias check holds only near 45 and 225 degrees (verification overview, Known gaps).
 
 ### Specification targets, release 1.2
 
-| Target (specification) | base (r17) | round (r17) | step2 (r17) |
+| Target (specification) | base (r19) | round (r19) | step2 (r19) |
 |---|---|---|---|
-| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.437 ns | +0.437 ns | +0.438 ns |
-| Hold, including ff, 1.95 V, -40 C: hold slack | +0.112 ns | +0.112 ns | +0.061 ns |
-| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +1.483, +0.112 ns | +1.188, +0.112 ns | +1.026, +0.113 ns |
-| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | port skew 0.100 ns | 0.098 ns | 0.146 ns |
+| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.615 ns | +0.610 ns | +0.371 ns |
+| Hold, including ff, 1.95 V, -40 C: hold slack | +0.096 ns | +0.096 ns | +0.096 ns |
+| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +1.840, +0.096 ns | +1.641, +0.096 ns | +1.553, +0.096 ns |
+| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | port skew 0.095 ns | 0.094 ns | 0.092 ns |
 | One cross-spectrum frame every 512 cycles | `FIGURE frame_cycles 512` | 512 | 512 |
 | Outline 4:1 (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 43.15% at start | same outline | same outline |
-| Static IR drop within 3% per rail, 5 mW per SRAM | 0.491% | 0.491% | 0.491% |
-| Clock skew (project's clock report at ss, SRAM clock pins and gated registers counted) | core_clk 0.249 ns (the command's clock_skew 0.237 ns) | 0.279 ns (0.266 ns) | 0.261 ns (0.251 ns) |
-| Placed cells | 45,805 | 45,867 | 46,081 |
-| ECO: at most 300 cells added or moved | | 62 added, 0 moved, 0 removed | 293 added, 0 moved, 79 removed |
+| Static IR drop within 3% per rail, 5 mW per SRAM | 0.495% | 0.495% | 0.496% |
+| Clock skew (project's clock report at ss, SRAM clock pins and gated registers counted) | core_clk 0.243 ns (the command's clock_skew 0.215 ns) | 0.243 ns (0.210 ns) | 0.234 ns (0.210 ns) |
+| Placed cells | 46,490 | 46,552 | 46,776 |
+| ECO: at most 300 cells added or moved | | 62 added, 0 moved, 0 removed | 300 added, 0 moved, 76 removed |
 | Full scan, eight chains, clock gating | 9,285 scan flip-flops on 8 chains, 210 clock gates, shift simulated through every chain | same | 9,293 on 8 chains |
-| Power of the workload at tt | 118.63 mW | 118.65 mW | 118.91 mW |
+| Power of the workload at tt | 119.51 mW | 119.52 mW | 119.77 mW |
 | Sign-off | SIGNOFF PASS corr_slice-base | SIGNOFF PASS corr_slice-round | SIGNOFF PASS corr_slice-step2 |
 
 Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of release 1.2 are in
