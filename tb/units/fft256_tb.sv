@@ -5,6 +5,7 @@ module fft256_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic dp_start = 1'b0;
   logic [7:0] cfg_fft_shift = 8'hFF;
   logic in_valid = 1'b0;
@@ -44,7 +45,7 @@ module fft256_tb;
   fft256 dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .cfg_fft_shift(cfg_fft_shift),
     .in_valid(in_valid),
@@ -84,20 +85,26 @@ module fft256_tb;
     .out_q(out_q)
   );
 
-  sram_32x256 u_fft_delay1 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay1 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d1_p0_en), .p0_we(d1_p0_we), .p0_wmask(d1_p0_wmask), .p0_addr(d1_p0_addr), .p0_wdata(d1_p0_wdata),
     .p0_rdata(d1_p0_rdata), .p1_en(d1_p1_en), .p1_addr(d1_p1_addr), .p1_rdata(d1_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay2 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay2 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d2_p0_en), .p0_we(d2_p0_we), .p0_wmask(d2_p0_wmask), .p0_addr(d2_p0_addr), .p0_wdata(d2_p0_wdata),
     .p0_rdata(d2_p0_rdata), .p1_en(d2_p1_en), .p1_addr(d2_p1_addr), .p1_rdata(d2_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay3 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay3 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d3_p0_en), .p0_we(d3_p0_we), .p0_wmask(d3_p0_wmask), .p0_addr(d3_p0_addr), .p0_wdata(d3_p0_wdata),
     .p0_rdata(d3_p0_rdata), .p1_en(d3_p1_en), .p1_addr(d3_p1_addr), .p1_rdata(d3_p1_rdata)
   );
@@ -105,20 +112,23 @@ module fft256_tb;
   // same address written and read in one cycle
   always @(posedge clk) begin
     if (d1_p0_en && d1_p1_en && d1_p0_addr == d1_p1_addr) begin
-      $error("delay1: read and write of address %0d in one cycle", d1_p0_addr);
+      $display("delay1: read and write of address %0d in one cycle", d1_p0_addr);
+      errors++;
     end
     if (d2_p0_en && d2_p1_en && d2_p0_addr == d2_p1_addr) begin
-      $error("delay2: read and write of address %0d in one cycle", d2_p0_addr);
+      $display("delay2: read and write of address %0d in one cycle", d2_p0_addr);
+      errors++;
     end
     if (d3_p0_en && d3_p1_en && d3_p0_addr == d3_p1_addr) begin
-      $error("delay3: read and write of address %0d in one cycle", d3_p0_addr);
+      $display("delay3: read and write of address %0d in one cycle", d3_p0_addr);
+      errors++;
     end
   end
 
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
       if (seen >= out_count) begin
-        $error("unexpected output %0d", seen);
+        $display("unexpected output %0d", seen);
         errors++;
       end else if ({out_index, 2'b00, out_drop, out_station, out_q, out_i} !== expected[seen]) begin
         if (errors < 20) begin
@@ -140,31 +150,31 @@ module fft256_tb;
     $readmemh({folder, "/meta.hex"}, meta);
     in_count = int'(meta[0]);
     out_count = int'(meta[1]);
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     for (int n = 0; n < in_count; n++) begin
       if (stimulus[n][36]) begin
-        repeat (60) @(posedge clk);
+        repeat (60) @(negedge clk);
         cfg_fft_shift <= meta[2 + run][7:0];
         dp_start <= 1'b1;
-        @(posedge clk);
+        @(negedge clk);
         dp_start <= 1'b0;
         cfg_fft_shift <= 8'h00;
-        repeat (5) @(posedge clk);
+        repeat (5) @(negedge clk);
         run++;
       end
-      repeat (int'(stimulus[n][47:40])) @(posedge clk);
+      repeat (int'(stimulus[n][47:40])) @(negedge clk);
       in_valid <= 1'b1;
       in_flush <= stimulus[n][33];
       in_station <= stimulus[n][32];
       in_q <= stimulus[n][31:16];
       in_i <= stimulus[n][15:0];
-      @(posedge clk);
+      @(negedge clk);
       in_valid <= 1'b0;
       in_flush <= 1'b0;
     end
-    repeat (100) @(posedge clk);
+    repeat (100) @(negedge clk);
     if (seen != out_count) begin
       $display("outputs seen %0d, expected %0d", seen, out_count);
       errors++;

@@ -4,6 +4,8 @@
 in.hex: one sample per line, {gap[7:0], 3'b0, restart, 2'b0, flush, station, q[15:0], i[15:0]}
 out.hex: one output per line, {index[7:0], 2'b0, drop, station, q[15:0], i[15:0]}
 meta.hex: number of inputs, number of outputs, then the shift value of every run
+
+A third argument "quick" gives every run a single data frame.
 """
 
 import math
@@ -82,16 +84,21 @@ def gap(rng, kind):
 def main():
     folder = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    quick = len(sys.argv) > 3 and sys.argv[3] == "quick"
     rng = random.Random(seed)
     folder.mkdir(parents=True, exist_ok=True)
+
+    def count(frames):
+        return 1 if quick else frames
+
     runs = []
-    runs.append((0xFF, [(random_frame(rng, FULL), random_frame(rng, FULL)) for _ in range(3)], 0, "full"))
-    runs.append((0x00, [(random_frame(rng, 300), random_frame(rng, 300)) for _ in range(2)], 100, "random"))
-    runs.append((rng.randrange(256), [(full_scale_frame(rng), full_scale_frame(rng)) for _ in range(4)], 0,
+    runs.append((0xFF, [(random_frame(rng, FULL), random_frame(rng, FULL)) for _ in range(count(3))], 0, "full"))
+    runs.append((0x00, [(random_frame(rng, 300), random_frame(rng, 300)) for _ in range(count(2))], 100, "random"))
+    runs.append((rng.randrange(256), [(full_scale_frame(rng), full_scale_frame(rng)) for _ in range(count(4))], 0,
                  "pairs"))
-    runs.append((0x55, [(full_scale_frame(rng), random_frame(rng, FULL)) for _ in range(2)], 37, "full"))
-    runs.append((rng.randrange(256), [(random_frame(rng, 7680), random_frame(rng, 7680)) for _ in range(3)], 255,
-                 "random"))
+    runs.append((0x55, [(full_scale_frame(rng), random_frame(rng, FULL)) for _ in range(count(2))], 37, "full"))
+    runs.append((rng.randrange(256), [(random_frame(rng, 7680), random_frame(rng, 7680)) for _ in range(count(3))],
+                 255, "random"))
     stimulus = []
     outputs = []
     for shift, frames, tail, kind in runs:

@@ -1,17 +1,24 @@
 #!/bin/sh
-# fft256 unit test: vectors from the python reference, simulation in Verilator
-set -e
+# fft256 unit test against the python reference
+set -u
 cd "$(dirname "$0")/../.."
-out=build/back/fft256
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seed=${1:-1}
-mkdir -p $out
-python3 tb/units/fft256_vectors.py $out/vectors "$seed"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
-  --Mdir $out/obj --top-module fft256_tb -o fft256_tb \
-  $cells/primitives.v $cells/sky130_fd_sc_hd.v \
-  tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/sram_32x256.sv rtl/clock_gate.sv \
-  rtl/fft_butterfly.sv rtl/fft_twiddle_rom.sv rtl/fft_twiddle.sv rtl/fft_stage_sram.sv rtl/fft_stage_reg.sv \
-  rtl/fft256.sv tb/units/fft256_tb.sv > $out/build.log 2>&1
-$out/obj/fft256_tb +vectors=$out/vectors | tee $out/sim.log
-tail -1 $out/sim.log | grep -q "BENCH PASS"
+rtl=${UNIT_RTL:-rtl}
+out=${UNIT_OUT:-build/units/fft256}
+length=full
+[ "${UNIT_QUICK:-0}" = 1 ] && length=quick
+rm -rf "$out"
+mkdir -p "$out"
+
+python3 tb/units/fft256_vectors.py "$out/vectors" "$seed" $length || exit 1
+
+# the seed draws the stimulus and the start state of the unit and its memories
+UNIT_RANDOM_MODULES="fft256 fft_stage_sram fft_stage_reg fft_twiddle fft_twiddle_rom fft_butterfly sram_32x256
+  sky130_sram_1kbyte_1rw1r_32x256_8" \
+tools/unit_sim.sh "$out" fft256_tb "$seed" \
+  tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $rtl/sram_32x256.sv $rtl/clock_gate.sv \
+  $rtl/fft_butterfly.sv $rtl/fft_twiddle_rom.sv $rtl/fft_twiddle.sv $rtl/fft_stage_sram.sv $rtl/fft_stage_reg.sv \
+  $rtl/fft256.sv tb/units/fft256_tb.sv +vectors="$out/vectors"
+status=$?
+
+sh tb/units/verdict.sh "$out/sim.log" $status
