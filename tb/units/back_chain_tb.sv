@@ -5,6 +5,7 @@ module back_chain_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic dp_start = 1'b0;
   logic flush_end = 1'b0;
   logic [7:0] cfg_fft_shift = 8'hFF;
@@ -82,7 +83,7 @@ module back_chain_tb;
   always #5 clk = !clk;
 
   pfb u_pfb (
-    .clk(clk), .rst_n(rst_n), .dp_start(dp_start),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .dp_start(dp_start),
     .rot_valid(rot_valid), .rot_flush(rot_flush),
     .rot_a_i(rot_a_i), .rot_a_q(rot_a_q), .rot_b_i(rot_b_i), .rot_b_q(rot_b_q),
     .coeff_p1_en(coeff_p1_en), .coeff_p1_addr(coeff_p1_addr), .coeff_p1_rdata(coeff_p1_rdata),
@@ -93,7 +94,7 @@ module back_chain_tb;
   );
 
   fft256 u_fft (
-    .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .dp_start(dp_start), .cfg_fft_shift(cfg_fft_shift),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .dp_start(dp_start), .cfg_fft_shift(cfg_fft_shift),
     .in_valid(pfb_valid), .in_station(pfb_station), .in_flush(pfb_flush), .in_i(pfb_i), .in_q(pfb_q),
     .delay1_p0_en(d1_p0_en), .delay1_p0_we(d1_p0_we), .delay1_p0_wmask(d1_p0_wmask),
     .delay1_p0_addr(d1_p0_addr), .delay1_p0_wdata(d1_p0_wdata),
@@ -109,7 +110,7 @@ module back_chain_tb;
   );
 
   cross_multiplier u_cross (
-    .clk(clk), .rst_n(rst_n), .dp_start(dp_start), .cfg_xshift(cfg_xshift),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .dp_start(dp_start), .cfg_xshift(cfg_xshift),
     .in_valid(fft_valid), .in_station(fft_station), .in_index(fft_index), .in_drop(fft_drop),
     .in_i(fft_i), .in_q(fft_q),
     .prod_valid(prod_valid), .prod_chan(prod_chan), .prod_last(prod_last), .prod_drop(prod_drop),
@@ -117,7 +118,8 @@ module back_chain_tb;
   );
 
   spectral_accumulator u_acc (
-    .clk(clk), .rst_n(rst_n), .dp_start(dp_start), .flush_end(flush_end), .cfg_integ_frames(cfg_integ_frames),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .dp_start(dp_start), .flush_end(flush_end),
+    .cfg_integ_frames(cfg_integ_frames),
     .prod_valid(prod_valid), .prod_chan(prod_chan), .prod_last(prod_last), .prod_drop(prod_drop),
     .prod_re(prod_re), .prod_im(prod_im),
     .bank0_p0_en(b0_p0_en), .bank0_p0_we(b0_p0_we), .bank0_p0_wmask(b0_p0_wmask), .bank0_p0_addr(b0_p0_addr),
@@ -131,62 +133,76 @@ module back_chain_tb;
   );
 
   spec_egress u_egress (
-    .clk(clk), .rst_n(rst_n), .beat_valid(beat_valid), .beat_data(beat_data), .beat_last(beat_last),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .beat_valid(beat_valid), .beat_data(beat_data),
+    .beat_last(beat_last),
     .beat_taken(beat_taken), .spec_tdata(spec_tdata), .spec_tvalid(spec_tvalid), .spec_tlast(spec_tlast),
     .spec_tready(spec_tready), .ev_packet(ev_packet)
   );
 
   sram_32x256 u_coeff_ram (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(coeff_p0_en), .p0_we(1'b1), .p0_wmask(4'hF), .p0_addr(coeff_p0_addr), .p0_wdata(coeff_p0_wdata),
     .p0_rdata(coeff_p0_rdata), .p1_en(coeff_p1_en), .p1_addr(coeff_p1_addr), .p1_rdata(coeff_p1_rdata)
   );
 
-  sram_32x512 u_history_ram (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x512 #(
+    .P0_READ(1'b0)
+  ) u_history_ram (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(hist_p0_en), .p0_we(hist_p0_we), .p0_wmask(hist_p0_wmask), .p0_addr(hist_p0_addr),
     .p0_wdata(hist_p0_wdata), .p0_rdata(hist_p0_rdata),
     .p1_en(hist_p1_en), .p1_addr(hist_p1_addr), .p1_rdata(hist_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay1 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay1 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d1_p0_en), .p0_we(d1_p0_we), .p0_wmask(d1_p0_wmask), .p0_addr(d1_p0_addr), .p0_wdata(d1_p0_wdata),
     .p0_rdata(d1_p0_rdata), .p1_en(d1_p1_en), .p1_addr(d1_p1_addr), .p1_rdata(d1_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay2 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay2 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d2_p0_en), .p0_we(d2_p0_we), .p0_wmask(d2_p0_wmask), .p0_addr(d2_p0_addr), .p0_wdata(d2_p0_wdata),
     .p0_rdata(d2_p0_rdata), .p1_en(d2_p1_en), .p1_addr(d2_p1_addr), .p1_rdata(d2_p1_rdata)
   );
 
-  sram_32x256 u_fft_delay3 (
-    .clk(clk), .rst_n(rst_n),
+  sram_32x256 #(
+    .P0_READ(1'b0)
+  ) u_fft_delay3 (
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(d3_p0_en), .p0_we(d3_p0_we), .p0_wmask(d3_p0_wmask), .p0_addr(d3_p0_addr), .p0_wdata(d3_p0_wdata),
     .p0_rdata(d3_p0_rdata), .p1_en(d3_p1_en), .p1_addr(d3_p1_addr), .p1_rdata(d3_p1_rdata)
   );
 
   sram_32x512 u_acc_bank0 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(b0_p0_en), .p0_we(b0_p0_we), .p0_wmask(b0_p0_wmask), .p0_addr(b0_p0_addr), .p0_wdata(b0_p0_wdata),
     .p0_rdata(b0_p0_rdata), .p1_en(b0_p1_en), .p1_addr(b0_p1_addr), .p1_rdata(b0_p1_rdata)
   );
 
   sram_32x512 u_acc_bank1 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(b1_p0_en), .p0_we(b1_p0_we), .p0_wmask(b1_p0_wmask), .p0_addr(b1_p0_addr), .p0_wdata(b1_p0_wdata),
     .p0_rdata(b1_p0_rdata), .p1_en(b1_p1_en), .p1_addr(b1_p1_addr), .p1_rdata(b1_p1_rdata)
   );
 
+  function automatic void collision(input string memory);
+    $display("%s: read and write of one address at cycle %0d", memory, cycle);
+    errors++;
+  endfunction
+
   // same address read and written in one cycle, on any memory of the chain
   always @(posedge clk) begin
-    if (hist_p0_en && hist_p1_en && hist_p0_addr == hist_p1_addr) $error("history: read and write of one address");
-    if (d1_p0_en && d1_p1_en && d1_p0_addr == d1_p1_addr) $error("delay1: read and write of one address");
-    if (d2_p0_en && d2_p1_en && d2_p0_addr == d2_p1_addr) $error("delay2: read and write of one address");
-    if (d3_p0_en && d3_p1_en && d3_p0_addr == d3_p1_addr) $error("delay3: read and write of one address");
-    if (b0_p0_en && b0_p1_en && b0_p0_addr == b0_p1_addr) $error("bank0: read and write of one address");
-    if (b1_p0_en && b1_p1_en && b1_p0_addr == b1_p1_addr) $error("bank1: read and write of one address");
+    if (hist_p0_en && hist_p1_en && hist_p0_addr == hist_p1_addr) collision("history");
+    if (d1_p0_en && d1_p1_en && d1_p0_addr == d1_p1_addr) collision("delay1");
+    if (d2_p0_en && d2_p1_en && d2_p0_addr == d2_p1_addr) collision("delay2");
+    if (d3_p0_en && d3_p1_en && d3_p0_addr == d3_p1_addr) collision("delay3");
+    if (b0_p0_en && b0_p1_en && b0_p0_addr == b0_p1_addr) collision("bank0");
+    if (b1_p0_en && b1_p1_en && b1_p0_addr == b1_p1_addr) collision("bank1");
   end
 
   always @(posedge clk) begin
@@ -194,7 +210,7 @@ module back_chain_tb;
     if (rst_n) begin
       if (spec_tvalid && spec_tready) begin
         if (beats >= int'(meta[2]) * 256) begin
-          $error("beat %0d beyond the expected packets", beats);
+          $display("beat %0d beyond the expected packets", beats);
           errors++;
         end else if (spec_tdata !== spectra[beats] || spec_tlast !== (beats % 256 == 255)) begin
           if (errors < 10) begin
@@ -216,6 +232,9 @@ module back_chain_tb;
         last_write_cycle = cycle;
       end
     end
+  end
+
+  always @(negedge clk) begin
     spec_tready <= ($urandom_range(9) != 0);
   end
 
@@ -230,17 +249,17 @@ module back_chain_tb;
     $readmemh({folder, "/pairs.hex"}, pairs);
     $readmemh({folder, "/spectra.hex"}, spectra);
     $readmemh({folder, "/meta.hex"}, meta);
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     for (int branch = 0; branch < 256; branch++) begin
       coeff_p0_en <= 1'b1;
       coeff_p0_addr <= 8'(branch);
       coeff_p0_wdata <= coeffs[branch];
-      @(posedge clk);
+      @(negedge clk);
     end
     coeff_p0_en <= 1'b0;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
 
     pair_index = 0;
     for (int run = 0; run < int'(meta[0]); run++) begin
@@ -248,7 +267,7 @@ module back_chain_tb;
       cfg_xshift <= runs[5*run+1][4:0];
       cfg_integ_frames <= runs[5*run+2][15:0];
       dp_start <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       dp_start <= 1'b0;
       cfg_fft_shift <= 8'h00;
       cfg_xshift <= 5'd7;
@@ -263,20 +282,20 @@ module back_chain_tb;
           {rot_b_q, rot_b_i, rot_a_q, rot_a_i} <= '0;
           rot_flush <= 1'b1;
         end
-        @(posedge clk);
+        @(negedge clk);
         rot_valid <= 1'b0;
         rot_flush <= 1'b0;
-        repeat (1 + $urandom_range(int'(runs[5*run+4]))) @(posedge clk);
+        repeat (1 + $urandom_range(int'(runs[5*run+4]))) @(negedge clk);
       end
-      repeat (95) @(posedge clk);
+      repeat (95) @(negedge clk);
       flush_end <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       flush_end <= 1'b0;
       drain_cycles = last_write_cycle - last_flush_cycle;
       $display("run %0d: last accumulator write %0d cycles after the last flush pair", run, drain_cycles);
-      repeat (600) @(posedge clk);
+      repeat (600) @(negedge clk);
     end
-    repeat (3000) @(posedge clk);
+    repeat (3000) @(negedge clk);
 
     if (beats != int'(meta[2]) * 256 || packets != int'(meta[2]) || frames != int'(meta[3])
         || discards != int'(meta[4]) || overruns != 0) begin

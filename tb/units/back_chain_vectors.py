@@ -6,6 +6,9 @@ runs.hex: per run {fft_shift[7:0], xshift[4:0], integ_frames[15:0], pairs[31:0],
 pairs.hex: per pair {b_q, b_i, a_q, a_i}, 5 bits each, for all runs in order.
 spectra.hex: expected beats {imag, real}, 256 per packet.
 meta.hex: runs, pairs, packets, frames accumulated, discards.
+
+A third argument "quick" cuts every run to its first integration, one frame more where that frame is discarded,
+and its partial frame.
 """
 
 import math
@@ -46,6 +49,7 @@ def run_expected(pairs, coeffs, fft_shift, xshift, integ):
 def main():
     folder = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    quick = len(sys.argv) > 3 and sys.argv[3] == "quick"
     rng = random.Random(seed)
     folder.mkdir(parents=True, exist_ok=True)
     coeffs = []
@@ -68,12 +72,17 @@ def main():
             out.append((a, b))
         return out
 
+    def length(frames, integ, tail):
+        if quick:
+            frames = integ + 1 if integ > 1 else 1
+        return 256 * frames + tail
+
     runs = [
-        (0xFF, 0, 2, [random_pair(15) for _ in range(256 * 5 + 100)], 0),
-        (rng.randrange(256), 9, 1, [random_pair(15) for _ in range(256 * 4)], 3),
-        (0x00, 20, 3, tone_pairs(256 * 7 + 17, 4), 0),
-        (0x0F, 31, 0, [((15, -15), (-15, 15))] * (256 * 3), 1),
-        (0xAA, 12, 2, [random_pair(15) for _ in range(256 * 4 + 255)], 0),
+        (0xFF, 0, 2, [random_pair(15) for _ in range(length(5, 2, 100))], 0),
+        (rng.randrange(256), 9, 1, [random_pair(15) for _ in range(length(4, 1, 0))], 3),
+        (0x00, 20, 3, tone_pairs(length(7, 3, 17), 4), 0),
+        (0x0F, 31, 0, [((15, -15), (-15, 15))] * length(3, 0, 0), 1),
+        (0xAA, 12, 2, [random_pair(15) for _ in range(length(4, 2, 255))], 0),
     ]
     all_pairs = []
     expected = []
