@@ -2,6 +2,7 @@ module accumulator_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   logic dp_start = 1'b0;
   logic flush_end = 1'b0;
   logic [15:0] cfg_integ_frames = 16'd1;
@@ -53,12 +54,14 @@ module accumulator_tb;
   int last_product_cycle = 0;
   int swap_latency = 0;
   bit swap_pending = 1'b0;
+  bit quick = 1'b0;
 
   always #5 clk = !clk;
 
   spectral_accumulator dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .flush_end(flush_end),
     .cfg_integ_frames(cfg_integ_frames),
@@ -98,6 +101,7 @@ module accumulator_tb;
   spec_egress u_egress (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),
@@ -110,13 +114,13 @@ module accumulator_tb;
   );
 
   sram_32x512 u_acc_bank0 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(b0_p0_en), .p0_we(b0_p0_we), .p0_wmask(b0_p0_wmask), .p0_addr(b0_p0_addr), .p0_wdata(b0_p0_wdata),
     .p0_rdata(b0_p0_rdata), .p1_en(b0_p1_en), .p1_addr(b0_p1_addr), .p1_rdata(b0_p1_rdata)
   );
 
   sram_32x512 u_acc_bank1 (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .p0_en(b1_p0_en), .p0_we(b1_p0_we), .p0_wmask(b1_p0_wmask), .p0_addr(b1_p0_addr), .p0_wdata(b1_p0_wdata),
     .p0_rdata(b1_p0_rdata), .p1_en(b1_p1_en), .p1_addr(b1_p1_addr), .p1_rdata(b1_p1_rdata)
   );
@@ -130,10 +134,12 @@ module accumulator_tb;
   // port rules of the macros
   always @(posedge clk) begin
     if (b0_p0_en && b0_p1_en && b0_p0_addr == b0_p1_addr) begin
-      $error("bank0: read and write of address %0d in one cycle", b0_p0_addr);
+      $display("bank0: read and write of address %0d in one cycle", b0_p0_addr);
+      errors++;
     end
     if (b1_p0_en && b1_p1_en && b1_p0_addr == b1_p1_addr) begin
-      $error("bank1: read and write of address %0d in one cycle", b1_p0_addr);
+      $display("bank1: read and write of address %0d in one cycle", b1_p0_addr);
+      errors++;
     end
   end
 
@@ -142,7 +148,7 @@ module accumulator_tb;
     if (rst_n) begin
       if (spec_tvalid && spec_tready) begin
         if (expected.size() == 0) begin
-          $error("beat %0d with no packet expected", beats);
+          $display("beat %0d with no packet expected", beats);
           errors++;
         end else begin
           if (spec_tdata !== expected[0]) begin
@@ -154,7 +160,7 @@ module accumulator_tb;
           void'(expected.pop_front());
         end
         if (spec_tlast !== ((beats % 256) == 255)) begin
-          $error("tlast wrong on beat %0d", beats);
+          $display("tlast wrong on beat %0d", beats);
           errors++;
         end
         if ((beats % 256) == 0) begin
@@ -184,15 +190,18 @@ module accumulator_tb;
       overrun_events += int'(ev_overrun);
       discard_events += int'(ev_discard);
     end
-    spec_tready <= ($urandom_range(99) < ready_percent);
     full_rate = full_rate && (ready_percent == 100);
     cycle++;
+  end
+
+  always @(negedge clk) begin
+    spec_tready <= ($urandom_range(99) < ready_percent);
   end
 
   task automatic start(input int frames);
     cfg_integ_frames <= 16'(frames);
     dp_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     dp_start <= 1'b0;
     cfg_integ_frames <= 16'd7;
     integ = (frames == 0) ? 1 : frames;
@@ -225,9 +234,9 @@ module accumulator_tb;
           sum_im[reverse(8'(position))] += im;
         end
       end
-      @(posedge clk);
+      @(negedge clk);
       prod_valid <= 1'b0;
-      repeat (1 + $urandom_range(gap_max)) @(posedge clk);
+      repeat (1 + $urandom_range(gap_max)) @(negedge clk);
     end
     if (!drop) begin
       expected_frames++;
@@ -246,9 +255,9 @@ module accumulator_tb;
   endtask
 
   task automatic flush;
-    repeat (40) @(posedge clk);
+    repeat (40) @(negedge clk);
     flush_end <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     flush_end <= 1'b0;
     if (frames_in_sum != 0) begin
       expected_discards++;
@@ -259,21 +268,22 @@ module accumulator_tb;
   task automatic drain;
     int guard = 0;
     while ((expected.size() != 0) && (guard < 20000)) begin
-      @(posedge clk);
+      @(negedge clk);
       guard++;
     end
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
   endtask
 
   initial begin
-    repeat (5) @(posedge clk);
+    quick = $test$plusargs("quick");
+    repeat (5) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
 
     // integrations of three frames at full rate, a partial one discarded at the flush
     ready_percent = 100;
     start(3);
-    for (int n = 0; n < 7; n++) begin
+    for (int n = 0; n < (quick ? 4 : 7); n++) begin
       frame(1'b0, 1'b0);
     end
     flush();
@@ -300,7 +310,7 @@ module accumulator_tb;
     frame(1'b0, 1'b1);
     frame(1'b0, 1'b1);
     ready_percent = 100;
-    repeat (300) @(posedge clk);
+    repeat (300) @(negedge clk);
     frame(1'b0, 1'b0);
     frame(1'b0, 1'b0);
     flush();
