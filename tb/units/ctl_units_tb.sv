@@ -33,22 +33,6 @@ module ctl_units_tb;
     .clk_out(ctl_clk_mux)
   );
 
-  reset_sync #(.STAGES(4), .EARLY(2)) u_core_reset (
-    .clk(core_clk),
-    .rst_n_in(core_rst_n),
-    .test_mode(test_mode),
-    .rst_n_early(core_rst_n_early),
-    .rst_n_out(core_rst_n_sync)
-  );
-
-  reset_sync #(.STAGES(3), .EARLY(2)) u_ctl_reset (
-    .clk(ctl_clk_mux),
-    .rst_n_in(ctl_rst_n),
-    .test_mode(test_mode),
-    .rst_n_early(ctl_rst_n_early),
-    .rst_n_out(ctl_rst_n_sync)
-  );
-
   // axi master side
   logic [11:0] awaddr = '0;
   logic awvalid = 1'b0;
@@ -68,7 +52,57 @@ module ctl_units_tb;
   logic rvalid;
   logic rready = 1'b0;
 
-  // core-domain stand-ins, changed on core edges
+  // the ports take the master's signals and the resets at the falling core edge, away from every control edge
+  logic core_rst_n_pin = 1'b0;
+  logic ctl_rst_n_pin = 1'b0;
+  logic [11:0] awaddr_pin = '0;
+  logic awvalid_pin = 1'b0;
+  logic [31:0] wdata_pin = '0;
+  logic [3:0] wstrb_pin = '0;
+  logic wvalid_pin = 1'b0;
+  logic bready_pin = 1'b0;
+  logic [11:0] araddr_pin = '0;
+  logic arvalid_pin = 1'b0;
+  logic rready_pin = 1'b0;
+
+  // core reset at the next falling core edge, while the master completes a transfer
+  logic reset_armed = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (reset_armed) begin
+      core_rst_n = 1'b0;
+      reset_armed = 1'b0;
+    end
+    core_rst_n_pin = core_rst_n;
+    ctl_rst_n_pin = ctl_rst_n;
+    awaddr_pin = awaddr;
+    awvalid_pin = awvalid;
+    wdata_pin = wdata;
+    wstrb_pin = wstrb;
+    wvalid_pin = wvalid;
+    bready_pin = bready;
+    araddr_pin = araddr;
+    arvalid_pin = arvalid;
+    rready_pin = rready;
+  end
+
+  reset_sync #(.STAGES(4), .EARLY(2)) u_core_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n_pin),
+    .test_mode(test_mode),
+    .rst_n_early(core_rst_n_early),
+    .rst_n_out(core_rst_n_sync)
+  );
+
+  reset_sync #(.STAGES(3), .EARLY(2)) u_ctl_reset (
+    .clk(ctl_clk_mux),
+    .rst_n_in(ctl_rst_n_pin),
+    .test_mode(test_mode),
+    .rst_n_early(ctl_rst_n_early),
+    .rst_n_out(ctl_rst_n_sync)
+  );
+
+  // core-domain stand-ins, changed at the falling core edge
   logic core_busy = 1'b0;
   logic [15:0] queued_mask = '0;
   logic dp_start = 1'b0;
@@ -133,23 +167,24 @@ module ctl_units_tb;
   cfg_axil #(.TONE_TRACKERS(TONE_TRACKERS)) u_axil (
     .clk(ctl_clk_mux),
     .rst_n(ctl_rst_n_sync),
-    .awaddr(awaddr),
-    .awvalid(awvalid),
+    .scan_en(scan_en),
+    .awaddr(awaddr_pin),
+    .awvalid(awvalid_pin),
     .awready(awready),
-    .wdata(wdata),
-    .wstrb(wstrb),
-    .wvalid(wvalid),
+    .wdata(wdata_pin),
+    .wstrb(wstrb_pin),
+    .wvalid(wvalid_pin),
     .wready(wready),
     .bresp(bresp),
     .bvalid(bvalid),
-    .bready(bready),
-    .araddr(araddr),
-    .arvalid(arvalid),
+    .bready(bready_pin),
+    .araddr(araddr_pin),
+    .arvalid(arvalid_pin),
     .arready(arready),
     .rdata(rdata),
     .rresp(rresp),
     .rvalid(rvalid),
-    .rready(rready),
+    .rready(rready_pin),
     .core_rst_n_early(core_rst_n_early),
     .core_rst_n(core_rst_n_sync),
     .core_busy(core_busy),
@@ -205,6 +240,7 @@ module ctl_units_tb;
   dp_status u_status (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .dp_start(dp_start),
     .running(running),
     .flushing(flushing),
@@ -243,6 +279,7 @@ module ctl_units_tb;
   mem_window u_window (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .request(mem_request),
     .write(mem_write),
     .coeff(mem_coeff),
@@ -267,6 +304,7 @@ module ctl_units_tb;
   sram_32x256 u_model_ram (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .p0_en(model_en),
     .p0_we(model_we),
     .p0_wmask(model_wmask),
@@ -281,6 +319,7 @@ module ctl_units_tb;
   sram_32x256 u_coeff_ram (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .p0_en(coeff_en),
     .p0_we(coeff_we),
     .p0_wmask(coeff_wmask),
@@ -330,10 +369,10 @@ module ctl_units_tb;
 
   always @(posedge ctl_clk_mux) begin
     if (ctl_reset_seen) begin
-      if (awready && awvalid) write_handshakes++;
-      if (arready && arvalid) read_handshakes++;
-      if (bvalid && bready) write_responses++;
-      if (rvalid && rready) read_responses++;
+      if (awready && awvalid_pin) write_handshakes++;
+      if (arready && arvalid_pin) read_handshakes++;
+      if (bvalid && bready_pin) write_responses++;
+      if (rvalid && rready_pin) read_responses++;
     end
   end
 
@@ -344,11 +383,11 @@ module ctl_units_tb;
         failed++;
         $display("MISS awready and wready differ at %t", $realtime);
       end
-      if (awready && !(awvalid && wvalid)) begin
+      if (awready && !(awvalid_pin && wvalid_pin)) begin
         failed++;
         $display("MISS awready without both valids at %t", $realtime);
       end
-      if (arready && !arvalid) begin
+      if (arready && !arvalid_pin) begin
         failed++;
         $display("MISS arready without arvalid at %t", $realtime);
       end
@@ -365,7 +404,36 @@ module ctl_units_tb;
     #1;
   endtask
 
-  // the master drives 1 ns after a control edge and samples at the falling edge before the next one
+  // every reset at the ports must meet the specification's minimum length
+  realtime core_reset_fall = 0.0;
+  realtime ctl_reset_fall = 0.0;
+
+  always @(negedge core_rst_n_pin) core_reset_fall = $realtime;
+  always @(negedge ctl_rst_n_pin) ctl_reset_fall = $realtime;
+
+  always @(posedge core_rst_n_pin) begin
+    if ($realtime - core_reset_fall < 4 * 11.111) begin
+      failed++;
+      $display("MISS core reset of %0.1f ns at %t", $realtime - core_reset_fall, $realtime);
+    end
+  end
+
+  always @(posedge ctl_rst_n_pin) begin
+    if ($realtime - ctl_reset_fall < 4 * 22.222) begin
+      failed++;
+      $display("MISS control reset of %0.1f ns at %t", $realtime - ctl_reset_fall, $realtime);
+    end
+  end
+
+  // the master sets its signals after a control edge and samples at the falling control edge before the next one
+  int response_delay_max = 3;
+  int request_gap_max = 2;
+
+  task automatic idle_gap();
+    repeat ($urandom_range(request_gap_max)) @(posedge ctl_clk_mux);
+    #1;
+  endtask
+
   task automatic write_start(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
     awaddr = addr;
     awvalid = 1'b1;
@@ -388,6 +456,7 @@ module ctl_units_tb;
     #1;
     awvalid = 1'b0;
     wvalid = 1'b0;
+    ctl_cycles($urandom_range(response_delay_max));
     bready = 1'b1;
     forever begin
       @(negedge ctl_clk_mux);
@@ -401,6 +470,7 @@ module ctl_units_tb;
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] resp);
+    idle_gap();
     write_start(addr, data, strobe);
     write_finish(resp);
   endtask
@@ -418,6 +488,7 @@ module ctl_units_tb;
     @(posedge ctl_clk_mux);
     #1;
     arvalid = 1'b0;
+    ctl_cycles($urandom_range(response_delay_max));
     rready = 1'b1;
     forever begin
       @(negedge ctl_clk_mux);
@@ -431,6 +502,7 @@ module ctl_units_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    idle_gap();
     araddr = addr;
     arvalid = 1'b1;
     read_finish(data, resp);
@@ -450,16 +522,6 @@ module ctl_units_tb;
     expect_word(data, want, what);
     check(resp == want_resp, $sformatf("%s: read response %0d, expected %0d", what, resp, want_resp));
   endtask
-
-  // core reset at the next falling core edge, while the master completes a transfer
-  logic reset_armed = 1'b0;
-
-  always @(negedge core_clk) begin
-    if (reset_armed) begin
-      core_rst_n = 1'b0;
-      reset_armed = 1'b0;
-    end
-  end
 
   // the swap takes effect on the next core edge
   task automatic swap_result(input logic [31:0] value_i, input logic [31:0] value_q, input logic [31:0] value_seq);
@@ -499,6 +561,187 @@ module ctl_units_tb;
   function automatic logic [11:0] tracker(input int station, input int index, input int field);
     return 12'h100 + 12'(16 * (4 * station + index) + 4 * field);
   endfunction
+
+  // random traffic: a model of the settings and of both memories
+  int transfers = 2000;
+  logic run_model = 1'b0;
+  logic [7:0] fft_shift_model = 8'hFF;
+  logic [4:0] xshift_model = 5'd0;
+  logic [15:0] integ_frames_model = 16'd1;
+  logic [23:0] tone_interval_model = 24'h010000;
+  logic [11:2] irq_enable_model = '0;
+  logic [7:0][31:0] freq_model = '0;
+  logic [31:0] model_words [256];
+  logic [3:0] model_known [256];
+  logic [31:0] coeff_words [256];
+  logic [3:0] coeff_known [256];
+
+  function automatic logic [31:0] lanes(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  function automatic logic [11:0] random_register();
+    case ($urandom_range(9))
+      0: return CTRL;
+      1: return FFT_SHIFT;
+      2: return XSHIFT;
+      3: return INTEG_FRAMES;
+      4: return TONE_INTERVAL;
+      5: return IRQ_ENABLE;
+      6: return CONFIG;
+      7: return QUEUE;
+      8: return 12'h01C + 12'(4 * $urandom_range(24));
+      default: return tracker($urandom_range(1), $urandom_range(3), 0);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_model(input logic [11:0] addr);
+    if (addr >= 12'h100 && addr < 12'h180) begin
+      if (addr[3:2] == 2'd0 && int'(addr[5:4]) < TONE_TRACKERS) return freq_model[addr[6:4]];
+      return 32'd0;
+    end
+    case (addr)
+      CTRL: return {31'd0, run_model};
+      FFT_SHIFT: return {24'd0, fft_shift_model};
+      XSHIFT: return {27'd0, xshift_model};
+      INTEG_FRAMES: return {16'd0, integ_frames_model};
+      TONE_INTERVAL: return {8'd0, tone_interval_model};
+      IRQ_ENABLE: return {20'd0, irq_enable_model, 2'd0};
+      CONFIG: return 32'(TONE_TRACKERS);
+      QUEUE: return 32'h0004_0905;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  task automatic register_write_model(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strobe);
+    logic [31:0] mask;
+    mask = lanes(strobe);
+    if (addr >= 12'h100 && addr < 12'h180) begin
+      if (addr[3:2] == 2'd0 && int'(addr[5:4]) < TONE_TRACKERS) begin
+        freq_model[addr[6:4]] = freq_model[addr[6:4]] & ~mask | value & mask;
+      end
+      return;
+    end
+    case (addr)
+      CTRL: if (strobe[0]) run_model = value[0];
+      FFT_SHIFT: if (strobe[0]) fft_shift_model = value[7:0];
+      XSHIFT: if (strobe[0]) xshift_model = value[4:0];
+      INTEG_FRAMES: integ_frames_model = integ_frames_model & ~mask[15:0] | value[15:0] & mask[15:0];
+      TONE_INTERVAL: tone_interval_model = tone_interval_model & ~mask[23:0] | value[23:0] & mask[23:0];
+      IRQ_ENABLE: irq_enable_model = irq_enable_model & ~mask[11:2] | value[11:2] & mask[11:2];
+      default: ;
+    endcase
+  endtask
+
+  // a core reset that touches a transfer may end it with SLVERR, and a write cut that way may or may not land
+  logic random_resets = 1'b0;
+  logic core_reset_touched = 1'b0;
+  int random_reset_count = 0;
+  int random_refused = 0;
+  int random_cut = 0;
+  int random_compared = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n_pin || !core_rst_n_early || !core_rst_n_sync) core_reset_touched = 1'b1;
+  end
+
+  initial begin
+    forever begin
+      wait (random_resets);
+      core_cycles($urandom_range(400, 40));
+      if (random_resets) begin
+        core_rst_n = 1'b0;
+        random_reset_count++;
+        core_cycles($urandom_range(10, 4));
+        core_rst_n = 1'b1;
+      end
+    end
+  end
+
+  task automatic random_transfer();
+    int kind;
+    int word;
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [31:0] got;
+    logic [1:0] got_resp;
+    logic refused;
+    logic [31:0] known;
+    logic [31:0] want;
+
+    kind = $urandom_range(5);
+    word = $urandom_range(255);
+    value = $urandom;
+    strobe = 4'($urandom);
+    core_reset_touched = 1'b0;
+    case (kind)
+      0: begin
+        addr = random_register();
+        if (addr == QUEUE) addr = CONFIG;
+        axi_write(addr, value, strobe, got_resp);
+        check(got_resp == OKAY, $sformatf("random write %h: response %0d", addr, got_resp));
+        register_write_model(addr, value, strobe);
+      end
+      1: begin
+        addr = random_register();
+        axi_read(addr, got, got_resp);
+        if (got_resp == SLVERR && addr == QUEUE && core_reset_touched) begin
+          random_cut++;
+          expect_word(got, 32'd0, "random QUEUE read cut by a core reset");
+        end else begin
+          check(got_resp == OKAY, $sformatf("random read %h: response %0d", addr, got_resp));
+          expect_word(got, register_model(addr), $sformatf("random read %h", addr));
+        end
+      end
+      2, 4: begin
+        addr = (kind == 2 ? 12'h400 : 12'h800) + 12'(4 * word);
+        refused = kind == 2 ? queued_mask[word / 16] : run_model || core_busy;
+        axi_write(addr, value, strobe, got_resp);
+        if (refused) begin
+          random_refused++;
+          check(got_resp == SLVERR, $sformatf("random refused write %h: response %0d", addr, got_resp));
+        end else if (got_resp == OKAY || !core_reset_touched) begin
+          check(got_resp == OKAY, $sformatf("random write %h: response %0d", addr, got_resp));
+          if (kind == 2) begin
+            model_words[word] = model_words[word] & ~lanes(strobe) | value & lanes(strobe);
+            model_known[word] |= strobe;
+          end else begin
+            coeff_words[word] = coeff_words[word] & ~lanes(strobe) | value & lanes(strobe);
+            coeff_known[word] |= strobe;
+          end
+        end else if (kind == 2) begin
+          random_cut++;
+          model_known[word] &= ~strobe;
+        end else begin
+          random_cut++;
+          coeff_known[word] &= ~strobe;
+        end
+      end
+      default: begin
+        addr = (kind == 3 ? 12'h400 : 12'h800) + 12'(4 * word);
+        axi_read(addr, got, got_resp);
+        known = lanes(kind == 3 ? model_known[word] : coeff_known[word]);
+        want = kind == 3 ? model_words[word] : coeff_words[word];
+        if (got_resp == SLVERR && core_reset_touched) begin
+          random_cut++;
+          expect_word(got, 32'd0, $sformatf("random read %h cut by a core reset", addr));
+        end else begin
+          check(got_resp == OKAY, $sformatf("random read %h: response %0d", addr, got_resp));
+          if (known != 0) random_compared++;
+          check((got & known) === (want & known), $sformatf("random read %h: read %h, expected %h in lanes %h",
+                                                           addr, got, want, known));
+        end
+      end
+    endcase
+
+    // the core side changes between transfers
+    if ($urandom_range(7) == 0) begin
+      @(negedge core_clk);
+      queued_mask = 16'($urandom) & 16'($urandom);
+      core_busy = $urandom_range(3) == 0;
+    end
+  endtask
 
   logic [31:0] data;
   logic [1:0] resp;
@@ -621,12 +864,14 @@ module ctl_units_tb;
 
     // a write into a queued record is refused and changes nothing
     section = "a write into a queued record is refused and changes nothing";
+    @(negedge core_clk);
     queued_mask = 16'h0002;
     axi_write(12'h440, 32'hDEAD_BEEF, 4'hF, resp);
     check(resp == SLVERR, "model write into queued record 1 gets SLVERR");
     axi_read(12'h440, data, resp);
     check(resp == OKAY, "queued record is still readable");
     write_ok(12'h480, 32'h0000_0480, "model write into record 2, not queued");
+    @(negedge core_clk);
     queued_mask = 16'h0000;
     write_ok(12'h440, 32'h0000_0440, "record 1 after it left the queue");
     read_expect(12'h440, 32'h0000_0440, OKAY, "record 1 written");
@@ -638,14 +883,14 @@ module ctl_units_tb;
     read_expect(12'h800, 32'h0102_0304, OKAY, "coefficient word 0");
     read_expect(12'hBFC, 32'hF1F2_F3F4, OKAY, "coefficient word 255");
     count_before = coeff_strobes;
-    @(posedge core_clk);
-    core_busy <= 1'b1;
+    @(negedge core_clk);
+    core_busy = 1'b1;
     axi_write(12'h800, 32'hDEAD_BEEF, 4'hF, resp);
     check(resp == SLVERR, "coefficient write while the core runs gets SLVERR");
     read_expect(12'h800, 32'h0102_0304, OKAY, "coefficient read while the core runs");
     check(coeff_strobes - count_before == 1, "refused write never reaches the port");
-    @(posedge core_clk);
-    core_busy <= 1'b0;
+    @(negedge core_clk);
+    core_busy = 1'b0;
     write_ok(CTRL, 32'h1, "RUN set again");
     axi_write(12'h804, 32'hDEAD_BEEF, 4'hF, resp);
     check(resp == SLVERR, "coefficient write with RUN set gets SLVERR");
@@ -662,18 +907,18 @@ module ctl_units_tb;
     core_pulse(ev_push_full);
     core_pulse(ev_tone_ready);
     core_pulse(ev_spec_done);
-    @(posedge core_clk);
-    running <= 1'b1;
-    flushing <= 1'b1;
-    wait_model <= 1'b1;
+    @(negedge core_clk);
+    running = 1'b1;
+    flushing = 1'b1;
+    wait_model = 1'b1;
     ctl_cycles(1);
     read_expect(STATUS, 32'hF3F, OKAY, "every sticky bit and the three levels");
     write_ok(STATUS, 32'h0000_0FFF, "clear everything");
     read_expect(STATUS, 32'h103, OKAY, "levels remain after a clear");
-    @(posedge core_clk);
-    running <= 1'b0;
-    flushing <= 1'b0;
-    wait_model <= 1'b0;
+    @(negedge core_clk);
+    running = 1'b0;
+    flushing = 1'b0;
+    wait_model = 1'b0;
     core_pulse(ev_overrun);
     core_pulse(ev_spec_done);
     axi_write(STATUS, 32'h0000_0FFF, 4'b0001, resp);
@@ -727,9 +972,8 @@ module ctl_units_tb;
     core_pulse(ev_overrun);
     ctl_cycles(2);
     check(cfg_irq, "interrupt on OVERRUN");
-    @(negedge core_clk);
     core_rst_n = 1'b0;
-    core_cycles(4);
+    core_cycles(5);
     write_start(STATUS, 32'h0000_0FFF, 4'hF);
     araddr = CTRL;
     arvalid = 1'b1;
@@ -792,7 +1036,7 @@ module ctl_units_tb;
     @(negedge ctl_clk_mux);
     check(bvalid, "response waits for bready");
     ctl_rst_n = 1'b0;
-    ctl_cycles(4);
+    ctl_cycles(5);
     check(!bvalid && !cfg_run && cfg_fft_shift == 8'hFF && cfg_freq[0] == 32'd0, "control reset state");
     ctl_rst_n = 1'b1;
     ctl_cycles(4);
@@ -800,6 +1044,27 @@ module ctl_units_tb;
     read_expect(STATUS, 32'h008, OKAY, "core status kept over a control reset");
     read_expect(DISCARD_COUNT, 32'd1, OKAY, "core counter kept over a control reset");
     read_expect(OVERRUN_COUNT, 32'd0, OKAY, "core counters reset by the core reset");
+
+    // random traffic with core resets, from the reset state of the control registers
+    section = "random traffic";
+    foreach (model_known[word]) model_known[word] = '0;
+    foreach (coeff_known[word]) coeff_known[word] = '0;
+    random_resets = 1'b1;
+    for (int transfer = 0; transfer < transfers; transfer++) begin
+      random_transfer();
+    end
+    random_resets = 1'b0;
+    wait (core_rst_n);
+    @(negedge core_clk);
+    queued_mask = '0;
+    core_busy = 1'b0;
+    core_cycles(8);
+    check(cfg_run == run_model && cfg_fft_shift == fft_shift_model && cfg_xshift == xshift_model &&
+          cfg_integ_frames == integ_frames_model && cfg_tone_interval == tone_interval_model && cfg_freq == freq_model,
+          "settings outputs after the random traffic");
+    check(random_reset_count > 0, "no core reset in the random traffic");
+    $display("%0d random transfers, %0d core resets: %0d memory reads compared, %0d writes refused, %0d cut by a reset",
+             transfers, random_reset_count, random_compared, random_refused, random_cut);
 
     // the write response dropped by the control reset is the only one missing
     check(write_handshakes == write_responses + 1 && read_handshakes == read_responses,
@@ -815,7 +1080,9 @@ module ctl_units_tb;
   end
 
   initial begin
+    void'($value$plusargs("transfers=%d", transfers));
     #2ms;
+    #(transfers * 1us);
     $display("BENCH FAIL watchdog in %s", section);
     $finish;
   end

@@ -1,16 +1,26 @@
 #!/bin/sh
-# control path unit test in Verilator: AXI slave, registers, status, memory windows
-set -e
+# control path unit test: AXI slave, registers, status, memory windows
+set -u
 cd "$(dirname "$0")/../.."
-out=build/ctl/units
+rtl=${UNIT_RTL:-rtl}
+out=${UNIT_OUT:-build/units/ctl_units}
 seed=${1:-1}
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-mkdir -p $out
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
-  --Mdir $out/obj --top-module ctl_units_tb -o ctl_units_tb \
-  -v $cells/primitives.v -v $cells/sky130_fd_sc_hd.v \
-  tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv rtl/sram_32x256.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv \
-  rtl/dp_status.sv rtl/mem_window.sv rtl/cfg_regs.sv rtl/cfg_axil.sv tb/units/ctl_units_tb.sv > $out/build.log 2>&1
-$out/obj/ctl_units_tb +verilator+rand+reset+2 +verilator+seed+$seed | tee $out/sim.log
-grep -q "^BENCH PASS" $out/sim.log
+transfers=40000
+if [ "${UNIT_QUICK:-0}" = 1 ]; then
+  transfers=2000
+fi
+
+# the seed draws the stimulus, the macro contents and the gate latches at the start
+UNIT_RANDOM_START=sky130_sram_1kbyte_1rw1r_32x256_8 sh tools/unit_sim.sh $out ctl_units_tb $seed \
+  tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $rtl/sram_32x256.sv $rtl/clock_gate.sv $rtl/clock_mux.sv \
+  $rtl/reset_sync.sv $rtl/dp_status.sv $rtl/mem_window.sv $rtl/cfg_regs.sv $rtl/cfg_axil.sv \
+  tb/units/ctl_units_tb.sv +transfers=$transfers
+status=$?
+
+last=$(tail -n 1 $out/sim.log 2> /dev/null)
+if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "^MISS\|^BENCH FAIL" $out/sim.log; then
+  echo "pass ctl_units seed $seed"
+  exit 0
+fi
+echo "FAIL ctl_units seed $seed (exit $status, last line: $last)"
+exit 1
