@@ -1,7 +1,3 @@
--DFUNCTIONAL
--DUNIT_DELAY=
-$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
-$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
 rtl/clock_gate.sv
 rtl/sram_8x1024.sv
 rtl/sram_32x256.sv

@@ -73,6 +73,7 @@ module front_units_tb;
   ) u_ingress (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .samp_tdata(samp_tdata),
     .samp_tvalid(samp_tvalid),
     .samp_tready(samp_tready),
@@ -126,6 +127,7 @@ module front_units_tb;
   sram_32x256 u_model_ram (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .p0_en(model_p0_en),
     .p0_we(1'b1),
     .p0_wmask(4'hf),
@@ -162,6 +164,7 @@ module front_units_tb;
     delay_buffer u_delay (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .dp_start(dp_start),
       .beat_valid(beat_valid),
       .beat_flush(beat_flush),
@@ -186,6 +189,7 @@ module front_units_tb;
     sram_8x1024 u_ram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .p0_en(ram_p0_en[station]),
       .p0_we(ram_p0_we[station]),
       .p0_wmask(ram_p0_wmask[station]),
@@ -757,6 +761,7 @@ module front_units_tb;
     case_rows = int'(case_meta[5]);
 
     // settings of the front end from the register writes
+    @(negedge clk);
     for (int pair = 0; pair < pairs; pair++) begin
       address = int'(case_config[2 * pair]);
       if (address == 'h010) begin
@@ -804,6 +809,7 @@ module front_units_tb;
   task automatic run_directed();
     int length_sum;
 
+    @(negedge clk);
     for (int index = 0; index < 2 * TONE_TRACKERS; index++) begin
       cfg_freq[index] = $urandom;
     end

@@ -1,17 +1,32 @@
 #!/bin/sh
-# front-end unit test in Verilator: the directed run, then the one-phase model cases
-set -e
+# front-end unit test: the directed run, then the one-phase model cases
+set -u
 cd "$(dirname "$0")/../.."
-out=build/front/units
-mkdir -p $out
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir $out/obj --top-module front_units_tb -o front_units_tb \
-  -f tb/units/front_units.f > $out/build.log 2>&1
+rtl=${UNIT_RTL:-rtl}
+out=${UNIT_OUT:-build/units/front_units}
+seed=${1:-1}
+runs="directed tones segments workload"
+if [ "${UNIT_QUICK:-0}" = 1 ]; then
+  runs="directed"
+fi
+files=$(sed "s|^rtl/|$rtl/|" tb/units/front_units.f)
 
-$out/obj/front_units_tb | tee $out/directed.log
-grep -q "^UNIT PASS" $out/directed.log
-
-for name in tones segments workload; do
-  $out/obj/front_units_tb +case=tests/cases/$name | tee $out/$name.log
-  grep -q "^UNIT PASS" $out/$name.log
+# the seed draws the stimulus and the contents of both macro types at the start
+failed=0
+for run in $runs; do
+  case=
+  if [ $run != directed ]; then
+    case=+case=tests/cases/$run
+  fi
+  UNIT_RANDOM_START="sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8" \
+    sh tools/unit_sim.sh $out/$run front_units_tb $seed $files $case
+  status=$?
+  last=$(tail -n 1 $out/$run/sim.log 2> /dev/null)
+  if [ $status -eq 0 ] && [ "$last" = "UNIT PASS" ] && ! grep -q "^ERROR\|^UNIT FAIL" $out/$run/sim.log; then
+    echo "pass front_units $run seed $seed"
+  else
+    echo "FAIL front_units $run seed $seed (exit $status, last line: $last)"
+    failed=1
+  fi
 done
+exit $failed
