@@ -562,7 +562,7 @@ module ctl_units_tb;
     return 12'h100 + 12'(16 * (4 * station + index) + 4 * field);
   endfunction
 
-  // random traffic: a model of the settings and of both memories
+  // model of the settings and both memories for the random traffic
   int transfers = 2000;
   logic run_model = 1'b0;
   logic [7:0] fft_shift_model = 8'hFF;
