@@ -18,7 +18,7 @@ for run in $runs; do
   if [ $run != directed ]; then
     case=+case=tests/cases/$run
   fi
-  UNIT_RANDOM_START="sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8" \
+  UNIT_RANDOM_MODULES="sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8" \
     sh tools/unit_sim.sh $out/$run front_units_tb $seed $files $case
   status=$?
   last=$(tail -n 1 $out/$run/sim.log 2> /dev/null)
