@@ -6,6 +6,16 @@ base=build/units/faults
 rm -rf $base && mkdir -p $base
 failed=0
 row=0
+
+# each unit must pass on the real RTL first, so that a run that cannot build or start is never counted as caught
+for unit in $(grep -v '^#' tb/units/faults.tsv | cut -f1 | sort -u); do
+  if ! UNIT_OUT=$base/clean/$unit UNIT_QUICK=1 sh tb/units/run_$unit.sh > $base/clean-$unit.log 2>&1; then
+    echo "FAIL: $unit fails on the real RTL (log $base/clean-$unit.log), so no fault can be judged"
+    echo "UNIT FAULTS FAIL"
+    exit 1
+  fi
+done
+
 while IFS='	' read -r unit file expression reason; do
   case "$unit" in ''|'#'*) continue ;; esac
   row=$((row + 1))
