@@ -245,6 +245,27 @@ test-checks:
 	python3 tests/test_checks.py
 	python3 tests/test_layout_census.py
 
+# the unit testbenches: make unit-benches runs each at its short length and then the planted faults of
+# tb/units/faults.tsv; make unit-seeds runs each at full length at seeds 1 to 11
+UNITS = front_units ctl_units fft256 back_chain accumulator
+UNIT_SEEDS = 1 2 3 4 5 6 7 8 9 10 11
+unit-benches:
+	@mkdir -p build/units; failed=0; \
+	for unit in $(UNITS); do \
+	  if UNIT_QUICK=1 sh tb/units/run_$$unit.sh > build/units/$$unit.log 2>&1; then echo "pass $$unit (short)"; \
+	  else echo "FAIL $$unit (short, log build/units/$$unit.log)"; failed=1; fi; \
+	done; \
+	sh tb/units/run_faults.sh || failed=1; \
+	exit $$failed
+
+unit-seeds:
+	@mkdir -p build/units/seeds; failed=0; \
+	for unit in $(UNITS); do for seed in $(UNIT_SEEDS); do \
+	  if UNIT_OUT=build/units/seeds/$$unit-$$seed sh tb/units/run_$$unit.sh $$seed > build/units/seeds/$$unit-$$seed.log 2>&1; \
+	  then echo "pass $$unit seed $$seed"; else echo "FAIL $$unit seed $$seed (log build/units/seeds/$$unit-$$seed.log)"; failed=1; fi; \
+	done; done; \
+	exit $$failed
+
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
 	STAGE=$* $(PNR) flow/netlist.tcl > $(LOG_DIR)/netlist_$*.log 2>&1 || { tail -20 $(LOG_DIR)/netlist_$*.log; exit 1; }
@@ -359,7 +380,7 @@ signoff-function-revisions:
 	done; \
 	exit $$status
 
-CI_STEPS = model-test rtl-lint test test-checks sram-rows sram-rows-fault signoff-function signoff-function-revisions \
+CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault signoff-function signoff-function-revisions \
   place-checks check-floorplan \
   equiv-place signoff-early
 ci:
