@@ -274,6 +274,16 @@ module accumulator_tb;
     repeat (20) @(negedge clk);
   endtask
 
+  // counts after every phase, so that errors of two phases cannot cancel in the totals
+  task automatic check_events(input string phase);
+    if (frame_events != expected_frames || overrun_events != expected_overruns
+        || discard_events != expected_discards) begin
+      $display("events after %s: frames %0d/%0d overruns %0d/%0d discards %0d/%0d", phase,
+               frame_events, expected_frames, overrun_events, expected_overruns, discard_events, expected_discards);
+      errors++;
+    end
+  endtask
+
   initial begin
     quick = $test$plusargs("quick");
     repeat (5) @(negedge clk);
@@ -289,6 +299,8 @@ module accumulator_tb;
     flush();
     drain();
 
+    check_events("full rate");
+
     // slow sink, gaps between products, a dropped frame inside an integration
     ready_percent = 40;
     gap_max = 3;
@@ -301,6 +313,8 @@ module accumulator_tb;
     frame(1'b1, 1'b0);
     flush();
     drain();
+
+    check_events("slow sink");
 
     // sink stalled: integrations of one frame end while the read-out is busy
     gap_max = 0;
@@ -316,6 +330,8 @@ module accumulator_tb;
     flush();
     drain();
 
+    check_events("stalled sink");
+
     // INTEG_FRAMES = 0 counts as 1, and a start without a flush keeps the bank pointer
     ready_percent = 70;
     start(0);
@@ -327,6 +343,7 @@ module accumulator_tb;
     flush();
     drain();
 
+    check_events("start without a flush");
     if (expected.size() != 0) begin
       $display("%0d beats never came", expected.size());
       errors++;
