@@ -272,30 +272,43 @@ def case_flush():
 
 
 # Tracker 0 of each station has FREQ 0, so its index is exact and its result phase is the mean phase of the
-# rotated tone. The tone phases at 45 and 225 degrees lie on the diagonal, where the rotator's rounding offset
-# of (+1, +1)/16 moves the magnitude of a result and not its phase.
-BIAS_TRUE_PHASES = (0x20000000, 0xA0000000)
-BIAS_STATIONS = ((2, 0x12345678, 0.0123), (3, 0x9E3779B9, -0.0093))
+# rotated tone. Each record holds the rotated tone at one multiple of 45 degrees, station B half a turn from
+# station A. The input and output grids are symmetric about those axes, so the rounding of the rotated samples
+# moves the mean phase only through its offset of (+1, +1)/16. Off the axes the rounding error that follows the
+# signal moves it by up to 0.3 steps.
+BIAS_SEGMENTS = 8
+BIAS_INTERVALS = 4
+BIAS_STATIONS = ((2, 0x12345678, 0.0123, 0), (2, 0x9E3779B9, -0.0093, 4))
 
 
 def case_bias():
-    beats = 64 * cm.FRAME
-    settings = cm.Settings(fft_shift=0xFF, xshift=4, integ_frames=4, tone_interval=512,
+    delay = BIAS_STATIONS[0][0]
+    interval = 512
+    span = BIAS_INTERVALS * interval
+    beats = 68 * cm.FRAME
+    settings = cm.Settings(fft_shift=0xFF, xshift=4, integ_frames=4, tone_interval=interval,
                            coefficients=prototype_coefficients(),
                            freq=freqs([0.0, 0.0123, -0.0093, 0.25], [0.0, -0.0093, 0.0123, -0.25]))
+
+    # the first segment also holds the zero-filled beats, so every interval lies inside one segment
+    starts = [0] + [delay + span * segment for segment in range(1, BIAS_SEGMENTS)]
+    lengths = [later - earlier for earlier, later in zip(starts, starts[1:])] + [1 << 20]
     streams = []
-    models = []
-    true_phases = []
-    for (delay, phase, frequency), target in zip(BIAS_STATIONS, BIAS_TRUE_PHASES):
-        model = station(delay, phase, frequency)
-        exact = model.rate / 2 ** 60
-        start = target / 2 ** 32 + delay * exact + phase / 2 ** 32
-        streams.append(quantize(tone(beats, exact, 1.0, start), 1.0))
-        true_phase = (start - delay * exact - phase / 2 ** 32) % 1.0
-        true_phases.append(round(true_phase * 2 ** 32) & cm.MASK32)
-        models.append(model)
-    records = [cm.Record(length=1 << 20, stations=models)]
-    return [Phase(settings, records, beats_from(*streams), true_phases)]
+    phases = [[] for _ in range(BIAS_SEGMENTS)]
+    true_phases = [[] for _ in range(BIAS_SEGMENTS)]
+    for station_delay, first_phase, frequency, turn in BIAS_STATIONS:
+        assert station_delay == delay
+        exact = station(delay, 0, frequency).rate / 2 ** 60
+        start = delay * exact + first_phase / 2 ** 32 + turn / 8
+        streams.append(quantize(tone(beats, exact, 2.0, start), 1.0))
+        for segment, first_beat in enumerate(starts):
+            target = (segment + turn) / 8
+            phase_word = round((start - delay * exact + first_beat * exact - target) * 2 ** 32) & cm.MASK32
+            true_phase = (start - delay * exact + first_beat * exact - phase_word / 2 ** 32) % 1.0
+            phases[segment].append(station(delay, phase_word, frequency))
+            true_phases[segment].append(round(true_phase * 2 ** 32) & cm.MASK32)
+    records = [cm.Record(length=length, stations=models) for length, models in zip(lengths, phases)]
+    return [Phase(settings, records, beats_from(*streams), [word for pair in true_phases for word in pair])]
 
 
 def overflow_coefficients():

@@ -389,29 +389,139 @@ def test_rounding_offset_at_load_matches_rounded_index():
             assert cm.rotator_index(carried) == cm.rotator_index(true_phase, rounding=True)
 
 
-def mean_phase_error(results, true_phase):
-    errors = [((math.atan2(value_q, value_i) / (2 * math.pi) - true_phase / 2 ** 32 + 0.5) % 1.0 - 0.5) * 256
-              for value_i, value_q, _ in results]
-    return sum(errors) / len(errors)
+BIAS_TOLERANCE = 0.1
+ROUNDING_OFFSET = 1 / 16
+
+
+def phase_error_steps(value_i, value_q, true_phase):
+    error = math.atan2(value_q, value_i) / (2 * math.pi) - true_phase / 2 ** 32
+    return ((error + 0.5) % 1.0 - 0.5) * 256
+
+
+def rounding_shift(true_phase, magnitude):
+    """Turn of the mean phase, in table steps, by the rotator's rounding offset of (1 + j)/16 LSB."""
+    angle = 2 * math.pi * true_phase / 2 ** 32
+    return ROUNDING_OFFSET * (math.cos(angle) - math.sin(angle)) / magnitude * 128 / math.pi
+
+
+def segment_starts(records):
+    starts = [0]
+    for record in records[:-1]:
+        starts.append(starts[-1] + cm.effective_length(record))
+    return starts
+
+
+def bias_measurements(result, phase):
+    """Tracker 0 by segment and station: true phase, mean phase error in steps, magnitude in LSB, results."""
+    starts = segment_starts(phase.records)
+    interval = phase.settings.interval()
+    groups = {}
+    for station in range(cm.STATIONS):
+        first = result.front.first_real[station]
+        for index, (value_i, value_q, _) in enumerate(result.tones[station][0]):
+            begin = first + index * interval
+            segment = max(number for number, start in enumerate(starts) if start <= begin)
+            assert segment + 1 == len(starts) or begin + interval <= starts[segment + 1]
+            groups.setdefault((segment, station), []).append((value_i, value_q))
+    measurements = []
+    for (segment, station), values in sorted(groups.items()):
+        true_phase = phase.meta_extra[2 * segment + station]
+        errors = [phase_error_steps(value_i, value_q, true_phase) for value_i, value_q in values]
+        magnitude = sum(math.hypot(*value) for value in values) / len(values) / (31 * interval)
+        measurements.append((true_phase, sum(errors) / len(errors), magnitude, len(values)))
+    return measurements
+
+
+def bias_expected(revision, true_phase, magnitude):
+    return (0.0 if cm.REVISIONS[revision].rounding else 0.5) + rounding_shift(true_phase, magnitude)
 
 
 def test_bias_case_mean_phase_error():
     phase = gen_cases.case_bias()[0]
-    assert phase.meta_extra == list(gen_cases.BIAS_TRUE_PHASES)
     results = {revision: cm.run(phase.samples, phase.records, phase.settings, trackers=4, revision=revision)
                for revision in cm.REVISIONS}
+    measured = {revision: bias_measurements(results[revision], phase) for revision in cm.REVISIONS}
+
+    # the eight axes of the circle, on both stations
+    assert len(phase.meta_extra) == 2 * len(phase.records) == 2 * gen_cases.BIAS_SEGMENTS
+    for true_phase in phase.meta_extra:
+        assert abs(true_phase - round(true_phase / 2 ** 29) * 2 ** 29) < 2 ** 8
     for station in range(cm.STATIONS):
         assert phase.settings.freq[station][0] == 0
-        base = mean_phase_error(results["base"].tones[station][0], phase.meta_extra[station])
-        rounded = mean_phase_error(results["round"].tones[station][0], phase.meta_extra[station])
-        assert len(results["base"].tones[station][0]) == 31
-        assert 0.4 < base < 0.6, base
-        assert abs(rounded) < 0.05, rounded
-        assert 0.4 < base - rounded < 0.6
+        assert {round(word / 2 ** 29) % 8 for word in phase.meta_extra[station::2]} == set(range(8))
+
+    for revision, measurements in measured.items():
+        assert len(measurements) == 2 * gen_cases.BIAS_SEGMENTS
+        for true_phase, mean, magnitude, count in measurements:
+            assert count >= 3
+            assert abs(mean - bias_expected(revision, true_phase, magnitude)) <= BIAS_TOLERANCE / 2, (revision, true_phase, mean)
+    for truncated, rounded in zip(measured["base"], measured["round"]):
+        assert abs(truncated[1] - rounded[1] - 0.5) <= BIAS_TOLERANCE
     assert results["base"].packets != results["round"].packets
     assert results["round"].packets == results["step2"].packets
     assert results["round"].tones == results["step2"].tones
     assert results["step2"].overflow == [False, False]
+
+
+def test_rotator_rounding_offset_across_the_tone():
+    # the rounding error of the rotated samples, averaged over a segment, has the part of (1 + j)/16 LSB across
+    # the tone. The truncated index spreads the phase over a step, which leaves up to 0.012 LSB more in base.
+    phase = gen_cases.case_bias()[0]
+    starts = segment_starts(phase.records) + [len(phase.samples)]
+    for revision in ("base", "round"):
+        rounding = cm.REVISIONS[revision].rounding
+        front = cm.front_end(phase.samples, phase.records, rounding)
+        for station in range(cm.STATIONS):
+            for segment, record in enumerate(phase.records):
+                phi, rate, accel = cm.phase_start(record.stations[station])
+                error = 0
+                used = 0
+                for beat in range(starts[segment], starts[segment + 1]):
+                    index = cm.rotator_index(phi, rounding)
+                    phi, rate = cm.phase_step(phi, rate, accel)
+                    if beat < front.first_real[station]:
+                        continue
+                    d_i, d_q = front.delayed[station][beat]
+                    exact_i = (d_i * cm.COS_TABLE[index] + d_q * cm.SIN_TABLE[index]) / 8
+                    exact_q = (d_q * cm.COS_TABLE[index] - d_i * cm.SIN_TABLE[index]) / 8
+                    rotated = front.rotated[station][beat]
+                    error += complex(rotated[0] - exact_i, rotated[1] - exact_q)
+                    used += 1
+                angle = 2 * math.pi * phase.meta_extra[2 * segment + station] / 2 ** 32
+                across = (error / used * complex(math.cos(angle), -math.sin(angle))).imag
+                assert abs(across - ROUNDING_OFFSET * (math.cos(angle) - math.sin(angle))) < 0.015, (revision, segment)
+
+
+def single_tone_bias(turn, revision, frequency=0.0123, intervals=4):
+    delay = 2
+    model = gen_cases.station(delay, 0x12345678, frequency)
+    exact = model.rate / 2 ** 60
+    start = turn + delay * exact + model.phase / 2 ** 32
+    stream = gen_cases.quantize(gen_cases.tone(delay + 512 * intervals, exact, 2.0, start), 1.0)
+    records = [cm.Record(length=1 << 20, stations=[model, model])]
+    front = cm.front_end(gen_cases.beats_from(stream, stream), records, cm.REVISIONS[revision].rounding)
+    results = cm.track_tones(front.rotated, front.first_real, [[0] * 4] * 2, 512, 1)[0][0]
+    true_phase = round(turn * 2 ** 32)
+    errors = [phase_error_steps(value_i, value_q, true_phase) for value_i, value_q, _ in results]
+    magnitude = sum(math.hypot(value_i, value_q) for value_i, value_q, _ in results) / len(results) / (31 * 512)
+    return sum(errors) / len(errors) - bias_expected(revision, true_phase, magnitude)
+
+
+@pytest.mark.parametrize("frequency", [0.0123, -0.0093])
+def test_bias_phase_sweep(frequency):
+    # the truncation's half step shows at every phase. The bench's prediction holds on the axes at multiples of
+    # 45 degrees only: between them the rounding error that follows the signal turns the mean by up to 0.3 steps.
+    off_axis = []
+    for step in range(32):
+        turn = step / 32
+        truncated = single_tone_bias(turn, "base", frequency)
+        rounded = single_tone_bias(turn, "round", frequency)
+        assert abs(truncated - rounded) <= BIAS_TOLERANCE, turn
+        if step % 4 == 0:
+            assert abs(truncated) <= BIAS_TOLERANCE / 2 and abs(rounded) <= BIAS_TOLERANCE / 2, turn
+        else:
+            off_axis.append(abs(rounded))
+    assert 0.15 < max(off_axis) < 0.4
 
 
 def test_overflow_case_saturates_one_bank_up_and_down():
