@@ -41,10 +41,15 @@ module corr_slice_tb;
   localparam int ROUND = 1;
   localparam int STEP2 = 2;
 
-  // mean tone phase error in table steps: half a step when the index is truncated, none when it is rounded
-  localparam real TRUNCATED_BIAS_LOW = 0.35;
-  localparam real TRUNCATED_BIAS_HIGH = 0.65;
-  localparam real ROUNDED_BIAS_LIMIT = 0.15;
+  // mean tone phase error in table steps: half a step when the index is truncated, none when it is rounded.
+  // The rotator's output rounding adds 1/16 of an LSB to each part of every sample, which turns the mean by an
+  // amount that the bench works out from the tone's phase and magnitude.
+  localparam real TRUNCATED_BIAS = 0.5;
+  localparam real ROUNDING_OFFSET = 0.0625;
+  localparam real BIAS_TOLERANCE = 0.1;
+  localparam int BIAS_PHASES_MIN = 8;
+  localparam int BIAS_RESULTS_MIN = 3;
+  localparam int BIAS_SEGMENTS_MAX = 16;
   localparam real TWO_PI = 6.283185307179586;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -554,10 +559,11 @@ module corr_slice_tb;
   localparam int HOOK_SET_WINS = 2;
   localparam int HOOK_BIAS = 3;
 
-  // tone phase error of tracker 0, in turns, for the bias case
-  longint bias_truth [2];
-  real    bias_sum [2];
-  int     bias_count [2];
+  // tracker 0 in the bias case, by segment and station: phase error in turns and magnitude
+  longint bias_truth [BIAS_SEGMENTS_MAX][2];
+  real    bias_sum [BIAS_SEGMENTS_MAX][2];
+  real    bias_magnitude [BIAS_SEGMENTS_MAX][2];
+  int     bias_count [BIAS_SEGMENTS_MAX][2];
 
   // tone reads around a swap, by beat parity
   localparam int MAX_INTERVALS = 4096;
@@ -1245,13 +1251,17 @@ module corr_slice_tb;
       end
     endfunction
 
-    // every tracker after each interval. Tracker 0 has FREQ 0, so its result has the mean phase of the rotated tone.
+    // every tracker after each interval. Tracker 0 has FREQ 0, so its result has the mean phase of the rotated tone
+    // of the segment that holds the interval.
     static task bias_reads(input int phase, input int beats);
       int interval;
       int later_first;
       int later_beat;
       int mismatches;
       int late;
+      int straddles;
+      int first_beat;
+      int segment;
       real error;
       logic [31:0] value_i;
       logic [31:0] value_q;
@@ -1260,9 +1270,13 @@ module corr_slice_tb;
       later_first = (first_real_beat(phase, 0) > first_real_beat(phase, 1)) ? first_real_beat(phase, 0) : first_real_beat(phase, 1);
       mismatches = 0;
       late = 0;
-      for (int s = 0; s < 2; s++) begin
-        bias_sum[s] = 0.0;
-        bias_count[s] = 0;
+      straddles = 0;
+      for (int r = 0; r < BIAS_SEGMENTS_MAX; r++) begin
+        for (int s = 0; s < 2; s++) begin
+          bias_sum[r][s] = 0.0;
+          bias_magnitude[r][s] = 0.0;
+          bias_count[r][s] = 0;
+        end
       end
       for (int index = 1; index <= phase_rows[phase]; index++) begin
         later_beat = later_first + index * interval - 1;
@@ -1284,12 +1298,23 @@ module corr_slice_tb;
                                tone_word(phase, index - 1, s, t, 0), tone_word(phase, index - 1, s, t, 1)));
               end
             end
-            if (t == 0) begin
-              error = $atan2(real'($signed(value_q)), real'($signed(value_i))) / TWO_PI - real'(bias_truth[s]) / 4294967296.0;
-              error -= $floor(error + 0.5);
-              bias_sum[s] += error;
-              bias_count[s]++;
+            if (t != 0) continue;
+
+            // the segment whose tone the interval holds
+            first_beat = first_real_beat(phase, s) + (index - 1) * interval;
+            segment = 0;
+            for (int r = 1; r < phase_records[phase]; r++) begin
+              if (segment_start(phase, r) <= first_beat) segment = r;
             end
+            if (segment + 1 < phase_records[phase] && first_beat + interval > segment_start(phase, segment + 1)) begin
+              if (straddles++ == 0) fail($sformatf("interval %0d of station %0d spans a segment switch of the bias case", index, s));
+              continue;
+            end
+            error = $atan2(real'($signed(value_q)), real'($signed(value_i))) / TWO_PI - real'(bias_truth[segment][s]) / 4294967296.0;
+            error -= $floor(error + 0.5);
+            bias_sum[segment][s] += error;
+            bias_magnitude[segment][s] += $sqrt(real'($signed(value_i)) ** 2 + real'($signed(value_q)) ** 2);
+            bias_count[segment][s]++;
           end
         end
       end
@@ -1800,40 +1825,93 @@ module corr_slice_tb;
 
     // the mean phase error of a steady tone shows whether the rotator's table index is truncated or rounded
     static task run_bias();
-      real mean [2];
+      string expected_name;
+      int expected;
+      int segments;
+      int measured [2];
+      int phases;
+      bit repeated;
+      real mean;
+      real magnitude;
+      real angle;
+      real shift;
+      real target;
       step = "bias case";
       load_case("bias");
       if (phase_count != 1) begin
         fail($sformatf("the bias case has %0d phases, expected 1", phase_count));
         return;
       end
+      segments = phase_records[0];
+      if (segments > BIAS_SEGMENTS_MAX) begin
+        fail($sformatf("the bias case has %0d records, the bench takes %0d", segments, BIAS_SEGMENTS_MAX));
+        return;
+      end
+
+      // a fault run holds the RTL of one revision to the bias of another
+      expected = revision;
+      expected_name = revision_name;
+      if ($value$plusargs("bias_revision=%s", expected_name)) begin
+        case (expected_name)
+          "base": expected = BASE;
+          "round": expected = ROUND;
+          "step2": expected = STEP2;
+          default: begin
+            fail({"+bias_revision=", expected_name, " names no revision"});
+            return;
+          end
+        endcase
+        $display("bias case held to the expectations of revision %s on revision %s", expected_name, revision_name);
+      end
+
+      // the true phase of each segment and station, and at least BIAS_PHASES_MIN of them apart
+      phases = 0;
+      for (int r = 0; r < segments; r++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (meta_words[1 + 9 * phase_count + 2 * r + s] == 32'hFFFF_FFFF) begin
+            fail($sformatf("the bias case gives no true phase for record %0d of station %0d", r, s));
+          end
+          bias_truth[r][s] = longint'(meta_words[1 + 9 * phase_count + 2 * r + s]);
+          repeated = 1'b0;
+          for (int q = 0; q < 2 * r + s; q++) repeated |= bias_truth[q / 2][q % 2] == bias_truth[r][s];
+          if (!repeated) phases++;
+        end
+      end
       for (int s = 0; s < 2; s++) begin
-        bias_truth[s] = longint'(meta_words[1 + 9 * phase_count + s]);
-        if (meta_words[1 + 9 * phase_count + s] == 32'hFFFF_FFFF) fail($sformatf("the bias case gives no true phase for station %0d", s));
         if (phase_setting(0, tracker_address(s, 0, 0), 32'h0) != 32'h0) fail($sformatf("the bias case sets FREQ of tracker %0d/0", s));
       end
+      if (phases < BIAS_PHASES_MIN) fail($sformatf("the bias case has %0d tone phases, expected %0d or more", phases, BIAS_PHASES_MIN));
 
       hook = HOOK_BIAS;
       run_phase(0);
       hook = HOOK_NONE;
       step = "bias measurement";
 
-      for (int s = 0; s < 2; s++) begin
-        mean[s] = (bias_count[s] > 0) ? 256.0 * bias_sum[s] / bias_count[s] : 0.0;
-        if (bias_count[s] == 0 || bias_count[s] != phase_rows[0]) begin
-          fail($sformatf("%0d of %0d results of tracker %0d/0 were measured", bias_count[s], phase_rows[0], s));
+      // the rounding offset of (1 + j)/16 turns a tone of phase theta and magnitude A by (cos theta - sin theta)/(16 A)
+      measured = '{0, 0};
+      for (int r = 0; r < segments; r++) begin
+        for (int s = 0; s < 2; s++) begin
+          measured[s] += bias_count[r][s];
+          if (bias_count[r][s] < BIAS_RESULTS_MIN) begin
+            fail($sformatf("%0d results of tracker %0d/0 in record %0d of the bias case, expected %0d or more", bias_count[r][s], s, r,
+                           BIAS_RESULTS_MIN));
+            continue;
+          end
+          mean = 256.0 * bias_sum[r][s] / bias_count[r][s];
+          magnitude = bias_magnitude[r][s] / bias_count[r][s] / (31.0 * phase_interval(0));
+          angle = TWO_PI * real'(bias_truth[r][s]) / 4294967296.0;
+          shift = ROUNDING_OFFSET * ($cos(angle) - $sin(angle)) / magnitude * 256.0 / TWO_PI;
+          target = ((expected == BASE) ? TRUNCATED_BIAS : 0.0) + shift;
+          $display("tone phase bias, revision %s, station %s at %6.2f degrees: %+.3f steps over %0d results, magnitude %.2f, rounding %+.3f, expected %+.3f",
+                   revision_name, (s == 0) ? "A" : "B", angle * 360.0 / TWO_PI, mean, bias_count[r][s], magnitude, shift, target);
+          if (mean < target - BIAS_TOLERANCE || mean > target + BIAS_TOLERANCE) begin
+            fail($sformatf("tone phase bias of station %0d at %.2f degrees is %+.3f steps, expected %+.3f within %.2f for revision %s", s,
+                           angle * 360.0 / TWO_PI, mean, target, BIAS_TOLERANCE, expected_name));
+          end
         end
       end
-      $display("tone phase bias, revision %s: station A %.3f steps (%.3f degrees), station B %.3f steps (%.3f degrees), %0d results each",
-               revision_name, mean[0], mean[0] * 360.0 / 256.0, mean[1], mean[1] * 360.0 / 256.0, bias_count[0]);
       for (int s = 0; s < 2; s++) begin
-        if (revision == BASE && (mean[s] < TRUNCATED_BIAS_LOW || mean[s] > TRUNCATED_BIAS_HIGH)) begin
-          fail($sformatf("tone phase bias of station %0d is %.3f steps, expected %.2f to %.2f with the truncated index", s, mean[s],
-                         TRUNCATED_BIAS_LOW, TRUNCATED_BIAS_HIGH));
-        end else if (revision != BASE && (mean[s] < -ROUNDED_BIAS_LIMIT || mean[s] > ROUNDED_BIAS_LIMIT)) begin
-          fail($sformatf("tone phase bias of station %0d is %.3f steps, expected within %.2f of zero with the rounded index", s, mean[s],
-                         ROUNDED_BIAS_LIMIT));
-        end
+        if (measured[s] != phase_rows[0]) fail($sformatf("%0d of %0d results of tracker %0d/0 were measured", measured[s], phase_rows[0], s));
       end
     endtask
 
