@@ -1902,10 +1902,10 @@ module corr_slice_tb;
           angle = TWO_PI * real'(bias_truth[r][s]) / 4294967296.0;
           shift = ROUNDING_OFFSET * ($cos(angle) - $sin(angle)) / magnitude * 256.0 / TWO_PI;
           target = ((expected == BASE) ? TRUNCATED_BIAS : 0.0) + shift;
-          $display("tone phase bias, revision %s, station %s at %6.2f degrees: %+.3f steps over %0d results, magnitude %.2f, rounding %+.3f, expected %+.3f",
+          $display("tone phase bias, revision %s, station %s at %6.2f degrees: %.3f steps over %0d results, magnitude %.2f, rounding %.3f, expected %.3f",
                    revision_name, (s == 0) ? "A" : "B", angle * 360.0 / TWO_PI, mean, bias_count[r][s], magnitude, shift, target);
           if (mean < target - BIAS_TOLERANCE || mean > target + BIAS_TOLERANCE) begin
-            fail($sformatf("tone phase bias of station %0d at %.2f degrees is %+.3f steps, expected %+.3f within %.2f for revision %s", s,
+            fail($sformatf("tone phase bias of station %0d at %.2f degrees is %.3f steps, expected %.3f within %.2f for revision %s", s,
                            angle * 360.0 / TWO_PI, mean, target, BIAS_TOLERANCE, expected_name));
           end
         end
