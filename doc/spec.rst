@@ -202,6 +202,11 @@ With d = d\ :sub:`I` + j d\ :sub:`Q` the delayed sample::
 This is d times exp(-j 2 pi i / 256), scaled by 31/8. The rotated sample r is 5-bit signed in I and Q. Flush samples
 do not pass the rotator (see Flush).
 
+With the truncated index a sample is turned by up to one table step (1/256 turn) less than its phase. When the phase
+moves evenly across the table steps, a rotated tone therefore leads its true phase by half a step (0.70 degrees) on
+average, by the same amount at every phase of the tone. The rounded index turns each sample by the nearest step and
+leaves no such bias.
+
 Tone trackers
 -------------
 
