@@ -1887,7 +1887,7 @@ module corr_slice_tb;
       hook = HOOK_NONE;
       step = "bias measurement";
 
-      // the rounding offset of (1 + j)/16 turns a tone of phase theta and magnitude A by (cos theta - sin theta)/(16 A)
+      // the rounding offset of (1 + j)/16 turns a tone of phase theta and magnitude A by (cos theta - sin theta)/(16 A) radians
       measured = '{0, 0};
       for (int r = 0; r < segments; r++) begin
         for (int s = 0; s < 2; s++) begin
