@@ -266,6 +266,10 @@ unit-seeds:
 	done; done; \
 	exit $$failed
 
+# the tones run on the base RTL held to the round revision's phase bias must fail at every phase of the bias case
+bias-fault:
+	sh tests/bias_fault.sh
+
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
 	STAGE=$* $(PNR) flow/netlist.tcl > $(LOG_DIR)/netlist_$*.log 2>&1 || { tail -20 $(LOG_DIR)/netlist_$*.log; exit 1; }
@@ -380,7 +384,7 @@ signoff-function-revisions:
 	done; \
 	exit $$status
 
-CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault signoff-function signoff-function-revisions \
+CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault signoff-function signoff-function-revisions \
   place-checks check-floorplan \
   equiv-place signoff-early
 ci:
