@@ -129,7 +129,8 @@ def case_segments():
                            coefficients=random_coefficients(rng),
                            freq=freqs([0.01, -0.02, 0.003, 0.4], [-0.01, 0.02, -0.003, -0.4]))
 
-    # first samples 0, 256, 767, 783, 799, 1824, 2048, 2815, then the queue runs empty at 3815
+    # first samples 0, 256, 767, 783, 799, 1824, 2048, 2815, 3415, then the queue runs empty at 3815. The
+    # last record clamps station B alone, after three records that clamp neither station.
     layout = [
         (256, 0, 1),
         (511, 2, 2047),
@@ -138,7 +139,8 @@ def case_segments():
         (1025, 2047, 2048),
         (224, 300, 17),
         (767, 3, 1000),
-        (1000, 555, 444),
+        (600, 555, 444),
+        (400, 555, 3000),
     ]
     records = []
     for length, delay_a, delay_b in layout:
@@ -344,6 +346,21 @@ def case_overflow():
                                    (70, 0xA0000000, inside + overflowing)):
         records = [cm.Record(length=1 << 20, stations=[station(2, 0), station(2, turn)])]
         phases.append(Phase(settings, records, overflow_samples(channel, pattern)))
+
+    # a stop in frame 9 discards the only integration, which has already left the range in bank 0
+    records = [cm.Record(length=1 << 20, stations=[station(2, 0), station(2, 0x20000000)])]
+    samples = overflow_samples(-90, overflowing)[:9 * cm.FRAME + 128]
+    phases.append(Phase(settings, records, samples))
+
+    # Integrations of two frames with station B equal to A. The real part of channel 20 is about 1.27 x 10^9
+    # in every frame, so the second frame of each integration clamps in exactly one add, and no other word
+    # comes near the bound. The bench sweeps a clear of OVF0 across the add of 8 integrations in bank 0.
+    sweep = cm.Settings(fft_shift=0xC0, xshift=0, integ_frames=2, tone_interval=1000,
+                        coefficients=overflow_coefficients(),
+                        freq=freqs([20 / 256, 0.0, 0.0, 0.0], [20 / 256, 0.0, 0.0, 0.0]))
+    records = [cm.Record(length=1 << 20, stations=[station(2, 0), station(2, 0)])]
+    samples = overflow_samples(20, [1] * 35)[:34 * cm.FRAME + 100]
+    phases.append(Phase(sweep, records, samples))
     return phases
 
 

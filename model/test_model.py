@@ -583,3 +583,40 @@ def test_saturation_changes_nothing_inside_the_range(name):
         assert step2.packets == rounded.packets and step2.tones == rounded.tones
         assert step2.status == rounded.status and step2.overflow == [False, False]
         bank = step2.bank
+
+
+def test_overflow_case_discard_and_sweep_phases():
+    limit_high = (1 << 31) - 1
+    phases = gen_cases.case_overflow()
+    assert len(phases) == 5
+    bank = 0
+    for phase in phases[:3]:
+        bank = cm.run(phase.samples, phase.records, phase.settings, revision="step2", bank=bank).bank
+
+    # the only integration of phase 4 leaves the range in bank 0 and is discarded by the flush
+    discard = phases[3]
+    base = cm.run(discard.samples, discard.records, discard.settings, revision="base", bank=bank)
+    step2 = cm.run(discard.samples, discard.records, discard.settings, revision="step2", bank=bank)
+    assert step2.packets == [] and step2.discarded and step2.frames == 9 and step2.bank == bank == 0
+    assert step2.overflow == [True, False] and base.overflow == [False, False]
+    assert step2.status & cm.STATUS_DISCARD and step2.status & cm.STATUS_OVF0
+    assert base.status | cm.STATUS_OVF0 == step2.status
+
+    # phase 5: every integration of two frames clamps the real word of channel 20 alone, in both banks
+    sweep = phases[4]
+    base = cm.run(sweep.samples, sweep.records, sweep.settings, revision="base", bank=step2.bank)
+    step2 = cm.run(sweep.samples, sweep.records, sweep.settings, revision="step2", bank=step2.bank)
+    assert sweep.settings.integ_frames == 2 and len(step2.packets) == 17 and not step2.discarded
+    assert step2.overflow == [True, True] and base.overflow == [False, False]
+    for wrapped, clamped in zip(base.packets, step2.packets):
+        differing = [(channel, part) for channel in range(cm.FRAME) for part in range(2)
+                     if wrapped[channel][part] != clamped[channel][part]]
+        assert differing == [(20, 0)]
+        assert clamped[20][0] == limit_high
+
+
+def test_segments_case_clamps_station_b_alone_last():
+    records = gen_cases.case_segments()[0].records
+    clamps = [[cm.clamp_delay(model.delay) != model.delay for model in record.stations] for record in records]
+    assert clamps[-1] == [False, True]
+    assert clamps[-4:-1] == [[False, False]] * 3
