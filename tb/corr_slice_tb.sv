@@ -558,12 +558,30 @@ module corr_slice_tb;
   localparam int HOOK_TONES = 1;
   localparam int HOOK_SET_WINS = 2;
   localparam int HOOK_BIAS = 3;
+  localparam int HOOK_CLAMP_B = 4;
+  localparam int HOOK_OVF_SWEEP = 5;
 
   // tracker 0 in the bias case, by segment and station: phase error in turns and magnitude
   longint bias_truth [BIAS_SEGMENTS_MAX][2];
   real    bias_sum [BIAS_SEGMENTS_MAX][2];
   real    bias_magnitude [BIAS_SEGMENTS_MAX][2];
   int     bias_count [BIAS_SEGMENTS_MAX][2];
+
+  // last cycles at which cfg_irq was seen to rise and to fall
+  longint irq_rose = 0;
+  longint irq_fell = 0;
+  logic   irq_seen = 1'b0;
+
+  always @(posedge core_clk) begin : irq_edges
+    if (cfg_irq === 1'b1 && irq_seen !== 1'b1) irq_rose = cycle;
+    if (cfg_irq === 1'b0 && irq_seen === 1'b1) irq_fell = cycle;
+    irq_seen = cfg_irq;
+  end
+
+  // clear of OVF0 swept across the clamped add of the overflow case's sweep phase
+  localparam int SWEEP_POINTS = 6;
+  localparam int SWEEP_FIRST = -2;
+  int sweep_outcome [SWEEP_POINTS];
 
   // tone reads around a swap, by beat parity
   localparam int MAX_INTERVALS = 4096;
@@ -1161,6 +1179,8 @@ module corr_slice_tb;
         HOOK_TONES: tone_reads(phase, beats);
         HOOK_SET_WINS: set_wins_sweep();
         HOOK_BIAS: bias_reads(phase, beats);
+        HOOK_CLAMP_B: clamp_b_reads(phase);
+        HOOK_OVF_SWEEP: overflow_clear_sweep(phase);
         default: ;
       endcase
       wait_beats(beats);
@@ -1371,11 +1391,163 @@ module corr_slice_tb;
       if (zeros == 0 || ones == 0) fail("the sweep did not straddle the clear");
     endtask
 
+    static function bit delay_clamped(input int phase, input int record, input int station);
+      logic [31:0] word;
+      word = record_word(phase, record, 1 + 5 * station);
+      return clamped_delay(word) != int'(word[15:0]);
+    endfunction
+
+    // DELAY_CLAMP is set when a record becomes active, so a clear while a record without a clamp is active leaves
+    // the next record's clamp as the only source of the bit
+    static task clamp_b_reads(input int phase);
+      logic [31:0] status;
+      int record;
+      int start;
+      record = -1;
+      for (int r = 1; r < phase_records[phase]; r++) begin
+        if (delay_clamped(phase, r, 1) && !delay_clamped(phase, r, 0) && !delay_clamped(phase, r - 1, 0) &&
+            !delay_clamped(phase, r - 1, 1)) record = r;
+      end
+      if (record < 0) begin
+        fail("no record clamps station B alone after a record that clamps neither station");
+        return;
+      end
+      start = segment_start(phase, record);
+      while (beats_accepted < segment_start(phase, record - 1) + 64) tick();
+      write_word(ADDR_STATUS, 32'h1 << DELAY_CLAMP);
+      read_word(ADDR_STATUS, status);
+      if (beats_accepted + 16 > start) fail($sformatf("DELAY_CLAMP was cleared only %0d beats before record %0d", start - beats_accepted, record));
+      if (status[DELAY_CLAMP] !== 1'b0) fail($sformatf("STATUS reads %08x after a clear of DELAY_CLAMP, with no clamped record active", status));
+      while (beats_accepted < start + 32) tick();
+      read_word(ADDR_STATUS, status);
+      $display("DELAY_CLAMP %b after record %0d, which clamps the delay of station B alone", status[DELAY_CLAMP], record);
+      if (status[DELAY_CLAMP] !== 1'b1) fail($sformatf("STATUS reads %08x after record %0d clamped the delay of station B alone", status, record));
+    endtask
+
+    // Each integration of the phase has two frames and clamps one add, and a clear of OVF0 is swept across the
+    // add of the integrations in bank 0, one position each. The add follows the beats by a fixed number of core
+    // cycles, and cfg_irq follows OVF0 by the same delay when it sets as when it clears (IRQ_ENABLE holds OVF0
+    // alone). Two integrations without a clear, their beats one cycle apart, therefore give the add's edge, and the
+    // clear ahead of each integration gives the delay of a STATUS write. The control clock leaves one edge open, so
+    // a clear at position d acts at the edge d or d - 1 after the set of OVF0. A clear at d <= 0 must leave the bit
+    // set (at d = 0 it may meet the set), one at d >= 2 must leave it clear, and d = 1 may give either.
+    static task overflow_clear_sweep(input int phase);
+      logic [31:0] status;
+      int grid;
+      int base;
+      int anchor;
+      int rise [2];
+      int rise_parity [2];
+      int lead;
+      int clear_lag;
+      int position;
+      int offset;
+      longint anchor_cycle;
+      longint write_cycle;
+      bit was_high;
+      bit bad;
+      string outcomes;
+      write_word(ADDR_IRQ_ENABLE, 32'h1 << OVF0);
+      ctl_tick();
+      grid = int'(cycle % 2);
+      lead = 0;
+      clear_lag = -1;
+      for (int point = 0; point < 2 + SWEEP_POINTS; point++) begin
+        base = 4 * FRAME * point;
+        anchor = base + 3 * FRAME / 2;
+        position = SWEEP_FIRST + point - 2;
+        if (anchor + 2 * FRAME > phase_beats[phase]) begin
+          fail($sformatf("the phase has too few beats for sweep point %0d", point));
+          break;
+        end
+
+        // OVF0 cleared well away from any add
+        while (beats_accepted <= base + 64) tick();
+        ctl_tick();
+        write_cycle = cycle;
+        was_high = cfg_irq === 1'b1;
+        write_word(ADDR_STATUS, 32'h1 << OVF0);
+        read_word(ADDR_STATUS, status);
+        if (status[OVF0] !== 1'b0) fail($sformatf("STATUS reads %08x after a clear of OVF0 between its adds", status));
+        ctl_tick(4);
+        if (was_high) begin
+          if (irq_fell <= write_cycle) fail("cfg_irq did not fall after the clear of OVF0");
+          else if (clear_lag < 0) clear_lag = int'(irq_fell - write_cycle);
+          else if (clear_lag != int'(irq_fell - write_cycle)) fail($sformatf("cfg_irq fell %0d cycles after a clear of OVF0, earlier %0d", irq_fell - write_cycle, clear_lag));
+        end
+
+        // a gap of one cycle moves the anchor beat onto the parity that the point needs
+        offset = (revision == STEP2) ? position + lead - clear_lag : 300 + position;
+        if (point == 1 || point >= 2 && int'((accept_cycle[beats_accepted - 1] + offset) % 2) != grid) begin
+          if (beats_accepted >= base + 200) fail("the sweep fell behind the beats");
+          source_gap_one = base + 200;
+        end
+        while (beats_accepted <= anchor) tick();
+        source_gap_one = -1;
+        anchor_cycle = accept_cycle[anchor];
+
+        if (point < 2) begin
+          // calibration: the set of OVF0 seen on cfg_irq
+          while (cycle < anchor_cycle + 4 * FRAME && !(irq_rose > anchor_cycle)) tick();
+          read_word(ADDR_STATUS, status);
+          rise[point] = (irq_rose > anchor_cycle) ? int'(irq_rose - anchor_cycle) : -1;
+          rise_parity[point] = int'(anchor_cycle % 2);
+          if (revision != STEP2) begin
+            if (status[OVF0] !== 1'b0 || rise[point] >= 0) fail($sformatf("STATUS reads %08x, OVF0 in revision %s", status, revision_name));
+          end else if (status[OVF0] !== 1'b1 || rise[point] < 0) begin
+            fail($sformatf("STATUS reads %08x, cfg_irq %0s, after the clamped add of integration %0d", status,
+                           (rise[point] < 0) ? "low" : "high", 2 * point));
+          end
+          if (point == 1 && revision == STEP2) begin
+            if (rise_parity[0] == rise_parity[1]) fail("the calibration beats were not moved by one cycle");
+            if (rise[0] - rise[1] != 1 && rise[1] - rise[0] != 1) fail($sformatf("OVF0 set %0d and %0d cycles after the anchor beat, not one cycle apart", rise[0], rise[1]));
+            if (clear_lag < 0) fail("no clear of OVF0 was seen on cfg_irq");
+            lead = (rise[0] < rise[1]) ? rise[0] : rise[1];
+            $display("OVF0 sweep: cfg_irq rises %0d or %0d cycles after the anchor beat, falls %0d cycles after a STATUS write", rise[0], rise[1], clear_lag);
+          end
+          continue;
+        end
+
+        // the clear at its position, then OVF0 once the add is over
+        if (anchor_cycle + offset <= cycle) begin
+          fail($sformatf("sweep point %0d would need a write %0d cycles after the anchor beat", point, offset));
+          continue;
+        end
+        while (cycle < anchor_cycle + offset) tick();
+        if (int'(cycle % 2) != grid) fail("a sweep write does not start on a control edge");
+        write_word(ADDR_STATUS, 32'h1 << OVF0);
+        while (cycle < anchor_cycle + lead + 40) tick();
+        read_word(ADDR_STATUS, status);
+        sweep_outcome[point - 2] = status[OVF0];
+      end
+
+      write_word(ADDR_IRQ_ENABLE, OVF_BITS);
+      outcomes = "";
+      bad = 1'b0;
+      for (int i = 0; i < SWEEP_POINTS; i++) begin
+        position = SWEEP_FIRST + i;
+        outcomes = {outcomes, $sformatf(" %0d:%0d", position, sweep_outcome[i])};
+        if (revision != STEP2) bad |= sweep_outcome[i] != 0;
+        else if (position <= 0) bad |= sweep_outcome[i] != 1;
+        else if (position >= 2) bad |= sweep_outcome[i] != 0;
+      end
+      $display("OVF0 after a clear at position d of the clamped add, revision %s (d: OVF0):%s", revision_name, outcomes);
+      if (bad) fail($sformatf("OVF0 after its clear at positions %0d to %0d:%s, expected 1 up to 0 and 0 from 2 on", SWEEP_FIRST,
+                              SWEEP_FIRST + SWEEP_POINTS - 1, (revision == STEP2) ? outcomes : {outcomes, " (0 everywhere outside step2)"}));
+    endtask
+
     // runs
     static task run_case(input string name);
       bench_start();
       load_case(name);
       for (int phase = 0; phase < phase_count; phase++) run_phase(phase);
+    endtask
+
+    // DELAY_CLAMP cleared ahead of the last segment that clamps station B alone, and set again by it
+    static task run_segments();
+      hook = HOOK_CLAMP_B;
+      run_case("segments");
+      hook = HOOK_NONE;
     endtask
 
     static task run_workload();
@@ -1915,27 +2087,40 @@ module corr_slice_tb;
       end
     endtask
 
-    // one bank leaves the 32-bit range in each phase, and its OVF bit must come back after a clear
+    // one bank leaves the 32-bit range in each of the first phases, and its OVF bit must come back after a clear;
+    // then an integration that leaves it and is discarded by the flush, and the sweep of a clear across an add
     static task run_overflow();
       logic [31:0] expected;
       bit cleared [2];
       bit again [2];
       int sets [2];
+      bit sweep;
+      bit discard_seen;
+      bit sweep_seen;
       bench_start();
       load_case("overflow");
       write_word(ADDR_IRQ_ENABLE, OVF_BITS);
       cleared = '{1'b0, 1'b0};
       again = '{1'b0, 1'b0};
       sets = '{0, 0};
+      discard_seen = 1'b0;
+      sweep_seen = 1'b0;
       for (int phase = 0; phase < phase_count; phase++) begin
         step = $sformatf("phase %0d of the overflow case", phase);
         expected = phase_status[phase] & OVF_BITS;
-        if (revision == STEP2 && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
+        sweep = phase_integ(phase) == 2;
+        if (revision == STEP2 && sweep && expected != OVF_BITS) begin
+          fail($sformatf("the sweep phase %0d of the overflow case expects OVF bits %b in step2, not both", phase, expected[OVF1:OVF0]));
+        end else if (revision == STEP2 && !sweep && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
           fail($sformatf("phase %0d of the overflow case expects OVF bits %b in step2, not those of one bank", phase, expected[OVF1:OVF0]));
         end else if (revision != STEP2 && expected != 0) begin
           fail($sformatf("phase %0d of the overflow case expects OVF bits %b in revision %s", phase, expected[OVF1:OVF0], revision_name));
         end
+        if (phase_packets[phase] == 0 && phase_discarded[phase] != 0) discard_seen = 1'b1;
+        if (sweep) sweep_seen = 1'b1;
+        hook = sweep ? HOOK_OVF_SWEEP : HOOK_NONE;
         run_phase(phase);
+        hook = HOOK_NONE;
 
         // phase_finish has compared STATUS with the case, then cleared each set bit alone and read it back as 0
         for (int bank = 0; bank < 2; bank++) begin
@@ -1945,9 +2130,14 @@ module corr_slice_tb;
             cleared[bank] = 1'b1;
           end
         end
+        if (phase_packets[phase] == 0 && phase_discarded[phase] != 0) begin
+          $display("discarded integration: STATUS %08x at the end of phase %0d, revision %s", last_status, phase, revision_name);
+        end
       end
       $display("OVF0 set in %0d and OVF1 in %0d of %0d phases, revision %s", sets[0], sets[1], phase_count, revision_name);
       if (revision == STEP2 && !again[0] && !again[1]) fail("no OVF bit was set again by a later integration after its clear");
+      if (!discard_seen) fail("the overflow case has no phase whose only integration is discarded");
+      if (!sweep_seen) fail("the overflow case has no phase of two-frame integrations for the sweep");
     endtask
 
     // AXI4-Lite accesses that meet on one address or resource
@@ -2374,7 +2564,7 @@ module corr_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload": bench::run_workload();
-      "segments": bench::run_case("segments");
+      "segments": bench::run_segments();
       "tones": bench::run_tones();
       "axil": bench::run_axil();
       "gaps": bench::run_gaps();
