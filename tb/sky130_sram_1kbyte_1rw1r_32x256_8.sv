@@ -54,16 +54,17 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     end
   end
 
-  // a port 0 write and a port 1 read of one address never meet on a rising edge; the first edges are
-  // skipped because the wrapper's pin registers hold their power-up state until the reset reaches them
-  int checked_edges = 0;
+  // a port 0 write and a port 1 read of one address never meet on a rising edge. The check is armed at the
+  // first edge at which both selects are known and high, because the wrapper's pin registers hold their
+  // power-up state until the reset reaches them and the reset is the first thing that deselects both ports.
+  bit armed = 1'b0;
 
   always @(posedge clk0) begin
-    if (checked_edges < 8) begin
-      checked_edges <= checked_edges + 1;
-    end else begin
+    if (armed) begin
       assert (!(csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && addr0 === addr1))
         else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr0);
+    end else if (csb0 === 1'b1 && csb1 === 1'b1) begin
+      armed <= 1'b1;
     end
   end
 
