@@ -270,6 +270,10 @@ unit-seeds:
 bias-fault:
 	sh tests/bias_fault.sh
 
+# the SRAM model's collision assertion must fire once on a planted collision and stay quiet without it
+sram-collision:
+	sh tests/sram_collision.sh
+
 # netlist of a stage, for equivalence and simulation
 $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb flow/netlist.tcl
 	STAGE=$* $(PNR) flow/netlist.tcl > $(LOG_DIR)/netlist_$*.log 2>&1 || { tail -20 $(LOG_DIR)/netlist_$*.log; exit 1; }
@@ -384,7 +388,7 @@ signoff-function-revisions:
 	done; \
 	exit $$status
 
-CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault signoff-function signoff-function-revisions \
+CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault sram-collision signoff-function signoff-function-revisions \
   place-checks check-floorplan \
   equiv-place signoff-early
 ci:
