@@ -743,3 +743,13 @@ With ``test_mode`` high each reset acts directly from its port.
 
 The first access after a reset ends is served normally. For a core-target request this is the first control cycle in
 which both core reset stages are released.
+
+A core-target transfer is cut by a core reset when the control domain sees either core reset stage at a control edge
+from the one that accepts the transfer to the one at which its response becomes valid. A cut transfer ends with
+SLVERR and read data 0, and a cut write may or may not have taken effect. Any other transfer completes with OKAY, and
+a read returns the value at its acceptance, which for a core register accepted after the reset is its reset value.
+
+The master drops its request when the control reset asserts, while the slave runs on until the last stage of its
+synchronizer asserts. A request that was presented before the control reset port fell is therefore in flight even if
+its handshake did not complete. A write in flight may or may not take effect, whether it writes a memory word, clears
+STATUS bits or pushes a record. A write that was not presented before the port fell has no effect.
