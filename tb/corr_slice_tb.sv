@@ -266,6 +266,7 @@ module corr_slice_tb;
   longint ctl_count = 0;
   longint ctl_fall = 0;
   longint ctl_rise = 0;
+  longint ctl_rise_cycle = 0;
   bit     checks_on = 1'b0;
 
   function automatic bit core_window(input int after_fall, input int after_rise);
@@ -407,6 +408,7 @@ module corr_slice_tb;
   int          open_transfer = OPEN_NONE;
   bit          open_core_target = 1'b0;
   longint      open_accepted = 0;
+  longint      open_presented = 0;
   bit          open_hit_by_reset = 1'b0;
   logic        irq_between = 1'b0;
   bit          irq_between_valid = 1'b0;
@@ -463,6 +465,7 @@ module corr_slice_tb;
       end else if (ctl_rst_n_pin === 1'b1 && ctl_port_low) begin
         ctl_port_low = 1'b0;
         ctl_rise = ctl_count;
+        ctl_rise_cycle = cycle;
       end
       aw_taken = cfg_awvalid_pin === 1'b1 && cfg_awready === 1'b1;
       w_taken = cfg_wvalid_pin === 1'b1 && cfg_wready === 1'b1;
@@ -595,6 +598,28 @@ module corr_slice_tb;
   localparam int BY_CORE = 0;
   localparam int BY_CONTROL = 1;
   localparam int BY_BOTH = 2;
+
+  // targets of the reset sweep, and how each case ended
+  localparam int SWEEP_MODEL_READ = 0;
+  localparam int SWEEP_MODEL_WRITE = 1;
+  localparam int SWEEP_COEFF_READ = 2;
+  localparam int SWEEP_COEFF_WRITE = 3;
+  localparam int SWEEP_QUEUE_READ = 4;
+  localparam int SWEEP_STATUS_WRITE = 5;
+  localparam int SWEEP_RESULT_READ = 6;
+  localparam int SWEEP_PUSH = 7;
+  localparam int SWEEP_TARGETS = 8;
+  localparam int ENDED_BEFORE = 0;
+  localparam int ENDED_AFTER = 1;
+  localparam int ENDED_SLVERR = 2;
+  localparam int ENDED_DROPPED = 3;
+  localparam int ENDED_UNTAKEN = 4;
+  localparam int WRITE_KEPT = 5;
+  localparam int WRITE_LOST = 6;
+  localparam int PROBE_FIRST = 7;
+  localparam int CASES = 8;
+
+  int sweep_tally [3][SWEEP_TARGETS][9];
 
   class bench;
 
@@ -800,6 +825,7 @@ module corr_slice_tb;
       cfg_wstrb = strobe;
       cfg_awvalid = 1'b1;
       cfg_wvalid = 1'b1;
+      open_presented = cycle;
       waited = 0;
       forever begin
         ctl_tick();
@@ -839,6 +865,7 @@ module corr_slice_tb;
       while (ctl_reset_held) @(posedge core_clk);
       cfg_araddr = address;
       cfg_arvalid = 1'b1;
+      open_presented = cycle;
       waited = 0;
       forever begin
         ctl_tick();
@@ -1818,20 +1845,138 @@ module corr_slice_tb;
       run_phase(0);
     endtask
 
-    // one transfer that a reset may cut: what it did must be all or nothing
-    static task cut_transfer(input int kind, input int resets, input int offset, input logic [11:0] address,
-                                input logic [31:0] old_value, input logic [31:0] new_value);
+    // core reset port as sampled, and the core stages that the control domain sees at an edge (stage 2 and
+    // stage 4 follow the port by two and four core edges)
+    static function bit core_low_at(input longint at);
+      return core_fall > 0 && at >= core_fall && (core_port_low || at < core_rise);
+    endfunction
+
+    static function bit core_stages_at(input longint at);
+      return core_low_at(at - 2) || core_low_at(at - 4);
+    endfunction
+
+    // a transfer is cut when the control domain sees a core stage from its acceptance to the edge that raises its
+    // response, which is the edge before the response is taken with the bench's ready already high
+    static function bit core_reset_seen(input longint accepted, input longint answered);
+      for (longint at = accepted; at <= answered - 2; at += 2) begin
+        if (core_stages_at(at)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // control edges fall on odd cycles, and a request is chosen at the first free edge and taken at the next one
+    static function longint expected_acceptance(input longint visible, input bit held_by_core, input bit after_control);
+      longint at;
+      at = visible + ((visible % 2 == 0) ? 1 : 0);
+      if (after_control && at < ctl_rise_cycle + 6) at = ctl_rise_cycle + 6;
+      while (held_by_core && core_stages_at(at)) at += 2;
+      return at + 2;
+    endfunction
+
+    static function int sweep_kind(input int target);
+      case (target)
+        SWEEP_MODEL_WRITE, SWEEP_COEFF_WRITE, SWEEP_STATUS_WRITE: return CUT_WRITE;
+        SWEEP_PUSH: return CUT_PUSH;
+        default: return CUT_READ;
+      endcase
+    endfunction
+
+    static function logic [11:0] sweep_address(input int target);
+      case (target)
+        SWEEP_MODEL_READ, SWEEP_MODEL_WRITE: return ADDR_MODEL + 12'h3C8;
+        SWEEP_COEFF_READ, SWEEP_COEFF_WRITE: return ADDR_COEFF + 12'h3F4;
+        SWEEP_QUEUE_READ, SWEEP_PUSH: return ADDR_QUEUE;
+        SWEEP_STATUS_WRITE: return ADDR_STATUS;
+        default: return tracker_address(1, tracker_count - 1, 1);
+      endcase
+    endfunction
+
+    static function string sweep_name(input int target);
+      case (target)
+        SWEEP_MODEL_READ: return "model read";
+        SWEEP_MODEL_WRITE: return "model write";
+        SWEEP_COEFF_READ: return "coefficient read";
+        SWEEP_COEFF_WRITE: return "coefficient write";
+        SWEEP_QUEUE_READ: return "QUEUE read";
+        SWEEP_STATUS_WRITE: return "STATUS write";
+        SWEEP_RESULT_READ: return "RES_I read";
+        default: return "push";
+      endcase
+    endfunction
+
+    static task ensure_running();
+      logic [31:0] value;
+      read_word(ADDR_STATUS, value);
+      if (!value[RUNNING] || value[FLUSHING]) begin
+        write_word(ADDR_CTRL, 32'h0);
+        wait_idle();
+        write_word(ADDR_CTRL, 32'h1);
+      end
+    endtask
+
+    // the register targets start with RUN set and a full queue, so that QUEUE is not zero and PUSH_FULL is set
+    static task fill_queue();
+      logic [31:0] value;
+      ensure_running();
+      for (int pushes = 0; pushes < 24; pushes++) begin
+        write_word(ADDR_CTRL, 32'h3);
+        read_word(ADDR_STATUS, value);
+        if (value[PUSH_FULL]) break;
+      end
+      if (!value[PUSH_FULL]) fail($sformatf("STATUS reads %08x after 24 pushes", value));
+    endtask
+
+    // one transfer with a reset started offset core cycles after it is presented (before it when negative), then a
+    // read of the same target presented as soon as the reset has ended and the master is free
+    static task cut_transfer(input int target, input int resets, input int offset);
+      int          kind;
+      logic [11:0] address;
+      logic [11:0] probe_address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
       logic [31:0] data;
       logic [31:0] after;
+      logic [31:0] value;
+      logic [31:0] queue_before;
+      logic [31:0] run_before;
       logic [1:0]  response;
-      logic [31:0] queue_state;
-      logic [3:0]  tail_before;
+      logic [1:0]  probe_response;
+      longint      presented;
+      longint      accepted;
+      longint      answered;
+      longint      started;
+      longint      released;
+      longint      probe_presented;
+      longint      probe_accepted;
+      bit          probe_free;
       bit          done;
-      if (kind == CUT_PUSH) begin
-        read_word(ADDR_QUEUE, queue_state);
-        tail_before = queue_state[11:8];
-      end
+      bit          probe_done;
+      bit          taken;
+      bit          in_flight;
+      bit          over;
+      bit          cut;
+      bit          control;
+      bit          core;
+      kind = sweep_kind(target);
+      address = (kind == CUT_PUSH) ? ADDR_CTRL : sweep_address(target);
+      probe_address = sweep_address(target);
+      control = resets != BY_CORE;
+      core = resets != BY_CONTROL;
+
+      // start state
+      if (target >= SWEEP_QUEUE_READ && target <= SWEEP_RESULT_READ) fill_queue();
+      if (target == SWEEP_PUSH) ensure_running();
+      read_word(ADDR_FFT_SHIFT, value);
+      if (value !== 32'h5A) write_word(ADDR_FFT_SHIFT, 32'h5A);
+      read_word(ADDR_CTRL, run_before);
+      read_word(ADDR_QUEUE, queue_before);
+      read_word(probe_address, old_value);
+      new_value = (target == SWEEP_STATUS_WRITE) ? (32'h1 << PUSH_FULL) : old_value + 32'h0101_0101;
+
       ctl_tick();
+      released = 0;
+      started = 0;
+      over = 1'b0;
       fork
         begin
           if (offset < 0) tick(-offset);
@@ -1841,57 +1986,148 @@ module corr_slice_tb;
             CUT_WRITE: axi_write(address, new_value, 4'hF, response, done);
             default: axi_write(ADDR_CTRL, 32'h3, 4'hF, response, done);
           endcase
+          presented = open_presented;
+          accepted = open_accepted;
+          answered = cycle;
           axi_unlock();
+          over = 1'b1;
         end
         begin
           if (offset > 0) tick(offset);
+          started = cycle;
           case (resets)
             BY_CORE: core_reset(4);
             BY_CONTROL: ctl_reset(4);
             default: fork core_reset(4); ctl_reset(4); join
           endcase
+          released = cycle;
+          // a control reset frees the master at once, so the probe waits for the transfer's own task
+          wait (over);
+          axi_lock();
+          probe_free = cycle == released && open_transfer == OPEN_NONE;
+          axi_read(probe_address, after, probe_response, probe_done);
+          probe_presented = open_presented;
+          probe_accepted = open_accepted;
+          axi_unlock();
         end
       join
-      tick(12);
-      if (done && response === SLVERR && resets == BY_CONTROL) fail("SLVERR from a control reset alone");
-      if (done && response !== OKAY && response !== SLVERR) fail($sformatf("response %b", response));
-      case (kind)
-        CUT_READ: begin
-          if (done && response === OKAY && data !== old_value) fail($sformatf("read %08x, expected %08x (reset at offset %0d)", data, old_value, offset));
-          read_word(address, after);
-          if (after !== old_value) fail($sformatf("the word reads %08x after a reset during a read, expected %08x", after, old_value));
+      tick(4);
+
+      // the transfer: taken at the edge that the specification gives, then answered or dropped
+      taken = accepted >= presented && accepted > 0;
+      // the master drops its request with the control reset, but the slave may go on with one that it has chosen
+      in_flight = taken || control && presented < started;
+      if (done && accepted != expected_acceptance(presented + 1, core_target(address),
+                                    control && presented >= started)) begin
+        fail($sformatf("%s presented in cycle %0d taken in cycle %0d, expected %0d", sweep_name(target), presented, accepted,
+                       expected_acceptance(presented + 1, core_target(address),
+                                    control && presented >= started)));
+      end
+      cut = core && core_target(address) && done && core_reset_seen(accepted, answered);
+      if (done && response !== (cut ? SLVERR : OKAY)) begin
+        fail($sformatf("%s taken in cycle %0d and answered in %0d ended %b, expected %b (core reset port low from %0d to %0d)",
+                       sweep_name(target), accepted, answered, response, cut ? SLVERR : OKAY, core_fall, core_rise));
+      end
+      if (done && response === OKAY && kind == CUT_READ) begin
+        value = (core && accepted >= core_fall + 4 && target != SWEEP_MODEL_READ && target != SWEEP_COEFF_READ) ? 32'h0 : old_value;
+        if (data !== value) fail($sformatf("%s taken in cycle %0d returned %08x, expected %08x", sweep_name(target), accepted, data, value));
+      end
+
+      // the read after the reset
+      if (!probe_done || probe_response !== OKAY) begin
+        fail($sformatf("the read of %03x after the reset ended %b, done %0d", probe_address, probe_response, probe_done));
+      end
+      if (probe_free && probe_accepted != expected_acceptance(probe_presented + 1, core_target(probe_address) && core, control)) begin
+        fail($sformatf("the read of %03x after the reset was presented in cycle %0d and taken in %0d, expected %0d", probe_address,
+                       probe_presented, probe_accepted, expected_acceptance(probe_presented + 1, core_target(probe_address) && core, control)));
+      end
+
+      // outcome and state
+      if (!taken) sweep_tally[resets][target][ENDED_UNTAKEN]++;
+      else if (!done) sweep_tally[resets][target][ENDED_DROPPED]++;
+      else if (response === SLVERR) sweep_tally[resets][target][ENDED_SLVERR]++;
+      else if (accepted > started) sweep_tally[resets][target][ENDED_AFTER]++;
+      else sweep_tally[resets][target][ENDED_BEFORE]++;
+      if (probe_free) sweep_tally[resets][target][PROBE_FIRST]++;
+      sweep_tally[resets][target][CASES]++;
+
+      case (target)
+        SWEEP_MODEL_READ, SWEEP_COEFF_READ, SWEEP_RESULT_READ, SWEEP_QUEUE_READ: begin
+          value = (core && (target == SWEEP_RESULT_READ || target == SWEEP_QUEUE_READ)) ? 32'h0 : old_value;
+          if (after !== value) fail($sformatf("%s: the word reads %08x after the reset, expected %08x", sweep_name(target), after, value));
         end
-        CUT_WRITE: begin
-          read_word(address, after);
-          if (after !== new_value && (done && response === OKAY || after !== old_value)) begin
-            fail($sformatf("the word reads %08x after a reset during its write of %08x over %08x (offset %0d, response %b)", after,
-                           new_value, old_value, offset, response));
+        SWEEP_MODEL_WRITE, SWEEP_COEFF_WRITE: begin
+          if (done && response === OKAY || !in_flight) begin
+            value = in_flight ? new_value : old_value;
+            if (after !== value) fail($sformatf("%s: the word reads %08x after the reset, expected %08x (taken %0d, done %0d)",
+                                                sweep_name(target), after, value, taken, done));
+          end else if (after === new_value) begin
+            sweep_tally[resets][target][WRITE_KEPT]++;
+          end else if (after === old_value) begin
+            sweep_tally[resets][target][WRITE_LOST]++;
+          end else begin
+            fail($sformatf("%s: the word reads %08x after a cut write of %08x over %08x", sweep_name(target), after, new_value, old_value));
+          end
+        end
+        SWEEP_STATUS_WRITE: begin
+          if (core) begin
+            if (after[PUSH_FULL]) fail($sformatf("STATUS reads %08x after a core reset", after));
+          end else if (done && response === OKAY || !in_flight) begin
+            if (after[PUSH_FULL] !== !in_flight) fail($sformatf("STATUS reads %08x after a control reset, taken %0d, done %0d", after, taken, done));
+          end else if (after[PUSH_FULL]) begin
+            sweep_tally[resets][target][WRITE_LOST]++;
+          end else begin
+            sweep_tally[resets][target][WRITE_KEPT]++;
           end
         end
         default: begin
           // a push written after the control reset sets RUN again
-          if (resets != BY_CORE) begin
+          if (control) begin
             write_word(ADDR_CTRL, 32'h0);
             wait_idle();
           end
-          read_word(ADDR_QUEUE, queue_state);
+          read_word(ADDR_QUEUE, value);
           if (resets == BY_CONTROL) begin
-            if (queue_state[11:8] != tail_before && queue_state[11:8] != 4'(tail_before + 1)) fail($sformatf("QUEUE %08x after a control reset during a push", queue_state));
-          end else if (queue_state[11:8] > 1) begin
-            fail($sformatf("QUEUE %08x after a core reset during a push", queue_state));
+            if (!in_flight || queue_before[20:16] == 16) after = queue_before[11:8];
+            else after = 4'(queue_before[11:8] + 1);
+            if (in_flight && !done && queue_before[20:16] != 16) begin
+              if (value[11:8] == queue_before[11:8]) sweep_tally[resets][target][WRITE_LOST]++;
+              else if (value[11:8] == after[3:0]) sweep_tally[resets][target][WRITE_KEPT]++;
+              else fail($sformatf("QUEUE %08x after a control reset during a push from %08x", value, queue_before));
+            end else if (value[11:8] != after[3:0]) begin
+              fail($sformatf("QUEUE %08x after a control reset during a push from %08x, taken %0d, done %0d", value, queue_before, taken, done));
+            end
+          end else if (value[11:8] > 1) begin
+            fail($sformatf("QUEUE %08x after a core reset during a push", value));
           end
-          if (4'(queue_state[20:16]) != 4'(queue_state[11:8] - queue_state[3:0])) fail($sformatf("QUEUE %08x is not consistent", queue_state));
+          if (4'(value[20:16]) != 4'(value[11:8] - value[3:0])) fail($sformatf("QUEUE %08x is not consistent", value));
         end
       endcase
+
+      // control registers reset or kept, core registers kept or reset
+      expect_word(ADDR_FFT_SHIFT, control ? 32'hFF : 32'h5A, "FFT_SHIFT after a reset");
+      if (target != SWEEP_PUSH) begin
+        expect_word(ADDR_CTRL, control ? 32'h0 : run_before, "CTRL after a reset");
+        read_word(ADDR_QUEUE, value);
+        if (value !== (core ? 32'h0 : queue_before)) fail($sformatf("QUEUE reads %08x after the reset, %08x before", value, queue_before));
+      end
+      if (target >= SWEEP_QUEUE_READ && target <= SWEEP_RESULT_READ && core) begin
+        read_word(ADDR_STATUS, value);
+        if ((value & 32'h0000_0FFF) !== (control ? 32'h0 : ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL)))) begin
+          fail($sformatf("STATUS reads %08x after a core reset with RUN %0d", value, !control));
+        end
+      end
     endtask
 
     static task run_reset_min();
-      logic [11:0] address;
       logic [31:0] value;
       logic [31:0] queue_state;
       logic [31:0] tail;
-      longint started;
-      int span;
+      logic [1:0]  response;
+      longint      started;
+      int          span;
+      int          cases;
+      bit          done;
       bench_start();
       load_case("workload");
 
@@ -1930,36 +2166,52 @@ module corr_slice_tb;
       check_control_reset_values();
       check_core_reset_state(1'b0);
 
-      // each reset asserted in each cycle of a model window access and of a push, and in the cycles just before one
-      address = ADDR_MODEL + 12'h3C0 + 12'h8;
-      write_word(address, 32'h5A5A_0000);
-      ctl_tick();
-      started = cycle;
-      read_word(address, value);
-      span = int'(cycle - started) + 4;
-      $display("a model window read takes %0d core cycles", span - 4);
+      // each reset kind started in each cycle of each transfer that crosses into the core, and a few before
+      tready_forbid_from = 0;
+      cases = 0;
       for (int resets = BY_CORE; resets <= BY_BOTH; resets++) begin
-        step = $sformatf("resets %0d across a model window read", resets);
-        for (int offset = -4; offset < span; offset++) begin
-          read_word(address, value);
-          cut_transfer(CUT_READ, resets, offset, address, value, 32'h0);
-        end
-        step = $sformatf("resets %0d across a model window write", resets);
-        for (int offset = -4; offset < span; offset++) begin
-          read_word(address, value);
-          cut_transfer(CUT_WRITE, resets, offset, address, value, value + 32'h0001_0001);
-        end
-        step = $sformatf("resets %0d across a push", resets);
-        tready_forbid_from = 0;
-        for (int offset = -4; offset < span; offset++) begin
-          read_word(ADDR_STATUS, value);
-          if (!value[RUNNING]) begin
+        for (int target = 0; target < SWEEP_TARGETS; target++) begin
+          step = $sformatf("resets %0d across a %s", resets, sweep_name(target));
+
+          // the memory targets start idle with nothing queued, since a start clears the queue
+          if (target == SWEEP_MODEL_READ) begin
+            write_word(ADDR_CTRL, 32'h0);
             wait_idle();
             write_word(ADDR_CTRL, 32'h1);
+            write_word(ADDR_CTRL, 32'h0);
+            wait_idle();
           end
-          cut_transfer(CUT_PUSH, resets, offset, address, 32'h0, 32'h0);
+          if (target == SWEEP_QUEUE_READ) fill_queue();
+          if (target == SWEEP_PUSH) ensure_running();
+
+          // span of the transfer alone
+          read_word(sweep_address(target), value);
+          ctl_tick();
+          started = cycle;
+          axi_lock();
+          case (sweep_kind(target))
+            CUT_READ: axi_read(sweep_address(target), value, response, done);
+            CUT_WRITE: axi_write(sweep_address(target), (target == SWEEP_STATUS_WRITE) ? 32'h0 : value, 4'hF, response, done);
+            default: axi_write(ADDR_CTRL, 32'h1, 4'hF, response, done);
+          endcase
+          axi_unlock();
+          span = int'(cycle - started) + 2;
+          if (resets == BY_CORE) $display("a %s takes %0d core cycles", sweep_name(target), span - 2);
+          for (int offset = -4; offset < span; offset++) cut_transfer(target, resets, offset);
         end
       end
+      for (int resets = BY_CORE; resets <= BY_BOTH; resets++) begin
+        for (int target = 0; target < SWEEP_TARGETS; target++) begin
+          cases += sweep_tally[resets][target][CASES];
+          $display("%s, %s: %0d starts, %0d before, %0d after, %0d SLVERR, %0d dropped, %0d not taken, cut writes %0d kept %0d lost, %0d reads in the first cycle after",
+                   (resets == BY_CORE) ? "core reset" : (resets == BY_CONTROL) ? "control reset" : "both resets", sweep_name(target),
+                   sweep_tally[resets][target][CASES], sweep_tally[resets][target][ENDED_BEFORE], sweep_tally[resets][target][ENDED_AFTER],
+                   sweep_tally[resets][target][ENDED_SLVERR], sweep_tally[resets][target][ENDED_DROPPED],
+                   sweep_tally[resets][target][ENDED_UNTAKEN], sweep_tally[resets][target][WRITE_KEPT],
+                   sweep_tally[resets][target][WRITE_LOST], sweep_tally[resets][target][PROBE_FIRST]);
+        end
+      end
+      $display("reset sweep: %0d cases", cases);
 
       // nothing stale is left: one push moves TAIL by exactly one
       step = "push after the sweeps";
@@ -1975,6 +2227,7 @@ module corr_slice_tb;
       wait_idle();
 
       // and the data path still matches the model
+      write_word(ADDR_FFT_SHIFT, phase_setting(0, ADDR_FFT_SHIFT, 32'hFF));
       run_phase(0, 2 * FRAME + 20);
     endtask
 
