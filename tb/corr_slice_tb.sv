@@ -1971,6 +1971,7 @@ module corr_slice_tb;
       read_word(ADDR_CTRL, run_before);
       read_word(ADDR_QUEUE, queue_before);
       read_word(probe_address, old_value);
+      if ((^old_value) === 1'bx) fail($sformatf("%s: the word reads %08x before the case", sweep_name(target), old_value));
       new_value = (target == SWEEP_STATUS_WRITE) ? (32'h1 << PUSH_FULL) : old_value + 32'h0101_0101;
 
       ctl_tick();
@@ -2180,6 +2181,12 @@ module corr_slice_tb;
             write_word(ADDR_CTRL, 32'h1);
             write_word(ADDR_CTRL, 32'h0);
             wait_idle();
+
+            // a four-state simulator starts the macros unknown, and an unknown word would match any outcome
+            for (int window = SWEEP_MODEL_READ; window <= SWEEP_COEFF_READ; window += 2) begin
+              read_word(sweep_address(window), value);
+              if ((^value) === 1'bx) write_word(sweep_address(window), next_random());
+            end
           end
           if (target == SWEEP_QUEUE_READ) fill_queue();
           if (target == SWEEP_PUSH) ensure_running();
