@@ -746,8 +746,9 @@ which both core reset stages are released.
 
 A core-target transfer is cut by a core reset when the control domain sees either core reset stage at a control edge
 from the one that accepts the transfer to the one at which its response becomes valid. A cut transfer ends with
-SLVERR and read data 0, and a cut write may or may not have taken effect. Any other transfer completes with OKAY, and
-a read returns the value at its acceptance, which for a core register accepted after the reset is its reset value.
+SLVERR and read data 0, and a cut write may or may not have taken effect. Any other transfer that no control reset
+drops completes with OKAY, and a read returns the value at its acceptance, which for a core register accepted after
+the reset is its reset value.
 
 The master drops its request when the control reset asserts, while the slave runs on until the last stage of its
 synchronizer asserts. A request that was presented before the control reset port fell is therefore in flight even if
