@@ -57,8 +57,8 @@ First review
      - serious
      - Each reset is sampled by a synchronizer of its own domain and asserts and releases on an edge. The other
        domain reads an earlier stage. ``test_mode`` changes only with both resets asserted.
-     - bench runs resets and reset_min (each reset in each cycle of an AXI transfer and of a transfer between the
-       clocks, minimum lengths alone and together)
+     - bench runs resets and reset_min (each reset and both together at their minimum lengths, started in each
+       core and control cycle of every kind of transfer into the core domain, from a random start state)
      - fixed
    * - DR-05
      - Advancing the data path on beats while letting bubbles flow in time puts station A into odd cycles after a
@@ -128,7 +128,7 @@ First review
      - A delay of 0, 1 or 2,048 samples reads the word being written or a sample not yet written.
      - minor
      - The delay is clamped to 2 to 2,047 samples and the clamp is flagged (DELAY_CLAMP).
-     - bench run segments (records at 0, 1, 2, 2,047 and 2,048)
+     - bench run segments (records at 0, 1, 2, 2,047 and 2,048, and a record that clamps station B alone)
      - fixed
    * - DR-14
      - A control-domain pulse is seen at two core edges, so a push counts twice.
@@ -229,7 +229,8 @@ Second review
        still in reset while the response says OKAY.
      - serious
      - Core-target requests are held while either the early or the final core reset stage is asserted.
-     - bench runs resets and reset_min (an access in the first cycle after the reset ends)
+     - bench runs resets and reset_min (the edge at which each request after a reset is taken, and an access in
+       the first cycle after the reset ends; a slave that blocks on the early stage alone fails it)
      - fixed
    * - DR-25
      - A toggle command flips when one domain alone is reset. A control reset returns the toggle to 0 while the core
@@ -278,7 +279,7 @@ open. The findings and their fixes follow.
      - minor
      - The interface description requires inputs to change away from the rising edge in simulation, as they do in
        silicon.
-     - bench runs axil and backpressure (inputs at the falling edge)
+     - bench runs axil and backpressure and the unit testbenches (inputs at the falling edge)
      - documented
    * - CG-03
      - The specification said every gate of a register with an asynchronous reset opens in reset; 17 gates do not.
@@ -292,9 +293,10 @@ open. The findings and their fixes follow.
      - The SRAM models' collision assertion skips the first eight edges of ``clk0``, which with the gated clock
        are the first eight port 0 accesses rather than the first eight cycles.
      - minor
-     - None in the locked models; listed as a known gap of the verification overview.
-     - none
-     - open
+     - The models arm the assertion at the first ``clk0`` edge at which both selects are known and high, which
+       after power-up is the reset of the pin registers.
+     - ``make sram-collision`` (a planted collision among the first accesses is flagged once), every bench run
+     - fixed
    * - CG-05
      - The rounding patch applied only at line offsets of 122 and 55 after the gating changes.
      - minor

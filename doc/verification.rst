@@ -43,14 +43,15 @@ Top-level runs
        for power.
    * - segments
      - Model switches on the first and last sample of a frame, delays 0, 1, 2, 2,047 and 2,048 (clamped), nonzero rate
-       and acceleration.
+       and acceleration. DELAY_CLAMP is cleared while a record without a clamp is active and must read 1 after the
+       last record, which clamps the delay of station B alone.
    * - tones
      - Every tone tracker, results read over AXI4-Lite in every interval, reads across a buffer swap at every cycle
-       offset. The run then plays the bias case, a steady tone on each station at the full input rate, and reads
-       every tracker after each of its 31 intervals. Tracker 0 of each station has FREQ 0, so the phase of its
-       result is the mean phase of the rotated tone. The mean phase error against the true phase of the case is
-       printed in table steps (1/256 turn) and must lie between 0.35 and 0.65 steps in base and within 0.15 steps
-       of zero in round and step2.
+       offset. The run then plays the bias case, a steady tone on each station at the full input rate whose eight
+       records put the rotated tone at each multiple of 45 degrees on both stations, and reads every tracker after
+       each of its 33 intervals. Tracker 0 of each station has FREQ 0, so the phase of its result is the mean phase
+       of the rotated tone. The mean phase error of each record and station is held to the bound of the section
+       Phase bias.
    * - axil
      - Requests that meet on one address or resource, write strobes, unmapped and read-only addresses, refused writes,
        a push into a full queue, interrupts, a status bit set in the cycle of its clear.
@@ -64,8 +65,8 @@ Top-level runs
      - Each reset alone in mid-traffic, with an AXI4-Lite access and a beat in the first cycle after it ends, and
        writes to every tracker result word during a core reset (only RES_I of present trackers is held).
    * - reset_min
-     - Resets of minimum length alone and together, asserted in each cycle of a memory-window access and of a push,
-       from a random register and memory state.
+     - Resets of minimum length alone and together during a run, from a random register and memory state, then the
+       reset sweep of every transfer into the core domain (section Reset sweep).
    * - flush, integ, fullscale
      - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
        saturation of the FFT and the cross product at full scale, including a negative saturation in FFT stage 5.
@@ -77,13 +78,161 @@ Top-level runs
        bank 1 in the third). In step2 the packets hold the saturated values, STATUS shows the OVF bit of that bank
        alone, the bit clears when 1 is written to it and reads 0, and the next phase on the same bank sets it
        again. IRQ_ENABLE holds both OVF bits, so ``cfg_irq`` must follow the bit and fall after the clear. In base
-       and round the sums wrap as the model gives them, and both OVF bits and ``cfg_irq`` stay 0.
+       and round the sums wrap as the model gives them, and both OVF bits and ``cfg_irq`` stay 0. A fourth phase
+       stops in frame 9 of an integration of 10 frames that has already left the range in bank 0, and STATUS must
+       then read DISCARD and OVF0 in step2 and DISCARD alone in base and round. A fifth phase of 17 integrations of
+       two frames, each of which clamps one add, carries the sweep of a clear of OVF0 (section Clear of OVF).
 
-The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle.
+The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle. The
+assertion is armed at the first ``clk0`` edge at which both selects are known and high. After power-up that is the
+edge at which the wrapper's reset reaches the pin registers, so every access after the reset is checked.
 
-Unit testbenches in ``tb/units/`` check the front end (rotator arithmetic, delay clamp, sequencer switch, queue,
-flush), the FFT and the accumulator against their own references, and the control path (AXI4-Lite handshakes, the
-write-first rule, refused writes, write-one-to-clear with a set winning in the same cycle, reset blocking).
+Phase bias
+----------
+
+The truncated table index of base turns each sample by up to one table step less than its phase, so a tone whose
+rotator phase moves across the steps is measured half a step late on average (b = 1/2 step of 1/256 turn). The
+rounded index of round and step2 has no such bias (b = 0). The rotator's output rounding, (p + 4) >>> 3, errs by 0,
+-1/8, -2/8, -3/8, +4/8, +3/8, +2/8 and +1/8 of an LSB for the eight residues of p, so it adds 1/16 of an LSB to each
+part of every sample on average, an offset of (1 + j)/16. Against a rotated tone of magnitude A at the true phase
+theta, that offset turns the mean phase by::
+
+    s = (cos(theta) - sin(theta)) / (16 A) x 256 / (2 pi)   table steps
+
+The bias case has A = 13.0 on the real and imaginary axes and 13.4 to 13.6 on the diagonals (the bench takes A from
+the results), so s is 0 at 45 and 225 degrees, +-0.196 steps at 0, 90, 180 and 270 degrees and +-0.267 steps at 135
+and 315 degrees. The offset is exactly 1/16 only when the residues of p are equally likely. In the model the mean
+rounding error across the tone differs from that by at most 0.012 LSB (0.04 steps), and every mean lies within
+0.046 steps of b + s. The bench therefore holds the mean of each record and station to b + s within 0.1 steps,
+which keeps the bands of the two revisions 0.3 steps apart at every phase. The rest of the rounding error follows
+the signal. On the axes at multiples of 45 degrees the sample grids are symmetric, so that part has nothing across
+the tone there. Between the axes it turns the mean by up to 0.31 steps, which s does not give, so the case keeps its
+tones on the axes.
+
+``+bias_revision=<revision>`` holds the RTL to the bias of another revision, and ``make bias-fault`` runs the tones
+run on the base RTL held to round. It passes only when every one of the 16 records and stations fails the bound and
+nothing else fails. The bias table of release 1.2.1 is in run record r20.
+
+Reset sweep
+-----------
+
+The ``reset_min`` run sweeps every kind of AXI4-Lite transfer that crosses into the core domain. For each transfer,
+the core reset, the control reset and both together, each 4 cycles of its own clock, are started in every core
+cycle from four cycles before the transfer is presented to the cycle after its response is taken. A start in every
+core cycle is also a start in every control cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Transfers
+     - State before
+     - Starts per reset kind
+   * - model memory word 0x7C8
+     - read, write
+     - idle, queue empty
+     - 16, 14
+   * - coefficient word 0xBF4
+     - read, write
+     - idle
+     - 16, 14
+   * - QUEUE (a core register)
+     - read
+     - RUN set, 16 records queued
+     - 12
+   * - STATUS (a core register)
+     - write of 1 to PUSH_FULL
+     - RUN set, queue full, PUSH_FULL set
+     - 12
+   * - RES_I of tracker 1 of station B
+     - read
+     - RUN set, queue full
+     - 12
+   * - CTRL
+     - write with PUSH
+     - RUN set
+     - 12
+
+That is 324 cases, 108 for each reset kind. Each case checks:
+
+- the control edge at which the request is taken, against the rule that a request is chosen at the first control
+  edge at which neither core reset stage is seen and taken at the next edge, with the stages computed from the port
+  as the bench drove it;
+- the response, SLVERR exactly when a core stage is seen from the edge that takes the transfer to the edge that
+  raises its response, and OKAY otherwise, with the read data of the word at acceptance (0 with SLVERR);
+- a read presented in the first cycle after the reset ends, whenever the master is free then, which must be taken
+  on time and read the word as the reset left it;
+- FFT_SHIFT and CTRL reset by a control reset and kept by a core reset, QUEUE the other way round, and STATUS after a
+  core reset;
+- the bench's port rules in every cycle, among them no AXI4-Lite ready or valid while the control logic is in reset
+  and no core-target request taken while the core is in reset.
+
+The interface description, section Resets, gives the outcomes that are free: a write in flight when a control
+reset falls, and a memory write that a core reset cuts. The check accepts both outcomes there and nothing else, and
+counts them (run record r20).
+
+Clear of OVF
+------------
+
+The fifth phase of the overflow case sweeps a write of 1 to OVF0 across a clamped add in step2, with IRQ_ENABLE
+holding OVF0 alone. The add follows the accepted beats by a fixed number of core cycles, and ``cfg_irq`` follows a
+set and a clear of OVF0 by the same delay. Two integrations without a clear, whose beats are one cycle apart, give
+the edge at which OVF0 sets, and the clear that opens every sweep point gives the delay from a STATUS write to the
+fall of ``cfg_irq``. The clear is then placed at positions d = -2 to 3 core edges from the set. The control clock
+leaves one core edge open, so a clear at position d acts at edge d or d - 1. A clear at d of 0 or less must leave
+OVF0 set (at 0 it meets the set, which wins), one at d of 2 or more must leave it clear, and d = 1 may give either.
+The two calibration rises must lie exactly one cycle apart, and every clear must give the same fall delay. In base
+and round OVF0 must read 0 at every point and ``cfg_irq`` must stay low.
+
+Unit testbenches
+----------------
+
+Unit testbenches in ``tb/units/`` check parts of the design against their own references. Each instance holds
+``scan_en`` low, inputs change at the falling edge of the clock as in the top-level bench, and the kit's cell models
+and the clock gate wrapper are read as in the top-level bench. ``tb/units/run_<unit>.sh [SEED]`` builds and runs one
+of them in the simulator. ``UNIT_RTL`` names another RTL folder, ``UNIT_OUT`` the output folder and ``UNIT_QUICK=1``
+selects the short length that CI runs. A run passes only when the simulator exits with 0, the last line of the
+bench's output is its pass line and no failure line appears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Units
+     - Checks
+     - Short length
+   * - ``run_front_units.sh``
+     - sample ingress, delay buffers, sequencer, rotators and tone trackers with their SRAM wrappers
+     - rotator arithmetic, delay clamp, sequencer switch, queue and flush in a directed run, then the tones,
+       segments and workload cases of one phase against the model
+     - directed run
+   * - ``run_ctl_units.sh``
+     - AXI slave, control registers, status block, memory window, both reset synchronizers
+     - handshakes, the write-first rule, refused writes, write-one-to-clear with a set winning in the same cycle,
+       reset blocking, every reset pulse against the minimum length, and 40,000 random transfers with core resets
+       of 4 to 10 cycles against a model of the settings and both memory windows
+     - 2,000 random transfers
+   * - ``run_fft256.sh``
+     - FFT with its delay-line SRAM wrappers
+     - every output of five runs (random, small, full-scale and tone frames, partial frames, flushes, shift
+       patterns) against the Python reference
+     - one frame a run
+   * - ``run_back_chain.sh``
+     - filter bank, FFT, cross product, accumulator and egress with their seven SRAM wrappers
+     - every beat of five runs against the Python reference, packet, frame, discard and overrun counts
+     - each run cut to its first integration
+   * - ``run_accumulator.sh``
+     - spectral accumulator and egress with both banks
+     - every beat of four cases (full rate, a slow sink, a stalled sink with overruns, INTEG_FRAMES 0 and a start
+       without a flush), event counts after every case
+     - 4 frames in the first case instead of 7
+
+The seed sets the bench's random draws and the Python vectors. The modules that each script names start from
+register and memory values that the seed draws, in two states: the units themselves in the FFT, back chain and
+accumulator benches, the SRAM macro models in the front-end and control benches, where the units stay in four
+states. ``make unit-benches`` runs every script at its short length and then ``tb/units/run_faults.sh``, which plants
+each fault of ``tb/units/faults.tsv`` in a copy of the RTL and must see that unit's script fail (one fault a unit, a
+lost or changed gate enable or reset rule). ``make unit-seeds`` runs every script at full length at seeds 1 to 11.
 
 Other checks
 ------------
@@ -98,6 +247,9 @@ Other checks
   held open past half a cycle are counted and reported, not judged. It compares words, not the macros' physical rows
   of 2 to 8 words. ``make sram-rows-fault`` runs it on a copy of the RTL whose macro clock gates pass only the
   selected edges, and must see every case fail (25 conflicts in the workload case).
+- ``make sram-collision``: one SRAM model driven with a write and a read of one word in one cycle among its first
+  accesses after the selects are first known, which must be flagged exactly once, and with the same accesses to
+  two words, which must give no message.
 - ``make scan-sim``: a shift through each of the eight chains of a layout netlist, in shift mode at 40 ns.
 - ``make clock-report``: skew and insertion delay of both clock trees at the slow, typical and fast corners in each
   mode, SRAM clock pins counted, against the 300 ps target.
@@ -118,64 +270,68 @@ Other checks
   any pin of its routed layout, on the flow's own extraction, is over its slew, capacitance or fanout limit; this
   stopped it six times while its repair was being set up (run record r07).
 
-Each of these checks has its own test in ``tests/``, which shows it failing on a bad input; ``make sram-rows`` has
-``make sram-rows-fault`` instead, which CI runs.
+Each of these checks has its own test in ``tests/``, which shows it failing on a bad input. ``make sram-rows`` has
+``make sram-rows-fault`` instead, the phase-bias check ``make bias-fault`` and the unit testbenches their planted
+faults, all of which CI runs.
 
 Known gaps
 ----------
 
-These were found by the checks' authors or by reasoning and are not covered:
+These were found by the checks' authors, by probes or by reasoning and are not covered:
 
-- A status bit whose clear beat its set would only move the outcome of the bench's sweep by one cycle, because the
-  specification gives no fixed delay between a STATUS write and the core edge at which it acts. The control-path
-  unit test checks the rule at the status block instead.
-- Losing station B's delay-clamp flag is not seen: the segments case clamps station A as well, which sets the same
-  bit.
-- Blocking core-target requests on the early reset stage alone behaves the same at the ports as blocking on both
-  stages.
+- A status bit whose clear meets its set is swept for OVF0 alone, and at position d = 1 the ports cannot tell at
+  which of two core edges the clear acts, because the specification gives no fixed delay between a STATUS write and
+  the core edge at which it acts. A design whose clear beat its set and whose STATUS write acted one edge earlier
+  would pass. The control-path unit testbench checks the rule at the status block. OVF1 is not swept, and the
+  discarded integration that left the range is in bank 0 alone.
 - The 0.3 ns phase window between the clock pins is not simulated.
 - The tones case is fed a beat every eight cycles, so that every tracker can be read in every interval. The bias
   case and the other runs feed samples at the full rate.
-- A clear of OVF in the same cycle as a saturating add is not swept at the top level. The overflow case saturates
-  its bank in the adds of several frames, so a single add that meets a clear would not change what the bench reads.
-- No case saturates an integration that a flush then discards. The model's tests cover the OVF bit of such an
-  integration.
-- The bias check holds only for tones near 45 and 225 degrees, where the rotator's output rounding changes the
-  magnitude of a result and not its phase. At other phases that offset moves the mean by up to half a step.
-- The unit testbenches were written for the RTL before clock gating and are locked with the rest of ``tb/``. On the
-  gated RTL (release 1.2) ``run_front_units.sh`` and ``run_ctl_units.sh`` pass at their default seed, while
-  ``run_fft256.sh`` and ``run_back_chain.sh`` fail and ``run_accumulator.sh`` does not build. Their instances leave
-  the new ``scan_en`` input of several units unconnected, so the gates are unknown in a four-state run, the
-  accumulator script names neither the clock gate wrapper nor the kit's cell models, and the testbenches change
-  their inputs with nonblocking assignments at the clock edge, so that under Verilator a register behind a clock
-  gate whose enable comes from such an input loads one cycle early. ``run_ctl_units.sh`` also fails at seeds 3, 4
-  and 6. ``run_back_chain.sh`` and ``run_accumulator.sh`` already failed at release 1.1, whose final line check read
-  the simulator's closing report. The top-level bench covers the same units and passes on every revision.
-- On the gated RTL of release 1.2 the sign-off command's draw (one ``make signoff-function``) has one survivor, its
-  mutant 108 (109 in the sign-off of record of commit 39c351e, whose RTL draws anew): the MEMORY arm of the AXI
-  slave's state machine no longer sets ``fault_q``. The line is unchanged since release 1.1. By reasoning the mutant
-  changes the response of a memory-window read only when a core reset is seen in the first control cycle of the
-  access and is gone in the second, since the response also takes the reset state of the second cycle. The resets
-  case does not release a core reset in that window. 13 of the 55 mutants of that draw lie on lines that release 1.2
-  changed, and all 13 were caught.
-- The SRAM models' collision assertion skips the first eight edges of ``clk0``. With the macro clocks gated these
-  are the first eight port 0 accesses of each macro rather than the first eight cycles after power-up, so a
-  collision among them would not be flagged.
+- The bias check measures the RTL at the eight multiples of 45 degrees only, at one rate per station (0.0123 and
+  -0.0093 cycle per sample). Between those phases the rounding error that follows the signal turns the mean by up
+  to 0.31 steps, which the bound does not predict. The model's tests sweep 32 phases at two rates and find base
+  and round 0.47 to 0.53 steps apart at every one. No case measures a standing phase (rate 0), where the truncation
+  error is a fixed part of a step rather than half a step.
+- In the reset sweep RES_I reads 0 in every case, because a core reset clears the results and the sweep feeds no
+  samples, so the RES_I cases check the response, the edge and the state, not the data or the capture of RES_Q and
+  RES_SEQ. With both resets a STATUS clear or a push in flight leaves nothing to tell its outcome by, since the core
+  reset clears STATUS and the queue. QUEUE is the only core register read that is swept.
+- The collision assertion of the SRAM models can be armed before the reset in a two-state run from a random state,
+  if both random selects of a macro are high at its first edge. A collision flagged in those first edges would then
+  be false. No run has flagged one.
 - The SRAM models act only at the clock edges and do not model the word line that a selected port keeps on while
-  its clock is low. The gate's closing edge after each access (specification, section Clock gating) is therefore
-  not shown by the bench; it was found and checked by a scratch bench with an open-row checker, which is not part
-  of the project.
+  its clock is low. ``make sram-rows`` checks the gates' closing edge after each access (specification, section
+  Clock gating) with a checker bound to each macro.
 - The scan shift simulation has no delays.
-- Three mutants of the sign-off command's draw survive on every revision (its mutant numbers 15, 18 and 104 in the
-  clean ``make signoff`` of commit 79f5d6d and in the release runs). By reasoning, none of them can be reached by a
-  test, and none was proved equivalent: the command's own analysis did not decide them.
+- The unit testbenches hold ``scan_en`` low, so shift mode is not run at unit level, and the latches of the kit's
+  clock gate cells start unknown at every seed. In the FFT, back chain and accumulator benches the units run in two
+  states, so an unknown inside them is not seen there. Probes of copies of the RTL found changes that the unit
+  benches do not see: the cross product's output gate enabled one stage early (every run ends in flush pairs, whose
+  dropped product takes up the shift), the accumulator's frame gate without its flush term (every flush is followed
+  by a start, which clears the count), the delay buffer's even-sample gate without its odd-index term (the extra
+  loads are overwritten before they reach the macro), and the AXI slave blocking core-target requests on the early
+  reset stage alone (caught by the top-level reset sweep).
+- Mutant 109 of the sign-off command's draw on release 1.2 survives: the MEMORY arm of the AXI slave's state machine
+  no longer sets ``fault_q``. It changes a memory-window read only when a core reset stage is seen at the second
+  control edge of the access and at neither the first nor the third. The control domain sees a stage at control
+  edge k when the port was low at control edge k - 1 or k - 2, since the two stages that it reads lag the port by
+  one and two control cycles. A stage seen at edge k and not at edge k - 1 therefore means that the port was low at
+  edge k - 1, so a stage is seen at edge k + 1 as well. The window
+  therefore cannot occur for any waveform at ``core_rst_n`` in func mode, whatever its length. The reset sweep runs
+  through it and passes with the mutant planted by hand (run record r20). In test mode, with a core reset of one
+  cycle, which is below the specification's minimum, a scratch testbench did tell the two apart.
+- Three mutants of an earlier draw (numbers 15, 18 and 104 of the sign-off runs of releases 1.0 and 1.1) are not
+  drawn on the RTL of release 1.2. Each was planted by hand in a copy of the release 1.2 RTL and run through every
+  case of the release 1.2.1 testbench in the sign-off command, and each passed (run record r20). By reasoning, no
+  port can see them, and none was proved equivalent by the command.
 
-  - 15: the delay buffer's write mask, which is constant, held at that constant.
-  - 18: an inverted clock at a clock gate whose register loads data that is stable on both edges.
+  - 15: the delay buffer's write mask register, whose input is the constant 1, stuck at 1. It differs only before
+    the port's first access, while the port is deselected.
+  - 18: an inverted clock at the clock gate of word 3 of the sequencer's record registers. The register loads half
+    a cycle early data that is stable across both edges, and its readers sample at later rising edges.
   - 104: ``read_addr`` of the second FFT stage without its asynchronous reset. The same register is also cleared by
     the restart pulse that begins every run, and the sample ingress lets no sample or flush pair into the datapath
     before that pulse after a reset (it accepts samples only in its running state, which it enters with the pulse).
     Between the reset and the first start the mutant changes only the address of the reads that the stage issues
     while idle. Their data can reach only the first frame after the start, which the FFT drops unread, as it drops
-    that frame's other start-up contents such as the SRAMs' old data. The corresponding mutant of the first stage's
-    ``write_addr`` was proved equivalent by the command.
+    that frame's other start-up contents such as the SRAMs' old data.
