@@ -428,5 +428,5 @@ These stand open for every revision unless a revision is named. The run records 
   estimates at ss and ff.
 - The 0.3 ns window between the rising edges of ``core_clk`` and ``ctl_clk`` is a timing constraint of the block
   and is not simulated; the chip must hold it.
-- The bench's check of the rotator's phase bias holds only for tones near 45 and 225 degrees (corr_slice
-  verification overview, Known gaps). The other known gaps of the bench are listed there.
+- The bench measures the rotator's phase bias at the eight multiples of 45 degrees, at one rate per station
+  (corr_slice verification overview, Known gaps). The other known gaps of the bench are listed there.
