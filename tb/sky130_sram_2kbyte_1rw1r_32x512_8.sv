@@ -54,17 +54,22 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // a port 0 write and a port 1 read of one address never meet on a rising edge. The check is armed at the
-  // first edge at which both selects are known and high, because the wrapper's pin registers hold their
-  // power-up state until the reset reaches them and the reset is the first thing that deselects both ports.
+  // a port 0 write and a port 1 read of one address never meet on a rising edge. The check is armed after
+  // three edges in a row with both ports deselected and port 0 not writing, as a reset leaves the pins: before the
+  // reset reaches the wrapper's pin registers they hold their power-up state, which a start from random values
+  // can make look like a deselect at one edge.
   bit armed = 1'b0;
+  int idle_edges = 0;
 
   always @(posedge clk0) begin
     if (armed) begin
       assert (!(csb0 === 1'b0 && web0 === 1'b0 && csb1 === 1'b0 && addr0 === addr1))
         else $error("%m: port 0 writes and port 1 reads address %0d in one cycle", addr0);
-    end else if (csb0 === 1'b1 && csb1 === 1'b1) begin
-      armed <= 1'b1;
+    end else if (csb0 === 1'b1 && csb1 === 1'b1 && web0 === 1'b1) begin
+      idle_edges <= idle_edges + 1;
+      if (idle_edges == 2) armed <= 1'b1;
+    end else begin
+      idle_edges <= 0;
     end
   end
 

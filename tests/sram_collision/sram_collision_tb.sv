@@ -30,15 +30,15 @@ module sram_collision_tb;
 
   always #5 clk = !clk;
 
-  // pins unknown for two edges as after power-up, then deselected as after reset, then two accesses, all
-  // within the eight edges that the model used to skip
+  // pins unknown for two edges as after power-up, then deselected for the three edges that arm the check, as
+  // after a reset, then two accesses, all within the eight edges that the model used to skip
   initial begin
     collide = $test$plusargs("collide");
     repeat (2) @(negedge clk);
     csb0 = 1'b1;
     csb1 = 1'b1;
     web0 = 1'b1;
-    @(negedge clk);
+    repeat (3) @(negedge clk);
 
     csb0 = 1'b0;
     web0 = 1'b0;
