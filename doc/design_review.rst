@@ -293,8 +293,8 @@ open. The findings and their fixes follow.
      - The SRAM models' collision assertion skips the first eight edges of ``clk0``, which with the gated clock
        are the first eight port 0 accesses rather than the first eight cycles.
      - minor
-     - The models arm the assertion at the first ``clk0`` edge at which both selects are known and high, which
-       after power-up is the reset of the pin registers.
+     - The models arm the assertion after three ``clk0`` edges in a row with both ports deselected, as the
+       reset of the pin registers leaves them.
      - ``make sram-collision`` (a planted collision among the first accesses is flagged once), every bench run
      - fixed
    * - CG-05

@@ -84,8 +84,9 @@ Top-level runs
        two frames, each of which clamps one add, carries the sweep of a clear of OVF0 (section Clear of OVF).
 
 The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle. The
-assertion is armed at the first ``clk0`` edge at which both selects are known and high. After power-up that is the
-edge at which the wrapper's reset reaches the pin registers, so every access after the reset is checked.
+assertion is armed after three ``clk0`` edges in a row at which both selects and port 0's write enable are known and
+high, as a reset leaves them. Every macro of the design is armed by the power-up reset, 72 ns into the workload and
+reset_min runs, so every access after the reset is checked.
 
 Phase bias
 ----------
@@ -248,7 +249,7 @@ Other checks
   of 2 to 8 words. ``make sram-rows-fault`` runs it on a copy of the RTL whose macro clock gates pass only the
   selected edges, and must see every case fail (25 conflicts in the workload case).
 - ``make sram-collision``: one SRAM model driven with a write and a read of one word in one cycle among its first
-  accesses after the selects are first known, which must be flagged exactly once, and with the same accesses to
+  accesses after three deselected edges, which must be flagged exactly once, and with the same accesses to
   two words, which must give no message.
 - ``make scan-sim``: a shift through each of the eight chains of a layout netlist, in shift mode at 40 ns.
 - ``make clock-report``: skew and insertion delay of both clock trees at the slow, typical and fast corners in each
@@ -297,8 +298,9 @@ These were found by the checks' authors, by probes or by reasoning and are not c
   RES_SEQ. With both resets a STATUS clear or a push in flight leaves nothing to tell its outcome by, since the core
   reset clears STATUS and the queue. QUEUE is the only core register read that is swept.
 - The collision assertion of the SRAM models can be armed before the reset in a two-state run from a random state,
-  if both random selects of a macro are high at its first edge. A collision flagged in those first edges would then
-  be false. No run has flagged one.
+  if the random pin registers of a macro look deselected at three edges in a row. A collision flagged in those first
+  edges would then be false. With one such edge as the arming rule, the sign-off command's gate-level run of step2
+  from its third random start flagged one at 28 ns (run record r20).
 - The SRAM models act only at the clock edges and do not model the word line that a selected port keeps on while
   its clock is low. ``make sram-rows`` checks the gates' closing edge after each access (specification, section
   Clock gating) with a checker bound to each macro.
