@@ -210,3 +210,14 @@ placed standard cells without taps and macros.
      - 0
      - 46,490 / 46,552 / 46,776
      - 546,636 / 547,128 / 548,943
+   * - `r20 <r20_bench.rst>`_
+     - 66f03fd
+     - release 1.2.1 (bench and verification, layouts of r19): sign-off of record (SIGNOFF PASS base, SIGNOFF PASS
+       round, SIGNOFF PASS step2) and release runs
+     - +0.615, +0.610, +0.371
+     - 0
+     - +0.096, +0.096, +0.096
+     - 0
+     - 0
+     - 46,490 / 46,552 / 46,776
+     - 546,636 / 547,128 / 548,943
