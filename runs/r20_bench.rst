@@ -251,3 +251,30 @@ Mutants and coverage, before (sign-off of record of r19) and after (this run), t
 Each draw also has mutants 3 and 108 proved equivalent and 4, 19, 98 and 104 set aside by the command's rule.
 The lines not reached are the AXI slave's default arm (``cfg_axil.sv`` lines 191 and 192) and the ``test_mode``
 arms of the reset synchronizer, as before.
+
+Release runs
+------------
+
+Each configuration was then run with ``--release`` on the same build, on 4 cores each. Base started first, round
+600 s later and step2 when base had ended, so that no more than two routing checks overlapped::
+
+    signoff run signoff/corr_slice.toml --release -j 4 --out build/signoff/release-base
+    signoff run signoff/corr_slice_round.toml --release -j 4 --out build/signoff/release-round
+    signoff run signoff/corr_slice_step2.toml --release -j 4 --out build/signoff/release-step2
+
+The verdicts::
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+Not run or not met
+------------------
+
+- Mutant 109 survives on every revision; the row ``mutant-axil-fault`` stays in ``signoff/pending`` with its
+  reason.
+- The bias case's means in the simulator were compared with Verilator's on base only; round and step2 ran in the
+  simulator through ``make sim`` and passed, but their means were read from the sign-off command's runs.
+- The unit testbenches were run at seeds 1 to 11 only, and their planted faults at seed 1 at the short length.
+- The probes and planted faults of this record other than those of ``tb/units/faults.tsv``, ``make bias-fault`` and
+  ``make sram-collision`` were run on scratch copies of the RTL and are not part of the project.

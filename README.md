@@ -21,10 +21,46 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 |---|---|---|---|---|---|
 | 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
 | 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
-| 1.2 | 4fa7efa (README at this commit) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
+| 1.2 | 4fa7efa (README at a22841f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
+| 1.2.1 | 66f03fd (README at this commit) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
 
-A checkout of 79f5d6d or 62c176f still builds release 1.0 (run record r09), and one of ba46c1f or 932433a release
-1.1 (r13). Release 1.2 recovers power in the RTL: every register group of 4 bits or more that held its value through
+Release 1.2.1 changes the testbenches, the model's cases and the verification documents, and the design is that of
+1.2: the RTL, constraints, flow and layouts did not change, and the sign-off of record of 1.2.1 rebuilt DEFs equal to
+those of 1.2 byte for byte (r20). The five unit testbenches build and pass on the gated RTL at seeds 1 to 11 and run
+in CI with a planted fault each. The `reset_min` run starts each reset, alone and together, in every cycle of every
+kind of transfer into the core domain (324 cases). The phase-bias check covers the eight multiples of 45 degrees, with
+a bound derived from the rotator's output rounding, and fails when the base is held to the round revision's bias.
+New cases cover a clear of OVF0 swept across a saturating add, a saturated integration discarded by a flush, a
+delay clamp of station B alone, and the SRAM models' collision assertion armed from the reset. The specification
+(section Fringe rotator) and the interface description (section Resets) say where the bias shows and which outcomes
+a reset leaves free. The verification overview lists what stays uncovered.
+
+The sign-off of record of 1.2.1, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
+66f03fd (r20), gave the figures of 1.2 in [runs/signoff.csv](runs/signoff.csv), and every project check passed on
+each revision:
+
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
+
+The release runs on that build (`signoff run --release` on each configuration, r20):
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+Closed in 1.2.1: the unit testbenches on the gated RTL (`units-bench-gated` leaves
+[signoff/pending](signoff/pending)), the reset sweep, the bias check over the whole circle, and the gaps named
+above. Open, each in [signoff/pending](signoff/pending) or the verification overview's known gaps:
+
+- Mutant 109 of the command's draw survives the reset sweep. By reasoning no core reset in func mode, of any length, reaches the one window in which it changes a response, so no case within the specification can catch it (`mutant-axil-fault`).
+- step2 adds 300 cells, the whole of its ECO allowance (r18).
+- The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
+- The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
+- The phase-bias check measures the RTL at the multiples of 45 degrees and one rate per station; between those phases only the model is swept.
+
+A checkout of 79f5d6d or 62c176f still builds release 1.0 (run record r09), one of ba46c1f or 932433a release 1.1
+(r13), and one of 4fa7efa or a22841f release 1.2 (r19). Release 1.2 recovers power in the RTL: every register group of 4 bits or more that held its value through
 an enable now loads behind a clock gate (210 gates, specification section Clock gating), and each SRAM port's clock
 runs only around its accesses, since the macros draw the same clock energy selected or not (r14, r15). Data nets are
 held to 1.0 ns and clock nets to 0.5 ns. The outline, pins, macro placement, power grid, bench and the function of
@@ -70,17 +106,11 @@ path classes, skew from the project's clock report and the reserve from the rese
 record of 1.2, on 39c351e (r17), had trees of 12 and 10 levels.
 
 Closed in 1.2: power (and the 151.1 mW target of 1.1, which leaves [signoff/pending](signoff/pending)), the gated
-groups, cells, slew limits, slack, skew, reserve and the trees. Open, each in [signoff/pending](signoff/pending) or the
-verification overview's known gaps:
+groups, cells, slew limits, slack, skew, reserve and the trees.
 
-- The locked unit testbenches of the FFT, the back chain and the accumulator fail or do not build on the gated RTL, and the control units' fails at three seeds; the top-level bench passes on every revision.
-- Mutant 109 of the command's draw in the sign-off of record survives (a core reset released between the two cycles of a memory-window read); in the draw of one `make signoff-function` before the record of r17, the 13 mutants on lines that 1.2 changed were all caught.
-- step2 adds 300 cells, the whole of its ECO allowance (r18).
-- The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
-- The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
-- The bench's phase-bias check holds only near 45 and 225 degrees (verification overview, Known gaps).
+### Specification targets, releases 1.2 and 1.2.1
 
-### Specification targets, release 1.2
+The sign-off of record of 1.2.1 (r20) gave the same figures on the same layouts.
 
 | Target (specification) | base (r19) | round (r19) | step2 (r19) |
 |---|---|---|---|
@@ -98,7 +128,7 @@ verification overview's known gaps:
 | Power of the workload at tt | 119.51 mW | 119.52 mW | 119.77 mW |
 | Sign-off | SIGNOFF PASS corr_slice-base | SIGNOFF PASS corr_slice-round | SIGNOFF PASS corr_slice-step2 |
 
-Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of release 1.2 are in
+Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of releases 1.2 and 1.2.1 are in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Tools
@@ -116,7 +146,9 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, RTL lint, the checks' own tests, the SRAM open-row check and its planted fault, the bench with coverage and mutants and the patched benches of both revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make ci` | the test command: model tests, RTL lint, the checks' own tests, the unit testbenches at their short length with their planted faults, the SRAM open-row check and its planted fault, the phase-bias check's planted fault, the SRAM collision test, the bench with coverage and mutants and the patched benches of both revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make unit-benches`, `make unit-seeds` | the five unit testbenches of `tb/units/` at their short length with their planted faults, or at full length at seeds 1 to 11 |
+| `make bias-fault`, `make sram-collision` | the tones run on the base RTL held to the round revision's phase bias, which must fail; the SRAM model's collision assertion on a planted collision, which must fire once |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `route` ends with the hold repair on the extracted layout (`5_2_hold`), and `finish` writes the DEF, netlist, SPEF and GDS |
 | `make eco-layout REVISION=round` (or `step2`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/` |
