@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/rev_code.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_8x1024.sv",
     "rtl/sram_32x256.sv",

@@ -197,6 +197,15 @@ module cfg_regs #(
 
   assign irq_enable = {irq_high_q, irq_low_q};
 
+  // revision code, from tie cells that a metal-only change can rewire
+  logic [3:0] revision;
+
+  rev_code #(
+    .CODE(4'd0)
+  ) u_rev (
+    .code(revision)
+  );
+
   // push and status clears last one control cycle
   logic clear;
   logic [11:8] clear_high;
@@ -319,7 +328,7 @@ module cfg_regs #(
         INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
         TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
         IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
-        CONFIG[11:2]: reg_rdata = {24'd0, 4'd0, 4'(TONE_TRACKERS)};
+        CONFIG[11:2]: reg_rdata = {24'd0, revision, 4'(TONE_TRACKERS)};
         STATUS[11:2]: reg_rdata = {20'd0, status};
         QUEUE[11:2]: reg_rdata = {11'd0, queue_count, 4'd0, queue_tail, 4'd0, queue_head};
         OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;

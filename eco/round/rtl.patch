@@ -1,14 +1,14 @@
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -319,7 +319,7 @@
-         INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
-         TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
-         IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
--        CONFIG[11:2]: reg_rdata = {24'd0, 4'd0, 4'(TONE_TRACKERS)};
-+        CONFIG[11:2]: reg_rdata = {24'd0, 4'd1, 4'(TONE_TRACKERS)};
-         STATUS[11:2]: reg_rdata = {20'd0, status};
-         QUEUE[11:2]: reg_rdata = {11'd0, queue_count, 4'd0, queue_tail, 4'd0, queue_head};
-         OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;
+@@ -201,7 +201,7 @@
+   logic [3:0] revision;
+ 
+   rev_code #(
+-    .CODE(4'd0)
++    .CODE(4'd1)
+   ) u_rev (
+     .code(revision)
+   );
 --- a/rtl/model_sequencer.sv
 +++ b/rtl/model_sequencer.sv
 @@ -267,11 +267,16 @@

@@ -1,6 +1,15 @@
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -200,6 +200,7 @@
+@@ -201,7 +201,7 @@
+   logic [3:0] revision;
+ 
+   rev_code #(
+-    .CODE(4'd1)
++    .CODE(4'd2)
+   ) u_rev (
+     .code(revision)
+   );
+@@ -209,6 +209,7 @@
    // push and status clears last one control cycle
    logic clear;
    logic [11:8] clear_high;
@@ -8,7 +17,7 @@
    logic [5:2] clear_low;
  
    assign clear = reg_write && reg_addr == STATUS[11:2];
-@@ -208,16 +209,17 @@
+@@ -217,16 +218,17 @@
      if (!rst_n) begin
        push <= 1'b0;
        clear_high <= '0;
@@ -28,15 +37,6 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -319,7 +321,7 @@
-         INTEG_FRAMES[11:2]: reg_rdata = {16'd0, integ_frames};
-         TONE_INTERVAL[11:2]: reg_rdata = {8'd0, tone_interval};
-         IRQ_ENABLE[11:2]: reg_rdata = {20'd0, irq_enable, 2'd0};
--        CONFIG[11:2]: reg_rdata = {24'd0, 4'd1, 4'(TONE_TRACKERS)};
-+        CONFIG[11:2]: reg_rdata = {24'd0, 4'd2, 4'(TONE_TRACKERS)};
-         STATUS[11:2]: reg_rdata = {20'd0, status};
-         QUEUE[11:2]: reg_rdata = {11'd0, queue_count, 4'd0, queue_tail, 4'd0, queue_head};
-         OVERRUN_COUNT[11:2]: reg_rdata = overrun_count;
 --- a/rtl/corr_slice.sv
 +++ b/rtl/corr_slice.sv
 @@ -801,6 +801,7 @@
