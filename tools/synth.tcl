@@ -44,6 +44,8 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # the clock gates that the RTL places stay, also where their enable is constant
 set_dont_touch [get_cells -hierarchical *.u_icg]
+# so do the revision code's tie cells, one for each bit, whose wires a metal-only change moves
+set_dont_touch [get_cells -hierarchical *.u_tie]
 
 synthesize -stages $out/stages
 
