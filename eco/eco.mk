@@ -1,10 +1,11 @@
-# patched sources of the revisions, step2 on top of round
+# patched sources of the revisions, step2 on top of round, step2m on top of step2
 ECO_DIR = build/eco
-ECO_REVISIONS = round step2
+ECO_REVISIONS = round step2 step2m
 REVISION ?=
 
 ECO_PATCHES_round = $(sort $(wildcard eco/round/*.patch))
 ECO_PATCHES_step2 = $(ECO_PATCHES_round) $(sort $(wildcard eco/step2/*.patch))
+ECO_PATCHES_step2m = $(ECO_PATCHES_step2) $(sort $(wildcard eco/step2m/*.patch))
 
 .PHONY: eco-src eco-synth eco-lint
 
