@@ -81,6 +81,17 @@ proc pin_place {iterm} {
 # Every load is moved onto the net and the old buffers go. Buffers are then put at the middle of each group of
 # loads, level by level, until one is left. A port's own buffer takes the size of the tree's buffers and drives
 # that one, and another driver gets a buffer of that size beside it.
+proc true_register_pins {net} {
+  lassign [fanout_loads $net] loads - - parities
+  set count 0
+  foreach iterm $loads parity $parities {
+    if {!$parity && [[$iterm getMTerm] getName] in $::env(FANOUT_TREE_PINS)} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc build_fanout_tree {net prefix} {
   # a port's own buffer stays, and the tree starts behind it
   while {[llength [$net getBTerms]] > 0} {
@@ -94,6 +105,25 @@ proc build_fanout_tree {net prefix} {
       break
     }
     set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
+  }
+
+  # A root whose only load is an inverter starts the tree behind it where more register pins see the signal true
+  # there, as the core reset does where synthesis drives every reset pin through one inverter.
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0 || [buffer_kind [[lindex $loads 0] getInst]] ne "inverter"} {
+      break
+    }
+    set next [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    if {[true_register_pins $next] <= [true_register_pins $net]} {
+      break
+    }
+    set net $next
   }
   lassign [fanout_loads $net] loads cells inverted parities
   # Logic inputs near the root take a buffer of their own beside it, since the control domain's read of the core
