@@ -71,7 +71,7 @@ $(NETLIST): $(SYNTH_RESULT)
 	cp $< $@
 
 FLOORPLAN_INPUTS = $(NETLIST) $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) flow/config.mk flow/load.tcl \
-  flow/floorplan.tcl flow/scan_swap.tcl scripts/derive_floorplan.py scripts/layout_views.py \
+  flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl scripts/derive_floorplan.py scripts/layout_views.py \
   $(LAYOUT_LEFS) $(SC_LIB_SLOW) $(MACRO_LIBS)
 $(FLOW_DIR)/2_floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))

@@ -52,6 +52,20 @@ MET5_STRAP_PITCH = 27.2
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE = 14
 
+# spare cells for metal-only changes: groups that cover the logic area, so that every place in it lies within
+# SPARE_REACH (um, Manhattan) of every cell of a group, packed into SPARE_GROUP_ROWS rows of about SPARE_GROUP_WIDTH um
+SPARE_REACH = 250
+SPARE_GRID = 20
+SPARE_GROUP_WIDTH = 24
+SPARE_GROUP_ROWS = 3
+SPARE_FLOP_CELL = sky130_fd_sc_hd__sdfrtp_1
+SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
+SPARE_LOGIC_CELLS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 \
+  sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__a22oi_2 \
+  sky130_fd_sc_hd__xnor2_2 sky130_fd_sc_hd__mux2_2
+
+REVISION_TIE_CELLS = u_regs.u_rev.*
+
 # scan
 SCAN_CHAINS = 8
 # a chain runs up and down its band in strips of this width, west to east

@@ -56,6 +56,9 @@ pdngen
 
 # scan flip-flops
 source flow/scan_swap.tcl
+
+# spare cells
+source flow/spares.tcl
 global_connect
 
 write_def $::env(FLOW_DIR)/2_floorplan.def

@@ -21,6 +21,14 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 source flow/scan_stitch.tcl
 
+# the revision code keeps its own tie cell for each bit, whose wire a metal-only change moves from one output to
+# the other
+set revision_ties [get_cells -quiet $::env(REVISION_TIE_CELLS)]
+if {[llength $revision_ties] != 4} {
+  error "REVISION_TIE_CELLS ($::env(REVISION_TIE_CELLS)) names [llength $revision_ties] cells, not 4"
+}
+set_dont_touch $revision_ties
+
 # every constant input gets a tie cell of its own beside it: the registers of unused SRAM address bits load a
 # constant, and one tie cell across two macros gave their inputs a 1.3 ns edge at ss
 repair_tie_fanout -separation 1
