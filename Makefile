@@ -166,6 +166,29 @@ $(FINAL_PICTURE): $(FLOW_DIR)/6_final.def flow/picture.tcl
 
 finish: $(FLOW_DIR)/6_final.gds $(FINAL_PICTURE)
 
+# spare cells: contents, places, ties, clocks, chains, share and reach, against the floorplan that placed them
+SPARE_CHECK = python3 scripts/check_spares.py --start $(FLOW_DIR)/2_floorplan.def --lef $(SC_LEF) $(MACRO_LEFS) \
+  --settings flow/config.mk
+spares-place: $(FLOW_DIR)/3_place.odb
+	$(SPARE_CHECK) --def $(FLOW_DIR)/3_place.def --json $(FLOW_DIR)/spares_place.json
+
+# the check must fail on a placement where one spare cell has moved by a site
+spares-place-fault: $(FLOW_DIR)/3_place.odb
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- spare_g00_flop \S+ \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 460), text, 1); \
+	  open(sys.argv[2], "w").write(moved)' $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place_spare_moved.def
+	@if cmp -s $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place_spare_moved.def; then echo "spares: no spare cell to move"; exit 1; fi
+	@if $(SPARE_CHECK) --def $(FLOW_DIR)/3_place_spare_moved.def --json $(FLOW_DIR)/spares_fault.json \
+	  > $(FLOW_DIR)/spares_fault.log 2>&1; then echo "spares: the check passed a moved spare cell"; exit 1; fi
+	@grep -q 'spare_g00_flop moved' $(FLOW_DIR)/spares_fault.log \
+	  || { cat $(FLOW_DIR)/spares_fault.log; echo "spares: the check failed for another reason"; exit 1; }
+	@echo "spares: the check fails on a moved spare cell, as it should"
+
+SPARE_TABLE = build/flow/spare_groups.rst
+spares: $(FLOW_DIR)/6_final.gds
+	$(SPARE_CHECK) --def $(FLOW_DIR)/6_final.def --json $(FLOW_DIR)/spares.json --table $(SPARE_TABLE) \
+	  --source "the routed base ($(FLOW_DIR)/6_final.def)"
+
 gds: $(FLOW_DIR)/6_final.gds
 
 # checks
@@ -389,7 +412,7 @@ signoff-function-revisions:
 	exit $$status
 
 CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault sram-collision signoff-function signoff-function-revisions \
-  place-checks check-floorplan \
+  place-checks check-floorplan spares-place spares-place-fault \
   equiv-place signoff-early
 ci:
 	@passed=0; failed=0; \

@@ -53,7 +53,7 @@ TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE = 14
 
 # spare cells for metal-only changes: groups that cover the logic area, so that every place in it lies within
-# SPARE_REACH (um, Manhattan) of every cell of a group, packed into SPARE_GROUP_ROWS rows of about SPARE_GROUP_WIDTH um
+# SPARE_REACH (um, straight line) of every cell of a group, packed into SPARE_GROUP_ROWS rows of about SPARE_GROUP_WIDTH um
 SPARE_REACH = 250
 SPARE_GRID = 20
 SPARE_GROUP_WIDTH = 24
