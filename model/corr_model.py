@@ -27,6 +27,7 @@ STATUS_OVF0 = 1 << 6
 STATUS_OVF1 = 1 << 7
 STATUS_TONE_READY = 1 << 10
 STATUS_SPEC_DONE = 1 << 11
+STATUS_DELAY_CLAMP_B = 1 << 12
 
 
 # revisions
@@ -37,12 +38,14 @@ class Revision:
     rounding: bool
     saturate: bool
     code: int
+    clamp_b: bool = False
 
 
 REVISIONS = {
     "base": Revision("base", rounding=False, saturate=False, code=0),
     "round": Revision("round", rounding=True, saturate=False, code=1),
     "step2": Revision("step2", rounding=True, saturate=True, code=2),
+    "step2m": Revision("step2m", rounding=True, saturate=True, code=3, clamp_b=True),
 }
 
 
@@ -215,6 +218,7 @@ class FrontEnd:
     model_empty: bool
     delay_clamp: bool
     activated: int
+    station_clamp: list
 
 
 def front_end(samples, records, rounding=False):
@@ -228,6 +232,7 @@ def front_end(samples, records, rounding=False):
     first_real = [None] * STATIONS
     model_empty = False
     delay_clamp = False
+    station_clamp = [False] * STATIONS
     activated = 0
 
     record_index = -1
@@ -246,6 +251,7 @@ def front_end(samples, records, rounding=False):
                     model = record.stations[station]
                     delays[station] = clamp_delay(model.delay)
                     delay_clamp |= delays[station] != model.delay
+                    station_clamp[station] |= delays[station] != model.delay
                     states[station] = list(phase_start(model))
             else:
                 model_empty = True
@@ -266,7 +272,7 @@ def front_end(samples, records, rounding=False):
             rotated[station][n] = rotate(sample, rotator_index(phi, rounding))
             states[station][0], states[station][1] = phase_step(phi, rate, accel)
 
-    return FrontEnd(rotated, delayed, first_real, model_empty, delay_clamp, activated)
+    return FrontEnd(rotated, delayed, first_real, model_empty, delay_clamp, activated, station_clamp)
 
 
 # tone trackers
@@ -482,7 +488,13 @@ def run(samples, records, settings, trackers=TONE_TRACKERS, revision="base", ban
         status |= STATUS_DISCARD
     if front.model_empty:
         status |= STATUS_MODEL_EMPTY
-    if front.delay_clamp:
+    # step2m flags station B's clamp in a bit of its own
+    if features.clamp_b:
+        if front.station_clamp[0]:
+            status |= STATUS_DELAY_CLAMP
+        if front.station_clamp[1]:
+            status |= STATUS_DELAY_CLAMP_B
+    elif front.delay_clamp:
         status |= STATUS_DELAY_CLAMP
     if overflow[0]:
         status |= STATUS_OVF0

@@ -369,10 +369,13 @@ def test_trackers_parameter(trackers):
 # revisions
 
 def test_revision_codes():
-    assert [(name, cm.REVISIONS[name].code) for name in cm.REVISIONS] == [("base", 0), ("round", 1), ("step2", 2)]
+    assert [(name, cm.REVISIONS[name].code) for name in cm.REVISIONS] == [("base", 0), ("round", 1), ("step2", 2),
+                                                                            ("step2m", 3)]
     assert not cm.REVISIONS["base"].rounding and not cm.REVISIONS["base"].saturate
     assert cm.REVISIONS["round"].rounding and not cm.REVISIONS["round"].saturate
     assert cm.REVISIONS["step2"].rounding and cm.REVISIONS["step2"].saturate
+    assert cm.REVISIONS["step2m"].rounding and cm.REVISIONS["step2m"].saturate
+    assert [name for name in cm.REVISIONS if cm.REVISIONS[name].clamp_b] == ["step2m"]
 
 
 def test_rounding_offset_at_load_matches_rounded_index():
@@ -620,3 +623,45 @@ def test_segments_case_clamps_station_b_alone_last():
     clamps = [[cm.clamp_delay(model.delay) != model.delay for model in record.stations] for record in records]
     assert clamps[-1] == [False, True]
     assert clamps[-4:-1] == [[False, False]] * 3
+
+
+# step2m
+
+@pytest.mark.parametrize("delays", [(700, 700), (0, 700), (700, 2048), (1, 0xFFFF)])
+def test_step2m_flags_each_station_clamp(delays):
+    rng = np.random.default_rng(5)
+    samples = [int(value) for value in rng.integers(0, 256, 3 * cm.FRAME)]
+    settings = cm.Settings(coefficients=gen_cases.random_coefficients(rng))
+    records = [cm.Record(length=100000, stations=[cm.StationModel(delay=delay) for delay in delays])]
+    clamp_a, clamp_b = [cm.clamp_delay(delay) != delay for delay in delays]
+    step2 = cm.run(samples, records, settings, revision="step2")
+    step2m = cm.run(samples, records, settings, revision="step2m")
+    assert step2m.front.station_clamp == [clamp_a, clamp_b]
+    assert bool(step2.status & cm.STATUS_DELAY_CLAMP) == (clamp_a or clamp_b)
+    assert not step2.status & cm.STATUS_DELAY_CLAMP_B
+    assert bool(step2m.status & cm.STATUS_DELAY_CLAMP) == clamp_a
+    assert bool(step2m.status & cm.STATUS_DELAY_CLAMP_B) == clamp_b
+    assert step2m.packets == step2.packets and step2m.tones == step2.tones
+
+
+def test_step2m_differs_from_step2_in_clamp_bits_alone():
+    clamp_bits = cm.STATUS_DELAY_CLAMP | cm.STATUS_DELAY_CLAMP_B
+    for name, build in gen_cases.CASES.items():
+        bank = {"step2": 0, "step2m": 0}
+        for phase in build():
+            results = {}
+            for revision in bank:
+                results[revision] = cm.run(phase.samples, phase.records, phase.settings, trackers=4,
+                                           revision=revision, bank=bank[revision])
+                bank[revision] = results[revision].bank
+            step2, step2m = results["step2"], results["step2m"]
+            assert step2m.packets == step2.packets and step2m.tones == step2.tones, name
+            assert step2m.status & ~clamp_bits == step2.status & ~clamp_bits, name
+            assert bool(step2m.status & clamp_bits) == bool(step2.status & cm.STATUS_DELAY_CLAMP), name
+
+
+def test_segments_case_sets_both_clamp_bits_in_step2m():
+    phase = gen_cases.case_segments()[0]
+    result = cm.run(phase.samples, phase.records, phase.settings, revision="step2m")
+    assert result.front.station_clamp == [True, True]
+    assert result.status & cm.STATUS_DELAY_CLAMP and result.status & cm.STATUS_DELAY_CLAMP_B
