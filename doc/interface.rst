@@ -351,7 +351,7 @@ Control registers
      - [11:2]
      - RW
      - 0
-     - bit b enables STATUS bit b onto ``cfg_irq``
+     - bit b enables STATUS bit b onto ``cfg_irq``, and in step2m bit 5 also enables bit 12
    * - 0x018
      - CONFIG
      - [3:0]
@@ -363,7 +363,7 @@ Control registers
      - [7:4]
      - RO
      - revision
-     - 0 base, 1 round, 2 step2
+     - 0 base, 1 round, 2 step2, 3 step2m
 
 FFT_SHIFT, XSHIFT, INTEG_FRAMES, TONE_INTERVAL and FREQ are copied by the core at each start and held until the next
 one. A write during a run takes effect at the next start, and a read returns the written value.
@@ -416,19 +416,19 @@ Status and counters
      - [5] DELAY_CLAMP
      - W1C
      - 0
-     - a record's delay was clamped to 2 or 2,047
+     - a record's delay was clamped to 2 or 2,047 (in step2m, station A's delay only)
    * -
      -
      - [6] OVF0
      - W1C
      - 0
-     - bank 0 saturated (step2, reads 0 in base and round)
+     - bank 0 saturated (step2 and step2m, reads 0 in base and round)
    * -
      -
      - [7] OVF1
      - W1C
      - 0
-     - bank 1 saturated (step2, reads 0 in base and round)
+     - bank 1 saturated (step2 and step2m, reads 0 in base and round)
    * -
      -
      - [8] WAIT_MODEL
@@ -453,6 +453,12 @@ Status and counters
      - W1C
      - 0
      - the last beat of a packet was taken
+   * -
+     -
+     - [12] DELAY_CLAMP_B
+     - W1C
+     - 0
+     - station B's delay was clamped to 2 or 2,047 (step2m, reads 0 in the other revisions)
    * - 0x084
      - QUEUE
      - [3:0] HEAD
@@ -501,31 +507,45 @@ keeps the bit set, so no event is lost. RUNNING, FLUSHING and WAIT_MODEL show th
 Every count and bit here returns to 0 at a core reset. FRAME_COUNT also returns to 0 at a start, and it counts the
 frames of integrations that are later discarded, but not the dropped flush frames.
 
-``cfg_irq`` is a control-domain register, high while any STATUS bit in [11:2] is 1 with its IRQ_ENABLE bit set. It
-follows a change of those bits within two control cycles.
+``cfg_irq`` is a control-domain register, high while any STATUS bit in [11:2] is 1 with its IRQ_ENABLE bit set. In
+step2m it is also high while DELAY_CLAMP_B is 1 with IRQ_ENABLE bit 5 set, so one enable covers the clamps of both
+stations. It follows a change of those bits within two control cycles.
 
 Revisions
 ---------
 
-The three revisions share the register map and differ only in the fields below. IRQ_ENABLE bits 6 and 7 are
+The four revisions share the register map and differ only in the fields below. IRQ_ENABLE bits 6 and 7 are
 writable in every revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 22 14 14 25 25
 
    * - Field
      - base
      - round
      - step2
+     - step2m
    * - CONFIG[7:4]
      - 0
      - 1
      - 2
+     - 3
+   * - STATUS[5] DELAY_CLAMP
+     - set by a clamp of either station
+     - set by a clamp of either station
+     - set by a clamp of either station
+     - set by a clamp of station A
    * - STATUS[6] OVF0, STATUS[7] OVF1
      - read 0, writes ignored
      - read 0, writes ignored
      - W1C, set by an add that saturates in bank 0 or bank 1
+     - as in step2
+   * - STATUS[12] DELAY_CLAMP_B
+     - reads 0, writes ignored
+     - reads 0, writes ignored
+     - reads 0, writes ignored
+     - W1C, set by a clamp of station B, onto ``cfg_irq`` under IRQ_ENABLE[5]
 
 Tone trackers
 -------------

@@ -140,7 +140,8 @@ Delay
 -----
 
 Each record gives each station an integer delay DELAY. The delay in use is D = DELAY clamped to 2 to 2,047 samples,
-and a clamp sets the sticky status bit DELAY_CLAMP. The delayed sample of beat n is::
+and a clamp sets the sticky status bit DELAY_CLAMP. In step2m a clamp of station B sets DELAY_CLAMP_B instead. The
+delayed sample of beat n is::
 
     d_s[n] = x_s[n - D_s(n)]        if n - D_s(n) >= 0
     d_s[n] = 0                      otherwise (before the start)
@@ -190,7 +191,7 @@ The table index is taken from the top of the phase. The base revision truncates,
 the nearest table step::
 
     i = phi[59:52]                           (base)
-    i = (phi[59:52] + phi[51]) mod 256       (round and step2)
+    i = (phi[59:52] + phi[51]) mod 256       (round, step2 and step2m)
 
 With d = d\ :sub:`I` + j d\ :sub:`Q` the delayed sample::
 
@@ -928,9 +929,10 @@ there. The project measures skew and insertion delay of both clocks on the layou
 Revisions
 =========
 
-Three revisions are built. The rounding revision and the second stepping are functional ECOs on the routed base
+Four revisions are built. The rounding revision and the second stepping are functional ECOs on the routed base
 database. Each adds or moves at most 300 cells, with macros, pins, clock-tree buffers and the power grid held, and new
-flip-flops join existing clock-tree leaves and scan chains. Each ECO is proven equivalent to its patched RTL.
+flip-flops join existing clock-tree leaves and scan chains. Step2m is a metal-only change of the routed step2, which
+adds no cell. Each ECO is proven equivalent to its patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -949,6 +951,10 @@ flip-flops join existing clock-tree leaves and scan chains. Each ECO is proven e
      - rounding, and the accumulators saturate to [-2\ :sup:`31`, 2\ :sup:`31` - 1] instead of wrapping, with a
        sticky status bit OVF\ *b* set by an add that saturates in bank b
      - 2
+   * - step2m
+     - step2, with DELAY_CLAMP set by a clamp of station A alone and a new sticky status bit DELAY_CLAMP_B set by a
+       clamp of station B; metal-only, its logic on spare cells that the base already holds
+     - 3
 
 Only the rotator index changes in the rounding revision. The tone trackers keep the truncated index in every
 revision. In step2 the first frame of an integration still writes V, which always fits, and every later add that
@@ -970,6 +976,16 @@ capture register and the shadow register, off the one-cycle phase and rate loop 
 register to the table, so the 1 ns reserve at the table index is not used. It is also the smallest change to the
 routed base (one 9-bit incrementer per station). The shadow and phase registers reset to 0 without the offset, which
 no output sample uses, because every sample of a run follows the load of the run's first record.
+
+In step2m a clamp of station A's delay sets DELAY_CLAMP and a clamp of station B's sets DELAY_CLAMP_B (STATUS[12]).
+DELAY_CLAMP_B is cleared, kept by a set at the clear's edge and enabled onto ``cfg_irq`` (by IRQ_ENABLE[5]) as
+DELAY_CLAMP is. Every new register is a spare scan flip-flop that resets to 0, on the free clock and reset of its
+domain. The previous-value register of the new clear therefore holds the inverse of the clear
+(``clear_clamp_b_ready``), so that its reset to 0 acts as the reset to 1 of the others. The sequencer keeps its
+single clamp pulse, set one cycle after a record becomes active when either station clamps, and each station's
+flag is that pulse gated by the station's shadow clamp register. In that cycle the shadow clamps still hold the
+record just made active, because the next fetch starts then at the earliest and its words land four cycles or more
+later, so no second pulse register is needed.
 
 Release 1.2 carries both patches onto the gated RTL with the same function. The rounding patch applies unchanged.
 The step2 patch writes the saturating adder into the block of ``acc_sum``, which now loads on the clock of its gate
@@ -1008,3 +1024,9 @@ fails if any pin of its routed and extracted layout is over its slew, capacitanc
        STATUS, IRQ and CONFIG reads
      - beside the accumulator adder at the east end, beside ``u_status`` and ``u_regs`` in the west; the overflow
        event crosses the strip as a registered signal, with a whole core cycle for the crossing
+   * - step2m
+     - ``u_status.sticky_low[5]`` takes the pulse ``u_sequencer.delay_clamp`` gated by ``shadow_clamp_a_q``; new
+       registers ``u_status.sticky_clamp_b`` (set by the same pulse gated by ``shadow_clamp_b_q``),
+       ``u_status.clear_clamp_b_ready`` and ``u_regs.clear_clamp_b``; STATUS, IRQ and CONFIG reads
+     - spare cells only: the two gates beside the sequencer's shadow clamps, the rest beside ``u_status`` and
+       ``u_regs`` in the west; CONFIG moves the wire of one tie cell of ``u_regs.u_rev``
