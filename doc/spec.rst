@@ -897,7 +897,8 @@ port 1 data on the north edge and most port 1 controls on the east edge. Some ad
 on the north or south edge, so channel use is planned from the pin positions in the abstracts. North-row macros are
 placed R0 and south-row macros MX, so port 0 faces the center channel and port 1 faces a channel of about 70 um
 along the long edge, which holds the read capture flip-flops. Macros are at least 60 um apart. Soft placement
-blockages keep the mouths of the channels free for wiring.
+blockages keep the mouths of the channels free for wiring. Groups of spare cells are placed over the logic area
+after the macros and before global placement, and stay fixed (see Spare cells and metal-only changes).
 
 The height is set by the delay-buffer column, the tallest. Two 446.46 um macros, a center channel of at least 190 um
 and two outer channels give::
@@ -1030,3 +1031,308 @@ fails if any pin of its routed and extracted layout is over its slew, capacitanc
        ``u_status.clear_clamp_b_ready`` and ``u_regs.clear_clamp_b``; STATUS, IRQ and CONFIG reads
      - spare cells only: the two gates beside the sequencer's shadow clamps, the rest beside ``u_status`` and
        ``u_regs`` in the west; CONFIG moves the wire of one tie cell of ``u_regs.u_rev``
+
+Spare cells and metal-only changes
+==================================
+
+Once a stepping has taped out, a late fix is made in metal alone and keeps every base layer, so that only the
+metal and via masks are made again. Its new logic must then come from spare cells that the base layers already
+hold. The revisions round and step2 were built as ECOs that add cells, and so changed every layer. The base
+therefore holds groups of spare cells spread over the logic area, each with a tie cell and a spare register, from
+which a metal-only change takes its gates and flip-flops.
+
+Cells are named below without the kit's prefix ``sky130_fd_sc_hd__``.
+
+Contents of a group
+-------------------
+
+The group is derived from the new logic cells that the round and step2 ECOs placed. The table gives them by master
+from the patch lists of run record r19. The other cells of each ECO (62 and 300 in all) were branch buffers and
+repairs.
+
+.. list-table:: New logic cells of the round and step2 ECOs by master
+   :header-rows: 1
+
+   * - Master
+     - round
+     - step2
+   * - o21ai_0
+     - 0
+     - 48
+   * - nand2_1
+     - 8
+     - 13
+   * - mux2_1
+     - 16
+     - 1
+   * - xnor2_1
+     - 1
+     - 15
+   * - nor2_1
+     - 2
+     - 12
+   * - a22oi_1
+     - 4
+     - 7
+   * - inv_1
+     - 2
+     - 9
+   * - a21oi_1
+     - 0
+     - 9
+   * - and2_1
+     - 3
+     - 6
+   * - xor2_1
+     - 0
+     - 9
+   * - nor2b_1
+     - 2
+     - 5
+   * - a21o_1
+     - 1
+     - 5
+   * - a221oi_1
+     - 1
+     - 5
+   * - sdfrtp_1
+     - 0
+     - 6
+   * - and3_1
+     - 0
+     - 4
+   * - nand2b_1
+     - 0
+     - 4
+   * - nand3_1
+     - 1
+     - 2
+   * - o2bb2ai_1
+     - 0
+     - 3
+   * - a221o_1
+     - 0
+     - 2
+   * - and3_4
+     - 1
+     - 1
+   * - nand4_1
+     - 1
+     - 1
+   * - o21bai_1
+     - 0
+     - 2
+   * - o22ai_1
+     - 0
+     - 2
+   * - or2_1
+     - 0
+     - 2
+   * - sdfstp_1
+     - 0
+     - 2
+   * - a211o_4, a21boi_0, a21oi_2, a2bb2oi_1, a32o_1, and2_4, fa_1, fa_2, maj3_1, o21a_1, o221ai_1, o2bb2a_1,
+       or4_1 (each)
+     - 0
+     - 1
+   * - Total
+     - 43
+     - 188
+
+Taken over all drive strengths, the functions used most are o21ai (48), nand2 (21), mux2 (17), xnor2 (16), nor2
+(14), a22oi (11), the inverter (11) and a21oi (10). A group holds one gate of each. The next functions are made from
+two of these gates: and2 from nand2 and the inverter, or2 from nor2 and the inverter, and xor2 from xnor2 and the
+inverter. The variants with an inverted input and the wider gates are made in the same way. A register with an
+asynchronous set is a reset flip-flop with inverted data and output, so the group's only register is sdfrtp_1, the
+scan flip-flop with reset.
+
+The gates are of drive strength 2. A metal-only change cannot resize a cell, and a spare may stand up to 250 um
+from its loads, so every gate must drive a long wire as it stands. The ECOs followed the same rule and took every
+new gate to at least drive strength 2. The buffer is buf_4, which with inv_2 also serves the slew and timing repairs
+of a metal-only change (see Repairs in metal).
+
+.. list-table:: Cells of group NN, as the layout settings ``SPARE_FLOP_CELL``, ``SPARE_TIE_CELL`` and ``SPARE_LOGIC_CELLS`` give them
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Instance
+     - Cell
+     - Use
+   * - ``spare_gNN_flop``
+     - sdfrtp_1
+     - register on ``core_clk``
+   * - ``spare_gNN_flop_ctl``
+     - sdfrtp_1
+     - register on ``ctl_clk``, in the control area only
+   * - ``spare_gNN_tie``
+     - conb_1
+     - constant for the group's inputs
+   * - ``spare_gNN_inv_2``
+     - inv_2
+     - inverter, load split in repairs
+   * - ``spare_gNN_buf_4``
+     - buf_4
+     - load split in repairs
+   * - ``spare_gNN_nand2_2``
+     - nand2_2
+     -
+   * - ``spare_gNN_nor2_2``
+     - nor2_2
+     -
+   * - ``spare_gNN_o21ai_2``
+     - o21ai_2
+     -
+   * - ``spare_gNN_a21oi_2``
+     - a21oi_2
+     -
+   * - ``spare_gNN_a22oi_2``
+     - a22oi_2
+     -
+   * - ``spare_gNN_xnor2_2``
+     - xnor2_2
+     -
+   * - ``spare_gNN_mux2_2``
+     - mux2_2
+     -
+
+A group has 11 cells, and a group in the control area has 12.
+
+Connections in the base
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - Connection in the base
+   * - conb_1 LO
+     - net ``spare_gNN_tie_lo``, the group's own constant
+   * - conb_1 HI
+     - open
+   * - every input of the group's gates
+     - ``spare_gNN_tie_lo``
+   * - outputs of the group's gates
+     - open
+   * - sdfrtp_1 D
+     - ``spare_gNN_tie_lo``
+   * - sdfrtp_1 CLK
+     - a leaf of the free ``core_clk`` tree, which passes no clock gate (``ctl_clk`` for ``spare_gNN_flop_ctl``)
+   * - sdfrtp_1 RESET_B
+     - the reset tree of its domain
+   * - sdfrtp_1 SCE
+     - the scan enable tree
+   * - sdfrtp_1 SCD and Q
+     - a scan chain, stitched by location with the design's flip-flops
+
+A constant input takes a tie cell, never a rail, as everywhere else in the design. A metal-only change cuts the
+inputs that it uses from the tie net and wires them, and the output, into the new logic.
+
+The spare flip-flop stands in the clock, reset, scan enable and scan trees like any register of the design, so a
+metal-only change wires only its D and Q. Its Q keeps driving the next scan input, and the chains keep their order
+and length. The cost is clock power, because the clock pin of every spare flip-flop toggles on every edge of its
+clock while its data stays constant. All spare cells together must draw under 0.5 mW on the workload. The figure
+of the base is in run record r21. A spare flip-flop with its clock pin tied would draw no clock power, but a change
+would then have to wire its clock onto a leaf of the tree in metal. That adds load to the leaf and changes its
+skew after the tree was balanced, and the flip-flop would have no scan access.
+
+Spare gates, the tie cells and the tie nets are marked dont_touch in the flow, so no optimization or repair
+removes, resizes or reuses them. Spare flip-flops are not marked, because the clock tree builder and the reset and
+scan enable trees must take their pins, but they are fixed in place like the gates.
+
+Placement of the groups
+-----------------------
+
+The groups are placed by a script of the floorplan stage, after macro placement and before global placement, and are
+fixed. The script finds the macros and the blockages at the channel mouths in the database. The logic area is the
+core less the macros and their halos. A candidate center is a point of the 20 um grid at which the group's box
+clears the macros with their halos, the channel mouths and the edge of the core. Each candidate covers the grid
+points of the logic area within the cover radius, and the script takes the candidate that covers the most points
+still open until every point is covered. The radius is the reach target less the group's own extent, the distance
+from any place to its nearest grid point and a margin of 2 um::
+
+    e       = sqrt(12^2 + 6.8^2)               = 13.8 um   (half the 24 um width, half of five rows)
+    r_cover = 250 - e - 20 / sqrt(2) - 2       = 220.1 um
+
+A group is packed into the three rows nearest its center, or into up to five where taps and other groups leave
+too few free sites. Every place in the logic area then lies within 250 um, in a straight line, of every cell of
+some group. Groups are numbered from west to east.
+
+The groups lie along the core data path and in the control area. The control area is the part of the center
+channel west of the east edge of the second macro column (``u_model_ram`` and ``u_coeff_ram``), which holds the
+``cfg_`` ports and the control domain at its west end. Its groups carry the second flip-flop on ``ctl_clk``. The
+``ctl_clk`` tree therefore also reaches these flip-flops east of the west region.
+
+.. list-table:: Targets for the spare cells
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - Spare cells, as a share of the placed cells (taps, decap, fill and macros not counted)
+     - at most 2%
+   * - Spare scan flip-flops
+     - at least 24, some of them on ``ctl_clk``
+   * - Straight-line distance from every register to every cell of its nearest complete group
+     - at most 250 um
+   * - Power of all spare cells on the workload
+     - under 0.5 mW
+
+A group is complete while no metal-only change has used any of its cells. Note that the wire from a register
+250 um away in a straight line may be up to 354 um long, because the router runs on horizontal and vertical tracks.
+The group count, the cell count and share, the spare flip-flops and the worst reach of the base are measured in
+run record r21.
+
+The project's spare check reads a layout and the floorplan in which the groups were placed. It fails if a spare
+cell has moved, changed master or is not fixed, if a tie or connection differs from the table in Connections in the
+base, if a spare flip-flop is on no scan chain, or if a target other than power is missed. Cells that a metal-only
+change has used are given to it as a list, and their groups no longer count as complete.
+
+Repairs in metal
+----------------
+
+A metal-only change can neither resize nor add a cell. A slew or setup violation is repaired by wiring a spare
+buf_4, or a pair of spare inv_2, into the net to take part of its load, or by rerouting the net shorter or on a
+higher layer of lower resistance. An antenna violation is repaired in the route by a jumper to a higher layer near
+the gate, because no diode can be added.
+
+Revision code
+-------------
+
+CONFIG[7:4] comes from ``rev_code`` (instance ``u_regs.u_rev``), which holds four conb_1 tie cells, one for each
+bit. Each bit's wire leaves the HI or the LO output of its own cell, as the wrapper's parameter CODE selects, and
+each revision's RTL sets CODE. Synthesis keeps the four cells. Global placement puts them beside the CONFIG read
+multiplexer that they feed, and the layout flow then marks them dont_touch (setting ``REVISION_TIE_CELLS``), so
+that the tie repair gives them no copies. The flow stops if the setting does not name exactly four cells. A
+revision sets a bit by moving its wire from LO to HI of the same cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Code
+     - Bits on HI
+   * - base
+     - 0
+     - none
+   * - round
+     - 1
+     - CONFIG[4]
+   * - step2
+     - 2
+     - CONFIG[5]
+   * - step2m
+     - 3
+     - CONFIG[4] and CONFIG[5]
+
+The round and step2 ECOs set their codes by this wiring, and each is checked for equivalence with its revision's
+RTL, which sets CODE.
+
+Revision step2m
+---------------
+
+step2m is the first metal-only revision. STATUS[5] (DELAY_CLAMP) is set by a clamp of station A only, the new
+STATUS[12] (DELAY_CLAMP_B) by a clamp of station B, ``cfg_irq`` takes DELAY_CLAMP_B under IRQ_ENABLE[5], and CONFIG
+reads 3. The change is made on the routed layout of step2 by wiring the spare cells nearest the drivers and loads,
+and its new registers are spare flip-flops. No cell is added, removed, moved or resized, fill included, so every
+base layer of step2 stays. The final netlist must be proven equivalent to the patched RTL.
