@@ -1047,8 +1047,8 @@ Contents of a group
 -------------------
 
 The group is derived from the new logic cells that the round and step2 ECOs placed. The table gives them by master
-from the patch lists of run record r19. The other cells of each ECO (62 and 300 in all) were branch buffers and
-repairs.
+from the patch lists of run record r19. The ECOs added 62 and 300 cells in all, and the rest were branch buffers
+and repairs.
 
 .. list-table:: New logic cells of the round and step2 ECOs by master
    :header-rows: 1
