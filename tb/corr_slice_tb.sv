@@ -33,13 +33,16 @@ module corr_slice_tb;
   localparam int PUSH_FULL = 9;
   localparam int TONE_READY = 10;
   localparam int SPEC_DONE = 11;
+  localparam int DELAY_CLAMP_B = 12;
   localparam logic [31:0] STICKY = 32'h0000_0FFC;
   localparam logic [31:0] OVF_BITS = 32'h0000_00C0;
+  localparam logic [31:0] CLAMP_BITS = 32'h0000_1020;
 
   // revisions, from CONFIG[7:4]
   localparam int BASE = 0;
   localparam int ROUND = 1;
   localparam int STEP2 = 2;
+  localparam int STEP2M = 3;
 
   // mean tone phase error in table steps: half a step when the index is truncated, none when it is rounded.
   // The rotator's output rounding adds 1/16 of an LSB to each part of every sample, which turns the mean by an
@@ -556,6 +559,7 @@ module corr_slice_tb;
   int          overruns_expected = 0;
   int          hook = 0;
   logic [31:0] last_status = '0;
+  logic [31:0] status_cleared = '0;
 
   localparam int HOOK_NONE = 0;
   localparam int HOOK_TONES = 1;
@@ -585,6 +589,12 @@ module corr_slice_tb;
   localparam int SWEEP_POINTS = 6;
   localparam int SWEEP_FIRST = -2;
   int sweep_outcome [SWEEP_POINTS];
+
+  // the bench's own records for the clamp cases, in beats: a clamp record after each plain one, and the source
+  // held CLAMP_LEAD beats ahead of the clamp
+  localparam int CLAMP_LENGTH = 16;
+  localparam int PLAIN_LENGTH = 32;
+  localparam int CLAMP_LEAD = 16;
 
   // tone reads around a swap, by beat parity
   localparam int MAX_INTERVALS = 4096;
@@ -984,8 +994,12 @@ module corr_slice_tb;
           revision_name = "step2";
           case_root = "tests/cases/step2/";
         end
+        STEP2M: begin
+          revision_name = "step2m";
+          case_root = "tests/cases/step2m/";
+        end
         default: begin
-          fail($sformatf("CONFIG reads %08x, revision %0d is none of base, round and step2", value, value[7:4]));
+          fail($sformatf("CONFIG reads %08x, revision %0d is none of base, round, step2 and step2m", value, value[7:4]));
           finish_run();
         end
       endcase
@@ -1020,7 +1034,7 @@ module corr_slice_tb;
     static task phase_setup(input int phase);
       step = $sformatf("phase %0d set-up", phase);
       wait_idle();
-      write_word(ADDR_STATUS, STICKY);
+      write_word(ADDR_STATUS, STICKY | CLAMP_BITS);
       configure(phase);
       counters_snapshot();
       overruns_expected = 0;
@@ -1151,12 +1165,14 @@ module corr_slice_tb;
         fail($sformatf("%0d packets arrived, expected %0d", packets_received, packets - overruns_expected));
       end
       read_word(ADDR_STATUS, status);
-      expected_status = whole ? phase_status[phase] : (status & 32'h0000_0C30);
+      expected_status = whole ? phase_status[phase] : (status & 32'h0000_1C30);
       expected_status[OVERRUN] = overruns_expected > 0;
       expected_status[DISCARD] = discarded != 0;
+      expected_status &= ~status_cleared;
+      status_cleared = '0;
       // WAIT_MODEL is defined only between a start and the first record, so it is not judged in idle
-      if ((status & 32'h0000_0EFF) !== expected_status) fail($sformatf("STATUS reads %08x, expected %08x", status, expected_status));
-      if (revision != STEP2 && (status & OVF_BITS) != 0) fail($sformatf("STATUS reads %08x, an OVF bit in revision %s", status, revision_name));
+      if ((status & 32'h0000_1EFF) !== expected_status) fail($sformatf("STATUS reads %08x, expected %08x", status, expected_status));
+      if (!saturating() && (status & OVF_BITS) != 0) fail($sformatf("STATUS reads %08x, an OVF bit in revision %s", status, revision_name));
       last_status = status;
       if (irq_enable_shadow != '0) expect_irq(status);
       clear_sticky_bits(status);
@@ -1173,9 +1189,24 @@ module corr_slice_tb;
       failed_packets = 0;
     endtask
 
+    static function bit saturating();
+      return revision == STEP2 || revision == STEP2M;
+    endfunction
+
+    // DELAY_CLAMP and DELAY_CLAMP_B after clamps of the given stations
+    static function logic [31:0] clamp_bits(input bit clamp_a, input bit clamp_b);
+      if (revision == STEP2M) return (clamp_a ? 32'h1 << DELAY_CLAMP : 32'h0) | (clamp_b ? 32'h1 << DELAY_CLAMP_B : 32'h0);
+      return (clamp_a || clamp_b) ? 32'h1 << DELAY_CLAMP : 32'h0;
+    endfunction
+
+    // IRQ_ENABLE[5] also enables DELAY_CLAMP_B in step2m
+    static function bit irq_expected(input logic [31:0] status);
+      return |(status & irq_enable_shadow) || revision == STEP2M && status[DELAY_CLAMP_B] && irq_enable_shadow[DELAY_CLAMP];
+    endfunction
+
     static task expect_irq(input logic [31:0] status);
       ctl_tick(3);
-      if (cfg_irq !== |(status & irq_enable_shadow)) begin
+      if (cfg_irq !== irq_expected(status)) begin
         fail($sformatf("cfg_irq is %b with STATUS %08x and IRQ_ENABLE %08x", cfg_irq, status, irq_enable_shadow));
       end
     endtask
@@ -1184,13 +1215,13 @@ module corr_slice_tb;
     static task clear_sticky_bits(input logic [31:0] status);
       logic [31:0] left;
       logic [31:0] after;
-      left = status & STICKY & ~(32'h1 << WAIT_MODEL);
-      for (int b = OVERRUN; b <= SPEC_DONE; b++) begin
+      left = status & (STICKY | CLAMP_BITS) & ~(32'h1 << WAIT_MODEL);
+      for (int b = OVERRUN; b <= DELAY_CLAMP_B; b++) begin
         if (left[b]) begin
           write_word(ADDR_STATUS, 32'h1 << b);
           left[b] = 1'b0;
           read_word(ADDR_STATUS, after);
-          if ((after & STICKY & ~(32'h1 << WAIT_MODEL)) !== left) begin
+          if ((after & (STICKY | CLAMP_BITS) & ~(32'h1 << WAIT_MODEL)) !== left) begin
             fail($sformatf("STATUS reads %08x after a write of 1 to bit %0d, expected sticky bits %08x", after, b, left));
           end
         end
@@ -1441,14 +1472,21 @@ module corr_slice_tb;
       end
       start = segment_start(phase, record);
       while (beats_accepted < segment_start(phase, record - 1) + 64) tick();
-      write_word(ADDR_STATUS, 32'h1 << DELAY_CLAMP);
+      write_word(ADDR_STATUS, CLAMP_BITS);
       read_word(ADDR_STATUS, status);
       if (beats_accepted + 16 > start) fail($sformatf("DELAY_CLAMP was cleared only %0d beats before record %0d", start - beats_accepted, record));
-      if (status[DELAY_CLAMP] !== 1'b0) fail($sformatf("STATUS reads %08x after a clear of DELAY_CLAMP, with no clamped record active", status));
+      if ((status & CLAMP_BITS) !== 32'h0) fail($sformatf("STATUS reads %08x after a clear of both clamp bits, with no clamped record active", status));
       while (beats_accepted < start + 32) tick();
       read_word(ADDR_STATUS, status);
-      $display("DELAY_CLAMP %b after record %0d, which clamps the delay of station B alone", status[DELAY_CLAMP], record);
-      if (status[DELAY_CLAMP] !== 1'b1) fail($sformatf("STATUS reads %08x after record %0d clamped the delay of station B alone", status, record));
+      $display("DELAY_CLAMP %b DELAY_CLAMP_B %b after record %0d, which clamps the delay of station B alone, revision %s",
+               status[DELAY_CLAMP], status[DELAY_CLAMP_B], record, revision_name);
+      if ((status & CLAMP_BITS) !== clamp_bits(1'b0, 1'b1)) begin
+        fail($sformatf("STATUS reads %08x after record %0d clamped the delay of station B alone, expected clamp bits %08x", status, record,
+                       clamp_bits(1'b0, 1'b1)));
+      end
+
+      // in step2m the case's own DELAY_CLAMP, from station A's earlier clamps, is gone with this clear
+      status_cleared = CLAMP_BITS & ~clamp_bits(1'b0, 1'b1);
     endtask
 
     // Each integration of the phase has two frames and clamps one add, and a clear of OVF0 is swept across the
@@ -1504,7 +1542,7 @@ module corr_slice_tb;
         end
 
         // a gap of one cycle moves the anchor beat onto the parity that the point needs
-        offset = (revision == STEP2) ? position + lead - clear_lag : 300 + position;
+        offset = saturating() ? position + lead - clear_lag : 300 + position;
         if (point == 1 || point >= 2 && int'((accept_cycle[beats_accepted - 1] + offset) % 2) != grid) begin
           if (beats_accepted >= base + 200) fail("the sweep fell behind the beats");
           source_gap_one = base + 200;
@@ -1519,13 +1557,13 @@ module corr_slice_tb;
           read_word(ADDR_STATUS, status);
           rise[point] = (irq_rose > anchor_cycle) ? int'(irq_rose - anchor_cycle) : -1;
           rise_parity[point] = int'(anchor_cycle % 2);
-          if (revision != STEP2) begin
+          if (!saturating()) begin
             if (status[OVF0] !== 1'b0 || rise[point] >= 0) fail($sformatf("STATUS reads %08x, OVF0 in revision %s", status, revision_name));
           end else if (status[OVF0] !== 1'b1 || rise[point] < 0) begin
             fail($sformatf("STATUS reads %08x, cfg_irq %0s, after the clamped add of integration %0d", status,
                            (rise[point] < 0) ? "low" : "high", 2 * point));
           end
-          if (point == 1 && revision == STEP2) begin
+          if (point == 1 && saturating()) begin
             if (rise_parity[0] == rise_parity[1]) fail("the calibration beats were not moved by one cycle");
             if (rise[0] - rise[1] != 1 && rise[1] - rise[0] != 1) fail($sformatf("OVF0 set %0d and %0d cycles after the anchor beat, not one cycle apart", rise[0], rise[1]));
             if (clear_lag < 0) fail("no clear of OVF0 was seen on cfg_irq");
@@ -1554,13 +1592,225 @@ module corr_slice_tb;
       for (int i = 0; i < SWEEP_POINTS; i++) begin
         position = SWEEP_FIRST + i;
         outcomes = {outcomes, $sformatf(" %0d:%0d", position, sweep_outcome[i])};
-        if (revision != STEP2) bad |= sweep_outcome[i] != 0;
+        if (!saturating()) bad |= sweep_outcome[i] != 0;
         else if (position <= 0) bad |= sweep_outcome[i] != 1;
         else if (position >= 2) bad |= sweep_outcome[i] != 0;
       end
       $display("OVF0 after a clear at position d of the clamped add, revision %s (d: OVF0):%s", revision_name, outcomes);
       if (bad) fail($sformatf("OVF0 after its clear at positions %0d to %0d:%s, expected 1 up to 0 and 0 from 2 on", SWEEP_FIRST,
-                              SWEEP_FIRST + SWEEP_POINTS - 1, (revision == STEP2) ? outcomes : {outcomes, " (0 everywhere outside step2)"}));
+                              SWEEP_FIRST + SWEEP_POINTS - 1, saturating() ? outcomes : {outcomes, " (0 everywhere outside step2 and step2m)"}));
+    endtask
+
+    static task push_clamp_record(input int phase, input int model, input int index, input bit clamp_a, input bit clamp_b,
+                                  input int length);
+      logic [3:0]  slot;
+      logic [31:0] word;
+      slot = run_tail + 4'(index);
+      for (int w = 0; w < RECORD_WORDS; w++) begin
+        word = record_word(phase, model, w);
+        if (w == 0) word = length;
+        if (w == 1 && clamp_a) word[15:0] = 16'hFFFF;
+        if (w == 6 && clamp_b) word[15:0] = 16'h0000;
+        write_word(ADDR_MODEL + 12'(64 * slot + 4 * w), word);
+      end
+      if (index == 0) tready_forbid_from = 0;
+      write_word(ADDR_CTRL, 32'h3);
+      if (index == 0) tready_required_from = cycle + 64;
+    endtask
+
+    // A run of the bench's own records, copies of a record of the case that clamps neither station with new lengths
+    // and delays. Each clamp follows a plain record, during which the source is held and both clamp bits are
+    // cleared. The first 16 clamps carry the sweeps of a clear of DELAY_CLAMP across clamps of station A and of a
+    // clear of DELAY_CLAMP_B across clamps of station B, by the method of the OVF0 sweep: IRQ_ENABLE holds bit 5
+    // alone, two clamps whose beats are one cycle apart give the edge of the set on cfg_irq, and the clears ahead of
+    // the clamps give the delay of a STATUS write. The last three clamp both stations, A alone and B alone, with
+    // IRQ_ENABLE clear at bit 5.
+    static task clamp_cases(input int phase);
+      logic [31:0] status;
+      logic [31:0] expected;
+      logic [31:0] swept;
+      logic [31:0] judged;
+      int model;
+      int pushed;
+      int hold;
+      int next_hold;
+      int grid;
+      int sweep;
+      int point;
+      int position;
+      int lead;
+      int clear_lag;
+      int release_lag;
+      int offset;
+      int rise [2];
+      int outcome [2][SWEEP_POINTS];
+      bit clamp_a;
+      bit clamp_b;
+      bit set;
+      bit was_high;
+      bit bad;
+      longint write_cycle;
+      longint release_cycle;
+      longint anchor_cycle;
+      string outcomes;
+      string stations;
+      string bit_name;
+      model = -1;
+      for (int r = phase_records[phase] - 1; r >= 0; r--) begin
+        if (!delay_clamped(phase, r, 0) && !delay_clamped(phase, r, 1)) model = r;
+      end
+      if (model < 0) begin
+        fail("the case has no record that clamps neither station");
+        return;
+      end
+
+      step = "clamp cases";
+      phase_setup(phase);
+      write_word(ADDR_IRQ_ENABLE, 32'h1 << DELAY_CLAMP);
+      source_gate = 0;
+      source_restart(phase, phase_beats[phase]);
+      source_on = 1'b1;
+      sink_on = 1'b0;
+      begin_run();
+      push_clamp_record(phase, model, 0, 1'b0, 1'b0, PLAIN_LENGTH);
+      pushed = 1;
+      hold = PLAIN_LENGTH - CLAMP_LEAD;
+      ctl_tick();
+      grid = int'(cycle % 2);
+      release_lag = -1;
+      lead = 0;
+      clear_lag = -1;
+      offset = 0;
+
+      for (int index = 0; index < 2 * (2 + SWEEP_POINTS) + 3; index++) begin
+        sweep = index / (2 + SWEEP_POINTS);
+        point = index % (2 + SWEEP_POINTS);
+        position = SWEEP_FIRST + point - 2;
+        if (sweep < 2) begin
+          clamp_a = sweep == 0;
+          clamp_b = sweep == 1;
+          swept = 32'h1 << ((sweep == 0) ? DELAY_CLAMP : DELAY_CLAMP_B);
+          if (point == 0) begin
+            lead = 0;
+            clear_lag = -1;
+          end
+        end else begin
+          clamp_a = point != 2;
+          clamp_b = point != 1;
+          swept = '0;
+          if (point == 0) write_word(ADDR_IRQ_ENABLE, OVF_BITS | (32'h1 << PUSH_FULL));
+        end
+        judged = (sweep < 2 && point >= 2) ? swept : 32'h0;
+        if (clamp_a && clamp_b) stations = "stations A and B";
+        else if (clamp_a) stations = "station A";
+        else stations = "station B";
+        push_clamp_record(phase, model, pushed, clamp_a, clamp_b, CLAMP_LENGTH);
+        push_clamp_record(phase, model, pushed + 1, 1'b0, 1'b0, PLAIN_LENGTH);
+        pushed += 2;
+        next_hold = hold + CLAMP_LENGTH + PLAIN_LENGTH;
+
+        // both bits cleared while the plain record is active
+        source_gate = hold;
+        while (beats_accepted < hold) tick();
+        ctl_tick();
+        write_cycle = cycle;
+        was_high = cfg_irq === 1'b1;
+        write_word(ADDR_STATUS, CLAMP_BITS);
+        read_word(ADDR_STATUS, status);
+        if ((status & CLAMP_BITS) !== 32'h0) fail($sformatf("STATUS reads %08x after a clear of both clamp bits, with no clamped record active", status));
+        ctl_tick(4);
+        if (was_high) begin
+          if (irq_fell <= write_cycle) fail("cfg_irq did not fall after a clear of the clamp bits");
+          else if (clear_lag < 0) clear_lag = int'(irq_fell - write_cycle);
+          else if (clear_lag != int'(irq_fell - write_cycle)) fail($sformatf("cfg_irq fell %0d cycles after a clear of the clamp bits, earlier %0d", irq_fell - write_cycle, clear_lag));
+        end
+        if (cfg_irq !== 1'b0) fail("cfg_irq high with both clamp bits clear");
+
+        // the source let go on the cycle parity that the sweep point needs
+        if (sweep < 2 && point >= 2) offset = lead + position - clear_lag;
+        ctl_tick();
+        if (sweep < 2 && (point == 1 || point >= 2 && ((release_lag + offset) & 1) != 0)) tick();
+        release_cycle = cycle;
+        source_gate = next_hold;
+        while (beats_accepted <= hold) tick();
+        anchor_cycle = accept_cycle[hold];
+        if (release_lag < 0) release_lag = int'(anchor_cycle - release_cycle);
+        else if (release_lag != int'(anchor_cycle - release_cycle)) fail($sformatf("the source took its first beat %0d cycles after it was let go, earlier %0d", anchor_cycle - release_cycle, release_lag));
+
+        if (sweep < 2 && point < 2) begin
+          // calibration: the set seen on cfg_irq
+          while (cycle < anchor_cycle + 200 && !(irq_rose > anchor_cycle)) tick();
+          rise[point] = (irq_rose > anchor_cycle) ? int'(irq_rose - anchor_cycle) : -1;
+          if (rise[point] < 0) fail($sformatf("cfg_irq stayed low after a clamp of station %s with IRQ_ENABLE[5] set", (sweep == 0) ? "A" : "B"));
+          if (point == 1) begin
+            if (rise[0] - rise[1] != 1 && rise[1] - rise[0] != 1) fail($sformatf("the clamp set its bit %0d and %0d cycles after the anchor beat, not one cycle apart", rise[0], rise[1]));
+            if (clear_lag < 0) fail("no clear of a clamp bit was seen on cfg_irq");
+            lead = (rise[0] < rise[1]) ? rise[0] : rise[1];
+            $display("clamp sweep of station %s: cfg_irq rises %0d or %0d cycles after the anchor beat, falls %0d cycles after a STATUS write",
+                     (sweep == 0) ? "A" : "B", rise[0], rise[1], clear_lag);
+          end
+        end else if (sweep < 2) begin
+          // the clear of the swept bit alone at its position
+          if (anchor_cycle + offset <= cycle) begin
+            fail($sformatf("clamp sweep point %0d would need a write %0d cycles after the anchor beat", point, offset));
+          end else begin
+            while (cycle < anchor_cycle + offset) tick();
+            if (int'(cycle % 2) != grid) fail("a clamp sweep write does not start on a control edge");
+            write_word(ADDR_STATUS, swept);
+          end
+        end
+
+        // the bits once the clamp record has ended
+        while (beats_accepted < next_hold) tick();
+        tick(8);
+        read_word(ADDR_STATUS, status);
+        expected = clamp_bits(clamp_a, clamp_b);
+        if (judged != 0) outcome[sweep][point - 2] = (status & judged) != 0;
+        if ((status & CLAMP_BITS & ~judged) !== (expected & ~judged)) begin
+          fail($sformatf("STATUS reads %08x after a clamp of %s, expected clamp bits %08x", status, stations, expected & ~judged));
+        end
+        if (sweep == 2) begin
+          $display("clamp of %s: DELAY_CLAMP %b DELAY_CLAMP_B %b, cfg_irq %b with IRQ_ENABLE %08x, revision %s", stations,
+                   status[DELAY_CLAMP], status[DELAY_CLAMP_B], cfg_irq, irq_enable_shadow, revision_name);
+        end
+        expect_irq(status);
+        hold = next_hold;
+      end
+
+      // a set beats a clear at the same edge
+      for (int s = 0; s < 2; s++) begin
+        set = (clamp_bits(s == 0, s == 1) & (32'h1 << ((s == 0) ? DELAY_CLAMP : DELAY_CLAMP_B))) != 0;
+        if (s == 0) bit_name = "DELAY_CLAMP";
+        else bit_name = "DELAY_CLAMP_B";
+        outcomes = "";
+        bad = 1'b0;
+        for (int i = 0; i < SWEEP_POINTS; i++) begin
+          position = SWEEP_FIRST + i;
+          outcomes = {outcomes, $sformatf(" %0d:%0d", position, outcome[s][i])};
+          if (!set) bad |= outcome[s][i] != 0;
+          else if (position <= 0) bad |= outcome[s][i] != 1;
+          else if (position >= 2) bad |= outcome[s][i] != 0;
+        end
+        $display("%s after a clear at position d of a clamp of station %s, revision %s (d: bit):%s", bit_name, (s == 0) ? "A" : "B",
+                 revision_name, outcomes);
+        if (bad) begin
+          fail($sformatf("%s after its clear at positions %0d to %0d:%s, expected %s", bit_name, SWEEP_FIRST, SWEEP_FIRST + SWEEP_POINTS - 1,
+                         outcomes, set ? "1 up to 0 and 0 from 2 on" : "0 everywhere"));
+        end
+      end
+
+      // the bits outlive a stop and return to 0 at a core reset
+      write_word(ADDR_IRQ_ENABLE, 32'h0);
+      stop_run();
+      wait_idle();
+      tick(700);
+      source_on = 1'b0;
+      read_word(ADDR_STATUS, status);
+      if ((status & CLAMP_BITS) !== clamp_bits(1'b0, 1'b1)) fail($sformatf("STATUS reads %08x after a stop that followed a clamp of station B", status));
+      core_reset(8);
+      tick(8);
+      check_core_reset_state(1'b0);
+      sink_on = 1'b1;
     endtask
 
     // runs
@@ -1570,11 +1820,12 @@ module corr_slice_tb;
       for (int phase = 0; phase < phase_count; phase++) run_phase(phase);
     endtask
 
-    // DELAY_CLAMP cleared ahead of the last segment that clamps station B alone, and set again by it
+    // the clamp bits cleared ahead of the last segment, which clamps station B alone, then the bench's own clamps
     static task run_segments();
       hook = HOOK_CLAMP_B;
       run_case("segments");
       hook = HOOK_NONE;
+      clamp_cases(0);
     endtask
 
     static task run_workload();
@@ -1669,7 +1920,7 @@ module corr_slice_tb;
       logic [31:0] status;
       logic [31:0] queue_state;
       read_word(ADDR_STATUS, status);
-      if ((status & 32'h0000_0FFF) !== ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL))) fail($sformatf("STATUS reads %08x after a core reset with RUN set", status));
+      if ((status & 32'h0000_1FFF) !== ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL))) fail($sformatf("STATUS reads %08x after a core reset with RUN set", status));
       read_word(ADDR_QUEUE, queue_state);
       if (queue_state !== 32'h0) fail($sformatf("QUEUE reads %08x after a core reset", queue_state));
       run_tail = '0;
@@ -1678,7 +1929,7 @@ module corr_slice_tb;
     static task check_core_reset_state(input bit running);
       logic [31:0] status;
       read_word(ADDR_STATUS, status);
-      if ((status & (running ? 32'h0000_0FFF : 32'h0000_0EFF)) !== (running ? ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL)) : 32'h0)) begin
+      if ((status & (running ? 32'h0000_1FFF : 32'h0000_1EFF)) !== (running ? ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL)) : 32'h0)) begin
         fail($sformatf("STATUS reads %08x after a core reset", status));
       end
       expect_word(ADDR_QUEUE, 32'h0, "QUEUE after a core reset");
@@ -2114,7 +2365,7 @@ module corr_slice_tb;
       end
       if (target >= SWEEP_QUEUE_READ && target <= SWEEP_RESULT_READ && core) begin
         read_word(ADDR_STATUS, value);
-        if ((value & 32'h0000_0FFF) !== (control ? 32'h0 : ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL)))) begin
+        if ((value & 32'h0000_1FFF) !== (control ? 32'h0 : ((32'h1 << RUNNING) | (32'h1 << WAIT_MODEL)))) begin
           fail($sformatf("STATUS reads %08x after a core reset with RUN %0d", value, !control));
         end
       end
@@ -2288,6 +2539,7 @@ module corr_slice_tb;
           "base": expected = BASE;
           "round": expected = ROUND;
           "step2": expected = STEP2;
+          "step2m": expected = STEP2M;
           default: begin
             fail({"+bias_revision=", expected_name, " names no revision"});
             return;
@@ -2369,11 +2621,11 @@ module corr_slice_tb;
         step = $sformatf("phase %0d of the overflow case", phase);
         expected = phase_status[phase] & OVF_BITS;
         sweep = phase_integ(phase) == 2;
-        if (revision == STEP2 && sweep && expected != OVF_BITS) begin
+        if (saturating() && sweep && expected != OVF_BITS) begin
           fail($sformatf("the sweep phase %0d of the overflow case expects OVF bits %b in step2, not both", phase, expected[OVF1:OVF0]));
-        end else if (revision == STEP2 && !sweep && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
+        end else if (saturating() && !sweep && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
           fail($sformatf("phase %0d of the overflow case expects OVF bits %b in step2, not those of one bank", phase, expected[OVF1:OVF0]));
-        end else if (revision != STEP2 && expected != 0) begin
+        end else if (!saturating() && expected != 0) begin
           fail($sformatf("phase %0d of the overflow case expects OVF bits %b in revision %s", phase, expected[OVF1:OVF0], revision_name));
         end
         if (phase_packets[phase] == 0 && phase_discarded[phase] != 0) discard_seen = 1'b1;
@@ -2395,7 +2647,7 @@ module corr_slice_tb;
         end
       end
       $display("OVF0 set in %0d and OVF1 in %0d of %0d phases, revision %s", sets[0], sets[1], phase_count, revision_name);
-      if (revision == STEP2 && !again[0] && !again[1]) fail("no OVF bit was set again by a later integration after its clear");
+      if (saturating() && !again[0] && !again[1]) fail("no OVF bit was set again by a later integration after its clear");
       if (!discard_seen) fail("the overflow case has no phase whose only integration is discarded");
       if (!sweep_seen) fail("the overflow case has no phase of two-frame integrations for the sweep");
     endtask
@@ -2477,7 +2729,7 @@ module corr_slice_tb;
 
       step = "reset values";
       check_control_reset_values();
-      expect_word(ADDR_STATUS, 32'h0, "STATUS after reset", 32'h0000_0EFF);
+      expect_word(ADDR_STATUS, 32'h0, "STATUS after reset", 32'h0000_1EFF);
       expect_word(ADDR_QUEUE, 32'h0, "QUEUE after reset");
 
       step = "register widths";
@@ -2547,7 +2799,7 @@ module corr_slice_tb;
       write_word(tracker_address(0, 1, 1), 32'hFFFF_FFFF);
       expect_word(tracker_address(0, 1, 1), 32'h0, "RES_I after a write");
       write_word(ADDR_STATUS, 32'hFFFF_FFFF);
-      expect_word(ADDR_STATUS, 32'h0, "STATUS after writing ones", 32'h0000_0EFF);
+      expect_word(ADDR_STATUS, 32'h0, "STATUS after writing ones", 32'h0000_1EFF);
 
       step = "write and read waiting together";
       write_read_together(ADDR_XSHIFT, 32'h0000_0015, 32'h0000_001F);
@@ -2574,7 +2826,7 @@ module corr_slice_tb;
       write_word(ADDR_XSHIFT, 32'h0000_0007);
       expect_word(ADDR_XSHIFT, 32'h0000_0007, "XSHIFT after a refused coefficient write");
       write_word(ADDR_STATUS, (32'h1 << RUNNING) | (32'h1 << WAIT_MODEL));
-      expect_word(ADDR_STATUS, (32'h1 << RUNNING) | (32'h1 << WAIT_MODEL), "STATUS after writing ones to its status bits", 32'h0000_0FFF);
+      expect_word(ADDR_STATUS, (32'h1 << RUNNING) | (32'h1 << WAIT_MODEL), "STATUS after writing ones to its status bits", 32'h0000_1FFF);
 
       // three records: the active one, the one behind it and one still in the queue
       for (int r = 0; r < 3; r++) begin
