@@ -1664,8 +1664,8 @@ module corr_slice_tb;
         return;
       end
 
-      step = "clamp cases";
       phase_setup(phase);
+      step = "clamp cases";
       write_word(ADDR_IRQ_ENABLE, 32'h1 << DELAY_CLAMP);
       source_gate = 0;
       source_restart(phase, phase_beats[phase]);
