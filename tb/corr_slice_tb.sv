@@ -1807,6 +1807,11 @@ module corr_slice_tb;
       source_on = 1'b0;
       read_word(ADDR_STATUS, status);
       if ((status & CLAMP_BITS) !== clamp_bits(1'b0, 1'b1)) fail($sformatf("STATUS reads %08x after a stop that followed a clamp of station B", status));
+
+      // a clear of both bits with the strobe of byte 1 low reaches bit 5 alone
+      write_word(ADDR_STATUS, CLAMP_BITS, OKAY, 4'b1101);
+      expect_word(ADDR_STATUS, clamp_bits(1'b0, 1'b1) & ~(32'h1 << DELAY_CLAMP), "the clamp bits after a clear with the strobe of byte 1 low",
+                  CLAMP_BITS);
       core_reset(8);
       tick(8);
       check_core_reset_state(1'b0);
