@@ -25,6 +25,7 @@ plant() {
 plant none "" ""
 plant b_sets_bit5 corr_slice.sv 's/\.delay_clamp(delay_clamp_a),/.delay_clamp(delay_clamp_a || delay_clamp_b),/'
 plant no_irq_bit12 cfg_regs.sv 's/ || (status\[12\] \&\& irq_enable\[5\]);/;/'
+plant clear_without_strobe_bit12 cfg_regs.sv 's/clear_clamp_b <= clear \&\& reg_wdata\[12\] \&\& reg_wstrb\[1\];/clear_clamp_b <= clear \&\& reg_wdata[12];/'
 plant clear_beats_set_bit12 dp_status.sv \
   's/sticky_clamp_b <= sticky_clamp_b && !(status_clear\[12\] && clear_clamp_b_ready) || delay_clamp_b;/sticky_clamp_b <= (sticky_clamp_b || delay_clamp_b) \&\& !(status_clear[12] \&\& clear_clamp_b_ready);/'
 
@@ -70,6 +71,7 @@ expect() {
 
 expect b_sets_bit5 'after record 8 clamped the delay of station B alone, expected clamp bits 00001000'
 expect no_irq_bit12 'cfg_irq stayed low after a clamp of station B with IRQ_ENABLE\[5\] set'
+expect clear_without_strobe_bit12 'the clamp bits after a clear with the strobe of byte 1 low (080) reads 00000000, expected 00001000'
 expect clear_beats_set_bit12 'DELAY_CLAMP_B after its clear at positions -2 to 3: -2:1 -1:1 0:0 '
 [ $errors -eq 1 ] || { echo "FAIL clamp-fault clear_beats_set_bit12: $errors errors, expected the sweep's alone"; failed=1; }
 
