@@ -2627,9 +2627,9 @@ module corr_slice_tb;
         expected = phase_status[phase] & OVF_BITS;
         sweep = phase_integ(phase) == 2;
         if (saturating() && sweep && expected != OVF_BITS) begin
-          fail($sformatf("the sweep phase %0d of the overflow case expects OVF bits %b in step2, not both", phase, expected[OVF1:OVF0]));
+          fail($sformatf("the sweep phase %0d of the overflow case expects OVF bits %b in revision %s, not both", phase, expected[OVF1:OVF0], revision_name));
         end else if (saturating() && !sweep && expected != (32'h1 << OVF0) && expected != (32'h1 << OVF1)) begin
-          fail($sformatf("phase %0d of the overflow case expects OVF bits %b in step2, not those of one bank", phase, expected[OVF1:OVF0]));
+          fail($sformatf("phase %0d of the overflow case expects OVF bits %b in revision %s, not those of one bank", phase, expected[OVF1:OVF0], revision_name));
         end else if (!saturating() && expected != 0) begin
           fail($sformatf("phase %0d of the overflow case expects OVF bits %b in revision %s", phase, expected[OVF1:OVF0], revision_name));
         end
