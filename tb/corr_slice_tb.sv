@@ -590,8 +590,8 @@ module corr_slice_tb;
   localparam int SWEEP_FIRST = -2;
   int sweep_outcome [SWEEP_POINTS];
 
-  // the bench's own records for the clamp cases, in beats: a clamp record after each plain one, and the source
-  // held CLAMP_LEAD beats ahead of the clamp
+  // lengths in beats of the bench's own records for the clamp cases, and the beats by which the source is held
+  // ahead of a clamp
   localparam int CLAMP_LENGTH = 16;
   localparam int PLAIN_LENGTH = 32;
   localparam int CLAMP_LEAD = 16;
@@ -1621,7 +1621,7 @@ module corr_slice_tb;
     // A run of the bench's own records, copies of a record of the case that clamps neither station with new lengths
     // and delays. Each clamp follows a plain record, during which the source is held and both clamp bits are
     // cleared. The first 16 clamps carry the sweeps of a clear of DELAY_CLAMP across clamps of station A and of a
-    // clear of DELAY_CLAMP_B across clamps of station B, by the method of the OVF0 sweep: IRQ_ENABLE holds bit 5
+    // clear of DELAY_CLAMP_B across clamps of station B, by the method of the OVF0 sweep. IRQ_ENABLE holds bit 5
     // alone, two clamps whose beats are one cycle apart give the edge of the set on cfg_irq, and the clears ahead of
     // the clamps give the delay of a STATUS write. The last three clamp both stations, A alone and B alone, with
     // IRQ_ENABLE clear at bit 5.
@@ -1656,7 +1656,7 @@ module corr_slice_tb;
       string stations;
       string bit_name;
       model = -1;
-      for (int r = phase_records[phase] - 1; r >= 0; r--) begin
+      for (int r = 0; r < phase_records[phase] && model < 0; r++) begin
         if (!delay_clamped(phase, r, 0) && !delay_clamped(phase, r, 1)) model = r;
       end
       if (model < 0) begin
