@@ -13,6 +13,7 @@ from collections import defaultdict
 PATTERN_BITS = 12288
 SEGMENT_BITS = 4096
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd|diode)_")
+TIE_CELL = "sky130_fd_sc_hd__conb_1"
 # a net whose value is this rare in the random patterns is never matched: two such functions can agree on every
 # pattern and still differ
 RARE_COUNT = 24
@@ -364,6 +365,38 @@ def main():
     patched = Netlist(args.patched_netlist)
     layout.index(library)
     patched.index(library)
+
+    # A tie cell of the start layout that the patched netlist keeps by name (the revision code's) is rewired first:
+    # where the patched netlist loads the other output of the cell, every load of the start layout moves to it, so
+    # that the change is made by wiring alone and the search below finds nothing left to patch there.
+    tie_ops = []
+    tie_moves = 0
+    for name, (master, pins) in patched.insts.items():
+        if master != TIE_CELL or name not in layout.insts or layout.insts[name][0] != master:
+            continue
+        loaded = {pin for pin, net in pins.items() if patched.loads.get(net)}
+        if len(loaded) != 1:
+            continue
+        wanted = loaded.pop()
+        other = "LO" if wanted == "HI" else "HI"
+        layout_pins = layout.insts[name][1]
+        moving = list(layout.loads.get(layout_pins.get(other), []))
+        if not moving:
+            continue
+        target = layout_pins.get(wanted)
+        if target is None:
+            target = f"{args.prefix}_tie_{len(tie_ops)}"
+            tie_ops.append(["net", target])
+            tie_ops.append(["connect", name, wanted, target])
+            layout_pins[wanted] = target
+        for load, load_pin in moving:
+            tie_ops.append(["disconnect", load, load_pin])
+            tie_ops.append(["connect", load, load_pin, target])
+            layout.insts[load][1][load_pin] = target
+            tie_moves += 1
+        print(f"eco: {name} moves {len(moving)} loads from {other} to {wanted}")
+    if tie_moves:
+        layout.index(library)
     locations = read_def_locations(args.layout_def)
 
     seed_words = {}
@@ -457,7 +490,7 @@ def main():
     proofs = {"matched": 0, "refuted": 0, "patches": 0, "patches_refuted": 0}
 
     # the patch: every patched net that no layout net equals is made by a copy of its cell
-    ops = []
+    ops = list(tie_ops)
     new_cells = {}
     resolved = {}
     counter = {"cell": 0, "net": 0}
@@ -677,6 +710,19 @@ def main():
         difference = layout_sim.value(layout.insts[layout_name][1][pin]) ^ patched_sim.value(net)
         wanted.update(covering_regions(net, difference)[:3])
     smallest = sorted(wanted, key=lambda value: bin(value).count("1"))[:3]
+    # The union of the differences over the bits of one register word is a condition too (a saturation's overflow,
+    # which synthesis may leave as no net of its own), and is looked for among the start nets as well.
+    unions = defaultdict(int)
+    tops = {}
+    for layout_name, pin, net in changed:
+        word = re.sub(r"\[\d+\]", "", register_key(layout_name))
+        unions[word] |= layout_sim.value(layout.insts[layout_name][1][pin]) ^ patched_sim.value(net)
+        bit = re.search(r"\[(\d+)\]", register_key(layout_name))
+        if bit and (word not in tops or int(bit.group(1)) > tops[word][0]):
+            tops[word] = (int(bit.group(1)), layout.insts[layout_name][1][pin])
+    for word, union in sorted(unions.items()):
+        if union and word in tops and union not in conditions:
+            conditions[union] = resubstitute(union, layout_cone(tops[word][1], limit=400), seconds=10.0)
     budget = time.monotonic() + 90
     for layout_name, pin, net in changed:
         start_nets = layout_cone(layout.insts[layout_name][1][pin], limit=400)
@@ -696,6 +742,16 @@ def main():
             extra["insts"][register] = (patched.insts[register][0], {})
             extra["driver"][register_net] = (register, register_pin)
         return extra
+
+    # A condition that several endpoints share (the overflow of a whole word) is built once, so each endpoint
+    # pays its share of it; one that is built already costs nothing more.
+    differences = [layout_sim.value(layout.insts[name][1][pin]) ^ patched_sim.value(net) for name, pin, net in changed]
+
+    def share(region, price):
+        if region in built_guards:
+            return 0
+        users = sum(1 for difference in differences if not difference & ~region & mask)
+        return price / max(1, users)
 
     mux_patches = 0
     built_guards = {}
@@ -752,6 +808,7 @@ def main():
         for region, (condition_price, how, detail) in priced.items():
             if difference & ~region & mask:
                 continue
+            condition_price = share(region, condition_price)
             for source, value, price in sources:
                 if (value & region) != (new & region):
                     continue
@@ -761,9 +818,8 @@ def main():
                 if best is None or total < best[0]:
                     best = (total, region, how, detail, source)
         full = cost(net)
-        # a difference seen in few patterns is no evidence that a condition covers it
-        if bin(difference).count("1") < RARE_COUNT:
-            best = None
+        # A difference seen in few patterns (a read at one address) is no evidence that a condition covers it, but
+        # every patch below is proved before it is kept, and a refuted one is copied instead.
         # a patch on the start logic is taken even at a little more cost, since it keeps the placed and repaired
         # start cells
         patched_target = None
@@ -925,7 +981,8 @@ def main():
             continue
         name, pin = layout.driver[net]
         master, pins = layout.insts[name]
-        if name in removed or sequential(layout, name) or re.search(r"clkbuf|clkinv|conb|dlclkp", master):
+        if name in removed or sequential(layout, name) or re.search(r"clkbuf|clkinv|conb|dlclkp", master) \
+                or name.startswith("spare_"):
             continue
         # a cell with several outputs (a full adder) goes only when every one of them is left without a load
         others = [cell_net for cell_pin, cell_net in pins.items()
@@ -980,6 +1037,7 @@ def main():
         "removed_cells": sorted(removed),
         "new_cells": {name: cell["master"] for name, cell in new_cells.items()},
         "cells_added": len(new_cells) + len(added_registers),
+        "tie_loads_moved": tie_moves,
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
     print(f"eco: {proofs['matched']} nets matched by proof, {proofs['refuted']} candidates refuted, "
