@@ -159,6 +159,8 @@ set row_ys [lsort -integer [dict keys $rows]]
 set reach [ord::microns_to_dbu $::env(ECO_MAX_DISPLACEMENT)]
 
 # free runs of each row: the gaps between cells other than decap and fill, with the decap and fill cells in them
+set tie_pad [[[lindex [$block getRows] 0] getSite] getWidth]
+
 proc free_runs {moving} {
   set busy [dict create]
   set fills [dict create]
@@ -177,6 +179,9 @@ proc free_runs {moving} {
       }
       if {$filler} {
         dict lappend fills $row_y [list [$box xMin] [$box xMax] $inst]
+      } elseif {[[$inst getMaster] getName] eq $::env(TIE_CELL)} {
+        # a tie cell keeps a free site on each side (npc.2)
+        dict lappend busy $row_y [list [expr {[$box xMin] - $::tie_pad}] [expr {[$box xMax] + $::tie_pad}]]
       } else {
         dict lappend busy $row_y [list [$box xMin] [$box xMax]]
       }
@@ -225,10 +230,12 @@ proc place_in_runs {hints} {
   set runs [free_runs $hints]
   set cleared 0
   set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $hints] {
-    list $name [[[eco_inst $name] getMaster] getWidth]
+    set master [[eco_inst $name] getMaster]
+    list $name [expr {[$master getWidth] + ([$master getName] eq $::env(TIE_CELL) ? 2 * $::tie_pad : 0)}]
   }]]
   foreach entry $order {
     lassign $entry name width
+    set pad [expr {[[[eco_inst $name] getMaster] getName] eq $::env(TIE_CELL) ? $::tie_pad : 0}]
     lassign [dict get $hints $name] x y
     set best ""
     foreach row_y $::row_ys {
@@ -284,7 +291,7 @@ proc place_in_runs {hints} {
     dict set runs $row_y [lreplace [dict get $runs $row_y] $index $index {*}$pieces]
     set inst [eco_inst $name]
     $inst setOrient $orient
-    $inst setLocation $cx $row_y
+    $inst setLocation [expr {$cx + $pad}] $row_y
     $inst setPlacementStatus PLACED
   }
   puts "eco: [llength $order] new cells placed, $cleared decap and fill cells taken out under them"
@@ -306,6 +313,7 @@ if {$branch_master eq "NULL"} {
   error "eco: no master $::env(ECO_BRANCH_CELL)"
 }
 set branch_hints [dict create]
+set branch_cells {}
 # the start pins and new loads of a start net that gained new loads, or nothing
 proc new_loads_of {net} {
   if {[$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
@@ -352,6 +360,7 @@ proc eco_branch {net start_pins new_loads} {
   set name "$::env(ECO_PREFIX)_branch_$index"
   set branch_net [odb::dbNet_create $::block "$::env(ECO_PREFIX)_branch_net_$index"]
   set buffer [odb::dbInst_create $::block $::branch_master $name]
+  lappend ::branch_cells $buffer
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch_net
   foreach entry $far {
@@ -364,9 +373,98 @@ proc eco_branch {net start_pins new_loads} {
   dict set ::branch_hints $name [lrange [lindex $far 0] 1 2]
   lappend ::added $name
 }
+# A start net that is one branch of a buffer tree of the start layout gives its far new loads to another branch of
+# the same tree with a pin within reach of every one of them, where there is one, so that no branch buffer is added.
+# Only buffers (no inverters) join a tree here, and the designed fanout trees and clock nets stay out.
+proc buffer_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[dict exists $::start_status [$inst getName]] && [regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      return ""
+    }
+  }
+  return ""
+}
+proc tree_branches {net} {
+  set root $net
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [buffer_driver $root]
+    if {$driver eq ""} {
+      break
+    }
+    set root [[$driver findITerm A] getNet]
+  }
+  set branches [list $root]
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set current [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $::start_status [$inst getName]] &&
+          [regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [lsearch -exact $branches $output] < 0} {
+          lappend branches $output
+          lappend front $output
+        }
+      }
+    }
+  }
+  return $branches
+}
+proc eco_sibling {net new_loads} {
+  set best ""
+  foreach branch [tree_branches $net] {
+    if {$branch eq $net || [lsearch -exact $::tree_nets [$branch getName]] >= 0 || [$branch getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$branch getITerms] {
+      if {[dict exists $::start_status [[$iterm getInst] getName]]} {
+        lappend pins [pin_xy $iterm]
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set farthest 0
+    foreach load $new_loads {
+      lassign [pin_xy $load] x y
+      set nearest ""
+      foreach place $pins {
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+    }
+    if {$farthest <= $::branch_reach && ($best eq "" || $farthest < [lindex $best 0])} {
+      set best [list $farthest $branch]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set branch [lindex $best 1]
+  foreach load $new_loads {
+    $load disconnect
+    $load connect $branch
+  }
+  dict set ::touched [$net getName] 1
+  dict set ::touched [$branch getName] 1
+  return 1
+}
+
 # first the nets whose new loads lie far from every start pin
 set rewired_as_new 0
 set far_branches 0
+set sibling_moves 0
 foreach net [$block getNets] {
   set found [new_loads_of $net]
   if {$found eq ""} {
@@ -387,10 +485,16 @@ foreach net [$block getNets] {
     set farthest [expr {max($farthest, $nearest)}]
   }
   if {$farthest > $branch_reach} {
-    eco_branch $net $start_pins $new_loads
-    incr far_branches
+    if {[eco_sibling $net $new_loads]} {
+      incr sibling_moves
+    } else {
+      eco_branch $net $start_pins $new_loads
+      incr far_branches
+    }
   }
 }
+puts "eco: $sibling_moves start nets give their far new loads to another branch of their buffer tree"
+
 # then the nets whose slew, on placement estimates at the slow corner, would pass the bound with the new loads on
 estimate_parasitics -placement
 set rewired_as_new 1
@@ -513,8 +617,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# The branch buffers keep their size through the timing repair, which took one to clkbuf_1 to lighten its critical
+# input net; it then drove its 320 um net at 1.9 ns.
+foreach buffer $branch_cells {
+  $buffer setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach buffer $branch_cells {
+  $buffer setDoNotTouch 0
+}
 set repair_hints [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -590,7 +702,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# fill the gaps again
+# fill the gaps again, with plain fill on the free sites beside each tie cell as in the base's routing stage
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set flank_master [$db findMaster $::env(TIE_FLANK_CELL)]
+set flank_width [$flank_master getWidth]
+set flanks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach x [list [expr {[$box xMin] - $flank_width}] [$box xMax]] {
+    set free 1
+    foreach span [dict get $occupied [$box yMin]] {
+      if {[lindex $span 0] < $x + $flank_width && $x < [lindex $span 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set flank [odb::dbInst_create $block $flank_master "$::env(ECO_PREFIX)_TIE_FLANK_$flanks"]
+      $flank setOrient [$inst getOrient]
+      $flank setLocation $x [$box yMin]
+      $flank setPlacementStatus PLACED
+      dict lappend occupied [$box yMin] [list $x [expr {$x + $flank_width}]]
+      incr flanks
+    }
+  }
+}
+puts "eco: $flanks plain fill cells beside tie cells"
+set_placement_padding -masters $::env(TIE_CELL) -left 0 -right 0
 filler_placement -prefix $::env(ECO_PREFIX)_FILLER_ $fill_masters
 global_connect
 check_placement -verbose
