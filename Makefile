@@ -293,6 +293,11 @@ unit-seeds:
 bias-fault:
 	sh tests/bias_fault.sh
 
+# the clamp cases on step2m's RTL with a planted fault each (B's clamp on DELAY_CLAMP, no irq term, a clear without
+# its strobe, a clear that beats a set) must fail, and pass without one
+clamp-fault:
+	sh tests/clamp_fault.sh
+
 # the SRAM model's collision assertion must fire once on a planted collision and stay quiet without it
 sram-collision:
 	sh tests/sram_collision.sh
@@ -321,17 +326,18 @@ signoff-early: $(FLOW_DIR)/3_place.odb
 # The whole sign-off from a clean checkout: the layout of each revision to GDS in turn (the base by the flow, the
 # others by their ECO on the layout before) with its hand-off views, then the sign-off command on every revision at
 # once, each followed by the project's own checks of what the command does not measure, on the final layout with the
-# command's own parasitics. The three runs share the cores (SIGNOFF_JOBS each) and write their output to
+# command's own parasitics. The four runs share the cores (SIGNOFF_JOBS each) and write their output to
 # build/signoff/<revision>.log, which is printed when all have ended. They start SIGNOFF_STAGGER seconds apart: started
 # together at 5 cores each, their first checks peaked at once and the kernel ended the base's routing check for want
 # of memory (47 GB machine; one router session of that check holds 8 GB). SIGNOFF_FLAGS passes --record or --release
 # to the command.
-SIGNOFF_REVISIONS = base round step2
+SIGNOFF_REVISIONS = base round step2 step2m
 SIGNOFF_CONFIG_base = signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_round = signoff/$(DESIGN)_round.toml
 SIGNOFF_CONFIG_step2 = signoff/$(DESIGN)_step2.toml
+SIGNOFF_CONFIG_step2m = signoff/$(DESIGN)_step2m.toml
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 SIGNOFF_STAGGER ?= 300
 OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew sram-rows
 .PHONY: signoff signoff-revision signoff-build signoff-judge
@@ -404,14 +410,14 @@ equiv-place: $(FLOW_DIR)/3_place.v
 # the patched benches of the revisions, each on its patched RTL
 signoff-function-revisions:
 	@status=0; \
-	for revision in round step2; do \
+	for revision in round step2 step2m; do \
 	  $(MAKE) --no-print-directory eco-src REVISION=$$revision || status=1; \
 	  signoff run signoff/$(DESIGN)_$$revision.toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/function-$$revision || status=1; \
 	done; \
 	exit $$status
 
-CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault sram-collision signoff-function signoff-function-revisions \
+CI_STEPS = model-test rtl-lint test test-checks unit-benches sram-rows sram-rows-fault bias-fault clamp-fault sram-collision signoff-function signoff-function-revisions \
   place-checks check-floorplan spares-place spares-place-fault \
   equiv-place signoff-early
 ci:

@@ -3,6 +3,9 @@ ECO_START_round = $(FLOW_DIR)/6_final
 ECO_START_step2 = build/eco/round/layout/6_final
 ECO_PREFIX_round = eco_round
 ECO_PREFIX_step2 = eco_step2
+# step2m, the metal-only revision, is wired onto the spare cells of the routed step2
+ECO_START_step2m = build/eco/step2/layout/6_final
+ECO_PREFIX_step2m = eco_step2m
 # microns that a new cell may lie from the mean of the cells it connects to
 ECO_MAX_DISPLACEMENT = 40
 ECO_HOLD_MARGIN = 0.05
@@ -34,6 +37,7 @@ ECO_SDC = constraints/eco.sdc
 eco-all:
 	$(MAKE) --no-print-directory eco-layout REVISION=round
 	$(MAKE) --no-print-directory eco-layout REVISION=step2
+	$(MAKE) --no-print-directory eco-layout REVISION=step2m
 
 ifneq ($(filter $(REVISION),round step2),)
 
@@ -84,6 +88,59 @@ $(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.def flow/picture.tcl
 # the ECO's netlist must be proved equal to the patched RTL before anything is built on it
 eco-layout: eco-start
 	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.png
+	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_LAYOUT)/6_final.v DESIGN_JSON=build/eco/$(REVISION)/src/design.json \
+	  SYNTH_DIR=build/eco/$(REVISION)/synth EQ_DIR=build/eco/$(REVISION)/equiv
+
+endif
+
+ifeq ($(REVISION),step2m)
+
+ECO_LAYOUT = build/eco/$(REVISION)/layout
+ECO_START = $(ECO_START_$(REVISION))
+ECO_PATCHED = build/eco/$(REVISION)/synth/corr_slice.v
+ECO_LAYOUT_INPUTS = $(ECO_START).odb $(ECO_START).v $(ECO_START).def $(ECO_PATCHED) scripts/eco_patch.py \
+  scripts/spare_map.py flow/eco_metal.tcl $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
+  flow/stage_reports.tcl flow/clock_latency.tcl $(STAGE_VIEWS) $(RC_RULES_SLOW) $(RC_RULES_FAST)
+
+eco-start:
+	@$(MAKE) --no-print-directory eco-layout REVISION=step2
+	@$(MAKE) --no-print-directory eco-synth REVISION=$(REVISION)
+
+$(ECO_LAYOUT)/eco.sha256: FORCE
+	$(call stamp,$(ECO_LAYOUT_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
+
+# the functional patch is found as for the other revisions, then mapped onto free spare cells and wired in metal
+$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v &: $(ECO_LAYOUT)/eco.sha256
+	@mkdir -p $(ECO_LAYOUT)/logs
+	python3 scripts/eco_patch.py --layout-netlist $(ECO_START).v --layout-def $(ECO_START).def \
+	  --patched-netlist $(ECO_PATCHED) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX_$(REVISION)) \
+	  --ops $(ECO_LAYOUT)/patch_ops.tsv --summary $(ECO_LAYOUT)/patch.json
+	python3 scripts/spare_map.py --ops $(ECO_LAYOUT)/patch_ops.tsv --summary $(ECO_LAYOUT)/patch.json \
+	  --layout-netlist $(ECO_START).v --layout-def $(ECO_START).def --liberty $(ECO_LIBERTY) \
+	  --spare-logic $(SPARE_LOGIC_CELLS) --metal-ops $(ECO_LAYOUT)/ops.tsv --report $(ECO_LAYOUT)/spare_map.json
+	@start=$$(date +%s); \
+	FLOW_DIR=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) ECO_START=$(ECO_START).odb ECO_OPS=$(ECO_LAYOUT)/ops.tsv \
+	  $(PNR) flow/eco_metal.tcl > $(ECO_LAYOUT)/logs/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/logs/eco.log; exit 1; }; \
+	echo "eco $(REVISION): $$(( $$(date +%s) - start )) s, log $(ECO_LAYOUT)/logs/eco.log"
+	@grep -E '^(eco:|clock [a-z_]+ (slow|fast)|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' \
+	  $(ECO_LAYOUT)/logs/eco.log | tail -20
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def scripts/def_to_gds.py $(KLAYOUT_TECH) $(LAYOUT_LEFS) $(SC_GDS) $(SRAM_GDS)
+	klayout -zz -r scripts/def_to_gds.py -rd tech=$(KLAYOUT_TECH) -rd def=$< -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd gds="$(SC_GDS) $(SRAM_GDS)" -rd top=$(DESIGN) -rd out=$@ > $(ECO_LAYOUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_LAYOUT)/logs/gds.log
+
+$(ECO_LAYOUT)/6_final.png: $(ECO_LAYOUT)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init flow/picture.tcl \
+	  > $(ECO_LAYOUT)/logs/picture.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+
+# the spare check on the metal-only layout: the spares that the change wired are listed, every other one intact
+$(ECO_LAYOUT)/spares.json: $(ECO_LAYOUT)/6_final.def scripts/check_spares.py
+	$(SPARE_CHECK) --def $(ECO_LAYOUT)/6_final.def --used $(ECO_LAYOUT)/spares_used.txt --json $@
+
+eco-layout: eco-start
+	@$(MAKE) --no-print-directory $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/6_final.png $(ECO_LAYOUT)/spares.json
 	@$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_LAYOUT)/6_final.v DESIGN_JSON=build/eco/$(REVISION)/src/design.json \
 	  SYNTH_DIR=build/eco/$(REVISION)/synth EQ_DIR=build/eco/$(REVISION)/equiv
 

@@ -5,7 +5,7 @@ ECO_CHECK_START ?= $(ECO_START_$(REVISION))
 ECO_CHECK_DIR ?= $(if $(REVISION),build/eco/$(REVISION)/checks)
 ECO_CHECK_FLOORPLAN ?= $(FLOW_DIR)/2_floorplan.def
 ECO_CLOCK_CELLS = clkbuf_* clkinv_* ctl_clk_delay* u_ctl_clock.*
-ECO_CHECKS = eco-cells eco-floorplan eco-scan eco-clock eco-sram-slew
+ECO_CHECKS = eco-cells eco-floorplan eco-scan eco-clock eco-sram-slew eco-spares
 
 .PHONY: eco-checks $(ECO_CHECKS) eco-check-settings
 
@@ -57,3 +57,8 @@ eco-clock: eco-check-settings
 eco-sram-slew: eco-check-settings
 	@$(MAKE) --no-print-directory sram-slew CHECK_LAYOUT=$(ECO_CHECK_LAYOUT)/6_final.def \
 	  SRAM_SLEW_DIR=$(ECO_CHECK_DIR)/sram
+
+# the base's spare groups in the revision: those that a metal-only change wired are listed, every other one is intact
+eco-spares: eco-check-settings
+	@$(SPARE_CHECK) --def $(ECO_CHECK_LAYOUT)/6_final.def --json $(ECO_CHECK_DIR)/spares.json \
+	  $(if $(wildcard $(ECO_CHECK_LAYOUT)/spares_used.txt),--used $(ECO_CHECK_LAYOUT)/spares_used.txt)

@@ -304,7 +304,8 @@ def main():
             far += 1
     if registers == 0:
         fail(f"{arguments.def_path} holds no register")
-    if far:
+    # the reach is the base's target; a metal-only revision that used spares reports its reach as a figure
+    if far and not used:
         problems.append(f"{far} registers lie farther than {reach:g} um from every cell of each complete group, "
                         f"the farthest {worst_name} at {worst:.1f} um")
 
@@ -323,6 +324,7 @@ def main():
     summary = {"groups": len(records), "spare_cells": spare_cells, "placed_cells": placed,
                "share_pct": round(share, 3), "spare_flops": spare_flops, "control_flops": control_flops,
                "registers": registers, "worst_reach_um": round(worst, 1), "worst_reach_register": worst_name,
+               "registers_out_of_reach": far,
                "used": sorted(used), "problems": problems}
     for record in records:
         del record["points"]
@@ -350,7 +352,8 @@ def main():
     print(f"spares: {len(records)} groups, {spare_cells} cells ({share:.2f}% of {placed} placed cells), "
           f"{spare_flops} flip-flops ({control_flops} on ctl_clk), {len(used)} used; every one of {registers} "
           f"registers within {worst:.1f} um of a complete group" if not far else
-          f"spares: {far} registers out of reach")
+          f"spares: {len(records)} groups, {len(used)} spare cells used; {far} of {registers} registers farther than "
+          f"{reach:g} um from a complete group, the farthest at {worst:.1f} um")
     if problems:
         for problem in problems[:40]:
             print(f"spares: {problem}", file=sys.stderr)
