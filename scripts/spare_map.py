@@ -11,6 +11,10 @@ sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from eco_patch import Netlist, pin_direction, read_def_locations, read_liberty  # noqa: E402
 
 SPARE = re.compile(r"spare_g(\d+)_(\w+)")
+# um (Manhattan) from its driver beyond which a new load goes on a spare buffer, as in the other ECOs
+BRANCH_REACH = 150
+# spare cells in series ahead of a new register fed straight from another register
+HOLD_DELAY_CELLS = 3
 
 
 def fail(message):
@@ -67,6 +71,43 @@ class Mapper:
                 value = self.apply(table, [signals[i][1] for i in choice], width)
                 if value not in found:
                     found[value] = (master, [signals[i][0] for i in choice])
+        return found
+
+    def networks(self, target, width, limit=12):
+        # every single cell that gives the function, else two-cell networks of distinct contents, else the smallest
+        key = ("all", target, width)
+        if key in self.memo:
+            return self.memo[key]
+        full = (1 << (1 << width)) - 1
+        inputs = [(("x", i), sum(1 << row for row in range(1 << width) if row >> i & 1)) for i in range(width)]
+        signals = inputs + [(("c", 0), 0), (("c", 1), full)]
+        found = []
+        seen = set()
+        for master, cell_inputs, output, table in self.cells:
+            for choice in itertools.product(range(len(signals)), repeat=len(cell_inputs)):
+                if self.apply(table, [signals[i][1] for i in choice], width) == target and master not in seen:
+                    seen.add(master)
+                    found.append([(master, [signals[i][0] for i in choice])])
+        first = self.single(signals, width)
+        level = [(value, entry) for value, entry in first.items() if value not in (0, full)]
+        for value, (master, sources) in level:
+            if len(found) >= limit:
+                break
+            extended = signals + [(("n", 0), value)]
+            for second_master, cell_inputs, output, table in self.cells:
+                contents = tuple(sorted((master, second_master)))
+                if contents in seen:
+                    continue
+                for choice in itertools.product(range(len(extended)), repeat=len(cell_inputs)):
+                    if len(extended) - 1 not in choice:
+                        continue
+                    if self.apply(table, [extended[i][1] for i in choice], width) == target:
+                        seen.add(contents)
+                        found.append([(master, sources), (second_master, [extended[i][0] for i in choice])])
+                        break
+        if not found:
+            found.append(self.network(target, width))
+        self.memo[key] = found
         return found
 
     def network(self, target, width):
@@ -197,11 +238,25 @@ def main():
                 points.append(locations[op[1]])
         return points
 
+    endpoint_nets = {op[3] for op in passed if op[0] == "connect" and op[1] in locations}
+
+    # A cell that drives an endpoint of the start layout sits by it, since the old logic there is the critical
+    # input. A register's clock, reset and scan pins say nothing of its place: its spare brings its own.
     places = {}
+    for name, cell in new_cells.items():
+        for pin, net in cell["pins"].items():
+            if net in endpoint_nets and pin_direction(library, cell["master"], pin) == "output":
+                points = [locations[op[1]] for op in passed if op[0] == "connect" and op[3] == net and op[1] in locations]
+                places[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    fixed = set(places)
     for _ in range(10):
         for name, cell in new_cells.items():
+            if name in fixed:
+                continue
             points = []
-            for net in cell["pins"].values():
+            for pin, net in cell["pins"].items():
+                if name in registers and pin in ("CLK", "RESET_B", "SCE", "SCD"):
+                    continue
                 points += net_points(net)
                 points += [places[other] for other, other_cell in new_cells.items()
                            if other != name and other in places and net in other_cell["pins"].values()]
@@ -237,6 +292,9 @@ def main():
         used[name] = {"group": number, "master": master, "for": purpose}
         return number
 
+    def free_master(name):
+        return used[name]["master"]
+
     # registers: spare flip-flops of the same clock domain and reset, wired at D and Q only
     def root(net, parity=0, limit=100):
         for _ in range(limit):
@@ -244,12 +302,14 @@ def main():
             if driver is None:
                 return net, parity
             master, pins = layout.insts[driver[0]]
-            if re.search(r"__(clk)?buf_\d+$", master):
+            if re.search(r"__(clk)?(buf|bufbuf|clkdlybuf4s\d+)_\d+$", master):
                 net = pins["A"]
-            elif re.search(r"__(clk)?inv_\d+$", master):
+            elif re.search(r"__(clk)?(inv|bufinv)_\d+$", master):
                 net, parity = pins["A"], 1 - parity
             elif re.search(r"__mux2_\d+$", master) and "clock" in driver[0]:
                 net = pins["A0"]
+            elif re.search(r"__s?dlclkp_\d+$", master):
+                net = pins["CLK"]
             else:
                 return net, parity
         fail(f"no root behind {net}")
@@ -277,13 +337,14 @@ def main():
         metal.append(["disconnect", spare, "D"])
         metal.append(["connect", spare, "D", cell["pins"]["D"]])
         q_net = layout.insts[spare][1]["Q"]
+        old_q = cell["pins"]["Q"]
         # loads of the register's output move to the spare's output net, which keeps its scan load
         for op in passed:
-            if op[0] == "connect" and op[3] == cell["pins"]["Q"]:
+            if op[0] == "connect" and op[3] == old_q:
                 op[3] = q_net
         for other in new_cells.values():
-            for pin, net in other["pins"].items():
-                if net == cell["pins"]["Q"]:
+            for pin, net in list(other["pins"].items()):
+                if net == old_q:
                     other["pins"][pin] = q_net
         if tie is None:
             fail(f"{spare} has no tie net")
@@ -294,24 +355,26 @@ def main():
         master = cell["master"]
         inputs = sorted(pin for pin in cell["pins"] if pin_direction(library, master, pin) == "input")
         output, table = truth_table(library, master, inputs)
-        network = mapper.network(table, len(inputs))
-        needed = defaultdict(int)
-        for spare_master, _ in network:
-            needed[spare_master] += 1
         best = None
-        for number in groups:
-            members = [spare for spare, (group, spare_master) in free.items() if group == number]
-            if all(sum(1 for spare in members if free[spare][1] == spare_master) >= count
-                   for spare_master, count in needed.items()):
+        for network in mapper.networks(table, len(inputs)):
+            needed = defaultdict(int)
+            for spare_master, _ in network:
+                needed[spare_master] += 1
+            for number in groups:
+                members = [spare for spare, (group, spare_master) in free.items() if group == number]
+                if not members or not all(sum(1 for spare in members if free[spare][1] == spare_master) >= count
+                                          for spare_master, count in needed.items()):
+                    continue
                 centre = [locations[spare] for spare in members]
                 x = sum(p[0] for p in centre) / len(centre)
                 y = sum(p[1] for p in centre) / len(centre)
-                distance = math.hypot(x - places[name][0], y - places[name][1])
-                if best is None or distance < best[0]:
-                    best = (distance, number, members)
+                # each extra cell of a network costs as much as 30 um of wire (places are in DEF units)
+                cost = math.hypot(x - places[name][0], y - places[name][1]) + 30000 * (len(network) - 1)
+                if best is None or cost < best[0]:
+                    best = (cost, number, members, network)
         if best is None:
             fail(f"no group holds the spare cells for {name} ({master})")
-        _, number, members = best
+        _, number, members, network = best
         nodes = []
         for index, (spare_master, sources) in enumerate(network):
             spare = next(spare for spare in members if spare in free and free[spare][1] == spare_master)
@@ -338,10 +401,139 @@ def main():
             metal.append(["connect", spare, spare_output, net])
             nodes.append(net)
 
+    # The wiring as it now stands: each net's driver and loads, with the spare cells in place.
+    def net_table():
+        drivers = {}
+        loads = defaultdict(list)
+        for net, (inst, pin) in layout.driver.items():
+            drivers[net] = inst
+        for net, members in layout.loads.items():
+            loads[net] = [inst for inst, _ in members]
+        for op in metal + passed:
+            if op[0] != "connect":
+                continue
+            inst, pin, net = op[1], op[2], op[3]
+            master = layout.insts[inst][0] if inst in layout.insts else None
+            for old_net, members in loads.items():
+                if inst in members and layout.insts.get(inst, (None, {}))[1].get(pin) == old_net:
+                    members.remove(inst)
+            if master and pin_direction(library, master, pin) == "output":
+                drivers[net] = inst
+            else:
+                loads[net].append(inst)
+        return drivers, loads
+
+    # a spare cell wired as a buffer: buf_4 itself, or mux2_2 with its select tied low. An xnor2_2 with one input
+    # tied high drove a 430 um net at 2.45 ns, so it is kept out.
+    BUFFER_MASTERS = {"sky130_fd_sc_hd__buf_4": "A", "sky130_fd_sc_hd__mux2_2": "A0"}
+
+    def wire_buffer(cell, source, output):
+        master = free_master(cell)
+        data = BUFFER_MASTERS[master]
+        ops = [["net", output], ["disconnect", cell, data], ["connect", cell, data, source],
+               ["connect", cell, "X" if master != "sky130_fd_sc_hd__xnor2_2" else "Y", output]]
+        if master == "sky130_fd_sc_hd__xnor2_2":
+            ops += [["disconnect", cell, "B"], ["connect", cell, "B", tie_high(used[cell]["group"])]]
+        return ops
+
+    def spare_near(place, masters):
+        ranked = sorted((math.hypot(locations[name][0] - place[0], locations[name][1] - place[1]), name)
+                        for name, (number, master) in free.items() if master in masters)
+        return ranked[0][1] if ranked else None
+
+    # A net that gains loads far from its driver gives them to a spare buffer near the driver, where one lies
+    # within the same reach, as the other ECOs give them to a branch buffer. A spare multiplexer with its select
+    # tied serves as a buffer too, since a group holds one buf_4.
+    far = BRANCH_REACH * 1000
+    drivers, loads = net_table()
+    new_loads = defaultdict(list)
+    for op in metal + passed:
+        if op[0] == "connect" and op[1] in layout.insts:
+            master = layout.insts[op[1]][0]
+            if pin_direction(library, master, op[2]) == "input" and (op[1] in used or op[1] in new_cells):
+                new_loads[op[3]].append((op[1], op[2]))
+    branches = 0
+    for net, members in sorted(new_loads.items()):
+        driver = drivers.get(net)
+        if driver is None or driver not in locations:
+            continue
+        dx, dy = locations[driver]
+        remote = [(inst, pin) for inst, pin in members
+                  if abs(locations[inst][0] - dx) + abs(locations[inst][1] - dy) > far]
+        if not remote:
+            continue
+        # the strongest buffer that lies within half the way to the farthest load, since one farther would not
+        # lighten the driver
+        farthest = max(abs(locations[inst][0] - dx) + abs(locations[inst][1] - dy) for inst, _ in remote)
+        buffer = None
+        for kind in BUFFER_MASTERS:
+            candidate = spare_near(locations[driver], {kind})
+            if candidate and abs(locations[candidate][0] - dx) + abs(locations[candidate][1] - dy) <= farthest / 2:
+                buffer = candidate
+                break
+        if buffer is None:
+            continue
+        take(buffer, f"branch of {net}")
+        branch = f"{net}_spare_branch"
+        metal += wire_buffer(buffer, net, branch)
+        for inst, pin in remote:
+            for op in metal:
+                if op[0] == "connect" and op[1] == inst and op[2] == pin and op[3] == net:
+                    op[3] = branch
+        branches += 1
+
+    # A new register whose data comes across the clocks from a register of the other domain through two cells or
+    # fewer (the clear of DELAY_CLAMP_B) gets spare cells in series ahead of its D pin for hold, since no delay cell
+    # may be added; the trees of the two clocks meet only within their matching window.
+    drivers, loads = net_table()
+
+    def cell_inputs(inst):
+        master, pins = layout.insts[inst]
+        wired = {op[2]: op[3] for op in metal if op[0] == "connect" and op[1] == inst}
+        merged = dict(pins, **wired)
+        return [net for pin, net in merged.items() if pin_direction(library, master, pin) == "input"
+                and pin not in ("CLK", "RESET_B", "SCE", "SCD") and not re.search(r"_tie_(lo|hi)$", net)]
+
+    def source_registers(net, depth=0):
+        driver = drivers.get(net)
+        if driver is None or driver not in layout.insts:
+            return []
+        master = layout.insts[driver][0]
+        if library.get(master, {}).get("sequential"):
+            return [driver]
+        if depth >= 2 or driver not in used:
+            return []
+        return [register for source in cell_inputs(driver) for register in source_registers(source, depth + 1)]
+
+    delays = 0
+    for name in sorted(registers):
+        spare = next(spare for spare, entry in used.items() if entry["for"] == name)
+        d_op = next(op for op in metal if op[0] == "connect" and op[1] == spare and op[2] == "D")
+        own_clock = root(layout.insts[spare][1]["CLK"])[0]
+        crossing = [register for register in source_registers(d_op[3])
+                    if root(layout.insts[register][1]["CLK"])[0] != own_clock]
+        if not crossing:
+            continue
+        previous = d_op[3]
+        place = locations[spare]
+        for step in range(HOLD_DELAY_CELLS):
+            cell = spare_near(place, set(BUFFER_MASTERS))
+            if cell is None:
+                fail(f"no free spare cell to delay the data of {name}")
+            take(cell, f"hold delay of {name}")
+            delayed = f"{d_op[3]}_spare_delay_{step}"
+            metal += wire_buffer(cell, previous, delayed)
+            previous = delayed
+            place = locations[cell]
+        d_op[3] = previous
+        delays += 1
+    print(f"spare map: {branches} far load groups on spare buffers, {delays} registers with a hold delay")
+
     # the new nets, then the spare cells' wiring, then the start cells' rewiring
-    created = [["net", net] for net in sorted(new_nets)]
+    created = [["net", net] for net in sorted(new_nets)] + [op for op in metal if op[0] == "net"]
+    wiring = [op for op in metal if op[0] != "net"]
     with open(arguments.metal_ops, "w") as stream:
-        for op in created + metal + passed:
+        for op in created + wiring + passed:
             stream.write("\t".join(op) + "\n")
     report = {"spare_cells_used": used, "new_cells_mapped": {name: cell["master"] for name, cell in new_cells.items()},
               "start_edits": len(passed), "free_after": len(free)}
