@@ -45,11 +45,12 @@ BACK_END = (
     (r"ANTENNA_\d+", "repair", "ANTENNA_"),
     (r"antbuf\d+", "repair", "antbuf"),
     (r".+\$_\w+__\d+", "repair", "tie cells per load"),
+    (r"spare_g\d+_\w+", "spare cells", "spare_g"),
 )
 BACK_END_NAMES = [(re.compile(pattern), cause, prefix) for pattern, cause, prefix in BACK_END]
 REPAIR_PREFIXES = [prefix for _, cause, prefix in BACK_END if cause == "repair"]
 CAUSES = ("synthesis", "scan lockup latches", "port buffers", "clock trees", "designed fanout trees", "repair",
-          "unknown prefix")
+          "spare cells", "unknown prefix")
 SYNTHESIS_KINDS = ("registers", "clock gates", "tie cells", "other logic")
 POWER_LINES = {
     "rebuffer": "setup repair (rebuffer)",
@@ -67,7 +68,8 @@ POWER_LINES = {
     "tie cells per load": "tie cells per load (named after their load)",
 }
 POWER_GROUPS = {"sram": "SRAM macros", "clock": "clock network", "registers": "registers",
-                "logic": "synthesis logic by unit", "back-end": "back-end cells", "fill": "fill, decap and tap"}
+                "logic": "synthesis logic by unit", "back-end": "back-end cells", "spare": "spare cells",
+                "fill": "fill, decap and tap"}
 
 COMMENT = re.compile(r"/\*.*?\*/|//[^\n]*", re.S)
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdDoO]\w+|\d+|\S)")
@@ -668,6 +670,8 @@ def power_line(name, kind, cause, label, context):
         return "fill", "fill, decap and tap cells"
     if kind == "macro":
         return "sram", "Liberty power of the macros"
+    if cause == "spare cells":
+        return "spare", "spare flip-flops" if kind == "flop" else "spare gates and tie cells"
     if name in context["scan"]:
         return "back-end", "scan enable tree"
     if name in context["reset"]:
