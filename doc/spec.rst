@@ -659,7 +659,9 @@ The other domain reads an early stage, so it sees the reset before the reset act
 core stages and holds back every core-target request while either is asserted. The early stage alone would admit a
 request in the cycles after release in which the core is still in reset, and the final stage alone would admit one
 in the cycles before the core enters reset. When ``test_mode`` is high the synchronizer is bypassed and the raw port
-resets the domain. ``test_mode`` changes only while both resets are asserted.
+resets the domain. ``test_mode`` changes only while both resets are asserted. Each bypass is one multiplexer cell
+in the RTL, so that in functional mode the raw port reaches no register past the synchronizer; synthesis of the
+plain expression had added a redundant term that carried it to every reset pin.
 
 What each reset alone does at the ports and registers is listed in the interface description.
 
@@ -1147,8 +1149,10 @@ asynchronous set is a reset flip-flop with inverted data and output, so the grou
 scan flip-flop with reset.
 
 The gates are of drive strength 2. A metal-only change cannot resize a cell, and a spare may stand up to 250 um
-from its loads, so every gate must drive a long wire as it stands. The ECOs followed the same rule and took every
-new gate to at least drive strength 2. The buffer is buf_4, which with inv_2 also serves the slew and timing repairs
+from its loads, so every gate must drive a long wire as it stands. The table gives the masters as synthesis chose
+them; the ECO stage takes every new gate to at least drive strength 2 before placing it (setting
+``ECO_MIN_DRIVE``). The flip-flop is of drive strength 1, the only size of the scan flip-flop with reset below 2,
+and a long net on its output takes a spare buffer (see Repairs in metal). The buffer is buf_4, which with inv_2 also serves the slew and timing repairs
 of a metal-only change (see Repairs in metal).
 
 .. list-table:: Cells of group NN, as the layout settings ``SPARE_FLOP_CELL``, ``SPARE_TIE_CELL`` and ``SPARE_LOGIC_CELLS`` give them
@@ -1291,10 +1295,21 @@ change has used are given to it as a list, and their groups no longer count as c
 Repairs in metal
 ----------------
 
-A metal-only change can neither resize nor add a cell. A slew or setup violation is repaired by wiring a spare
-buf_4, or a pair of spare inv_2, into the net to take part of its load, or by rerouting the net shorter or on a
-higher layer of lower resistance. An antenna violation is repaired in the route by a jumper to a higher layer near
-the gate, because no diode can be added.
+A metal-only change can neither resize nor add a cell. Its new logic is mapped onto spare cells by a script of the
+stage: each new gate becomes a network of up to three spare cells with tied inputs where needed (a nand2 or nor2
+with one input tied serves as an inverter, a mux2 with its select tied as a buffer), taken from the nearest group
+that holds them, and a gate that drives an endpoint of the start layout is placed by that endpoint, since the old
+logic there is its critical input. Each new register takes a spare flip-flop on the same clock and reset.
+
+Slew is kept by the same rule as in the other ECOs. A net that gains loads more than 150 um from its driver gives
+them to a spare buf_4, or a spare mux2 wired as a buffer, that lies within half that distance of the driver, so the
+driver sees one short extra wire. Setup is repaired by rerouting a net shorter or on a higher layer of lower
+resistance, or by a spare buffer that splits its load. Hold has no delay cell to draw on: a new register whose data
+comes from a register of the other clock through two cells or fewer gets three spare buffers in series ahead of its
+D pin, whose cells and wires give the delay. An antenna violation is cured in the route by metal bridges alone, a
+jump between signal layers near the gate, because no diode can be added. Signals route on met1 to met4, so on a
+met4 wire the bridge goes down. The stage fails if an antenna violation is left, and its slew, capacitance and
+slack are judged by the sign-off.
 
 Revision code
 -------------
@@ -1304,7 +1319,9 @@ bit. Each bit's wire leaves the HI or the LO output of its own cell, as the wrap
 each revision's RTL sets CODE. Synthesis keeps the four cells. Global placement puts them beside the CONFIG read
 multiplexer that they feed, and the layout flow then marks them dont_touch (setting ``REVISION_TIE_CELLS``), so
 that the tie repair gives them no copies. The flow stops if the setting does not name exactly four cells. A
-revision sets a bit by moving its wire from LO to HI of the same cell.
+revision sets a bit by moving its wire from LO to HI of the same cell, and clears it by moving the wire back: step2
+(code 2) is made on round (code 1), so its ECO moves CONFIG[4] back to LO and CONFIG[5] to HI. The ECO stage finds
+these moves by the cells' names before it looks for any other change.
 
 .. list-table::
    :header-rows: 1
@@ -1335,4 +1352,7 @@ step2m is the first metal-only revision. STATUS[5] (DELAY_CLAMP) is set by a cla
 STATUS[12] (DELAY_CLAMP_B) by a clamp of station B, ``cfg_irq`` takes DELAY_CLAMP_B under IRQ_ENABLE[5], and CONFIG
 reads 3. The change is made on the routed layout of step2 by wiring the spare cells nearest the drivers and loads,
 and its new registers are spare flip-flops. No cell is added, removed, moved or resized, fill included, so every
-base layer of step2 stays. The final netlist must be proven equivalent to the patched RTL.
+base layer of step2 stays. The stage checks this against the start layout, and the sign-off's [frozen] table
+checks the base layers again. The final netlist must be proven equivalent to the patched RTL. Its new registers are
+spare instances, so equivalence pairs them by function, not by name. The spare cells that it used are listed, and
+the spare check of step2m counts their groups as used.
