@@ -303,3 +303,216 @@ open. The findings and their fixes follow.
      - The patch was made again against the gated RTL; both patches apply with no offset.
      - ``make eco-src REVISION=step2``
      - fixed
+
+Spare cell review
+=================
+
+The spare cells and the metal-only revision step2m of release 1.3 were reviewed on the specification's section
+Spare cells and metal-only changes, by a reviewer who read only the requirements and the plan. No layout, library
+view or run record was read for it, and its distances and counts of groups come from a cover estimate of its own.
+The review's high findings are serious here, and its medium and low findings minor. The fixes below are those that
+the layout scripts, the spare check, the spare mapper and the ECO patch show. Figures still to be measured are in
+run record r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SC-01
+     - A group holds one gate of each function, so the supply of a function at any place is the number of complete
+       groups in reach, mostly two in the estimate. The round fix took 16 mux2 and 8 nand2 at the rotator and the
+       step2 fix 48 o21ai at the accumulator adder, where three and four groups lie in reach, so neither ECO that
+       sized the group could be built from it. No capacity target is set, so no check fails on capacity.
+     - serious
+     - None. The group keeps one gate of each function and no capacity target was set. ``scripts/spare_map.py``
+       takes each gate from the nearest group that still holds a network for it and stops when no group does, so a
+       change beyond the spares in reach must be made as an ECO that adds cells, as round and step2 are. No dry run
+       of a fix of round's size was made.
+     - the mapping of each metal-only revision, which stops when no group holds the cells; capacity is not covered
+     - open
+   * - SC-02
+     - Every derived function (xor2, and2, or2, and3, a21o, a register with set) needs an inversion, and a group
+       holds one inv_2, which repairs also claim. One group therefore builds at most one of them. A tied nand2 or
+       nor2 is not allowed as an inverter, so such a gate takes cells of two groups about 180 um apart.
+     - serious
+     - The mapper searches networks of up to three spare cells of one group, with inputs tied low or, through the
+       HI output of the group's tie cell, high, so a tied nand2 or nor2 serves as an inverter. A new register with
+       set is refused, because spare flip-flops reset to 0. Such a register is written as a reset register that
+       holds the inverse, as step2m's ``clear_clamp_b_ready`` is. The cells per function were not counted in a dry
+       run.
+     - equivalence of step2m with its RTL at the end of ``make eco-layout REVISION=step2m``, run record r21
+     - fixed
+   * - SC-03
+     - The plan says the ECOs took every new gate to drive strength 2, but 225 of their 231 new logic cells are of
+       drive 0 or 1, so their sign-off says nothing about a drive-2 gate at the end of a long wire. The spare
+       flip-flop is sdfrtp_1 and drives its scan load and the new loads over up to 354 um of route.
+     - minor
+     - None. The gates stay at drive 2 and the flip-flop at sdfrtp_1, and no table of slew against route length was
+       made. The mapper gives loads more than 150 um (Manhattan) from their driver to a spare buffer. The metal stage
+       counts the pins over their slew, capacitance or fanout limits and leaves the judgement to the sign-off.
+     - sign-off electrical check of step2m, run record r21
+     - open
+   * - SC-04
+     - The ``ctl_clk`` spare flip-flops stand in the control area, which runs east along the center channel to
+       about 1,800 um, while the control registers lie in the west region. The ``ctl_clk`` tree must then reach far
+       east of what it serves, and a control register at a corner of the west region lies about 565 um from the
+       nearest ``ctl_clk`` spare. No target fails, because the reach is not judged per clock and the number of
+       ``ctl_clk`` spares is not fixed.
+     - serious
+     - None. ``flow/spares.tcl`` still gives the second flip-flop to the groups of the control area, and the spare
+       check asks for at least one flip-flop on ``ctl_clk`` and judges the reach over all registers. The mapper
+       takes the nearest spare flip-flop of the register's clock and reset, however far it is.
+     - ``make clock-report`` (skew and insertion delay of both trees) on the base, run record r21; the reach of a
+       control register to a ``ctl_clk`` spare is not covered
+     - open
+   * - SC-05
+     - No hold repair is planned. A new register on a spare flip-flop of an ungated leaf that captures a nearby
+       register on a gated leaf can see the 300 ps skew target plus the hold uncertainty. The only cells in reach
+       that add delay are a buf_4 and an inv_2, which are fast at the fast corner.
+     - serious
+     - ``scripts/spare_map.py`` puts three spare buffers (buf_4, or mux2_2 with its select tied) in series ahead of
+       the D pin of a new register fed from a register of the other clock through two cells or fewer, as the clear
+       of DELAY_CLAMP_B is in step2m. A register fed from its own clock gets no delay, and the group holds no delay
+       cell.
+     - sign-off hold timing of step2m in both modes at the fast corner, run record r21
+     - open
+   * - SC-06
+     - The 0.5 mW limit has no derivation, corner or activity, and counts the spare cells alone, not the clock-tree
+       cells that reach groups with no leaf nearby, the ``ctl_clk`` extension, lockup latches or the loads on the
+       reset and scan enable trees. With an assumed 3 to 5 uW a flip-flop, the spare flip-flops alone would draw
+       0.26 to 0.43 mW, so the margin cannot be judged.
+     - minor
+     - The layout census gives the power of the spare cells as a group of its own (spare flip-flops, spare gates and
+       tie cells). No derivation or corner was added to the specification, and clock-tree cells that serve only
+       spares are not counted apart.
+     - layout census of the base, run record r21
+     - open
+   * - SC-07
+     - The reach is a straight line from a register to a group, but a spare gate sits between a driver and a load,
+       so its route can run 354 um in and 354 um out, and a fix drawn from several groups adds hops between them.
+       At an assumed 0.15 to 0.2 fF/um that is 100 to 140 fF, far above the pin loads that the ECO cells drove,
+       while the rotator's table index keeps only 1 ns of setup slack.
+     - serious
+     - None in the targets. The mapper places a cell that drives an endpoint by that endpoint, the others at the mean
+       of their pins, and takes the nearest group that holds a network for the gate, each extra cell of a network
+       counted as 30 um. The delay of a hop was not computed and no path is named as beyond a metal-only fix.
+     - sign-off timing of step2m at both corners, run record r21
+     - open
+   * - SC-08
+     - The greedy cover leaves much of the area in reach of one group alone (29% of the grid in the estimate). A
+       metal-only change makes the groups that it uses incomplete, so a change that uses the group nearest the
+       register file would fail the spare check of its own revision and of every later one.
+     - serious
+     - The reach applies to the base. ``scripts/check_spares.py`` is given the spares that a revision used, counts
+       their groups as incomplete and reports the reach of that revision as a figure. Every other rule of the check
+       still fails it.
+     - ``make spares-place``, ``make spares-place-fault`` and ``make spares`` on the base, the ECO checks'
+       ``eco-spares`` on each revision
+     - fixed
+   * - SC-09
+     - Candidate centers need only clear the macros with their halos, the channel mouths and the core edge, so the
+       cover places groups in the 70 um outer channels, where the read capture, address and mask registers must
+       stand at the macro pins. Nothing keeps groups out of the room kept for the round and step2 flip-flops.
+     - minor
+     - None. ``flow/spares.tcl`` keeps the same candidate rule. Round and step2 are made on a base that holds the
+       groups, so their cell counts carry any effect of them, but no layout without groups was built to compare.
+     - ``make sram-slew`` and ``make reserve`` on the base, the ECO checks' ``eco-cells`` (added plus moved at most
+       300) on round and step2, run record r21
+     - open
+   * - SC-10
+     - A group holds one inv_2, so the inverter pair of a repair takes a second group, a median of 180 um away. The
+       single buf_4 can stand up to 250 um from the loads, and wiring it to them adds that wire to the driver first.
+     - minor
+     - The mapper uses no inverter pair. A group of far loads goes on a spare buf_4, or on a mux2_2 with its select
+       tied, which serves as a second buffer, and only on one within half the way from the driver to the farthest
+       load.
+     - sign-off electrical check of step2m, run record r21
+     - fixed
+   * - SC-11
+     - Signals route on met1 to met4 and met5 carries power only, so an antenna on met4 has no higher signal layer
+       to jump to, and no diode can be added. The long nets of a metal-only fix are the ones that the router puts on
+       met3 and met4.
+     - serious
+     - The metal stage cures antennas with metal bridges alone (``detailed_route -bridge_antennas``), checks the
+       antennas of the routed layout and fails if any is left. The group holds no diode.
+     - ``make eco-layout REVISION=step2m``, sign-off antenna check of step2m, run record r21
+     - fixed
+   * - SC-12
+     - Synthesis can propagate a tie cell's constant and reduce the CONFIG read to the base code, leaving a moved
+       wire with no load. Equivalence with the revision's RTL sees neither that nor a wrong CODE, because both sides
+       hold the same ties. The rule of moving a wire from LO to HI also misses step2, which moves CONFIG[4] back.
+     - minor
+     - Synthesis keeps the four tie cells, and the layout flow marks them dont_touch and stops unless it finds
+       exactly four. ``scripts/eco_patch.py`` moves every load of a revision tie by name to the output that the
+       patched netlist loads, in either direction. The bench reads CONFIG[7:4] on every revision's final netlist in
+       the sign-off's gate-level runs. The four single-bit proofs were not made.
+     - equivalence of each revision with its RTL, the sign-off's gate-level bench runs of each revision, run record
+       r21
+     - fixed
+   * - SC-13
+     - The plan proves step2m by netlist equivalence, which says nothing about the layers, and names no frozen
+       layer. A moved cell, or fill that the GDS merge makes again, would change a base layer while the proof
+       passes.
+     - serious
+     - The metal stage takes connections only. After the wiring and again after the routing it compares every cell
+       of the start layout, fill included, by master, place and orientation, and fails on any cell added, removed,
+       moved or changed. The sign-off configuration of step2m keeps the base layers, ports, pins, pin order and
+       outline of the routed step2. The specification still names no frozen layer, and neither check was seen to
+       fail on a layout with a moved cell.
+     - ``make eco-layout REVISION=step2m``, the ECO checks' ``eco-cells``, the sign-off's frozen check of step2m,
+       run record r21
+     - open
+   * - SC-14
+     - The base holds spare cells that the RTL lacks, and in step2m a new RTL register is an existing spare
+       instance, so name matching cannot pair them. The plan states no constraints for the unused spares, no
+       register map and no inverted matching, so the proof either fails or rests on a broad waiver.
+     - minor
+     - None in the specification. Equivalence holds the scan enable at 0 and leaves the scan outputs out, so the
+       unused spares, whose inputs are tied and whose outputs feed a scan input or nothing, lie outside every compared
+       cone. The mapper takes no register with set, so no register is stored inverted. No register map is given to
+       the check, and it was not seen to fail on a step2m netlist with a spare input on the wrong net.
+     - equivalence of the placed base (``make equiv-place``) and of step2m with its RTL, run record r21
+     - open
+   * - SC-15
+     - The revision is described by its effect alone. Whether station B's clamp exists as a net, which domain holds
+       STATUS[12], what a core reset and a clear do to it, whether the read multiplexer keeps bit 12 and how
+       ``cfg_irq`` meets its budget are not settled, and the rough count of one or two flip-flops and six to eight
+       gates needs more than one group.
+     - serious
+     - The step2m RTL patch gates the sequencer's clamp pulse by each station's shadow clamp. DELAY_CLAMP_B is a
+       sticky bit of the core domain that a core reset clears, and its clear is a control-domain register taken on
+       its rising edge, all three new registers on spare flip-flops. ``make eco-layout REVISION=step2m`` maps the
+       patch onto the spares of the routed step2, wires it in metal and proves the result equal to the patched RTL.
+     - bench run segments (clamp cases of each station), ``tests/clamp_fault.sh``, equivalence of step2m, sign-off
+       timing of step2m, run record r21
+     - fixed
+   * - SC-16
+     - The spare flip-flops join the clock tree and the groups take fixed sites, so release 1.3 changes the base's
+       clock tree and placement after round and step2 were built. step2 already adds or moves 300 cells, so any
+       extra repair on another base breaks the limit.
+     - minor
+     - Round and step2 are made again on the release 1.3 base, round on the routed base and step2 on the new round,
+       and each sets its revision code by the tie wiring.
+     - the ECO checks' ``eco-cells`` (added plus moved at most 300) and equivalence of round and step2, ``make
+       reserve`` on the base, run record r21
+     - fixed
+   * - SC-17
+     - Every input of a group's gates and the D pin of its flip-flop hang on one conb_1 output, 22 loads or 23 in
+       the control area, on a dont_touch net that no repair can split. A fanout limit below that in the locked
+       limits would fail every group.
+     - minor
+     - None. The tie net keeps all its loads, and its fanout is judged with every other net's by the sign-off's
+       electrical check against the locked limits.
+     - sign-off electrical check of the base, run record r21
+     - open
+
+The specification's section Repairs in metal still gives an inverter pair and a jump to a higher layer as the
+repairs. The flow uses a spare buffer or a tied multiplexer and metal bridges instead (SC-10, SC-11), and the
+specification's section Contents of a group still describes a register with set built from a reset flip-flop,
+which the mapper refuses (SC-02).
