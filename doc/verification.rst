@@ -6,9 +6,9 @@ specification and knows nothing of the RTL's timing. The model produces the expe
 each case in ``tests/cases/``. The top-level testbench ``tb/corr_slice_tb.sv`` drives the ports only, compares every
 packet and tone result with the model, and checks the port rules of the interface description in every cycle.
 
-One bench serves the three revisions. After reset it reads the revision field CONFIG[7:4] and takes the expected
+One bench serves the four revisions. After reset it reads the revision field CONFIG[7:4] and takes the expected
 results from the folder of that revision, as in the table below. The stimulus is the same in every folder. A
-revision field other than 0, 1 or 2 fails every run, and so does a missing case folder.
+revision field other than 0 to 3 fails every run, and so does a missing case folder.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,21 @@ revision field other than 0, 1 or 2 fails every run, and so does a missing case 
    * - step2
      - 2
      - ``tests/cases/step2/<case>/``
+   * - step2m
+     - 3
+     - ``tests/cases/step2m/<case>/``
 
 At the end of every phase the bench compares STATUS with the model, OVF0 and OVF1 included, and fails an OVF bit
 that is set in base or round. CONFIG must read back the revision and the tracker count after a write to it.
+
+Step2m is held to every expectation of step2 (saturation, both OVF bits, the sweep of a clear of OVF0 and the phase
+bias of a rounded index). STATUS[12] DELAY_CLAMP_B is part of every STATUS comparison: the end of each phase, the
+state after a core reset, the clear of each sticky bit alone and the reads after writes of ones in the axil run. It
+must therefore read 0 everywhere in base, round and step2. ``cfg_irq`` is expected high while a STATUS bit in [11:2]
+is set with its IRQ_ENABLE bit, and in step2m also while DELAY_CLAMP_B is set with IRQ_ENABLE[5].
+
+In CI the bench runs on the RTL of the base and, through the sign-off command, on the patched RTL of round, step2
+and step2m (``make signoff-function-revisions``).
 
 Top-level runs
 --------------
@@ -43,8 +55,10 @@ Top-level runs
        for power.
    * - segments
      - Model switches on the first and last sample of a frame, delays 0, 1, 2, 2,047 and 2,048 (clamped), nonzero rate
-       and acceleration. DELAY_CLAMP is cleared while a record without a clamp is active and must read 1 after the
-       last record, which clamps the delay of station B alone.
+       and acceleration. Both clamp bits are cleared while record 7 (no clamp) is active and read 32 beats into
+       record 8, which clamps the delay of station B alone. Step2m must then read DELAY_CLAMP_B alone, the other
+       revisions DELAY_CLAMP alone. In step2m that clear also removes the DELAY_CLAMP of station A's earlier clamps,
+       so the phase-end comparison leaves bit 5 out there. The clamp cases follow (section Clamp cases).
    * - tones
      - Every tone tracker, results read over AXI4-Lite in every interval, reads across a buffer swap at every cycle
        offset. The run then plays the bias case, a steady tone on each station at the full input rate whose eight
@@ -70,18 +84,19 @@ Top-level runs
    * - flush, integ, fullscale
      - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
        saturation of the FFT and the cross product at full scale, including a negative saturation in FFT stage 5.
-       Every phase ends by clearing each sticky status bit alone and reading it back. In step2 the two-frame
-       integration of full-scale products saturates and sets both OVF bits.
+       Every phase ends by clearing each sticky status bit alone and reading it back. In step2 and step2m the
+       two-frame integration of full-scale products saturates and sets both OVF bits.
    * - overflow
      - Three phases of two integrations of 10 frames, in which the sums of one channel leave the 32-bit range
        upwards and downwards in one bank while the other bank stays inside (bank 0 in the first two phases and
-       bank 1 in the third). In step2 the packets hold the saturated values, STATUS shows the OVF bit of that bank
-       alone, the bit clears when 1 is written to it and reads 0, and the next phase on the same bank sets it
-       again. IRQ_ENABLE holds both OVF bits, so ``cfg_irq`` must follow the bit and fall after the clear. In base
-       and round the sums wrap as the model gives them, and both OVF bits and ``cfg_irq`` stay 0. A fourth phase
-       stops in frame 9 of an integration of 10 frames that has already left the range in bank 0, and STATUS must
-       then read DISCARD and OVF0 in step2 and DISCARD alone in base and round. A fifth phase of 17 integrations of
-       two frames, each of which clamps one add, carries the sweep of a clear of OVF0 (section Clear of OVF).
+       bank 1 in the third). In step2 and step2m the packets hold the saturated values, STATUS shows the OVF bit
+       of that bank alone, the bit clears when 1 is written to it and reads 0, and the next phase on the same bank
+       sets it again. IRQ_ENABLE holds both OVF bits, so ``cfg_irq`` must follow the bit and fall after the clear.
+       In base and round the sums wrap as the model gives them, and both OVF bits and ``cfg_irq`` stay 0. A fourth
+       phase stops in frame 9 of an integration of 10 frames that has already left the range in bank 0, and STATUS
+       must then read DISCARD and OVF0 in step2 and step2m and DISCARD alone in base and round. A fifth phase of 17
+       integrations of two frames, each of which clamps one add, carries the sweep of a clear of OVF0 (section
+       Clear of OVF).
 
 The SRAM simulation models in ``tb/`` assert that a write and a read never meet on one address in one cycle. The
 assertion is armed after three ``clk0`` edges in a row at which both selects and port 0's write enable are known and
@@ -93,7 +108,7 @@ Phase bias
 
 The truncated table index of base turns each sample by up to one table step less than its phase, so a tone whose
 rotator phase moves across the steps is measured half a step late on average (b = 1/2 step of 1/256 turn). The
-rounded index of round and step2 has no such bias (b = 0). The rotator's output rounding, (p + 4) >>> 3, errs by 0,
+rounded index of every later revision has no such bias (b = 0). The rotator's output rounding, (p + 4) >>> 3, errs by 0,
 -1/8, -2/8, -3/8, +4/8, +3/8, +2/8 and +1/8 of an LSB for the eight residues of p, so it adds 1/16 of an LSB to each
 part of every sample on average, an offset of (1 + j)/16. Against a rotated tone of magnitude A at the true phase
 theta, that offset turns the mean phase by::
@@ -175,15 +190,151 @@ counts them (run record r20).
 Clear of OVF
 ------------
 
-The fifth phase of the overflow case sweeps a write of 1 to OVF0 across a clamped add in step2, with IRQ_ENABLE
-holding OVF0 alone. The add follows the accepted beats by a fixed number of core cycles, and ``cfg_irq`` follows a
-set and a clear of OVF0 by the same delay. Two integrations without a clear, whose beats are one cycle apart, give
-the edge at which OVF0 sets, and the clear that opens every sweep point gives the delay from a STATUS write to the
-fall of ``cfg_irq``. The clear is then placed at positions d = -2 to 3 core edges from the set. The control clock
-leaves one core edge open, so a clear at position d acts at edge d or d - 1. A clear at d of 0 or less must leave
-OVF0 set (at 0 it meets the set, which wins), one at d of 2 or more must leave it clear, and d = 1 may give either.
-The two calibration rises must lie exactly one cycle apart, and every clear must give the same fall delay. In base
-and round OVF0 must read 0 at every point and ``cfg_irq`` must stay low.
+The fifth phase of the overflow case sweeps a write of 1 to OVF0 across a clamped add in step2 and step2m, with
+IRQ_ENABLE holding OVF0 alone. The add follows the accepted beats by a fixed number of core cycles, and ``cfg_irq``
+follows a set and a clear of OVF0 by the same delay. Two integrations without a clear, whose beats are one cycle
+apart, give the edge at which OVF0 sets, and the clear that opens every sweep point gives the delay from a STATUS
+write to the fall of ``cfg_irq``. The clear is then placed at positions d = -2 to 3 core edges from the set. The
+control clock leaves one core edge open, so a clear at position d acts at edge d or d - 1. A clear at d of 0 or less
+must leave OVF0 set (at 0 it meets the set, which wins), one at d of 2 or more must leave it clear, and d = 1 may
+give either. The two calibration rises must lie exactly one cycle apart, and every clear must give the same fall
+delay. In base and round OVF0 must read 0 at every point and ``cfg_irq`` must stay low.
+
+Clamp cases
+-----------
+
+After the segments case, the segments run plays clamps of the delay on records that the bench writes itself. Each is
+a copy of the first record of the case that clamps neither station, with a new length and, for a clamp, station A's
+delay word set to 0xFFFF or station B's set to 0. A clamp record of 16 beats follows each plain record of 32 beats.
+The source is held 16 beats before each clamp record, and both clamp bits are cleared there while the plain record
+is active. The spectra of this part of the run are not compared with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clamps
+     - IRQ_ENABLE
+     - What is checked
+   * - 8 of station A
+     - bit 5 alone
+     - two calibration clamps, then the sweep of a clear of DELAY_CLAMP at d = -2 to 3
+   * - 8 of station B
+     - bit 5 alone
+     - two calibration clamps, then the sweep of a clear of DELAY_CLAMP_B at d = -2 to 3
+   * - both stations, A alone, B alone
+     - OVF0, OVF1 and PUSH_FULL (0x2C0)
+     - both clamp bits after each clamp, and ``cfg_irq`` low
+
+The sweeps follow the method of the OVF0 sweep (section Clear of OVF), and run in every revision. The set is seen on
+``cfg_irq``. The two calibration clamps, whose anchor beats are one cycle apart, give the edge at which the bit
+sets, and the clear ahead of each clamp gives the delay from a STATUS write to the fall of ``cfg_irq``. The source is
+let go on the cycle parity that places the clear of the swept bit alone at position d. A clear at d of 0 or less
+must leave the bit set, one at d of 2 or more must leave it clear, and d = 1 may give either. After every clamp the
+bit that is not swept must read as the revision gives it, and ``cfg_irq`` must follow the bits that were read.
+
+.. list-table:: Clamp bits expected after a clamp
+   :header-rows: 1
+
+   * - Clamp
+     - base, round, step2
+     - step2m
+   * - station A alone
+     - DELAY_CLAMP
+     - DELAY_CLAMP
+   * - station B alone
+     - DELAY_CLAMP
+     - DELAY_CLAMP_B
+   * - both stations
+     - DELAY_CLAMP
+     - DELAY_CLAMP and DELAY_CLAMP_B
+
+Outside step2m DELAY_CLAMP_B must read 0 at every point of its sweep, while the clamps of station B set DELAY_CLAMP.
+The run stops after the last clamp (station B alone), and the bits must outlive the stop. A write of both bits with
+the strobe of byte 1 low must then clear DELAY_CLAMP and leave DELAY_CLAMP_B, and a core reset of 8 cycles must
+return STATUS to 0.
+
+``make clamp-fault``, which CI runs, calls ``tests/clamp_fault.sh``. The script makes the sources of step2m (``make
+eco-src REVISION=step2m``) and runs the segments run in the simulator on five copies of the step2m RTL. The copy
+without a fault must pass, and each of the others must fail with the error that names its fault. The last fault
+must give that error alone. The script fails when the sources of step2m cannot be made or a planted edit changes
+other than one line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Error that must appear
+   * - station B's clamp also sets DELAY_CLAMP
+     - ``STATUS reads 00001c21 after record 8 clamped the delay of station B alone, expected clamp bits 00001000``
+   * - ``cfg_irq`` without the DELAY_CLAMP_B term
+     - ``cfg_irq stayed low after a clamp of station B with IRQ_ENABLE[5] set``
+   * - the clear of DELAY_CLAMP_B without its byte strobe
+     - ``the clamp bits after a clear with the strobe of byte 1 low (080) reads 00000000, expected 00001000``
+   * - a clear of DELAY_CLAMP_B that beats its set at the same edge
+     - ``DELAY_CLAMP_B after its clear at positions -2 to 3: -2:1 -1:1 0:0 1:0 2:0 3:0``
+
+Revision code
+-------------
+
+CONFIG[7:4] comes from four tie cells, one for each bit, and a revision sets its code by moving the wire of a bit
+from one output of its cell to the other (specification, section Revision code). The ECO patch moves every load of
+such a tie cell to the output that the patched netlist loads, LO to HI or back, so each revision's layout carries
+its code in wiring alone. Every ECO revision's final netlist is proved equivalent to its own RTL, which sets the
+code, at the end of ``make eco-layout``. The sign-off command's gate-level runs read CONFIG[7:4] on the final netlist of
+each revision. A netlist that gives another revision's code then takes that revision's expected results and fails,
+because every two revisions differ in at least one run (the bias bound of the tones run, the overflow run or the
+clamp bits of the segments run).
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` holds a layout to the spare groups of the floorplan in which they were placed, and to
+the targets of the specification (section Spare cells and metal-only changes). It fails when:
+
+- a spare cell of the floorplan is missing, moved, turned, of another master or not fixed, or a cell named as a
+  spare is not one of the floorplan's;
+- a group does not hold exactly the cells of the layout settings;
+- an input of a free spare gate or the D pin of a free spare flip-flop is off the group's tie net, an output of a
+  free spare gate drives a load, or the tie cell's HI output drives one;
+- a spare flip-flop's clock pin does not trace back to an input port, its scan enable does not trace back to
+  ``scan_en``, its reset pin is not driven or it lies on no scan chain (each chain is traced from ``scan_out`` back
+  to ``scan_in``);
+- spare cells pass 2% of the placed cells, there are fewer than 24 spare flip-flops or none on ``ctl_clk``;
+- in the base, a register lies farther than 250 um in a straight line from every cell of each complete group;
+- the layout cannot be read (a missing or miscounted section, a component or net line that does not parse).
+
+A revision gives the check the spares that its change wired. Their groups no longer count as complete, and the
+reach of that revision is reported as a figure, not judged. Every other rule applies to each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Layout
+     - In CI
+   * - ``make spares-place``
+     - placed base
+     - yes
+   * - ``make spares-place-fault``
+     - placed base with ``spare_g00_flop`` moved by one site (0.46 um)
+     - yes
+   * - ``make spares``
+     - routed base, and the table of groups in ``build/flow/spare_groups.rst``
+     - no
+   * - ``eco-spares`` of ``make eco-checks``
+     - final layout of each revision
+     - no
+
+``make spares-place-fault`` passes only when the check fails on the moved cell and names it (``spare_g00_flop
+moved``). The table that ``make spares`` writes names the check and the layout in its first line.
+
+The metal stage of a metal-only revision takes connections only. After the wiring and again after the routing it
+compares every cell of the start layout, fill included, by master, place and orientation, and fails on any cell
+added, removed, moved or changed. It routes the touched nets with metal bridges for antennas and fails if an
+antenna is left. It counts the pins over their slew, capacitance or fanout limits on its own extraction but does not
+fail on them, and leaves them and the slack to the sign-off command. ``make eco-layout REVISION=step2m`` then runs
+the spare check with the spares that the change used and ends with the equivalence check of the final netlist
+against the RTL of step2m.
 
 Unit testbenches
 ----------------
@@ -260,8 +411,8 @@ Other checks
   against the limits of the specification (section Timing budgets).
 - ``make eco-checks REVISION=<revision>``: on a revision's final layout, the cells added, moved, removed and resized
   against its start (added plus moved at most 300), macros, pins, clock-tree cells and supply wiring unchanged, each
-  new flip-flop on an existing clock-tree leaf, and the floorplan check, the scan shift, the clock report and the
-  SRAM pin slew check as on the base.
+  new flip-flop on an existing clock-tree leaf, and the floorplan check, the scan shift, the clock report, the
+  SRAM pin slew check and the spare check (``eco-spares``) as on the base.
 - ``make equiv``: the equivalence check of the base's final netlist against the RTL (scan enable held at 0, scan
   outputs left out). It stands beside the sign-off command's check, which leaves about 1,014 of 28,422 compare
   points to random simulation, and proved them all on the build of record (run record r09).
@@ -269,22 +420,46 @@ Other checks
   the patched netlist by SAT, and ends with the equivalence check of the final netlist against the patched RTL. One
   build of the rounding revision whose patch was wrong was stopped there (run record r07). The stage also fails when
   any pin of its routed layout, on the flow's own extraction, is over its slew, capacitance or fanout limit; this
-  stopped it six times while its repair was being set up (run record r07).
+  stopped it six times while its repair was being set up (run record r07). Step2m's patch is found and proved in
+  the same way and then mapped onto spare cells. Its metal stage has the checks of the section Spare cells in place
+  of the limit check.
 
 Each of these checks has its own test in ``tests/``, which shows it failing on a bad input. ``make sram-rows`` has
-``make sram-rows-fault`` instead, the phase-bias check ``make bias-fault`` and the unit testbenches their planted
-faults, all of which CI runs.
+``make sram-rows-fault`` instead, the phase-bias check ``make bias-fault``, the clamp cases ``make clamp-fault``, the
+spare check ``make spares-place-fault`` and the unit testbenches their planted faults, all of which CI runs.
 
 Known gaps
 ----------
 
 These were found by the checks' authors, by probes or by reasoning and are not covered:
 
-- A status bit whose clear meets its set is swept for OVF0 alone, and at position d = 1 the ports cannot tell at
-  which of two core edges the clear acts, because the specification gives no fixed delay between a STATUS write and
-  the core edge at which it acts. A design whose clear beat its set and whose STATUS write acted one edge earlier
-  would pass. The control-path unit testbench checks the rule at the status block. OVF1 is not swept, and the
-  discarded integration that left the range is in bank 0 alone.
+- A status bit whose clear meets its set is swept for OVF0, DELAY_CLAMP and DELAY_CLAMP_B. At position d = 1 the
+  ports cannot tell at which of two core edges the clear acts, because the specification gives no fixed delay
+  between a STATUS write and the core edge at which it acts. A design whose clear beat its set and whose STATUS
+  write acted one edge earlier would pass. The control-path unit testbench checks the rule at the status block of
+  the base RTL, which has no DELAY_CLAMP_B. OVF1 is not swept, and the discarded integration that left the range is
+  in bank 0 alone.
+- The records of the clamp cases are the bench's own, so their spectra and tone results are not compared with the
+  model. Only the clamp bits, ``cfg_irq`` and the port rules are judged there. Every clamp of the clamp cases comes
+  at a segment switch. The first record of the segments case, loaded while WAIT_MODEL is set, clamps both stations,
+  but in step2m its bits are cleared ahead of record 8 before they are compared.
+- The reset sweep writes PUSH_FULL alone, so a clear of DELAY_CLAMP_B, or of any other clamp bit, cut by a reset is
+  not swept.
+- In step2m each station's clamp flag is the sequencer's single clamp pulse gated by that station's shadow clamp
+  register. This rests on the shadow clamps still holding the record just made active in the pulse's cycle
+  (specification, section Revisions), which was checked by simulation outside the project and is not proved.
+  Equivalence proves the netlist equal to the RTL, not the RTL to the specification.
+- The timing and slew of step2m's spare wiring are judged by the sign-off command alone (run record r21). The metal
+  stage counts the pins over their limits on its own extraction without failing on them, and no check of the
+  project times the spare wiring.
+- The metal stage's comparison of cells, the sign-off command's check of step2m's frozen layers and the equivalence
+  of step2m have no fault test of their own, such as a layout with one cell moved or a spare input on the wrong net.
+  ``make spares-place-fault`` moves a cell of the placed base only.
+- No single-bit proof of the revision code is made. A wrong code is caught by the bench reading CONFIG[7:4] on each
+  revision's netlists, not by equivalence, since both sides hold the same tie cells.
+- No check judges the capacity of the spare groups, the reach of a control register to a ``ctl_clk`` spare, or
+  hold between two registers of one clock in a metal-only change. These and the other open findings of the spare
+  cell review are listed in the design review, section Spare cell review.
 - The 0.3 ns phase window between the clock pins is not simulated.
 - The tones case is fed a beat every eight cycles, so that every tracker can be read in every interval. The bias
   case and the other runs feed samples at the full rate.
