@@ -1144,9 +1144,9 @@ and repairs.
 Taken over all drive strengths, the functions used most are o21ai (48), nand2 (21), mux2 (17), xnor2 (16), nor2
 (14), a22oi (11), the inverter (11) and a21oi (10). A group holds one gate of each. The next functions are made from
 two of these gates: and2 from nand2 and the inverter, or2 from nor2 and the inverter, and xor2 from xnor2 and the
-inverter. The variants with an inverted input and the wider gates are made in the same way. A register with an
-asynchronous set is a reset flip-flop with inverted data and output, so the group's only register is sdfrtp_1, the
-scan flip-flop with reset.
+inverter. The variants with an inverted input and the wider gates are made in the same way. The group's only register is sdfrtp_1, the
+scan flip-flop with reset. A register with an asynchronous set would be a reset flip-flop with inverted data and
+output; the mapping script of the metal-only stage does not build that, and stops on a new register with a set.
 
 The gates are of drive strength 2. A metal-only change cannot resize a cell, and a spare may stand up to 250 um
 from its loads, so every gate must drive a long wire as it stands. The table gives the masters as synthesis chose
