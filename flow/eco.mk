@@ -18,13 +18,16 @@ ECO_CELL_LIMIT = 300
 ECO_BRANCH_DISTANCE = 150
 ECO_BRANCH_SLEW = 0.7
 ECO_BRANCH_CELL = sky130_fd_sc_hd__buf_2
-# least drive strength of a new gate
-ECO_MIN_DRIVE = 2
+# least drive strength of a new gate. At 2, a new a221oi_2 of step2 drove its 45 um routed net at 1.10 ns in
+# release 1.3, past the 1.0 ns limit that the estimates gave it in hand.
+ECO_MIN_DRIVE = 4
 # percent of each slew and capacitance limit that the repair of the new nets keeps in hand on placement estimates.
 # Against release 1.1's 1.5 ns limit, a buf_1 that the estimate gave 1.0 ns drove a 280 um net with 1.55 ns once
 # routed. Under the 1.0 ns limit of release 1.2, 50% took 77 buffers in the saturation ECO and 344 cells in all, over
-# the 300 that an ECO may add; at 20% it added 293 and no routed pin passed a limit (run record r16).
-ECO_SLEW_MARGIN = 20
+# the 300 that an ECO may add; at 20% it added 293 and no routed pin passed a limit (run record r16). In release 1.3
+# step2 patches its start logic and adds about 180 cells, and at 20% a new a221oi_2 drove its routed net at 1.10 ns,
+# so the margin is 30% again.
+ECO_SLEW_MARGIN = 30
 # decap and fill within this margin (um) of the pins of each net of a new cell, on nets of at most ECO_CLEAR_FANOUT pins,
 # give way to the repair's buffers
 ECO_CLEAR_MARGIN = 10

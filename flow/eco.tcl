@@ -617,16 +617,24 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-# The branch buffers keep their size through the timing repair, which took one to clkbuf_1 to lighten its critical
-# input net; it then drove its 320 um net at 1.9 ns.
-foreach buffer $branch_cells {
-  $buffer setDoNotTouch 1
+# The new cells keep their size through the timing repair, which took a branch buffer to clkbuf_1 and a new nand3
+# back to drive 1 to lighten their critical input nets; they then drove their 320 and 150 um nets at 1.9 and
+# 1.03 ns.
+set sized_cells {}
+foreach name $added {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend sized_cells $inst
+  }
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_SETUP_OPTIONS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-foreach buffer $branch_cells {
-  $buffer setDoNotTouch 0
+foreach inst $sized_cells {
+  $inst setDoNotTouch 0
 }
+# the hold repair's buffers and the held sizes are checked against the slew margin once more
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 set repair_hints [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
