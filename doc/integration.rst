@@ -348,6 +348,42 @@ The port budgets, the reset rules and the IR drop assumption (5 mW in each macro
 The insertion delays of each revision are given under Clock insertion delay. Every
 figure that involves an SRAM read or the SRAMs' power rests on the macros' typical-only views, and is an estimate.
 
+Spare cells
+===========
+
+The base holds 80 groups of spare cells, placed and fixed before global placement so that every register lies within
+250 um of a complete group (specification, section Spare cells and metal-only changes). Each group has a sdfrtp_1 on
+the free ``core_clk`` tree, with its reset and scan enable on the trees of its domain and its D on the group's own tie
+cell, and the gates inv_2, buf_4, nand2_2, nor2_2, o21ai_2, a21oi_2, a22oi_2, xnor2_2 and mux2_2 with every input on
+that tie. The eight groups in the control area hold a second sdfrtp_1 on ``ctl_clk``. The spare flip-flops are links
+of the scan chains like every other register, so a chain's length counts them. The table of the groups, with the
+clock and the chain of each spare flip-flop, is generated from the routed base of the sign-off of record:
+
+.. include:: spare_groups.rst
+
+A revision that uses spares lists them in ``spares_used.txt`` beside its layout; the spare check then counts their
+groups as used.
+
+Revision codes
+--------------
+
+CONFIG[7:4] is wired from four tie cells ``u_regs.u_rev.g_bit[N].u_tie``, one for each bit, each with a high and a
+low output: base 0, round 1, step2 2, step2m 3. A revision sets or clears a bit by moving its single load from one
+output of the cell to the other.
+
+Making a metal-only change
+--------------------------
+
+1. Write the change as a patch of the RTL in ``eco/<revision>/`` on the revision that it starts from, add the
+   revision to ``eco/eco.mk`` and ``flow/eco.mk`` (its start layout and name prefix) and give it a sign-off
+   configuration whose [frozen] table keeps ``base_layers`` with ports, pins, pin order and outline.
+2. ``make eco-layout REVISION=<revision>``: the patched RTL is synthesized, the patch is found on the routed start
+   layout, its gates and registers are mapped onto free spare cells (``scripts/spare_map.py``), and
+   ``flow/eco_metal.tcl`` wires them and reroutes the touched nets. The stage stops if any cell was added, removed,
+   moved or resized or if an antenna is left, and the final netlist must be proved equal to the patched RTL.
+3. Read ``spare_map.json`` (each spare cell used and what for), ``nets_rerouted.txt`` and the stage's reports; slew,
+   capacitance and slack are judged by the sign-off.
+
 Hand-off views
 ==============
 
