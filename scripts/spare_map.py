@@ -302,9 +302,9 @@ def main():
             if driver is None:
                 return net, parity
             master, pins = layout.insts[driver[0]]
-            if re.search(r"__(clk)?(buf|bufbuf|clkdlybuf4s\d+)_\d+$", master):
+            if re.search(r"__(clk)?(buf|bufbuf|dlybuf4s\d+)_\d+$", master):
                 net = pins["A"]
-            elif re.search(r"__(clk)?(inv|bufinv)_\d+$", master):
+            elif re.search(r"__(clk)?(inv|invlp|bufinv)_\d+$", master):
                 net, parity = pins["A"], 1 - parity
             elif re.search(r"__mux2_\d+$", master) and "clock" in driver[0]:
                 net = pins["A0"]
@@ -453,7 +453,17 @@ def main():
             if pin_direction(library, master, op[2]) == "input" and (op[1] in used or op[1] in new_cells):
                 new_loads[op[3]].append((op[1], op[2]))
     branches = 0
-    for net, members in sorted(new_loads.items()):
+
+    # the nets whose new loads lie farthest from their driver take the nearest buffers first
+    def reach_of(item):
+        net, members = item
+        driver = drivers.get(net)
+        if driver is None or driver not in locations:
+            return 0
+        return max(abs(locations[inst][0] - locations[driver][0]) + abs(locations[inst][1] - locations[driver][1])
+                   for inst, _ in members)
+
+    for net, members in sorted(new_loads.items(), key=lambda item: (-reach_of(item), item[0])):
         driver = drivers.get(net)
         if driver is None or driver not in locations:
             continue
@@ -482,9 +492,9 @@ def main():
                     op[3] = branch
         branches += 1
 
-    # A new register whose data comes across the clocks from a register of the other domain through two cells or
-    # fewer (the clear of DELAY_CLAMP_B) gets spare cells in series ahead of its D pin for hold, since no delay cell
-    # may be added; the trees of the two clocks meet only within their matching window.
+    # A new register whose data comes from one register of the other clock through two cells or fewer (the clear
+    # of DELAY_CLAMP_B), gets spare cells in series ahead of its D pin for hold, since no delay cell may be added;
+    # the trees of the two clocks meet only within their matching window.
     drivers, loads = net_table()
 
     def cell_inputs(inst):
@@ -510,9 +520,10 @@ def main():
         spare = next(spare for spare, entry in used.items() if entry["for"] == name)
         d_op = next(op for op in metal if op[0] == "connect" and op[1] == spare and op[2] == "D")
         own_clock = root(layout.insts[spare][1]["CLK"])[0]
-        crossing = [register for register in source_registers(d_op[3])
-                    if root(layout.insts[register][1]["CLK"])[0] != own_clock]
-        if not crossing:
+        sources = source_registers(d_op[3])
+        # only a register of the other clock, alone: a path that mixes in other registers
+        # has logic of the start layout's kind, whose hold the start layout met
+        if len(sources) != 1 or root(layout.insts[sources[0]][1]["CLK"])[0] == own_clock:
             continue
         previous = d_op[3]
         place = locations[spare]
