@@ -3,6 +3,7 @@ HANDOFF_REVISION = $(or $(REVISION),base)
 HANDOFF_LAYOUT_base = $(FLOW_DIR)/6_final
 HANDOFF_LAYOUT_round = build/eco/round/layout/6_final
 HANDOFF_LAYOUT_step2 = build/eco/step2/layout/6_final
+HANDOFF_LAYOUT_step2m = build/eco/step2m/layout/6_final
 HANDOFF_DB ?= $(HANDOFF_LAYOUT_$(HANDOFF_REVISION)).odb
 HANDOFF_NETLIST ?= $(HANDOFF_LAYOUT_$(HANDOFF_REVISION)).v
 HANDOFF_GDS ?= $(HANDOFF_LAYOUT_$(HANDOFF_REVISION)).gds
