@@ -337,7 +337,7 @@ def main():
                  ".. list-table:: Spare groups",
                  "   :header-rows: 1",
                  "   :widths: 8 18 34 40", "",
-                 "   * - Group", "     - Centre (um)", "     - Cells", "     - Flip-flops (clock, chain and place)"]
+                 "   * - Group", "     - Center (um)", "     - Cells", "     - Flip-flops (clock, chain and place)"]
         for record in records:
             logic_cells = ", ".join(re.sub(r"^sky130_fd_sc_hd__", "", master)
                                     for kind, master in record["cells"].items() if not kind.startswith("flop"))
