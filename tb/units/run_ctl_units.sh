@@ -13,7 +13,7 @@ fi
 # the seed draws the stimulus and the macro contents at the start
 UNIT_RANDOM_MODULES=sky130_sram_1kbyte_1rw1r_32x256_8 sh tools/unit_sim.sh $out ctl_units_tb $seed \
   tb/sky130_sram_1kbyte_1rw1r_32x256_8.sv $rtl/sram_32x256.sv $rtl/clock_gate.sv $rtl/clock_mux.sv \
-  $rtl/reset_sync.sv $rtl/dp_status.sv $rtl/mem_window.sv $rtl/cfg_regs.sv $rtl/cfg_axil.sv \
+  $rtl/reset_sync.sv $rtl/rev_code.sv $rtl/dp_status.sv $rtl/mem_window.sv $rtl/cfg_regs.sv $rtl/cfg_axil.sv \
   tb/units/ctl_units_tb.sv +transfers=$transfers
 status=$?
 
