@@ -454,7 +454,8 @@ def main():
                 new_loads[op[3]].append((op[1], op[2]))
     branches = 0
 
-    # the nets whose new loads lie farthest from their driver take the nearest buffers first
+    # the nets whose new loads lie farthest from their driver take the nearest buffers first, after the spare
+    # flip-flops' outputs
     def reach_of(item):
         net, members = item
         driver = drivers.get(net)
@@ -463,7 +464,12 @@ def main():
         return max(abs(locations[inst][0] - locations[driver][0]) + abs(locations[inst][1] - locations[driver][1])
                    for inst, _ in members)
 
-    for net, members in sorted(new_loads.items(), key=lambda item: (-reach_of(item), item[0])):
+    # the spare flip-flops' outputs first: a drive-1 flip-flop reaches least far of any driver
+    def flop_driven(item):
+        driver = drivers.get(item[0])
+        return 0 if driver in used and used[driver]["master"] == "sky130_fd_sc_hd__sdfrtp_1" else 1
+
+    for net, members in sorted(new_loads.items(), key=lambda item: (flop_driven(item), -reach_of(item), item[0])):
         driver = drivers.get(net)
         if driver is None or driver not in locations:
             continue
@@ -513,7 +519,9 @@ def main():
             return [driver]
         if depth >= 2 or driver not in used:
             return []
-        return [register for source in cell_inputs(driver) for register in source_registers(source, depth + 1)]
+        # a spare buffer that carries far loads is wire, not logic
+        step = 0 if used[driver]["for"].startswith("branch") else 1
+        return [register for source in cell_inputs(driver) for register in source_registers(source, depth + step)]
 
     delays = 0
     for name in sorted(registers):
