@@ -48,19 +48,16 @@ Clock insertion delay
 ---------------------
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
-and the SRAM clock pins, the registers behind the clock gates included. The figures below are those of the project's
-clock report on each revision's final layout of release 1.2, with sign-off's parasitics, timed in the functional mode
-at each corner (sign-off of record, run record r19). The report includes the constraints' late derate of 1.05 on
-cells and wires, so its arrivals are about 5% above the clock arrivals without derate that the sign-off command
-records (4.628 ns mean for ``core_clk`` at ss on the base, against 4.859 ns here).
+and the SRAM clock pins, the registers behind the clock gates and the spare flip-flops included. The figures below
+are those of the project's clock report on each revision's final layout of release 1.3, with sign-off's parasitics,
+timed in the functional mode at each corner (sign-off of record, run record r21). The report includes the
+constraints' late derate of 1.05 on cells and wires, so its arrivals are about 5% above the clock arrivals without
+derate that the sign-off command records.
 
-The tree of release 1.2 is about 1.0 ns longer at ss than that of 1.1. Every gated branch passes an integrated
-clock gate, and the tree builder balanced the layout with the fanout trees of run record r18 about 0.3 ns later than
-that of r17. The ECOs move no clock-tree cell, and step2 adds eight registers on existing leaves. The mean
-``core_clk`` arrival at ss of round is 4 ps from the base's and step2's 12 ps, from the ECOs' new nets beside the
-tree. A chip that balances to these figures must take them from the revision that it integrates. On the base the
-earliest ``core_clk`` sink at ss is port 0's clock pin of an accumulator bank's SRAM and the latest a read data
-register of the third FFT delay memory behind its gate.
+The ECOs move no clock-tree cell; step2 adds eight registers on existing leaves, and step2m wires existing spare
+flip-flops. A chip that balances to these figures must take them from the revision that it integrates. On the base
+the ``ctl_clk`` tree's skew at ss is 0.308 ns, over the project's limit of 0.300 ns: its earliest sink is the scan
+lockup latch ``scan_lockup_2_4`` and its latest ``u_regs.irq_low_q[2]`` behind its clock gate (open item).
 
 .. list-table::
    :header-rows: 1
@@ -75,133 +72,175 @@ register of the third FFT delay memory behind its gate.
    * - ``core_clk``
      - ss
      - base
-     - 8,758
-     - 4.739 to 4.982
-     - 4.859
-     - 0.243
+     - 8,838
+     - 5.074 to 5.323
+     - 5.203
+     - 0.249
    * - ``core_clk``
      - ss
      - round
-     - 8,758
-     - 4.742 to 4.985
-     - 4.863
-     - 0.243
+     - 8,838
+     - 5.074 to 5.323
+     - 5.204
+     - 0.249
    * - ``core_clk``
      - ss
      - step2
-     - 8,764
-     - 4.757 to 4.991
-     - 4.871
-     - 0.234
+     - 8,844
+     - 5.082 to 5.335
+     - 5.214
+     - 0.253
+   * - ``core_clk``
+     - ss
+     - step2m
+     - 8,844
+     - 5.082 to 5.335
+     - 5.215
+     - 0.253
    * - ``core_clk``
      - tt
      - base
-     - 8,758
-     - 2.639 to 2.799
-     - 2.729
-     - 0.160
+     - 8,838
+     - 2.802 to 2.968
+     - 2.901
+     - 0.166
    * - ``core_clk``
      - tt
      - round
-     - 8,758
-     - 2.644 to 2.802
-     - 2.732
-     - 0.157
+     - 8,838
+     - 2.802 to 2.968
+     - 2.901
+     - 0.166
    * - ``core_clk``
      - tt
      - step2
-     - 8,764
-     - 2.646 to 2.804
-     - 2.736
-     - 0.157
+     - 8,844
+     - 2.808 to 2.972
+     - 2.907
+     - 0.165
+   * - ``core_clk``
+     - tt
+     - step2m
+     - 8,844
+     - 2.809 to 2.972
+     - 2.907
+     - 0.164
    * - ``core_clk``
      - ff
      - base
-     - 8,758
-     - 1.757 to 1.889
-     - 1.827
-     - 0.133
+     - 8,838
+     - 1.844 to 1.994
+     - 1.939
+     - 0.149
    * - ``core_clk``
      - ff
      - round
-     - 8,758
-     - 1.759 to 1.891
-     - 1.829
-     - 0.132
+     - 8,838
+     - 1.844 to 1.993
+     - 1.939
+     - 0.149
    * - ``core_clk``
      - ff
      - step2
-     - 8,764
-     - 1.760 to 1.892
-     - 1.831
-     - 0.132
+     - 8,844
+     - 1.847 to 1.996
+     - 1.942
+     - 0.149
+   * - ``core_clk``
+     - ff
+     - step2m
+     - 8,844
+     - 1.848 to 1.996
+     - 1.942
+     - 0.148
    * - ``ctl_clk``
      - ss
      - base
-     - 553
-     - 4.774 to 4.840
-     - 4.811
-     - 0.066
+     - 561
+     - 4.950 to 5.258
+     - 5.184
+     - 0.307
    * - ``ctl_clk``
      - ss
      - round
-     - 553
-     - 4.775 to 4.840
-     - 4.812
-     - 0.065
+     - 561
+     - 4.950 to 5.258
+     - 5.184
+     - 0.307
    * - ``ctl_clk``
      - ss
      - step2
-     - 555
-     - 4.783 to 4.847
-     - 4.819
-     - 0.064
+     - 563
+     - 4.984 to 5.298
+     - 5.223
+     - 0.314
+   * - ``ctl_clk``
+     - ss
+     - step2m
+     - 563
+     - 4.985 to 5.303
+     - 5.226
+     - 0.318
    * - ``ctl_clk``
      - tt
      - base
-     - 553
-     - 2.593 to 2.648
-     - 2.622
-     - 0.055
+     - 561
+     - 2.690 to 2.852
+     - 2.820
+     - 0.163
    * - ``ctl_clk``
      - tt
      - round
-     - 553
-     - 2.593 to 2.648
-     - 2.622
-     - 0.054
+     - 561
+     - 2.690 to 2.852
+     - 2.820
+     - 0.163
    * - ``ctl_clk``
      - tt
      - step2
-     - 555
-     - 2.596 to 2.651
-     - 2.626
-     - 0.055
+     - 563
+     - 2.711 to 2.877
+     - 2.845
+     - 0.165
+   * - ``ctl_clk``
+     - tt
+     - step2m
+     - 563
+     - 2.711 to 2.883
+     - 2.846
+     - 0.172
    * - ``ctl_clk``
      - ff
      - base
-     - 553
-     - 1.703 to 1.755
-     - 1.732
-     - 0.053
+     - 561
+     - 1.780 to 1.888
+     - 1.864
+     - 0.108
    * - ``ctl_clk``
      - ff
      - round
-     - 553
-     - 1.703 to 1.755
-     - 1.732
-     - 0.052
+     - 561
+     - 1.780 to 1.888
+     - 1.864
+     - 0.108
    * - ``ctl_clk``
      - ff
      - step2
-     - 555
-     - 1.704 to 1.757
-     - 1.734
-     - 0.052
+     - 563
+     - 1.794 to 1.905
+     - 1.880
+     - 0.112
+   * - ``ctl_clk``
+     - ff
+     - step2m
+     - 563
+     - 1.794 to 1.911
+     - 1.881
+     - 0.117
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
-whole die its mean insertion delay lies 0.05 ns under that of ``core_clk`` at ss and 0.10 ns under it at ff on the
-base of release 1.2. In shift mode ``core_clk`` also reaches the control registers through the test clock
+whole die its mean insertion delay lies 0.02 ns under that of ``core_clk`` at ss and 0.08 ns under it at ff on the
+base of release 1.3. In shift mode ``core_clk`` also reaches the control registers through the test clock
 multiplexer.
 
 Port budgets
@@ -242,7 +281,7 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - 4.639 / 4.588
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-of release 1.2 as built by the sign-off of record (run record r19), whose register names carry the synthesis suffixes (such as
+of release 1.2 as built by the sign-off of record (run record r19; not measured again for release 1.3), whose register names carry the synthesis suffixes (such as
 ``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
@@ -302,11 +341,11 @@ The block's share of the static IR drop is 3% on each rail, from its met5 feed p
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
 
-The workload of the testbench draws 119.51 mW at tt on the base of release 1.2, 119.52 mW on round and
-119.77 mW on step2 (sign-off of record, run record r19; 154.71 mW on the base of release 1.1). Of the base's figure,
-67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 22.6 mW the registers and 16.1 mW the
-clock network. The SRAMs' Liberty power is clock power, which the gates of their clock pins now stop between
-accesses. Static IR drop is 0.50% on each revision.
+The workload of the testbench draws 120.38 mW at tt on the base of release 1.3, 120.39 mW on round, 120.53 mW on
+step2 and 120.53 mW on step2m (sign-off of record, run record r21; 119.51 mW on the base of release 1.2). Of the
+base's figure, 67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 23.0 mW the registers and
+17.2 mW the clock network; the 88 spare flip-flops draw 0.36 mW. The SRAMs' Liberty power is clock power, which the
+gates of their clock pins stop between accesses. Static IR drop is 0.49% on each revision.
 
 
 Spectrum stream
@@ -320,9 +359,9 @@ stream has no such demand, since ``samp_tready`` paces it.
 Revisions
 =========
 
-The three revisions share the outline, the pins and their positions and layers, the power grid with its feed points,
-the macros and the clock-tree cells, since both revisions are ECOs that add cells in free sites and move none. Each
-revision's own views must be used with it.
+The four revisions share the outline, the pins and their positions and layers, the power grid with its feed points,
+the macros and the clock-tree cells, since round and step2 are ECOs that add cells in free sites and move none, and
+step2m changes only metal and vias. Each revision's own views must be used with it.
 
 .. list-table::
    :header-rows: 1
@@ -338,11 +377,16 @@ revision's own views must be used with it.
    * - round
      - rotator index rounded to the nearest table step
      - CONFIG[7:4] reads 1; STATUS[7:6] read 0
-     - 180 on the base
+     - 41 on the base
    * - step2
      - rounding, and both accumulator banks saturate
      - CONFIG[7:4] reads 2; STATUS[6] OVF0 and STATUS[7] OVF1, W1C, can raise ``cfg_irq``
-     - 273 on round, and 101 cells of round removed
+     - 160 on round
+   * - step2m
+     - as step2, with a delay-clamp flag for each station
+     - CONFIG[7:4] reads 3; STATUS[5] DELAY_CLAMP from station A alone, STATUS[12] DELAY_CLAMP_B from station B,
+       W1C, raises ``cfg_irq`` under IRQ_ENABLE[5]
+     - none: 29 spare cells of step2 wired in metal, 53 nets rerouted
 
 The port budgets, the reset rules and the IR drop assumption (5 mW in each macro) are the same for every revision.
 The insertion delays of each revision are given under Clock insertion delay. Every
@@ -466,3 +510,6 @@ These stand open for every revision unless a revision is named. The run records 
   and is not simulated; the chip must hold it.
 - The bench measures the rotator's phase bias at the eight multiples of 45 degrees, at one rate per station
   (corr_slice verification overview, Known gaps). The other known gaps of the bench are listed there.
+- step2m: nets of its spare wiring pass the 1.0 ns slew limit and two spare flip-flop outputs their capacitance
+  limit at ss and tt (run record r21). Its slack, frozen base layers and equivalence pass.
+- The base's placed cells other than spares are 47,294, over the release's target of 46,950 (run record r21).

@@ -221,3 +221,14 @@ placed standard cells without taps and macros.
      - 0
      - 46,490 / 46,552 / 46,776
      - 546,636 / 547,128 / 548,943
+   * - `r21 <r21_release.rst>`_
+     - dfa252e
+     - release 1.3 (spare cells, step2m): sign-off of record (SIGNOFF PASS base, SIGNOFF PASS round, step2 FAIL on a
+       routing check ended for want of memory, SIGNOFF OPEN step2m on slew) and release runs
+     - +0.490, +0.490, +0.490, +0.005
+     - 0
+     - +0.110, +0.110, +0.071, +0.067
+     - 0
+     - 0
+     - 48,182 / 48,223 / 48,383 / 48,383
+     - 559,250 / 559,690 / 561,700 / 561,700

@@ -4,11 +4,12 @@
 ground stations, removes the delay and fringe phase of the geometric model from each, extracts the carrier and DOR
 tones of each station, and accumulates the cross-spectrum of the quasar band in 256 channels. It is a flat hardened
 block in sky130hd at 90 MHz with ten SRAM macros, shaped as a 4:1 strip so that eight slices stack on the chip. It is
-delivered in three revisions: `base`, `round` (the rotator rounds its phase to the nearest table step) and `step2`
-(rounding, and the spectral accumulators saturate with a sticky overflow bit per bank), the last two made as
-functional ECOs on the routed databases.
+delivered in four revisions: `base`, `round` (the rotator rounds its phase to the nearest table step), `step2`
+(rounding, and the spectral accumulators saturate with a sticky overflow bit per bank), made as functional ECOs on
+the routed databases, and `step2m` (a delay-clamp flag per station), made on step2 in metal alone from spare cells
+that the base holds.
 
-![Routed base layout of release 1.2, run r19](runs/img/r19_base.png)
+![Routed base layout of release 1.3 with its 80 spare groups highlighted, run r21](runs/img/r21_base_spares.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -22,7 +23,72 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 | 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
 | 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
 | 1.2 | 4fa7efa (README at a22841f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
-| 1.2.1 | 66f03fd (README at this commit) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
+| 1.2.1 | 66f03fd (README at 9719ce0) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
+| 1.3 | dfa252e (README at this commit) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record (r21) passed base and round, step2 lost its routing check to memory, step2m is open on slew; the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
+
+Release 1.3 designs spare cells into the base and proves the method with step2m, a metal-only revision of step2
+(specification, section Spare cells and metal-only changes). The base holds 80 groups, each with a scan flip-flop
+with reset on a leaf of the free core clock tree and a scan chain, a tie cell and nine gates, placed and fixed by
+`flow/spares.tcl` before global placement so that every register lies within 250 um of a complete group; the eight
+groups of the control area add a flip-flop on `ctl_clk`. CONFIG[7:4] now comes from four tie cells that each
+revision's ECO sets by moving a wire. round and step2 were made again on the new base; step2 patches 34 of its 35
+endpoints on their start logic and adds 160 cells, where it added 300 before. step2m adds no cell: its patch is
+mapped onto 28 spare cells of eight groups and wired in metal, with 53 nets rerouted, and it is proved equal to its
+RTL. The bench gains step2m and the cases of each station's clamp, and the design review table the 17 findings of
+a review of the spare plan (SC-01 to SC-17).
+
+The sign-off of record of 1.3, one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_STAGGER=480` from a
+clean checkout of dfa252e (r21), whose figures are in [runs/signoff.csv](runs/signoff.csv):
+
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
+    SIGNOFF FAIL corr_slice-step2 (not signed off): 30 passed; failed: routing; not applicable: levels, faults, record
+    SIGNOFF OPEN corr_slice-step2m (not signed off): 30 passed; open: electrical; not applicable: levels, faults, record
+
+step2's routing check was ended by the kernel for want of memory while the four runs overlapped; its other 30 checks
+passed. The project's checks passed on every revision except the clock report (`ctl_clk` skew 0.308 to 0.318 ns
+against 0.300 ns). The release runs on that build (`signoff run --release`, r21):
+
+The release runs of base, round and step2 were started on that build as each record run ended; step2m, open, cannot pass `--release` and was not run. Their verdicts are in run record r21.
+
+Open in 1.3, each in [signoff/pending](signoff/pending) and in run record r21:
+
+- step2m's spare wiring passes the slew limit on 16 pins at ss, worst 1.109 ns (`corr_slice_step2m:electrical`). The groups near the status block and the register file hold too few
+  buffers for the patch's long wires, and no cell may be added or resized; three mappings lowered the count but not
+  to zero. Its slack, frozen base layers and equivalence pass.
+- step2m keeps +0.006 ns of setup on the STATUS read path into `u_axil.rdata_q[12]`, against the base's margin of
+  +0.30 ns (`step2m-setup-margin`).
+- The project's clock report reads a `ctl_clk` skew of 0.308 ns at ss on the base and round, 0.314 ns on step2 and
+  0.318 ns on step2m, over its 0.300 ns limit (`ctl-clock-skew`); `core_clk` holds 0.249 ns.
+- The base's placed cells other than spares are 47,294 against the target of 46,950 (`base-placed-cells`): the
+  spare flip-flops load the clock, scan enable and reset trees across the die, and synthesis of the new RTL keeps
+  422 more cells. No attempt to lower the count was made.
+- Mutant 109 survives, as in 1.2.1 (`mutant-axil-fault`).
+- The SRAM macros have typical views only, and the 0.3 ns window between the two clocks is not simulated.
+
+### Release 1.3 targets
+
+| Figure | 1.2 (r19) | 1.3 target | 1.3 (r21) |
+|---|---|---|---|
+| Power of the workload at tt | 119.51 mW | at most 120.5 mW | 120.38 mW |
+| Placed cells other than spares | 46,490 | at most 46,950 | 47,294, missed (`base-placed-cells`) |
+| Setup slack, functional data pins, func ss | +0.615 ns | at least +0.30 ns | +0.489 ns |
+| Setup and hold slack, every mode, gate enable checks included | +0.615 / +0.096 ns | at least +0.05 ns each | +0.490 / +0.110 ns |
+| core_clk skew at ss, SRAM clock pins, gated and spare registers counted | 0.243 ns | at most 0.25 ns | 0.249 ns (ctl_clk 0.308 ns, over the project's 0.300 ns: `ctl-clock-skew`) |
+| Worst transition at ss, data / clock nets | 0.798 / 0.478 ns | at most 1.0 / 0.5 ns | 0.817 / 0.383 ns |
+| Scan enable / core reset trees | 393 buffers on 7 levels / 124 on 6 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 471 on 7 / 238 on 6, no data net over 1.0 ns |
+| Slack reserve, accumulator adder / table index | 2.922 / 4.533 ns | at least 2.5 / 1.0 ns | 3.225 / 5.523 ns |
+| Spare cells, share of placed cells | | at most 2% | 888 of 48,182, 1.84% |
+| Spare scan flip-flops | | at least 24, some in the control area | 88, 8 of them on ctl_clk in the control area |
+| Reach of every register to a complete group | | at most 250 um | 238.6 um |
+| Power of the spare cells on the workload | | under 0.5 mW | 0.358 mW (flip-flops; gates 0.000 mW) |
+| step2 cells added or moved | 300 | at most 270 | 160 added, 0 moved, 0 removed |
+| step2m cells added, removed, moved or resized | | none | none; 29 spare cells and 53 nets rewired |
+
+Power, slack and the transitions' nets are from the sign-off command and the project's reports on its parasitics
+(transition report, path classes, clock report, reserve), the cells and trees from the layout census, and the spare
+figures from the spare check (run record r21). The layouts of the sign-off of record equal, DEF for DEF, those of
+the working build on which the project's reports were first run.
 
 Release 1.2.1 changes the testbenches, the model's cases and the verification documents, and the design is that of
 1.2: the RTL, constraints, flow and layouts did not change, and the sign-off of record of 1.2.1 rebuilt DEFs equal to
@@ -134,8 +200,8 @@ Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-
 ## Tools
 
 The sign-off command `signoff` (version 1.6d) is needed: it is the project's sign-off, configured in
-[signoff/corr_slice.toml](signoff/corr_slice.toml) (base), [signoff/corr_slice_round.toml](signoff/corr_slice_round.toml)
-and [signoff/corr_slice_step2.toml](signoff/corr_slice_step2.toml), which include the locked limits
+[signoff/corr_slice.toml](signoff/corr_slice.toml) (base), [signoff/corr_slice_round.toml](signoff/corr_slice_round.toml),
+[signoff/corr_slice_step2.toml](signoff/corr_slice_step2.toml) and [signoff/corr_slice_step2m.toml](signoff/corr_slice_step2m.toml), which include the locked limits
 `signoff/corr_slice.limits.toml` and the shared settings `signoff/corr_slice_layout.toml`. Synthesis, place and
 route, simulation and equivalence use the installed tools listed, with versions and the step each one runs, in
 [tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures and KLayout merges the GDS. Python 3 with
@@ -148,13 +214,15 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 |---|---|
 | `make ci` | the test command: model tests, RTL lint, the checks' own tests, the unit testbenches at their short length with their planted faults, the SRAM open-row check and its planted fault, the phase-bias check's planted fault, the SRAM collision test, the bench with coverage and mutants and the patched benches of both revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make unit-benches`, `make unit-seeds` | the five unit testbenches of `tb/units/` at their short length with their planted faults, or at full length at seeds 1 to 11 |
+| `make clamp-fault` | the clamp cases on step2m's RTL with four planted faults, each of which must fail |
+| `make spares`, `make spares-place`, `make spares-place-fault` | the spare check on the routed base (and the table of groups in `build/flow/spare_groups.rst`), on the placed base, and on a placed base with one spare cell moved, which must fail |
 | `make bias-fault`, `make sram-collision` | the tones run on the base RTL held to the round revision's phase bias, which must fail; the SRAM model's collision assertion on a planted collision, which must fire once |
 | `make synth` | synthesis into `build/synth/` |
 | `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `route` ends with the hold repair on the extracted layout (`5_2_hold`), and `finish` writes the DEF, netlist, SPEF and GDS |
-| `make eco-layout REVISION=round` (or `step2`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/` |
-| `make eco-all` | both ECOs, `round` on the base and `step2` on `round` |
+| `make eco-layout REVISION=round` (or `step2`, `step2m`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/`; step2m is wired onto spare cells in metal alone |
+| `make eco-all` | the three ECOs, `round` on the base, `step2` on `round` and `step2m` on `step2` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
-| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of all three at once, started `SIGNOFF_STAGGER` seconds apart (default 300) on `SIGNOFF_JOBS` cores each (default 4), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, SRAM open rows, on the base the slack reserve, and on the revisions the ECO cell count and clock leaves); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
+| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of all four at once, started `SIGNOFF_STAGGER` seconds apart (default 300) on `SIGNOFF_JOBS` cores each (default 3), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, SRAM open rows, on the base the slack reserve, and on the revisions the ECO cell count, clock leaves and spare cells); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
 | `make signoff-revision REVISION=<revision>` | the same for one revision alone, on `THREADS` cores |
 | `make picture` | the layout picture of the placed design |
 
