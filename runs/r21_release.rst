@@ -34,7 +34,7 @@ The farthest register is ``u_model_ram.p0_wdata_q[11]`` at 238.6 um. Every spare
 to ``scan_en`` and to a scan chain. ``make spares-place-fault`` moves ``spare_g00_flop`` by one site in the placed
 DEF and the check fails with ``spare_g00_flop moved``, as it must.
 
-The layout census (``scripts/layout_census.py``, spare cells now a cause of their own) on the instance power table of
+The layout census (``r21_census.rst``, ``scripts/layout_census.py`` with spare cells as a cause of their own) on the instance power table of
 the sign-off of record gives the spare flip-flops 0.358 mW at tt and the spare gates and tie cells 0.000 mW, since
 their inputs never toggle. The clock-tree buffers that reach the spare flip-flops are counted with the clock network
 and are not split out.
