@@ -256,7 +256,23 @@ Release runs
 
 Base, round and step2 were run with ``--release`` on the same build, each with its own output folder on 3 cores, started as
 the record's runs ended and while at most two other sign-off runs were alive. step2m, whose electrical check is open,
-cannot pass ``--release`` and was not run.
+cannot pass ``--release`` and was not run::
+
+    SIGNOFF FAIL corr_slice-base (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+The base's routing check ended as step2's had in the record (``error rules: openroad exited with -9``, the kernel's
+out-of-memory kill with three runs side by side). Run alone on one core on the same build, it passed::
+
+    signoff run signoff/corr_slice.toml --only routing -j 1 --out build/signoff/routing-base
+    PASS  routing      6 of 6 items passed, 529 s
+
+step2's release run passed the routing check that its record run had lost (``PASS  routing 6 of 6 items passed``).
+Every check of base, round and step2 has therefore passed on the build of record, but no single run of the base or
+of step2 passed all of them, and this record does not claim SIGNOFF PASS for either as a whole. Four runs of
+3 cores each, and three, exceed the machine's 47 GB when their routing checks meet; the routing check alone took
+about 10 GB a router session.
 
 Base figures
 ------------
@@ -285,7 +301,8 @@ What failed or went unchecked
 
 - step2m fails the electrical check on its spare wiring (16 pins at ss), and keeps 6 ps of setup against the base's
   margin of 0.30 ns, both listed in ``signoff/pending``.
-- step2's routing check of the sign-off of record was ended for want of memory (see Release runs).
+- The routing checks of step2's record run and of the base's release run were ended for want of memory; each passed
+  when run again (step2's release run, the base's routing check alone), see Release runs.
 - The base's placed cells other than spares miss their target by 344 (``base-placed-cells``).
 - The project's clock report fails the ctl_clk skew limit on the base and step2 (``ctl-clock-skew``).
 - A first sign-off of record on commit a40abbf was stopped: the kernel ended step2's sign-off run for want of memory

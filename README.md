@@ -24,7 +24,7 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 | 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
 | 1.2 | 4fa7efa (README at a22841f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
 | 1.2.1 | 66f03fd (README at 9719ce0) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
-| 1.3 | dfa252e (README at this commit) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record (r21) passed base and round, step2 lost its routing check to memory, step2m is open on slew; the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
+| 1.3 | dfa252e (README at this commit) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record and release runs (r21) passed base, round and step2 save routing checks lost to memory and passed again alone or in the release run; step2m is open on slew and setup margin, and the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
 
 Release 1.3 designs spare cells into the base and proves the method with step2m, a metal-only revision of step2
 (specification, section Spare cells and metal-only changes). The base holds 80 groups, each with a scan flip-flop
@@ -49,7 +49,16 @@ step2's routing check was ended by the kernel for want of memory while the four 
 passed. The project's checks passed on every revision except the clock report (`ctl_clk` skew 0.308 to 0.318 ns
 against 0.300 ns). The release runs on that build (`signoff run --release`, r21):
 
-The release runs of base, round and step2 were started on that build as each record run ended; step2m, open, cannot pass `--release` and was not run. Their verdicts are in run record r21.
+
+
+    SIGNOFF FAIL corr_slice-base (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+The base's release run lost its routing check to memory as step2's record run had, with three runs side by side;
+`signoff run signoff/corr_slice.toml --only routing -j 1` alone on the same build then passed it (6 of 6 items).
+step2's release run passed the routing check that its record run had lost. step2m, open, cannot pass `--release`
+and was not run.
 
 Open in 1.3, each in [signoff/pending](signoff/pending) and in run record r21:
 
