@@ -39,6 +39,7 @@ module model_sequencer (
   logic        fetch_start;
   logic        activate;
   logic        switch_now;
+  logic        resume;
   logic        retire;
 
   // push command, taken on its rising edge
@@ -347,20 +348,28 @@ module model_sequencer (
   // segment position
   logic [31:0] remaining_q;
   logic        last_q;
+  logic        ended_q;
+  logic        drained_q;
   logic        overdue_q;
   logic        sample_beat;
 
   assign sample_beat = beat_valid && !beat_flush && active_q;
 
   // the switch is decided on the last beat of a segment, so the next beat already sees the new delay
-  assign switch_now = sample_beat && shadow_valid_q && (last_q || overdue_q);
+  assign switch_now = sample_beat && shadow_valid_q && (last_q || ended_q || overdue_q);
   assign activate = running && !dp_start && !active_q && shadow_valid_q;
-  assign retire = switch_now || (active_q && !running);
+
+  // a record loaded after its segment's last sample is made active through model_load before the next sample, two
+  // cycles after the last beat at the earliest, so that the last sample has taken its phase before the load replaces it
+  assign resume = running && drained_q && shadow_valid_q && !sample_beat;
+  assign retire = switch_now || resume || (active_q && !running);
   assign beat_switch = switch_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_q <= 1'b0;
+      ended_q <= 1'b0;
+      drained_q <= 1'b0;
       overdue_q <= 1'b0;
       active_q <= 1'b0;
       shadow_valid_q <= 1'b0;
@@ -369,22 +378,27 @@ module model_sequencer (
       delay_clamp <= 1'b0;
       push_full <= 1'b0;
     end else begin
-      model_load <= activate;
-      model_empty <= sample_beat && last_q && !shadow_valid_q;
-      delay_clamp <= (activate || switch_now) && (shadow_clamp_a_q || shadow_clamp_b_q);
+      model_load <= activate || resume;
+      model_empty <= sample_beat && ended_q;
+      delay_clamp <= (activate || switch_now || resume) && (shadow_clamp_a_q || shadow_clamp_b_q);
+      drained_q <= ended_q && !sample_beat && !resume && running;
       push_full <= push_request_q && !push_accept;
 
       if (return_last) begin
         shadow_valid_q <= 1'b1;
       end
 
-      if (activate || switch_now) begin
+      if (activate || switch_now || resume) begin
         last_q <= 1'b0;
+        ended_q <= 1'b0;
         overdue_q <= 1'b0;
         active_q <= 1'b1;
         shadow_valid_q <= 1'b0;
       end else if (sample_beat && last_q) begin
         last_q <= 1'b0;
+        ended_q <= 1'b1;
+      end else if (sample_beat && ended_q) begin
+        ended_q <= 1'b0;
         overdue_q <= 1'b1;
       end else if (sample_beat && !overdue_q) begin
         last_q <= (remaining_q == 32'd2);
@@ -392,6 +406,7 @@ module model_sequencer (
 
       if (!running) begin
         active_q <= 1'b0;
+        ended_q <= 1'b0;
         overdue_q <= 1'b0;
         last_q <= 1'b0;
       end
@@ -405,7 +420,7 @@ module model_sequencer (
 
   clock_gate u_remaining_gate (
     .clk(clk),
-    .en(activate || switch_now || (sample_beat && !last_q && !overdue_q) || !rst_n),
+    .en(activate || switch_now || resume || (sample_beat && !last_q && !ended_q && !overdue_q) || !rst_n),
     .test_en(scan_en),
     .gclk(remaining_clk)
   );
@@ -413,7 +428,7 @@ module model_sequencer (
   always_ff @(posedge remaining_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining_q <= '0;
-    end else if (activate || switch_now) begin
+    end else if (activate || switch_now || resume) begin
       remaining_q <= shadow_length_q;
     end else begin
       remaining_q <= remaining_q - 32'd1;
@@ -427,7 +442,7 @@ module model_sequencer (
 
   clock_gate u_delay_gate (
     .clk(clk),
-    .en(activate || switch_now || !rst_n),
+    .en(activate || switch_now || resume || !rst_n),
     .test_en(scan_en),
     .gclk(delay_clk)
   );
