@@ -326,11 +326,11 @@ signoff-early: $(FLOW_DIR)/3_place.odb
 # The whole sign-off from a clean checkout: the layout of each revision to GDS in turn (the base by the flow, the
 # others by their ECO on the layout before) with its hand-off views, then the sign-off command on every revision at
 # once, each followed by the project's own checks of what the command does not measure, on the final layout with the
-# command's own parasitics. The four runs share the cores (SIGNOFF_JOBS each) and write their output to
-# build/signoff/<revision>.log, which is printed when all have ended. They start SIGNOFF_STAGGER seconds apart: started
-# together at 5 cores each, their first checks peaked at once and the kernel ended the base's routing check for want
-# of memory (47 GB machine; one router session of that check holds 8 GB). SIGNOFF_FLAGS passes --record or --release
-# to the command.
+# command's own parasitics. The runs share the cores (SIGNOFF_JOBS each) and write their output to
+# build/signoff/<revision>.log, which is printed when all have ended. At most SIGNOFF_PARALLEL run at once, started
+# SIGNOFF_STAGGER seconds apart: three or four side by side ran the 47 GB machine out of memory, and the kernel ended a
+# routing check (one router session of that check holds 8 to 10 GB). SIGNOFF_FLAGS passes --record or --release to
+# the command.
 SIGNOFF_REVISIONS = base round step2 step2m
 SIGNOFF_CONFIG_base = signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_round = signoff/$(DESIGN)_round.toml
@@ -339,6 +339,7 @@ SIGNOFF_CONFIG_step2m = signoff/$(DESIGN)_step2m.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STAGGER ?= 300
+SIGNOFF_PARALLEL ?= 2
 OWN_CHECKS = check-floorplan scan-sim xcheck clock-report reserve sram-slew sram-rows
 .PHONY: signoff signoff-revision signoff-build signoff-judge
 
@@ -347,17 +348,19 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-build REVISION=$$revision \
 	    || { echo "make signoff: $$revision was not built, and no revision is judged"; exit 1; }; \
 	done
-	@mkdir -p build/signoff; pids=""; \
+	@mkdir -p build/signoff; rm -f build/signoff/*.status; started=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  [ -z "$$pids" ] || sleep $(SIGNOFF_STAGGER); \
+	  while [ $$((started - $$(ls build/signoff/*.status 2>/dev/null | wc -l))) -ge $(SIGNOFF_PARALLEL) ]; do sleep 20; done; \
+	  [ $$((started - $$(ls build/signoff/*.status 2>/dev/null | wc -l))) -eq 0 ] || sleep $(SIGNOFF_STAGGER); \
 	  echo "make signoff: judging $$revision, output in build/signoff/$$revision.log"; \
-	  $(MAKE) --no-print-directory signoff-judge REVISION=$$revision SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	    > build/signoff/$$revision.log 2>&1 & pids="$$pids $$!"; \
+	  { $(MAKE) --no-print-directory signoff-judge REVISION=$$revision SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	    > build/signoff/$$revision.log 2>&1; echo $$? > build/signoff/$$revision.status; } & \
+	  started=$$((started + 1)); \
 	done; \
-	failed=""; set -- $(SIGNOFF_REVISIONS); \
-	for pid in $$pids; do wait $$pid || failed="$$failed $$1"; shift; done; \
+	wait; failed=""; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  echo "== $$revision (build/signoff/$$revision.log)"; cat build/signoff/$$revision.log; \
+	  [ "$$(cat build/signoff/$$revision.status 2>/dev/null)" = 0 ] || failed="$$failed $$revision"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "make signoff: every revision passed"; \
 	else echo "make signoff: failed:$$failed"; exit 1; fi
