@@ -219,8 +219,8 @@ Second review
      - Records left in the queue when a run stops become the model of the next run, and a run started with an empty
        queue has no defined model for its first sample.
      - serious
-     - Each start empties the queue, and ``samp_tready`` waits (WAIT_MODEL) until a new record is loaded. A queue
-       that runs empty at a segment end continues the current model and sets MODEL_EMPTY.
+     - Each start empties the queue, and ``samp_tready`` waits (WAIT_MODEL) until a new record is loaded. A switch
+       sample that arrives with no record ready continues the current model and sets MODEL_EMPTY.
      - bench runs flush (restart with new records) and segments
      - fixed
    * - DR-24

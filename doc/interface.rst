@@ -410,7 +410,7 @@ Status and counters
      - [4] MODEL_EMPTY
      - W1C
      - 0
-     - a segment ended with no record ready, and the model was continued
+     - the switch sample of a segment arrived with no record ready, and the model was continued
    * -
      -
      - [5] DELAY_CLAMP
@@ -640,7 +640,8 @@ Word w of the model memory is at 0x400 + 4w. Record r occupies words 16r to 16r 
 
 Bits not named in a used word are stored and readable and have no effect. A write into a record that is queued is
 refused with SLVERR and changes nothing. A record is queued from its push until its segment ends, which is when the
-next record becomes active or a flush begins, or until a start drops it. The active record and the prefetched record are
+next record becomes active or a flush begins, or until a start drops it. A flush ends only the active record's
+segment, so the prefetched record stays queued until the next start. The active record and the prefetched record are
 included, and COUNT does not include them. Reads are allowed at any time.
 
 Coefficient memory window
@@ -703,7 +704,7 @@ Requests that meet
    * - A push of a slot whose record is still active or prefetched
      - Accepted if COUNT < 16. It queues the slot's stored contents, since writes into it were refused.
    * - A record pushed less than 64 core cycles before its segment is due
-     - It becomes active either at that sample or later, after a MODEL_EMPTY extension. Which one is free.
+     - It applies either from that sample or, after a MODEL_EMPTY extension, from a later one. Which one is free.
    * - A push taken in the cycle of a start (PUSH set in the write that sets RUN, or a push as a flush ends with
        RUN = 1)
      - Whether it survives the start's emptying of the queue is free. Software pushes after the write that sets RUN.

@@ -171,8 +171,8 @@ low rate bits accumulate. With a 32-bit phase fed from the top of the rate, a ra
 the phase standing, where the true phase moves 0.105 cycle in 10 s, and an acceleration of 1 from rate 0 would leave
 it standing for 6 s. With the 60-bit phase the table index first moves after about 2.1 s in the second case.
 
-If a segment ends with no record ready, the current model continues, with the delay kept and phase, rate and
-acceleration stepping as above (see Model queue).
+If the switch sample arrives with no record ready, the current model continues, with the delay kept and phase, rate
+and acceleration stepping as above (see Model queue).
 
 Sine and cosine table
 ---------------------
@@ -351,7 +351,7 @@ still in progress, the start follows the end of the flush and drops any record p
 RUN only while STATUS shows neither RUNNING nor FLUSHING.
 
 After a start the sample stream waits for a record. ``samp_tready`` stays low, and the status bit WAIT_MODEL is 1,
-until a record has been pushed and loaded into the shadow registers. That record becomes active at sample n = 0.
+until a record has been pushed and loaded into the shadow registers. That record applies from sample n = 0.
 
 Ingress
 -------
@@ -387,19 +387,27 @@ Model queue
 The model memory holds 16 records of 16 words, used as a circular queue. HEAD (the next record to load) and TAIL are
 4-bit indices and COUNT runs from 0 to 16. A push, written through the CTRL register, queues record TAIL
 (TAIL + 1, COUNT + 1). A push with COUNT = 16 is ignored and sets the sticky status bit PUSH_FULL. The sequencer
-prefetches the record at HEAD into shadow registers, and HEAD + 1, COUNT - 1 when it takes it.
+prefetches the record at HEAD into shadow registers, and HEAD + 1, COUNT - 1 when it takes it. It takes records only
+while the core is RUNNING.
 
-A segment lasts LENGTH samples (values below 16 taken as 16, which leaves the prefetch time). At its end the next
-record, already in the shadow registers, becomes active at the next sample for both stations, and every accumulator
-loads in one cycle. A record pushed at least 64 core cycles before its switch sample is in time. A record counts as
-queued from its push until its segment ends. A segment also ends when a flush begins, and a start drops every queued
-record.
+A segment lasts LENGTH samples (values below 16 taken as 16, which leaves the prefetch time). The next record applies
+from the sample after the segment's last one (the switch sample), for both stations, and every accumulator loads in
+one cycle. The sequencer makes a record active, sets its clamp flag and takes the next record before the record's
+first sample. A run's first record is made active as soon as it is loaded. A later record is made active at the last
+sample of the segment before it if it is loaded by then. Otherwise it is made active as soon as it is loaded, but not
+earlier than two core cycles after the beat of that last sample, provided the switch sample has not arrived by then.
+A record that misses this is not ready for the switch sample. A prefetched record that a flush drops sets no flag.
 
-If no record is ready when a segment ends, the current model continues (delay kept, phase, rate and acceleration
-stepping) and the sticky status bit MODEL_EMPTY is set. The record stays active and queued during this extension. A
-record pushed later becomes active at an unspecified later sample, so the data of that run can no longer be predicted
-sample by sample. Continuing keeps the sample stream and the spectra going through a late update, and the status bit
-tells software that the model was stretched.
+A record pushed at least 64 core cycles before its switch sample is in time, whatever pauses the source makes. A
+record counts as queued from its push until its segment ends, which is when the next record is made active. A
+segment also ends when a flush begins, and a start drops every queued record.
+
+If no record is ready when the switch sample arrives, the current model continues (delay kept, phase, rate and
+acceleration stepping) and the sticky status bit MODEL_EMPTY is set. The record stays active and queued during this
+extension. A record loaded later is made active at the first sample accepted once it is loaded and applies from the
+sample after that one, so the data of that run can no longer be predicted sample by sample. A run whose samples end
+exactly where a segment ends does not set MODEL_EMPTY. Continuing keeps the sample stream and the spectra going
+through a late update, and the status bit tells software that the model was stretched.
 
 The active record and the prefetched record keep their slots while in use, and COUNT does not include them. While a
 run uses both, at most 14 more records can be written and pushed. A write into a slot in use is refused (see the
@@ -558,7 +566,7 @@ clock gate list (document Clock gates, generated from the RTL).
    * - ``u_sequencer``
      - 17
      - 346
-     - record word loads, queue pushes and fetches, segment activation and switch
+     - record word loads, queue pushes and fetches, segment activation, switch and late activation
    * - ``u_delay_buffer_a``, ``u_delay_buffer_b``
      - 4
      - 30
