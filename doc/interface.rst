@@ -574,7 +574,8 @@ t >= ``TONE_TRACKERS`` read 0 and ignore writes.
      - [31:0]
      - RO
      - 0
-     - I of the last completed interval (core domain). The read captures RES_Q and RES_SEQ.
+     - I of the last completed interval (core domain). The read captures RES_Q and RES_SEQ. A RES_I read that ends
+       with SLVERR captures nothing, and RES_Q and RES_SEQ keep their values.
    * - +0x8
      - RES_Q
      - [31:0]
@@ -747,7 +748,8 @@ With ``test_mode`` high each reset acts directly from its port.
      - ``spec_tvalid`` low, a packet in progress is cut.
      - A packet in progress completes.
    * - AXI4-Lite
-     - Core-target requests held, one already accepted ends with SLVERR. Control targets served as usual.
+     - Core-target requests held, one already accepted ends with SLVERR. Control targets served as usual. Whether a
+       PUSH written during a core reset takes effect is free.
      - Nothing accepted, every ready and valid output low, transfers dropped.
    * - Control registers (CTRL to CONFIG, FREQ, RES_Q and RES_SEQ holds)
      - Kept.
