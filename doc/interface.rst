@@ -246,8 +246,9 @@ such a partial packet.
 At the full input rate an integration ends every 512 x INTEG_FRAMES core cycles, and the first beat of its packet is
 offered less than 16 cycles after it ends. The receiver must therefore take the 256 beats of a packet within
 512 x INTEG_FRAMES - 16 core cycles of the first beat being offered. A lower input rate lengthens the frames and eases
-this. If the receiver is slower, an integration that ends before the previous packet is sent is discarded,
-STATUS.OVERRUN is set and OVERRUN_COUNT counts. Packets leave in integration order, and a discarded integration leaves no packet.
+this. If the receiver is slower, an integration that ends before the read-out of the previous packet has read
+channel 255 from the bank is discarded, STATUS.OVERRUN is set and OVERRUN_COUNT counts. Packets leave in
+integration order, and a discarded integration leaves no packet.
 
 AXI4-Lite port
 ==============
@@ -398,7 +399,7 @@ Status and counters
      - [2] OVERRUN
      - W1C
      - 0
-     - an integration was discarded because the previous packet was still being sent
+     - an integration was discarded because the read-out of the previous packet was unfinished
    * -
      -
      - [3] DISCARD
@@ -713,7 +714,7 @@ Requests that meet
      - The flush completes, then the start follows. Records pushed in between are dropped by the start.
    * - A register that is copied at the start is written during a run
      - The run keeps the copied value. The new value is used from the next start.
-   * - An integration ends while the previous packet is being sent
+   * - An integration ends before the read-out of the previous packet has read channel 255 from the bank
      - The packet completes, the new integration is discarded (OVERRUN, OVERRUN_COUNT).
 
 Resets

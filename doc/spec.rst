@@ -376,10 +376,11 @@ Overrun
 -------
 
 If an integration ends while the read-out of the previous one is unfinished, the read-out completes, the finished
-integration is discarded and its bank takes the next integration (whose first frame writes). The sticky status bit
-OVERRUN is set and OVERRUN_COUNT counts. The demand on ``spec_tready`` that avoids any drop is given with the
-spectrum stream in the interface description. The swap latency, from the last product of an integration to the first
-beat of its packet, is under 16 cycles.
+integration is discarded and its bank takes the next integration (whose first frame writes). The read-out is
+finished when it has read channel 255 from the bank. It reads at most five beats ahead of the receiver, so up to
+five beats may still wait to be taken then. The sticky status bit OVERRUN is set and OVERRUN_COUNT counts. The
+demand on ``spec_tready`` that avoids any drop is given with the spectrum stream in the interface description. The
+swap latency, from the last product of an integration to the first beat of its packet, is under 16 cycles.
 
 Model queue
 -----------
