@@ -55,8 +55,8 @@ First review
        of the core reset inside its setup window, so ``cfg_awready`` and the recorded write disagree and
        ``cfg_bvalid`` never comes.
      - serious
-     - Each reset is sampled by a synchronizer of its own domain and asserts and releases on an edge. The other
-       domain reads an earlier stage. ``test_mode`` changes only with both resets asserted.
+     - Each reset is sampled by a synchronizer of its own domain and asserts and releases on an edge. The control
+       domain reads an earlier stage of the core reset. ``test_mode`` changes only with both resets asserted.
      - bench runs resets and reset_min (each reset and both together at their minimum lengths, started in each
        core and control cycle of every kind of transfer into the core domain, from a random start state)
      - fixed

@@ -662,9 +662,10 @@ reset, so recovery and removal are timed.
    * - ``ctl_rst_n``
      - 3
      - stage 3
-     - stage 2
+     - none
 
-The other domain reads an early stage, so it sees the reset before the reset acts. The control domain reads both
+The control domain reads an early stage of the core reset, so it sees that reset before it acts. The core domain
+reads no stage of the control reset and sees the control registers that stage 3 clears. The control domain reads both
 core stages and holds back every core-target request while either is asserted. The early stage alone would admit a
 request in the cycles after release in which the core is still in reset, and the final stage alone would admit one
 in the cycles before the core enters reset. When ``test_mode`` is high the synchronizer is bypassed and the raw port

@@ -59,7 +59,7 @@ scheme = "reset"
 from = ["ctl_rst_n"]
 stages = 2
 modes = ["func"]
-reason = "the port is sampled by the control domain's own synchronizer, whose stage 2 feeds the third stage and the core domain"
+reason = "the port is sampled by the control domain's own synchronizer, whose stage 2 feeds the third stage"
 
 [[crossing]]
 scheme = "other"
