@@ -285,10 +285,12 @@ open. The findings and their fixes follow.
      - The specification said every gate of a register with an asynchronous reset opens in reset; 17 gates do not.
        With the reset low from time zero their registers keep the simulator's start value until their first load.
      - minor
-     - The specification names the gates that open in reset and why the others need not: every run start loads
-       or clears their registers before use.
-     - bench run reset_min (random start state), four-state run
-     - fixed
+     - The specification names the gates that open in reset and why most of the others need not, since every run
+       start loads or clears their registers before use. The hold, result and SEQ gates of the tone registers stay
+       shut in reset although their registers are read before any start, and the integration notes give the rule
+       for two-state simulation.
+     - not covered. Bench run reset_min runs at one seed, and the four-state run sees the fall from unknown.
+     - documented
    * - CG-04
      - The SRAM models' collision assertion skips the first eight edges of ``clk0``, which with the gated clock
        are the first eight port 0 accesses rather than the first eight cycles.

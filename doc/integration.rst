@@ -294,6 +294,10 @@ clock, so the clock must run while the reset is asserted. The minimum lengths ar
 44.4 ns for ``core_rst_n`` and 88.9 ns for ``ctl_rst_n``. The two may be asserted and released in any order, and
 either may be used alone. The interface description lists what each does alone.
 
+A two-state simulation from random values must run each clock with its reset port high for at least 4 cycles of that
+clock before the first assertion, so that every synchronizer stage falls. Otherwise the RES_Q and RES_SEQ holds, the
+tone results and SEQ can keep their start values.
+
 ``test_mode`` may change only while both resets are asserted. A scan session is therefore:
 
 #. Assert both resets with the functional clocks running.

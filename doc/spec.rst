@@ -627,9 +627,12 @@ Behaviour of the gates
   are also open while their reset is asserted. This changes nothing in silicon, where the reset holds the register,
   but a simulator that starts with the reset already low sees no reset edge and applies the reset only at a clock
   edge, and these registers are read before their first load. The other gates of registers with a reset (the FFT
-  stages, twiddle multipliers, cross-multiplier, filter and egress, and the gates of release 1.1 in the tone,
-  rotator, sequencer and control register units) stay shut in reset: every run start loads or clears those registers
-  before their value is used.
+  stages, twiddle multipliers, cross-multiplier, filter and egress, and, apart from the three below, the gates of
+  release 1.1 in the tone, rotator, sequencer and control register units) stay shut in reset, because every run
+  start loads or clears those registers before their value is used. The hold, result and SEQ gates of the tone
+  registers also stay shut in reset, though their registers are read before any start. The reset clears them in
+  silicon and in a four-state simulation. A two-state simulation must give every reset a falling edge, as the
+  integration notes say.
 - Run start, segment switch and frame boundary. The enables are the data path's valid bits and the load strobes of
   the units, so a gate opens in exactly the cycles in which its registers took new data before. The start of a run
   (``dp_start``), a segment switch and the frame boundary (every 512 cycles) are themselves load conditions of the
