@@ -591,7 +591,7 @@ t >= ``TONE_TRACKERS`` read 0 and ignore writes.
      - SEQ captured by the last RES_I read of this tracker (control domain)
 
 Each tracker has its own hold registers for RES_Q and RES_SEQ. A result is read as RES_I first, then RES_Q and
-RES_SEQ, and the three words always come from one interval. SEQ counts the intervals completed since the start (1
+RES_SEQ, and after a RES_I read that ends OKAY the three words always come from one interval. SEQ counts the intervals completed since the start (1
 for the first), so a change of SEQ between two readings marks a new result. A start and a core reset clear the
 result buffers, and SEQ = 0 means that no interval has completed in this run.
 
