@@ -826,7 +826,7 @@ def main():
         if best is not None and best[0] <= full + 2:
             total, region, how, detail, source = best
             saved = (len(ops), dict(new_cells), dict(resolved), dict(built_guards), dict(conditions), dict(inverted),
-                     dict(counter))
+                     dict(counter), dict(register_nets))
 
             def make_guard(region, how, detail):
                 if how == "made":
@@ -858,7 +858,7 @@ def main():
             else:
                 # the patch is taken back and the cone copied instead
                 proofs["patches_refuted"] += 1
-                length, cells, known, guards, made, inverse, count = saved
+                length, cells, known, guards, made, inverse, count, outputs = saved
                 del ops[length:]
                 new_cells.clear()
                 new_cells.update(cells)
@@ -871,6 +871,8 @@ def main():
                 inverted.clear()
                 inverted.update(inverse)
                 counter.update(count)
+                register_nets.clear()
+                register_nets.update(outputs)
                 patched_target = None
         target = patched_target if patched_target is not None else resolve(net, place)
         if patched_target is None and not prover.prove_equal((patched, {}, net), (layout, with_new_cells(), target)):
