@@ -178,15 +178,15 @@
  );
  
    localparam int RECORD_WORDS = 11;
-@@ -40,6 +41,7 @@
-   logic        activate;
+@@ -41,6 +42,7 @@
    logic        switch_now;
+   logic        resume;
    logic        retire;
 +  logic        delay_clamp;
  
    // push command, taken on its rising edge
    logic        push_previous_q;
-@@ -427,6 +429,12 @@
+@@ -442,6 +444,12 @@
  
    assign model_active = active_q;
  
