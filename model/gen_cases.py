@@ -364,6 +364,34 @@ def case_overflow():
     return phases
 
 
+# The source pauses after beat 299, the last of record 0's segment, and record 1 is pushed during or just before the
+# pause, 66 cycles ahead of beat 300. Each record moves both delays and phases, so a switch one beat late changes
+# packet 1.
+PAUSE_SWITCH = 300
+PAUSE_BEATS = 1300
+
+
+def case_pause():
+    rng = np.random.default_rng(707)
+    a, b = correlated_pair(rng, PAUSE_BEATS, 20, 0.0037)
+    settings = cm.Settings(fft_shift=0x35, xshift=0, integ_frames=1, tone_interval=100,
+                           coefficients=prototype_coefficients(),
+                           freq=freqs([0.0037, -0.05, 0.19, 0.0], [0.0, 0.0037, -0.12, 0.31]))
+
+    # length, then delay and rate of station A and of station B
+    layout = [
+        (PAUSE_SWITCH, 24, 0.0037, 4, 0.0),
+        (PAUSE_SWITCH, 57, 0.0041, 33, -0.0011),
+        (5000, 9, -0.0029, 2, 0.0016),
+    ]
+    records = []
+    for length, delay_a, rate_a, delay_b, rate_b in layout:
+        phase_a, phase_b = (int(word) for word in rng.integers(0, 1 << 32, 2))
+        records.append(cm.Record(length=length, stations=[station(delay_a, phase_a, rate_a),
+                                                          station(delay_b, phase_b, rate_b)]))
+    return [Phase(settings, records, beats_from(quantize(a, 1.0), quantize(b, 1.0)))]
+
+
 CASES = {
     "workload": case_workload,
     "segments": case_segments,
@@ -373,6 +401,7 @@ CASES = {
     "flush": case_flush,
     "bias": case_bias,
     "overflow": case_overflow,
+    "pause": case_pause,
 }
 
 

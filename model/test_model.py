@@ -625,6 +625,23 @@ def test_segments_case_clamps_station_b_alone_last():
     assert clamps[-4:-1] == [[False, False]] * 3
 
 
+
+def test_pause_case_switches_on_time_and_a_late_switch_shows():
+    phase = gen_cases.case_pause()[0]
+    switch = gen_cases.PAUSE_SWITCH
+    assert [record.length for record in phase.records[:2]] == [switch, switch]
+    assert all(2 <= model.delay <= 60 and model.accel == 0 for record in phase.records for model in record.stations)
+    on_time = cm.run(phase.samples, phase.records, phase.settings, trackers=4)
+    assert not on_time.status & cm.STATUS_MODEL_EMPTY and on_time.front.activated == 3
+
+    # record 1 active one beat late, from beat 301 on, as a sequencer that charges the pause to the record makes it
+    late = [cm.Record.from_words(record.words()) for record in phase.records]
+    late[0].length += 1
+    delayed = cm.run(phase.samples, late, phase.settings, trackers=4)
+    assert delayed.packets[0] == on_time.packets[0]
+    assert all(delayed.packets[k] != on_time.packets[k] for k in range(1, len(on_time.packets)))
+
+
 # step2m
 
 @pytest.mark.parametrize("delays", [(700, 700), (0, 700), (700, 2048), (1, 0xFFFF)])
