@@ -51,7 +51,7 @@
     "plusargs": ["+test=workload", "+test=segments", "+test=tones", "+test=axil", "+test=gaps", "+test=backpressure",
                  "+test=resets",
                  "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=flush", "+test=integ", "+test=fullscale",
-                 "+test=overflow"]
+                 "+test=overflow", "+test=pause"]
   },
   "spec": "doc/spec.rst",
   "model": "model/corr_model.py",

@@ -285,6 +285,7 @@ module corr_slice_tb;
   int     source_count = 0;
   int     source_next = 0;
   int     source_gate = 0;
+  longint source_open = NEVER;
   bit     source_on = 1'b0;
   int     source_gap_chance = 0;
   int     source_spacing = 0;
@@ -315,7 +316,7 @@ module corr_slice_tb;
       gap_left = gap_after(source_next - 1);
     end
     if (gap_left > 0) gap_left--;
-    offer = source_on && source_next < source_count && source_next < source_gate && gap_left == 0;
+    offer = source_on && source_next < source_count && (source_next < source_gate || cycle >= source_open) && gap_left == 0;
     samp_tvalid <= offer;
     if (offer) samp_tdata <= sample_beats[source_first + source_next];
   end
@@ -595,6 +596,9 @@ module corr_slice_tb;
   localparam int CLAMP_LENGTH = 16;
   localparam int PLAIN_LENGTH = 32;
   localparam int CLAMP_LEAD = 16;
+
+  // cycles from the write response of a push to the switch beat of its record in the pause case
+  localparam int PAUSE_LEAD = 66;
 
   // tone reads around a swap, by beat parity
   localparam int MAX_INTERVALS = 4096;
@@ -1057,21 +1061,35 @@ module corr_slice_tb;
       run_tail = queue_state[11:8];
     endtask
 
-    // write each record into the queue slot at TAIL and push it; beats wait until the next record is in
-    static task push_records(input int phase);
+    // record r of a run goes into the queue slot r places after TAIL
+    static task write_record(input int phase, input int r);
+      logic [3:0] slot;
+      slot = run_tail + 4'(r);
+      for (int w = 0; w < RECORD_WORDS; w++) write_word(ADDR_MODEL + 12'(64 * slot + 4 * w), record_word(phase, r, w));
+    endtask
+
+    // response is the cycle of the push's write response
+    static task push_record(input int r, output longint response);
       logic [31:0] queue_state;
       logic [3:0]  slot;
       logic [4:0]  count;
+      slot = run_tail + 4'(r);
+      if (r == 0) tready_forbid_from = 0;
+      write_word(ADDR_CTRL, 32'h3);
+      response = cycle;
+      if (r == 0) tready_required_from = cycle + 64;
+      read_word(ADDR_QUEUE, queue_state);
+      count = queue_state[20:16];
+      if (queue_state[11:8] != 4'(slot + 1)) fail($sformatf("QUEUE reads %08x after push %0d, expected TAIL %0d", queue_state, r, 4'(slot + 1)));
+      if (count > 16 || 4'(count) != 4'(queue_state[11:8] - queue_state[3:0]) || count > r + 1) fail($sformatf("QUEUE reads %08x after push %0d", queue_state, r));
+    endtask
+
+    // write each record into its slot and push it; beats wait until the next record is in
+    static task push_records(input int phase);
+      longint response;
       for (int r = 0; r < phase_records[phase]; r++) begin
-        slot = run_tail + 4'(r);
-        for (int w = 0; w < RECORD_WORDS; w++) write_word(ADDR_MODEL + 12'(64 * slot + 4 * w), record_word(phase, r, w));
-        if (r == 0) tready_forbid_from = 0;
-        write_word(ADDR_CTRL, 32'h3);
-        if (r == 0) tready_required_from = cycle + 64;
-        read_word(ADDR_QUEUE, queue_state);
-        count = queue_state[20:16];
-        if (queue_state[11:8] != 4'(slot + 1)) fail($sformatf("QUEUE reads %08x after push %0d, expected TAIL %0d", queue_state, r, 4'(slot + 1)));
-        if (count > 16 || 4'(count) != 4'(queue_state[11:8] - queue_state[3:0]) || count > r + 1) fail($sformatf("QUEUE reads %08x after push %0d", queue_state, r));
+        write_record(phase, r);
+        push_record(r, response);
         source_gate = (r + 1 < phase_records[phase]) ? segment_start(phase, r + 1) - 40 : MAX_BEATS;
       end
     endtask
@@ -1918,6 +1936,78 @@ module corr_slice_tb;
       wait_beats(2 * FRAME + 30);
       source_on = 1'b0;
       phase_finish(0, 2 * FRAME + 30, 1'b0);
+    endtask
+
+    // The source stops after the last beat of record 0's segment and holds samp_tvalid low for the given pause.
+    // Record 1 is pushed so that its write response comes PAUSE_LEAD cycles before the switch beat is taken, which
+    // is in time at any pause.
+    static task pause_phase(input int phase, input int pause);
+      int switch_beat;
+      int latency;
+      int taken_pause;
+      longint started;
+      longint response;
+      longint answered;
+      longint last_due;
+      logic [31:0] status;
+      switch_beat = segment_start(phase, 1);
+      phase_setup(phase);
+      step = $sformatf("pause %0d start", pause);
+      source_gate = 0;
+      source_open = NEVER;
+      source_restart(phase, phase_beats[phase]);
+      source_on = 1'b1;
+      begin_run();
+      sink_restart(phase_first_packet[phase], phase_packets[phase]);
+
+      // record 0 pushed and record 1 written, the push's own latency kept to time the next one
+      write_record(phase, 0);
+      started = cycle;
+      push_record(0, response);
+      latency = int'(response - started);
+      write_record(phase, 1);
+      source_gate = switch_beat;
+
+      // the last beat of the segment is due two cycles after each beat before it
+      step = $sformatf("pause %0d stream", pause);
+      forever begin
+        if (beats_accepted > 0) begin
+          last_due = accept_cycle[beats_accepted - 1] + 2 * (switch_beat - beats_accepted);
+          if (cycle + latency >= last_due + pause + 1 - PAUSE_LEAD) break;
+        end
+        tick();
+      end
+      push_record(1, answered);
+      source_open = answered + PAUSE_LEAD - 1;
+      for (int r = 2; r < phase_records[phase]; r++) begin
+        write_record(phase, r);
+        push_record(r, response);
+      end
+
+      wait_beats(switch_beat + 8);
+      read_word(ADDR_STATUS, status);
+      if (status[MODEL_EMPTY] !== 1'b0) fail($sformatf("STATUS reads %08x after the switch that followed a pause of %0d cycles", status, pause));
+      taken_pause = int'(accept_cycle[switch_beat] - accept_cycle[switch_beat - 1]) - 1;
+      $display("pause %0d: beat %0d taken at cycle %0d, push of record 1 answered at %0d, beat %0d taken at %0d (pause %0d cycles)",
+               pause, switch_beat - 1, accept_cycle[switch_beat - 1], answered, switch_beat, accept_cycle[switch_beat], taken_pause);
+      if (accept_cycle[switch_beat] != answered + PAUSE_LEAD) begin
+        fail($sformatf("beat %0d taken %0d cycles after the push's write response, expected %0d", switch_beat,
+                       accept_cycle[switch_beat] - answered, PAUSE_LEAD));
+      end
+      if (taken_pause < pause - 2 || taken_pause > pause + 2) fail($sformatf("the source paused %0d cycles, expected %0d", taken_pause, pause));
+
+      wait_beats(phase_beats[phase]);
+      source_on = 1'b0;
+      phase_finish(phase, phase_beats[phase], 1'b1);
+      source_open = NEVER;
+    endtask
+
+    static task run_pause();
+      int pauses [3] = '{60, 100, 400};
+      bench_start();
+      load_case("pause");
+      if (phase_count != 1 || phase_records[0] < 2 || phase_status[0][MODEL_EMPTY] !== 1'b0) fail("the pause case needs one phase of two records or more and no MODEL_EMPTY");
+      foreach (pauses[i]) pause_phase(0, pauses[i]);
     endtask
 
     // after a core reset with RUN set, the core has started by itself
@@ -3092,6 +3182,7 @@ module corr_slice_tb;
       "integ": bench::run_case("integ");
       "fullscale": bench::run_case("fullscale");
       "overflow": bench::run_overflow();
+      "pause": bench::run_pause();
       default: known = 1'b0;
     endcase
     if (!known) fail({"unknown test '", test_name, "'"});
