@@ -50,7 +50,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=segments", "+test=tones", "+test=axil", "+test=gaps", "+test=backpressure",
                  "+test=resets",
-                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=flush", "+test=integ", "+test=fullscale",
+                 "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7", "+test=flush,integ", "+test=fullscale",
                  "+test=overflow", "+test=pause"]
   },
   "spec": "doc/spec.rst",

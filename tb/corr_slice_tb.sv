@@ -3165,27 +3165,40 @@ module corr_slice_tb;
 
   endclass
 
+  // The sign-off allows twelve runs, so one run can play several tests in turn (+test=flush,integ). Each test
+  // starts with its own resets.
   initial begin
+    string names [$];
+    int first;
     bit known;
-    known = 1'b1;
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "workload": bench::run_workload();
-      "segments": bench::run_segments();
-      "tones": bench::run_tones();
-      "axil": bench::run_axil();
-      "gaps": bench::run_gaps();
-      "backpressure": bench::run_backpressure();
-      "resets": bench::run_resets();
-      "reset_min": bench::run_reset_min();
-      "flush": bench::run_case("flush");
-      "integ": bench::run_case("integ");
-      "fullscale": bench::run_case("fullscale");
-      "overflow": bench::run_overflow();
-      "pause": bench::run_pause();
-      default: known = 1'b0;
-    endcase
-    if (!known) fail({"unknown test '", test_name, "'"});
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (names[n]) begin
+      known = 1'b1;
+      case (names[n])
+        "workload": bench::run_workload();
+        "segments": bench::run_segments();
+        "tones": bench::run_tones();
+        "axil": bench::run_axil();
+        "gaps": bench::run_gaps();
+        "backpressure": bench::run_backpressure();
+        "resets": bench::run_resets();
+        "reset_min": bench::run_reset_min();
+        "flush": bench::run_case("flush");
+        "integ": bench::run_case("integ");
+        "fullscale": bench::run_case("fullscale");
+        "overflow": bench::run_overflow();
+        "pause": bench::run_pause();
+        default: known = 1'b0;
+      endcase
+      if (!known) fail({"unknown test '", names[n], "'"});
+    end
     bench::finish_run();
   end
 
