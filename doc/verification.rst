@@ -81,6 +81,13 @@ Top-level runs
    * - reset_min
      - Resets of minimum length alone and together during a run, from a random register and memory state, then the
        reset sweep of every transfer into the core domain (section Reset sweep).
+   * - pause
+     - Record 0 covers samples 0 to 299 and the source pauses after sample 299 for 60, 100 and then 400 cycles, each
+       pause in a run of its own within the one simulation. Record 1 is pushed so that its write response comes 66
+       cycles before sample 300 is accepted, which at a pause of 60 cycles is before sample 299, and record 2 follows.
+       STATUS is read eight samples after the switch and MODEL_EMPTY must be 0, and every packet is compared with the
+       model, in which record 1 applies from sample 300 and record 2 from sample 600. On the sequencer before its
+       late activation the run fails at every pause with MODEL_EMPTY set and packet 1 wrong.
    * - flush, integ, fullscale
      - A stop in mid-frame and a restart, consecutive integrations of different data at one and two frames,
        saturation of the FFT and the cross product at full scale, including a negative saturation in FFT stage 5.
@@ -460,6 +467,10 @@ These were found by the checks' authors, by probes or by reasoning and are not c
 - No check judges the capacity of the spare groups, the reach of a control register to a ``ctl_clk`` spare, or
   hold between two registers of one clock in a metal-only change. These and the other open findings of the spare
   cell review are listed in the design review, section Spare cell review.
+- The pause run loads record 1 into the shadow registers 30 to 40 cycles before the switch sample. No run loads a
+  record within the two cycles after a segment's last sample, in which the switch sample may come first, and the
+  reference of the front-end unit testbench has no late activation, so it expects every record to switch in at the
+  last sample of the segment before it. Its seeds pass, so that bench never reaches the case.
 - The 0.3 ns phase window between the clock pins is not simulated.
 - The tones case is fed a beat every eight cycles, so that every tracker can be read in every interval. The bias
   case and the other runs feed samples at the full rate.
@@ -497,6 +508,12 @@ These were found by the checks' authors, by probes or by reasoning and are not c
   therefore cannot occur for any waveform at ``core_rst_n`` in func mode, whatever its length. The reset sweep runs
   through it and passes with the mutant planted by hand (run record r20). In test mode, with a core reset of one
   cycle, which is below the specification's minimum, a scratch testbench did tell the two apart.
+- On the RTL of release 1.3.1 the sign-off command's draw numbers that mutant 110, and mutant 25 survives as well:
+  the test-mode input of the core reset synchronizer's early bypass stuck at 0 (``u_core_reset.u_bypass_early``,
+  pin A1). It changes the early stage only while ``test_mode`` is high, where the control domain would then see the
+  core in reset and hold every core-target request. The interface description defines ``test_mode`` high for shift
+  alone, where every register takes its scan input and no request is served, so no case within the specification
+  can catch it. The scan shift simulation runs shift only.
 - Three mutants of an earlier draw (numbers 15, 18 and 104 of the sign-off runs of releases 1.0 and 1.1) are not
   drawn on the RTL of release 1.2. Each was planted by hand in a copy of the release 1.2 RTL and run through every
   case of the release 1.2.1 testbench in the sign-off command, and each passed (run record r20). By reasoning, no
