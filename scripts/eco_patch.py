@@ -17,6 +17,9 @@ TIE_CELL = "sky130_fd_sc_hd__conb_1"
 # a net whose value is this rare in the random patterns is never matched: two such functions can agree on every
 # pattern and still differ
 RARE_COUNT = 24
+# patches of one endpoint tried in order of cost before its cone is copied: a difference seen in three patterns (a
+# read at one address) fits several cheap conditions, and only the proof tells the right one
+PATCH_TRIES = 40
 
 
 def read_liberty(path):
@@ -774,7 +777,7 @@ def main():
         for candidate in start_nets + registers:
             value = layout_sim.value(candidate)
             sources += [(("start", candidate), value, 0), (("inverted", candidate), ~value & mask, 1)]
-        best = None
+        ranked = []
         options = [(condition, region) for condition in cone(net)
                    for region in (patched_sim.value(condition), ~patched_sim.value(condition) & mask)]
         options += [(None, region) for region, found in conditions.items() if found is not None]
@@ -815,16 +818,16 @@ def main():
                 if price is None:
                     price = cost(source)
                 total = condition_price + price + 1
-                if best is None or total < best[0]:
-                    best = (total, region, how, detail, source)
+                ranked.append((total, bin(region).count("1"), len(ranked), region, how, detail, source))
         full = cost(net)
-        # A difference seen in few patterns (a read at one address) is no evidence that a condition covers it, but
-        # every patch below is proved before it is kept, and a refuted one is copied instead.
-        # a patch on the start logic is taken even at a little more cost, since it keeps the placed and repaired
-        # start cells
+        # A difference seen in few patterns is no evidence that a condition covers it, so every patch is proved
+        # before it is kept, and a refuted one is taken back before the next is tried. A patch on the start logic is
+        # taken even at a little more cost, since it keeps the placed and repaired start cells.
         patched_target = None
-        if best is not None and best[0] <= full + 2:
-            total, region, how, detail, source = best
+        ranked.sort()
+        for total, _, _, region, how, detail, source in ranked[:PATCH_TRIES]:
+            if total > full + 2:
+                break
             saved = (len(ops), dict(new_cells), dict(resolved), dict(built_guards), dict(conditions), dict(inverted),
                      dict(counter), dict(register_nets))
 
@@ -855,8 +858,9 @@ def main():
             proofs["patches"] += 1
             if prover.prove_equal((patched, {}, net), (layout, with_new_cells(), patched_target)):
                 mux_patches += 1
+                break
             else:
-                # the patch is taken back and the cone copied instead
+                # the patch is taken back
                 proofs["patches_refuted"] += 1
                 length, cells, known, guards, made, inverse, count, outputs = saved
                 del ops[length:]
@@ -1043,7 +1047,7 @@ def main():
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
     print(f"eco: {proofs['matched']} nets matched by proof, {proofs['refuted']} candidates refuted, "
-          f"{proofs['patches_refuted']} of {proofs['patches']} patches on start logic refuted and copied instead")
+          f"{proofs['patches_refuted']} of {proofs['patches']} patches on start logic refuted and taken back")
     print(f"eco: {len(changed)} register and macro pins change, {mux_patches} of them patched on their start logic, "
           f"{len(added_registers)} new registers, {len(new_cells)} new gates, {len(removed)} start cells left without loads")
 
