@@ -232,3 +232,15 @@ placed standard cells without taps and macros.
      - 0
      - 48,182 / 48,223 / 48,383 / 48,383
      - 559,250 / 559,690 / 561,700 / 561,700
+   * - `r22 <r22_release.rst>`_
+     - c97b170
+     - release 1.3.1 (mended sequencer, layouts made again): sign-off of record (SIGNOFF PASS base, SIGNOFF PASS
+       round, step2 FAIL on a stale frozen list and then SIGNOFF PASS on the same build, SIGNOFF OPEN step2m on slew)
+       and release runs (SIGNOFF PASS base, round, step2)
+     - +0.463, +0.462, +0.466, +0.468
+     - 0
+     - +0.085, +0.085, +0.024, +0.057
+     - 0
+     - 0
+     - 48,400 / 48,441 / 48,573 / 48,573
+     - 561,316 / 561,765 / 563,493 / 563,493

@@ -9,7 +9,7 @@ delivered in four revisions: `base`, `round` (the rotator rounds its phase to th
 the routed databases, and `step2m` (a delay-clamp flag per station), made on step2 in metal alone from spare cells
 that the base holds.
 
-![Routed base layout of release 1.3 with its 80 spare groups highlighted, run r21](runs/img/r21_base_spares.png)
+![Routed base layout of release 1.3.1, run r22](runs/img/r22_base.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -24,7 +24,61 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 | 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
 | 1.2 | 4fa7efa (README at a22841f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
 | 1.2.1 | 66f03fd (README at 9719ce0) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
-| 1.3 | dfa252e (README at this commit) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record and release runs (r21) passed base, round and step2 save routing checks lost to memory and passed again alone or in the release run; step2m is open on slew and setup margin, and the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
+| 1.3 | dfa252e (README at dd5fb3b) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record and release runs (r21) passed base, round and step2 save routing checks lost to memory and passed again alone or in the release run; step2m is open on slew and setup margin, and the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
+| 1.3.1 | c97b170, step2's sign-off configuration at f1339e5 (README at this commit) | the model sequencer mended, base laid out again and the three ECOs made again on it. Not released: the sign-off of record (r22) passed base, round and step2, the last after its frozen list was completed, and so did their release runs; step2m is open on slew; the project's clock report fails the core_clk skew, and the scan enable tree, power and placed cells miss their 1.3 targets | 48,400 (47,512 without the 888 spares) | 120.50 mW | +0.463 / +0.085 |
+
+Release 1.3.1 mends the model sequencer. A record that reached the shadow registers after the last sample of the
+segment before it was switched in one sample late, with MODEL_EMPTY set, even when it had been pushed 64 cycles
+before its switch sample, if the sample source paused after that last sample. Such a record is now made active
+before the next sample, and MODEL_EMPTY is set only when the switch sample arrives with no record ready
+(specification, section Model queue). The bench's new run `pause` fails on the sequencer before the mend and passes
+on every revision after it. The documents also close seven open points and correct two statements (the control
+reset's early stage, and the clock gates of the tone registers that stay shut in reset). The base was laid out
+again from the mended RTL with the flow of 1.3, and round, step2 and step2m were made again on it: round adds 41
+cells, step2 adds 156 and removes 24, and step2m wires 29 spare cells in metal with no cell added. Every ECO script
+and patch of 1.3 is still in use, since the three revisions are made again by them, so none was set aside. The ECO
+patch script got two repairs that the new base called for (run record r22).
+
+The sign-off of record of 1.3.1, one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_STAGGER=480
+SIGNOFF_PARALLEL=2 SIGNOFF_JOBS=3` from a clean checkout of c97b170 (r22), whose figures are in
+[runs/signoff.csv](runs/signoff.csv):
+
+    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
+    SIGNOFF FAIL corr_slice-step2 (not signed off): 30 passed; failed: frozen; not applicable: levels, faults, record
+    SIGNOFF OPEN corr_slice-step2m (not signed off): 30 passed; open: electrical; not applicable: levels, faults, record
+
+step2's frozen check failed on the 24 start cells that it now removes, which its configuration did not list. They
+are listed by name at f1339e5, and step2 was judged again in full on the same build:
+
+    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
+
+The project's checks passed on every revision except the clock report, whose `core_clk` skew at ss is 0.393 ns on
+the base and round and 0.392 ns on step2 and step2m. The release runs on that build (`signoff run --release`, at most
+two at once, r22):
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+step2m, open, cannot pass `--release` and was not run. Release 1.3.1 is not declared while step2m is open and the
+project's clock report fails.
+
+Open in 1.3.1, in run record r22 and, under the keys named, in [signoff/pending](signoff/pending):
+
+- The project's clock report reads a `core_clk` skew of 0.393 ns at ss on the base and round, over its 0.300 ns limit
+  and the 0.25 ns target of 1.3 (`core-clock-skew`); the new layout's tree brings the filter bank's registers early
+  and the egress registers and some spare flip-flops late. `ctl_clk` now holds 0.196 ns.
+- The scan enable tree has 9 levels against at most 8 (`scan-enable-levels`), the workload draws 120.502 mW against
+  at most 120.5 mW (`base-power`), and the placed cells other than spares are 47,512 against 46,950
+  (`base-placed-cells`).
+- step2m's spare wiring passes the slew limit on 11 pins at ss, worst 1.065 ns (`corr_slice_step2m:electrical`).
+- step2's hold margin is +0.024 ns at ff, from the new overflow register to the interrupt register, under the
+  +0.05 ns that the base keeps (that target is the base's).
+- Mutants 25 and 110 of the command's draw survive; each acts only where no case within the specification reaches
+  (`mutant-reset-bypass`, `mutant-axil-fault`).
+Closed in 1.3.1: step2m's setup margin on functional data pins, +0.006 ns in 1.3, is now +0.532 ns
+(`step2m-setup-margin`), and the `ctl_clk` skew is 0.195 to 0.196 ns on every revision (`ctl-clock-skew`).
 
 Release 1.3 designs spare cells into the base and proves the method with step2m, a metal-only revision of step2
 (specification, section Spare cells and metal-only changes). The base holds 80 groups, each with a scan flip-flop
@@ -60,7 +114,7 @@ The base's release run lost its routing check to memory as step2's record run ha
 step2's release run passed the routing check that its record run had lost. step2m, open, cannot pass `--release`
 and was not run.
 
-Open in 1.3, each in [signoff/pending](signoff/pending) and in run record r21:
+Open in 1.3, as run record r21 gives them (what stays open in 1.3.1 is listed above):
 
 - step2m's spare wiring passes the slew limit on 16 pins at ss, worst 1.109 ns (`corr_slice_step2m:electrical`). The groups near the status block and the register file hold too few
   buffers for the patch's long wires, and no cell may be added or resized; three mappings lowered the count but not
@@ -75,28 +129,28 @@ Open in 1.3, each in [signoff/pending](signoff/pending) and in run record r21:
 - Mutant 109 survives, as in 1.2.1 (`mutant-axil-fault`).
 - The SRAM macros have typical views only, and the 0.3 ns window between the two clocks is not simulated.
 
-### Release 1.3 targets
+### Release 1.3 targets, and release 1.3.1 against them
 
-| Figure | 1.2 (r19) | 1.3 target | 1.3 (r21) |
-|---|---|---|---|
-| Power of the workload at tt | 119.51 mW | at most 120.5 mW | 120.38 mW |
-| Placed cells other than spares | 46,490 | at most 46,950 | 47,294, missed (`base-placed-cells`) |
-| Setup slack, functional data pins, func ss | +0.615 ns | at least +0.30 ns | +0.489 ns |
-| Setup and hold slack, every mode, gate enable checks included | +0.615 / +0.096 ns | at least +0.05 ns each | +0.490 / +0.110 ns |
-| core_clk skew at ss, SRAM clock pins, gated and spare registers counted | 0.243 ns | at most 0.25 ns | 0.249 ns (ctl_clk 0.308 ns, over the project's 0.300 ns: `ctl-clock-skew`) |
-| Worst transition at ss, data / clock nets | 0.798 / 0.478 ns | at most 1.0 / 0.5 ns | 0.817 / 0.383 ns |
-| Scan enable / core reset trees | 393 buffers on 7 levels / 124 on 6 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 471 on 7 / 238 on 6, no data net over 1.0 ns |
-| Slack reserve, accumulator adder / table index | 2.922 / 4.533 ns | at least 2.5 / 1.0 ns | 3.225 / 5.523 ns |
-| Spare cells, share of placed cells | | at most 2% | 888 of 48,182, 1.84% |
-| Spare scan flip-flops | | at least 24, some in the control area | 88, 8 of them on ctl_clk in the control area |
-| Reach of every register to a complete group | | at most 250 um | 238.6 um |
-| Power of the spare cells on the workload | | under 0.5 mW | 0.358 mW (flip-flops; gates 0.000 mW) |
-| step2 cells added or moved | 300 | at most 270 | 160 added, 0 moved, 0 removed |
-| step2m cells added, removed, moved or resized | | none | none; 29 spare cells and 53 nets rewired |
+| Figure | 1.2 (r19) | 1.3 target | 1.3 (r21) | 1.3.1 (r22) |
+|---|---|---|---|---|
+| Power of the workload at tt | 119.51 mW | at most 120.5 mW | 120.38 mW | 120.50 mW (120.502), missed (`base-power`) |
+| Placed cells other than spares | 46,490 | at most 46,950 | 47,294, missed (`base-placed-cells`) | 47,512, missed (`base-placed-cells`) |
+| Setup slack, functional data pins, func ss | +0.615 ns | at least +0.30 ns | +0.489 ns | +0.536 ns |
+| Setup and hold slack, every mode, gate enable checks included | +0.615 / +0.096 ns | at least +0.05 ns each | +0.490 / +0.110 ns | +0.463 / +0.085 ns |
+| core_clk skew at ss, SRAM clock pins, gated and spare registers counted | 0.243 ns | at most 0.25 ns | 0.249 ns (ctl_clk 0.308 ns, over the project's 0.300 ns: `ctl-clock-skew`) | 0.393 ns, missed (`core-clock-skew`); ctl_clk 0.196 ns |
+| Worst transition at ss, data / clock nets | 0.798 / 0.478 ns | at most 1.0 / 0.5 ns | 0.817 / 0.383 ns | 0.796 / 0.372 ns |
+| Scan enable / core reset trees | 393 buffers on 7 levels / 124 on 6 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 471 on 7 / 238 on 6, no data net over 1.0 ns | 487 on 9 levels, missed (`scan-enable-levels`) / 247 on 7, no data net over 1.0 ns |
+| Slack reserve, accumulator adder / table index | 2.922 / 4.533 ns | at least 2.5 / 1.0 ns | 3.225 / 5.523 ns | 3.320 / 4.792 ns |
+| Spare cells, share of placed cells | | at most 2% | 888 of 48,182, 1.84% | 888 of 48,400, 1.83% |
+| Spare scan flip-flops | | at least 24, some in the control area | 88, 8 of them on ctl_clk in the control area | 88, 8 of them on ctl_clk in the control area |
+| Reach of every register to a complete group | | at most 250 um | 238.6 um | 236.7 um |
+| Power of the spare cells on the workload | | under 0.5 mW | 0.358 mW (flip-flops; gates 0.000 mW) | 0.357 mW (flip-flops; gates 0.000 mW) |
+| step2 cells added or moved | 300 | at most 270 | 160 added, 0 moved, 0 removed | 156 added, 0 moved, 24 removed |
+| step2m cells added, removed, moved or resized | | none | none; 29 spare cells and 53 nets rewired | none; 29 spare cells and 53 nets rewired |
 
 Power, slack and the transitions' nets are from the sign-off command and the project's reports on its parasitics
 (transition report, path classes, clock report, reserve), the cells and trees from the layout census, and the spare
-figures from the spare check (run record r21). The layouts of the sign-off of record equal, DEF for DEF, those of
+figures from the spare check (run records r21 and r22). The layouts of the sign-off of record equal, DEF for DEF, those of
 the working build on which the project's reports were first run.
 
 Release 1.2.1 changes the testbenches, the model's cases and the verification documents, and the design is that of
@@ -231,7 +285,7 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 | `make eco-layout REVISION=round` (or `step2`, `step2m`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/`; step2m is wired onto spare cells in metal alone |
 | `make eco-all` | the three ECOs, `round` on the base, `step2` on `round` and `step2m` on `step2` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
-| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of all four at once, started `SIGNOFF_STAGGER` seconds apart (default 300) on `SIGNOFF_JOBS` cores each (default 3), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, SRAM open rows, on the base the slack reserve, and on the revisions the ECO cell count, clock leaves and spare cells); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
+| `make signoff` | the layout and views of every revision in turn, then the whole sign-off run of each, at most `SIGNOFF_PARALLEL` at once (default 2), started `SIGNOFF_STAGGER` seconds apart (default 300) on `SIGNOFF_JOBS` cores each (default 3), each followed by the project's own checks (floorplan, scan shift, four-state run, clock report, SRAM pin slew, SRAM open rows, on the base the slack reserve, and on the revisions the ECO cell count, clock leaves and spare cells); each revision's output goes to `build/signoff/<revision>.log` and is printed at the end; `SIGNOFF_FLAGS=--record` or `--release` is passed to the command |
 | `make signoff-revision REVISION=<revision>` | the same for one revision alone, on `THREADS` cores |
 | `make picture` | the layout picture of the placed design |
 
