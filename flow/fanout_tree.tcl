@@ -6,7 +6,8 @@ proc buffer_kind {inst} {
   if {[regexp {__(clk)?buf_\d+$} $master]} {
     return buffer
   }
-  if {[regexp {__(clk)?inv(lp)?_\d+$} $master]} {
+  # bufinv is an inverter despite its name; the placement's repair builds inverter pairs of it
+  if {[regexp {__((clk)?inv(lp)?|bufinv)_\d+$} $master]} {
     return inverter
   }
   return ""
