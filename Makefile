@@ -133,14 +133,14 @@ route: $(FLOW_DIR)/5_2_hold.odb
 
 # hold on the extracted wires
 HOLD_INPUTS = $(FLOW_DIR)/5_route.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \
-  flow/stage_reports.tcl flow/clock_latency.tcl flow/sram_clock_trim.tcl flow/route_hold.tcl $(STAGE_VIEWS) \
+  flow/stage_reports.tcl flow/clock_latency.tcl flow/clock_balance.tcl flow/route_hold.tcl $(STAGE_VIEWS) \
   $(RC_RULES_SLOW) $(RC_RULES_FAST)
 $(FLOW_DIR)/5_2_hold.sha256: $(HOLD_INPUTS) FORCE
 	$(call stamp,$(HOLD_INPUTS),$(SETTINGS) $(PNR_STAMP_SETTINGS))
 
 $(FLOW_DIR)/5_2_hold.odb: $(FLOW_DIR)/5_2_hold.sha256
 	$(call run_stage,route_hold,5_2_hold)
-	@grep -E '^(clock gate|route hold|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' $(LOG_DIR)/5_2_hold.log | tail -16
+	@grep -E '^(clock balance: .*(skew|round)|route hold|Design area|worst slack|tns)|$(PNR_ROUTE_SUMMARY)' $(LOG_DIR)/5_2_hold.log | tail -16
 
 # final views, GDS and picture
 FINISH_INPUTS = $(FLOW_DIR)/5_2_hold.odb $(sort $(SDC_FILE) $(wildcard constraints/*.sdc)) $(STAGE_TCL) \

@@ -139,10 +139,35 @@ SRAM_CLOCK_SLEW = 0.22
 # balanced to 0.10 ns (CTS_MAX_SKEW 0.15), 0.08 and 0.05 ns each left two SRAM clock pins the earliest sinks at
 # sign-off, 0.04 ns before the earliest register, with 0.302 ns of skew (run record r15).
 SRAM_CLOCK_EARLY = 0.02
-# how far after the mean of core_clk's registers on the route's extracted wires the latest register behind a clock
-# gate may come before the gate takes its clock one level up, and how far before it the earliest may then come
-CLOCK_GATE_LATE = 0.08
+# ctl_clk's latency is matched to core_clk's in the west region to within this
 CLOCK_MATCH_TOLERANCE = 0.05
+# The routed tree is balanced again on the extracted wires (flow/clock_balance.tcl): core_clk's sinks aim at a window
+# of this width at ss, 0.06 ns inside the 0.30 ns of the specification for what the ECOs and sign-off's extraction
+# may add, and a cell's change stays only with its sinks' slew at ss under CLOCK_BALANCE_SLEW (or no slower than
+# before), which keeps them under the 0.15 ns that sign-off allows at a clock pin at tt (the tree's leaves read about
+# 1.6 times at ss what they read at tt).
+CLOCK_BALANCE_WINDOW = 0.24
+CLOCK_BALANCE_SLEW = 0.22
+CLOCK_BALANCE_ROUNDS = 12
+# the most cells that one round changes, the groups furthest outside the window first, so that a round that routing
+# makes worse and that is taken back loses little
+CLOCK_BALANCE_CHANGES = 12
+# cells up to this many levels above the leaves may move a whole branch whose sinks all lie outside the window on one
+# side, if it has at most CLOCK_BALANCE_SCOPE sinks
+CLOCK_BALANCE_LEVELS = 4
+CLOCK_BALANCE_SCOPE = 400
+# A late cell may take its clock from another net of the tree with a pin within CLOCK_BALANCE_REACH um; the nearest
+# CLOCK_BALANCE_CANDIDATES nets are tried, and a net whose other loads the new load would make later by more than
+# CLOCK_BALANCE_LOAD_SHIFT ns is not taken. The new wire is not in the parasitics that judge the change, so a round
+# that routing makes worse is taken back and made again with sizes and delay cells alone.
+CLOCK_BALANCE_REACH = 250
+CLOCK_BALANCE_CANDIDATES = 12
+CLOCK_BALANCE_LOAD_SHIFT = 0.01
+# delay charged for each micron of the new wire when such a net is tried: the first trials, without it, put an SRAM
+# clock pin 0.08 ns later once routed than the timer had read
+CLOCK_BALANCE_WIRE_DELAY = 0.0004
+# OpenROAD, which extracts the routed layout for the balance
+OPENROAD_EXE ?= openroad
 # setup slack that the repairs from the clock tree on aim at: the functional paths keep 0.30 ns at sign-off, and the
 # flow reads them up to 0.15 ns worse than sign-off does
 SETUP_SLACK_MARGIN = 0.3

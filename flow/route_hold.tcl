@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 source flow/stage_setup.tcl
 source flow/stage_reports.tcl
 source flow/clock_latency.tcl
-source flow/sram_clock_trim.tcl
+source flow/clock_balance.tcl
 set reports $::env(FLOW_DIR)/reports
 set block [ord::get_db_block]
 
@@ -15,30 +15,8 @@ foreach corner {slow fast} {
 }
 read_constraints_on_wires
 
-# late clock gates one level up
-# Groups behind some gates lie within the registers' spread on global routes and come 0.12 ns late once routed
-# (run record r18), so they are judged on the extracted wires. Only their two clock nets are routed again.
-set rewired [routed_clock_gate_trim]
-if {[llength $rewired]} {
-  global_route -start_incremental
-  foreach net $rewired {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/5_2_hold_congestion.rpt
-  detailed_route -output_drc $reports/5_2_hold_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  foreach corner {slow fast} {
-    extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
-    write_spef $::env(FLOW_DIR)/5_2_trim_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/5_2_trim_$corner.spef
-  }
-  read_constraints_on_wires
-  report_clock_latencies core_clk
-}
+# core_clk balanced again on the extracted wires (flow/clock_balance.tcl)
+clock_balance core_clk $reports
 
 # hold on the extracted wires
 set worst [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
