@@ -372,19 +372,49 @@ proc balance_tree_nets {clock} {
       lassign [[$iterm getInst] getLocation] x y
       lappend places $x $y
     }
-    lappend ::balance_tree_nets [list $net $edge $arrival $places]
+    lappend ::balance_tree_nets [list $net $edge $arrival $places [balance_gating $net]]
   }
 }
 
-# Nets of the tree with a pin within CLOCK_BALANCE_REACH of a cell, on which the same edge comes earlier than at the
-# cell's clock input, nearest first
+# The clock gates, and any other cell that is neither a buffer nor an inverter, between a net of the tree and the
+# clock's port. A cell may take its clock only from a net behind the very same ones, or it would be clocked through
+# other gates than its own.
+proc balance_gating {net} {
+  set cells {}
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $cells
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?(buf|inv|bufinv)_\d+$} [[$inst getMaster] getName]]} {
+      lappend cells [$inst getName]
+    }
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return $cells
+    }
+    set net $next
+  }
+  error "clock balance: no end to the clock path above [$net getName]"
+}
+
+# Nets of the tree with a pin within CLOCK_BALANCE_REACH of a cell, behind the same clock gates as the cell's clock
+# input, on which the same edge comes earlier than there, nearest first
 proc balance_candidates {inst input_net clock edge input_arrival} {
   set reach [ord::microns_to_dbu $::env(CLOCK_BALANCE_REACH)]
   lassign [$inst getLocation] x y
   set found {}
+  set gating [balance_gating $input_net]
   foreach entry $::balance_tree_nets {
-    lassign $entry net net_edge arrival places
-    if {$net_edge ne $edge || $arrival >= $input_arrival - 0.01 || $net eq $input_net} {
+    lassign $entry net net_edge arrival places net_gating
+    if {$net_edge ne $edge || $arrival >= $input_arrival - 0.01 || $net eq $input_net || $net_gating ne $gating} {
       continue
     }
     set nearest ""
