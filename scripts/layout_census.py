@@ -34,6 +34,7 @@ BACK_END = (
     (r"clkbuf_\w+", "clock trees", "clkbuf_"),
     (r"ctl_clk_delay\d+", "clock trees", "ctl_clk_delay"),
     (r"sram_clock_delay\d+", "clock trees", "sram_clock_delay"),
+    (r"clock_balance_delay_\d+", "clock trees", "clock_balance_delay"),
     (r"fanout_tree\d+|fanout_tree_(repeater|logic|clone)\d+|fanout_tree_inverted_\d+(_far\d+)?(_net)?",
      "designed fanout trees", "fanout_tree"),
     (r"rebuffer\d+", "repair", "rebuffer"),
@@ -680,8 +681,8 @@ def power_line(name, kind, cause, label, context):
         return "clock", "clock gates"
     if label == "clkbuf_":
         return "clock", "tree buffers and inverters (clkbuf_)"
-    if label in ("ctl_clk_delay", "sram_clock_delay"):
-        return "clock", "clock delay cells (ctl_clk_delay, sram_clock_delay)"
+    if label in ("ctl_clk_delay", "sram_clock_delay", "clock_balance_delay"):
+        return "clock", "clock delay cells (ctl_clk_delay, sram_clock_delay, clock_balance_delay)"
     if name in context["clock muxes"]:
         return "clock", f"clock muxes ({', '.join(sorted(context['clock muxes']))})"
     if name in context["clock"]:
