@@ -49,16 +49,16 @@ Clock insertion delay
 
 The chip balances its clock network to the block's insertion delay, from the clock pin to the registers' clock pins
 and the SRAM clock pins, the registers behind the clock gates and the spare flip-flops included. The figures below
-are those of the project's clock report on each revision's final layout of release 1.3.1, with sign-off's
-parasitics, timed in the functional mode at each corner (sign-off of record, run record r22). The report includes the
+are those of the project's clock report on each revision's final layout of release 1.3.2, with sign-off's
+parasitics, timed in the functional mode at each corner (sign-off of record, run record r23). The report includes the
 constraints' late derate of 1.05 on cells and wires, so its arrivals are about 5% above the clock arrivals without
 derate that the sign-off command records.
 
 The ECOs move no clock-tree cell; step2 adds eight registers on existing leaves, and step2m wires existing spare
-flip-flops. A chip that balances to these figures must take them from the revision that it integrates. On the base
-the ``core_clk`` tree's skew at ss is 0.393 ns, over the project's limit of 0.300 ns: its earliest sinks are
-registers of the filter bank and its latest the egress head, tail and count registers and two spare flip-flops on
-one leaf at the east end (open item).
+flip-flops. A chip that balances to these figures must take them from the revision that it integrates. The
+``core_clk`` tree's skew at ss is 0.289 ns on the base and round and 0.291 ns on step2 and step2m, within the
+specification's 0.300 ns and over the release 1.3 target of 0.25 ns (open item). The route stage balances the
+routed tree on OpenROAD's extraction of the layout, and its latest sinks are registers behind clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -74,174 +74,174 @@ one leaf at the east end (open item).
      - ss
      - base
      - 8,840
-     - 4.941 to 5.334
-     - 5.076
-     - 0.393
+     - 4.803 to 5.093
+     - 4.923
+     - 0.289
    * - ``core_clk``
      - ss
      - round
      - 8,840
-     - 4.941 to 5.334
-     - 5.077
-     - 0.393
+     - 4.803 to 5.093
+     - 4.923
+     - 0.289
    * - ``core_clk``
      - ss
      - step2
      - 8,846
-     - 4.942 to 5.334
-     - 5.080
-     - 0.392
+     - 4.813 to 5.104
+     - 4.935
+     - 0.291
    * - ``core_clk``
      - ss
      - step2m
      - 8,846
-     - 4.943 to 5.335
-     - 5.082
-     - 0.392
+     - 4.813 to 5.104
+     - 4.938
+     - 0.291
    * - ``core_clk``
      - tt
      - base
      - 8,840
-     - 2.712 to 2.985
-     - 2.813
-     - 0.273
+     - 2.622 to 2.826
+     - 2.724
+     - 0.204
    * - ``core_clk``
      - tt
      - round
      - 8,840
-     - 2.712 to 2.985
-     - 2.813
-     - 0.273
+     - 2.622 to 2.826
+     - 2.724
+     - 0.204
    * - ``core_clk``
      - tt
      - step2
      - 8,846
-     - 2.713 to 2.985
-     - 2.815
-     - 0.272
+     - 2.644 to 2.832
+     - 2.731
+     - 0.188
    * - ``core_clk``
      - tt
      - step2m
      - 8,846
-     - 2.713 to 2.985
-     - 2.816
-     - 0.272
+     - 2.644 to 2.832
+     - 2.732
+     - 0.188
    * - ``core_clk``
      - ff
      - base
      - 8,840
-     - 1.808 to 1.982
-     - 1.883
-     - 0.174
+     - 1.721 to 1.887
+     - 1.813
+     - 0.166
    * - ``core_clk``
      - ff
      - round
      - 8,840
-     - 1.808 to 1.982
-     - 1.883
-     - 0.174
+     - 1.721 to 1.887
+     - 1.813
+     - 0.166
    * - ``core_clk``
      - ff
      - step2
      - 8,846
-     - 1.809 to 1.982
-     - 1.884
-     - 0.174
+     - 1.733 to 1.890
+     - 1.818
+     - 0.157
    * - ``core_clk``
      - ff
      - step2m
      - 8,846
-     - 1.809 to 1.982
-     - 1.885
-     - 0.174
+     - 1.738 to 1.890
+     - 1.818
+     - 0.152
    * - ``ctl_clk``
      - ss
      - base
      - 561
-     - 5.019 to 5.215
-     - 5.159
-     - 0.196
+     - 4.728 to 4.870
+     - 4.803
+     - 0.142
    * - ``ctl_clk``
      - ss
      - round
      - 561
-     - 5.019 to 5.215
-     - 5.159
-     - 0.196
+     - 4.728 to 4.870
+     - 4.803
+     - 0.142
    * - ``ctl_clk``
      - ss
      - step2
      - 563
-     - 5.027 to 5.222
-     - 5.168
-     - 0.195
+     - 4.754 to 4.917
+     - 4.834
+     - 0.164
    * - ``ctl_clk``
      - ss
      - step2m
      - 563
-     - 5.030 to 5.226
-     - 5.173
-     - 0.196
+     - 4.755 to 4.919
+     - 4.837
+     - 0.164
    * - ``ctl_clk``
      - tt
      - base
      - 561
-     - 2.753 to 2.865
-     - 2.821
-     - 0.112
+     - 2.567 to 2.690
+     - 2.619
+     - 0.123
    * - ``ctl_clk``
      - tt
      - round
      - 561
-     - 2.753 to 2.865
-     - 2.821
-     - 0.112
+     - 2.567 to 2.690
+     - 2.619
+     - 0.123
    * - ``ctl_clk``
      - tt
      - step2
      - 563
-     - 2.757 to 2.872
-     - 2.827
-     - 0.115
+     - 2.582 to 2.727
+     - 2.638
+     - 0.146
    * - ``ctl_clk``
      - tt
      - step2m
      - 563
-     - 2.759 to 2.873
-     - 2.828
-     - 0.115
+     - 2.582 to 2.728
+     - 2.639
+     - 0.146
    * - ``ctl_clk``
      - ff
      - base
      - 561
-     - 1.828 to 1.913
-     - 1.871
-     - 0.085
+     - 1.696 to 1.778
+     - 1.730
+     - 0.082
    * - ``ctl_clk``
      - ff
      - round
      - 561
-     - 1.828 to 1.913
-     - 1.871
-     - 0.085
+     - 1.696 to 1.778
+     - 1.730
+     - 0.082
    * - ``ctl_clk``
      - ff
      - step2
      - 563
-     - 1.831 to 1.917
-     - 1.874
-     - 0.087
+     - 1.704 to 1.802
+     - 1.742
+     - 0.097
    * - ``ctl_clk``
      - ff
      - step2m
      - 563
-     - 1.831 to 1.918
-     - 1.875
-     - 0.087
+     - 1.705 to 1.802
+     - 1.742
+     - 0.097
 
 The ``ctl_clk`` tree is matched to ``core_clk`` in the west region, where the control registers stand. Over the
-whole die its mean insertion delay lies 0.08 ns above that of ``core_clk`` at ss and 0.01 ns under it at ff on the
-base of release 1.3.1. In shift mode ``core_clk`` also reaches the control registers through the test clock
+whole die its mean insertion delay lies 0.12 ns under that of ``core_clk`` at ss and 0.08 ns under it at ff on the
+base of release 1.3.2. In shift mode ``core_clk`` also reaches the control registers through the test clock
 multiplexer.
 
 Port budgets
@@ -282,7 +282,7 @@ against that pin's arrival, which follows the revision's clock tree (see Clock i
      - 4.639 / 4.588
 
 The reference registers are those of ``build/handoff/<revision>/corr_slice_func.sdc`` and ``corr_slice_shift.sdc``
-of release 1.2 as built by the sign-off of record (run record r19; not measured again for releases 1.3 and 1.3.1), whose register names carry the synthesis suffixes (such as
+of release 1.2 as built by the sign-off of record (run record r19; not measured again for later releases), whose register names carry the synthesis suffixes (such as
 ``$_DFF_P_``) left out here. The mean arrivals are the sign-off command's from the same runs; sign-off picks its own
 reference register at that mean, which can differ from the hand-off SDC's by a register of nearly the same
 arrival.
@@ -346,11 +346,11 @@ The block's share of the static IR drop is 3% on each rail, from its met5 feed p
 5 mW taken for each macro. The chip's drop up to the feed points adds to this, so the chip grid must bring the
 supply to both short edges within the chip's budget less these 3%.
 
-The workload of the testbench draws 120.50 mW at tt on the base of release 1.3.1, 120.52 mW on round, 120.66 mW on
-step2 and 120.66 mW on step2m (sign-off of record, run record r22; 120.38 mW on the base of release 1.3). Of the
-base's figure, 67.4 mW are the SRAMs, taken as their typical Liberty power plus 5 mW each, 22.9 mW the registers and
-17.1 mW the clock network; the 88 spare flip-flops draw 0.36 mW. The SRAMs' Liberty power is clock power, which the
-gates of their clock pins stop between accesses. Static IR drop is 0.50% on each revision.
+The workload of the testbench draws 119.71 mW at tt on the base of release 1.3.2, 119.72 mW on round, 119.87 mW on
+step2 and 119.87 mW on step2m (sign-off of record, run record r23). Of the base's figure, 67.4 mW are the SRAMs,
+taken as their typical Liberty power plus 5 mW each, 22.6 mW the registers and 16.3 mW the clock network; the 88
+spare flip-flops draw 0.36 mW. The SRAMs' Liberty power is clock power, which the gates of their clock pins stop
+between accesses. Static IR drop is 0.50% on each revision.
 
 
 Spectrum stream
@@ -515,9 +515,8 @@ These stand open for every revision unless a revision is named. The run records 
   and is not simulated; the chip must hold it.
 - The bench measures the rotator's phase bias at the eight multiples of 45 degrees, at one rate per station
   (corr_slice verification overview, Known gaps). The other known gaps of the bench are listed there.
-- step2m: 11 pins of its spare wiring pass the 1.0 ns slew limit at ss (run record r22). Its slack, frozen base layers
+- step2m: 5 pins of its spare wiring pass the 1.0 ns slew limit at ss (run record r23). Its slack, frozen base layers
   and equivalence pass.
-- The base's placed cells other than spares are 47,512, over the release's target of 46,950 (run record r22).
-- The project's clock report reads a ``core_clk`` skew of 0.393 ns at ss on the base and round and 0.392 ns on step2
-  and step2m, over its 0.300 ns limit (see Clock insertion delay). The scan enable tree of the base has 9 levels,
-  one over the release's target, and the workload draws 120.502 mW, over its target of 120.5 mW (run record r22).
+- The base's placed cells other than spares are 47,257, over the release 1.3 target of 46,950 (run record r23).
+- The ``core_clk`` skew at ss is 0.289 ns on the base and round and 0.291 ns on step2 and step2m: within the
+  specification's 0.300 ns and over the release 1.3 target of 0.25 ns (see Clock insertion delay; run record r23).

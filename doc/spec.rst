@@ -1249,7 +1249,7 @@ The spare flip-flop stands in the clock, reset, scan enable and scan trees like 
 metal-only change wires only its D and Q. Its Q keeps driving the next scan input, and the chains keep their order
 and length. The cost is clock power, because the clock pin of every spare flip-flop toggles on every edge of its
 clock while its data stays constant. All spare cells together must draw under 0.5 mW on the workload. The figure
-of the base is in run records r21 and r22. A spare flip-flop with its clock pin tied would draw no clock power, but a change
+of the base is in run records r21 to r23. A spare flip-flop with its clock pin tied would draw no clock power, but a change
 would then have to wire its clock onto a leaf of the tree in metal. That adds load to the leaf and changes its
 skew after the tree was balanced, and the flip-flop would have no scan access.
 
@@ -1298,7 +1298,7 @@ channel west of the east edge of the second macro column (``u_model_ram`` and ``
 A group is complete while no metal-only change has used any of its cells. Note that the wire from a register
 250 um away in a straight line may be up to 354 um long, because the router runs on horizontal and vertical tracks.
 The group count, the cell count and share, the spare flip-flops and the worst reach of the base are measured in
-run records r21 and r22.
+run records r21 to r23.
 
 The project's spare check reads a layout and the floorplan in which the groups were placed. It fails if a spare
 cell has moved, changed master or is not fixed, if a tie or connection differs from the table in Connections in the

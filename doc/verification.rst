@@ -456,8 +456,8 @@ These were found by the checks' authors, by probes or by reasoning and are not c
   register. This rests on the shadow clamps still holding the record just made active in the pulse's cycle
   (specification, section Revisions), which was checked by simulation outside the project and is not proved.
   Equivalence proves the netlist equal to the RTL, not the RTL to the specification.
-- The timing and slew of step2m's spare wiring are judged by the sign-off command alone (run records r21 and
-  r22). The metal stage counts the pins over their limits on its own extraction without failing on them, and no
+- The timing and slew of step2m's spare wiring are judged by the sign-off command alone (run records r21 to
+  r23). The metal stage counts the pins over their limits on its own extraction without failing on them, and no
   check of the project times the spare wiring.
 - The metal stage's comparison of cells, the sign-off command's check of step2m's frozen layers and the equivalence
   of step2m have no fault test of their own, such as a layout with one cell moved or a spare input on the wrong net.
