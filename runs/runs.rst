@@ -244,3 +244,14 @@ placed standard cells without taps and macros.
      - 0
      - 48,400 / 48,441 / 48,573 / 48,573
      - 561,316 / 561,765 / 563,493 / 563,493
+   * - `r23 <r23_release.rst>`_
+     - 0deb36b
+     - release 1.3.2 (scan enable tree and core_clk balance repaired, layouts made again): sign-off of record
+       (SIGNOFF PASS base, round and step2, SIGNOFF OPEN step2m on slew)
+     - +0.470, +0.470, +0.466, +0.464
+     - 0
+     - +0.098, +0.098, +0.067, +0.094
+     - 0
+     - 0
+     - 48,145 / 48,186 / 48,314 / 48,314
+     - 557,355 / 557,804 / 559,520 / 559,520

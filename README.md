@@ -9,7 +9,7 @@ delivered in four revisions: `base`, `round` (the rotator rounds its phase to th
 the routed databases, and `step2m` (a delay-clamp flag per station), made on step2 in metal alone from spare cells
 that the base holds.
 
-![Routed base layout of release 1.3.1, run r22](runs/img/r22_base.png)
+![Routed base layout of release 1.3.2, run r23](runs/img/r23_base.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst),
 the review of the plan is [doc/design_review.rst](doc/design_review.rst), the integration notes are
@@ -18,247 +18,96 @@ and the clock gates are listed in [doc/clock_gates.rst](doc/clock_gates.rst).
 
 ## Status
 
-| Release | Commit | State | Placed cells (base) | Power at tt (base) | Setup / hold, base (ns) |
-|---|---|---|---|---|---|
-| 1.0 | 79f5d6d (README at 62c176f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r06 to r09) | 63,016 | 159.1 mW | +0.115 / +0.052 |
-| 1.1 | ba46c1f (README at 932433a) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r13); power over its 1.1 target | 50,580 | 154.71 mW | +0.411 / +0.117 |
-| 1.2 | 4fa7efa (README at a22841f) | released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r19) | 46,490 | 119.51 mW | +0.615 / +0.096 |
-| 1.2.1 | 66f03fd (README at 9719ce0) | bench and verification; design as 1.2. Released: clean `make signoff SIGNOFF_FLAGS=--record`, then `--release` on each revision, all SIGNOFF PASS (r20) | 46,490 | 119.51 mW | +0.615 / +0.096 |
-| 1.3 | dfa252e (README at dd5fb3b) | spare cells in the base, metal-only revision step2m. Not released: the sign-off of record and release runs (r21) passed base, round and step2 save routing checks lost to memory and passed again alone or in the release run; step2m is open on slew and setup margin, and the project's clock report fails the ctl_clk skew | 48,182 (47,294 without the 888 spares) | 120.38 mW | +0.490 / +0.110 |
-| 1.3.1 | c97b170, step2's sign-off configuration at f1339e5 (README at this commit) | the model sequencer mended, base laid out again and the three ECOs made again on it. Not released: the sign-off of record (r22) passed base, round and step2, the last after its frozen list was completed, and so did their release runs; step2m is open on slew; the project's clock report fails the core_clk skew, and the scan enable tree, power and placed cells miss their 1.3 targets | 48,400 (47,512 without the 888 spares) | 120.50 mW | +0.463 / +0.085 |
+Release 1.3.2 is the base of release 1.3.1 laid out again with two repairs of the layout flow, and round, step2 and
+step2m made again on it by their ECO scripts (run record r23). The fanout tree builder removes the placement's
+inverter pairs of `bufinv` cells ahead of the scan enable's loads, which had left two levels too many in its tree,
+and the route stage balances the routed `core_clk` tree again, judged on OpenROAD's extraction of the layout
+(`flow/clock_balance.tcl`). The RTL, constraints and ECO patches are those of release 1.3.1. Every ECO script and
+patch is in use, since the three revisions are made again by them; none was set aside.
 
-Release 1.3.1 mends the model sequencer. A record that reached the shadow registers after the last sample of the
-segment before it was switched in one sample late, with MODEL_EMPTY set, even when it had been pushed 64 cycles
-before its switch sample, if the sample source paused after that last sample. Such a record is now made active
-before the next sample, and MODEL_EMPTY is set only when the switch sample arrives with no record ready
-(specification, section Model queue). The bench's new run `pause` fails on the sequencer before the mend and passes
-on every revision after it. The documents also close seven open points and correct two statements (the control
-reset's early stage, and the clock gates of the tone registers that stay shut in reset). The base was laid out
-again from the mended RTL with the flow of 1.3, and round, step2 and step2m were made again on it: round adds 41
-cells, step2 adds 156 and removes 24, and step2m wires 29 spare cells in metal with no cell added. Every ECO script
-and patch of 1.3 is still in use, since the three revisions are made again by them, so none was set aside. The ECO
-patch script got two repairs that the new base called for (run record r22).
+Release 1.3.2 is not declared: step2m is open on slew, so it cannot pass the release bars, and two release 1.3
+targets are missed (below). Base, round and step2 are signed off.
 
-The sign-off of record of 1.3.1, one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_STAGGER=480
-SIGNOFF_PARALLEL=2 SIGNOFF_JOBS=3` from a clean checkout of c97b170 (r22), whose figures are in
-[runs/signoff.csv](runs/signoff.csv):
+| Release | Build of record | Run record | State |
+|---|---|---|---|
+| 1.0 | 79f5d6d (README at 62c176f) | r06 to r09 | released |
+| 1.1 | ba46c1f (README at 932433a) | r13 | released; power over its 1.1 target |
+| 1.2 | 4fa7efa (README at a22841f) | r19 | released |
+| 1.2.1 | 66f03fd (README at 9719ce0) | r20 | released; design as 1.2 |
+| 1.3 | dfa252e (README at dd5fb3b) | r21 | not released |
+| 1.3.1 | c97b170, step2's configuration at f1339e5 (README at f7b9975) | r22 | not released |
+| 1.3.2 | 0deb36b (README at this commit) | r23 | not released; base, round and step2 signed off |
+
+A checkout of a build commit builds that release. The run records in [runs/runs.rst](runs/runs.rst) tell what each
+release changed and why, and the sign-off figures of each record are in [runs/signoff.csv](runs/signoff.csv).
+
+### Sign-off of record
+
+One `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_STAGGER=480 SIGNOFF_PARALLEL=2 SIGNOFF_JOBS=3` from a
+clean checkout of 0deb36b (r23), whose four DEFs equal those of the working build byte for byte:
 
     SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
-    SIGNOFF FAIL corr_slice-step2 (not signed off): 30 passed; failed: frozen; not applicable: levels, faults, record
+    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
     SIGNOFF OPEN corr_slice-step2m (not signed off): 30 passed; open: electrical; not applicable: levels, faults, record
 
-step2's frozen check failed on the 24 start cells that it now removes, which its configuration did not list. They
-are listed by name at f1339e5, and step2 was judged again in full on the same build:
+The project's checks passed on every revision: floorplan, scan shift through every chain, four-state run, clock
+report, SRAM pin slew, SRAM open rows and, on the base, the slack reserve; on the revisions the ECO cell count,
+floorplan, scan, SRAM slew and spare cells. The clock report at ss:
 
-    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
+    clock report: core_clk tree (core_clk), 8840 sinks, insertion delay min 4.803 max 5.093 mean 4.923 ns, skew 0.289 ns (limit 0.300): pass
 
-The project's checks passed on every revision except the clock report, whose `core_clk` skew at ss is 0.393 ns on
-the base and round and 0.392 ns on step2 and step2m. The release runs on that build (`signoff run --release`, at most
-two at once, r22):
+Release runs (`signoff run --release`) on that build of base, round and step2 were started after the record; their
+results are not recorded in this commit. step2m, open, cannot pass `--release`.
 
-    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
-    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+### Open items
 
-step2m, open, cannot pass `--release` and was not run. Release 1.3.1 is not declared while step2m is open and the
-project's clock report fails.
+Each stands in [signoff/pending](signoff/pending) under the key named, with its cause and the attempts made:
 
-Open in 1.3.1, in run record r22 and, under the keys named, in [signoff/pending](signoff/pending):
-
-- The project's clock report reads a `core_clk` skew of 0.393 ns at ss on the base and round, over its 0.300 ns limit
-  and the 0.25 ns target of 1.3 (`core-clock-skew`); the new layout's tree brings the filter bank's registers early
-  and the egress registers and some spare flip-flops late. `ctl_clk` now holds 0.196 ns.
-- The scan enable tree has 9 levels against at most 8 (`scan-enable-levels`), the workload draws 120.502 mW against
-  at most 120.5 mW (`base-power`), and the placed cells other than spares are 47,512 against 46,950
-  (`base-placed-cells`).
-- step2m's spare wiring passes the slew limit on 11 pins at ss, worst 1.065 ns (`corr_slice_step2m:electrical`).
-- step2's hold margin is +0.024 ns at ff, from the new overflow register to the interrupt register, under the
-  +0.05 ns that the base keeps (that target is the base's).
+- step2m's spare wiring passes the 1.0 ns slew limit on 5 pins at ss, worst 1.074 ns (`corr_slice_step2m:electrical`).
+- The `core_clk` skew at ss is 0.289 ns on the base: within the specification's 0.300 ns, which every revision
+  meets, and over the release 1.3 target of 0.25 ns (`core-clock-skew`).
+- The base's placed cells other than spares are 47,257: within the 47,294 of release 1.3, and over the release 1.3
+  target of 46,950 (`base-placed-cells`).
 - Mutants 25 and 110 of the command's draw survive; each acts only where no case within the specification reaches
   (`mutant-reset-bypass`, `mutant-axil-fault`).
-Closed in 1.3.1: step2m's setup margin on functional data pins, +0.006 ns in 1.3, is now +0.532 ns
-(`step2m-setup-margin`), and the `ctl_clk` skew is 0.195 to 0.196 ns on every revision (`ctl-clock-skew`).
+- The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an
+  estimate at ss and ff; the 0.3 ns window between the two clocks' rising edges is a constraint of the block and is
+  not simulated (integration notes, Open items).
 
-Release 1.3 designs spare cells into the base and proves the method with step2m, a metal-only revision of step2
-(specification, section Spare cells and metal-only changes). The base holds 80 groups, each with a scan flip-flop
-with reset on a leaf of the free core clock tree and a scan chain, a tie cell and nine gates, placed and fixed by
-`flow/spares.tcl` before global placement so that every register lies within 250 um of a complete group; the eight
-groups of the control area add a flip-flop on `ctl_clk`. CONFIG[7:4] now comes from four tie cells that each
-revision's ECO sets by moving a wire. round and step2 were made again on the new base; step2 patches 34 of its 35
-endpoints on their start logic and adds 160 cells, where it added 300 before. step2m adds no cell: its patch is
-mapped onto 28 spare cells of eight groups and wired in metal, with 53 nets rerouted, and it is proved equal to its
-RTL. The bench gains step2m and the cases of each station's clamp, and the design review table the 17 findings of
-a review of the spare plan (SC-01 to SC-17).
+### Targets
 
-The sign-off of record of 1.3, one `make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_STAGGER=480` from a
-clean checkout of dfa252e (r21), whose figures are in [runs/signoff.csv](runs/signoff.csv):
+Figures of the sign-off of record (r23): slack, power, IR drop and port skew from the sign-off command; functional
+data pins from the path classes, transitions from the transition report, skew from the project's clock report and
+the reserve from the reserve check, each on the command's parasitics; cells and trees from the layout census of the
+base; spare figures from the spare check. Limits are the specification's, or the release 1.3 targets where marked
+"1.3".
 
-    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
-    SIGNOFF FAIL corr_slice-step2 (not signed off): 30 passed; failed: routing; not applicable: levels, faults, record
-    SIGNOFF OPEN corr_slice-step2m (not signed off): 30 passed; open: electrical; not applicable: levels, faults, record
+| Target | Limit | base | round | step2 | step2m |
+|---|---|---|---|---|---|
+| Setup slack at ss, worst of func and shift | at least 0; 1.3: +0.05 ns | +0.470 ns | +0.470 ns | +0.466 ns | +0.464 ns |
+| Setup slack, functional data pins, func ss | 1.3: at least +0.30 ns | +0.549 ns | +0.549 ns | +0.555 ns | +0.519 ns |
+| Hold slack, worst of every mode and corner (at ff) | at least 0; 1.3: +0.05 ns | +0.098 ns | +0.098 ns | +0.067 ns | +0.094 ns |
+| `core_clk` skew at ss (tt, ff), SRAM clock pins, gated and spare registers counted | 0.300 ns; 1.3: 0.25 ns | 0.289 (0.204, 0.166) ns | 0.289 ns | 0.291 (0.188, 0.157) ns | 0.291 (0.188, 0.153) ns |
+| `ctl_clk` skew at ss | 0.300 ns | 0.142 ns | 0.142 ns | 0.164 ns | 0.164 ns |
+| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns (port skew) | 0.5 ns | 0.188 ns | 0.188 ns | 0.222 ns | 0.221 ns |
+| One cross-spectrum frame every 512 cycles | 512 | `FIGURE frame_cycles 512` | 512 | 512 | 512 |
+| Worst transition at ss, data / clock nets | 1.0 / 0.5 ns | 0.798 / 0.444 ns | 0.798 / 0.444 ns | 0.798 / 0.444 ns | 1.074 / 0.444 ns, missed (`corr_slice_step2m:electrical`) |
+| Static IR drop per rail | 3% | 0.501% | 0.501% | 0.501% | 0.501% |
+| Power of the workload at tt | 1.3: at most 120.5 mW | 119.708 mW | 119.719 mW | 119.865 mW | 119.869 mW |
+| Placed cells other than spares | 1.3: at most 46,950 | 47,257 | 47,298 | 47,426 | 47,426 |
+| Scan enable / core reset trees | 1.3: at most 700 buffers and 8 levels each | 479 on 7 levels / 247 on 7 | | | |
+| Slack reserve, accumulator adder / table index | 1.3: at least 2.5 / 1.0 ns | 3.254 / 4.719 ns | | | |
+| Spare cells, share of placed cells | 1.3: at most 2% | 888 of 48,145, 1.84% | | 888 of 48,314, 1.84% | 29 of them used |
+| Spare scan flip-flops | 1.3: at least 24, some in the control area | 88, 8 of them on `ctl_clk` | | | |
+| Reach of every register to a complete group | 1.3: at most 250 um | 236.7 um | | 236.7 um | |
+| Power of the spare cells on the workload | 1.3: under 0.5 mW | 0.358 mW (flip-flops; gates 0.000 mW) | | | |
+| ECO cells added or moved | 300; step2 1.3: at most 270; step2m none | | 41 added | 154 added, 26 removed | none; 29 spare cells and 53 nets rewired |
+| Outline 4:1 (`die_area_um2` at most 6,289,463) | | 5,015.84 x 1,253.92 um | same | same | same |
+| Full scan, eight chains, clock gating | | 9,287 scan flip-flops on 8 chains, 210 clock gates | same | 9,295 on 8 chains | same as step2 |
 
-step2's routing check was ended by the kernel for want of memory while the four runs overlapped; its other 30 checks
-passed. The project's checks passed on every revision except the clock report (`ctl_clk` skew 0.308 to 0.318 ns
-against 0.300 ns). The release runs on that build (`signoff run --release`, r21):
-
-
-
-    SIGNOFF FAIL corr_slice-base (not signed off): 30 passed; failed: routing; not applicable: frozen, levels, faults
-    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
-    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
-
-The base's release run lost its routing check to memory as step2's record run had, with three runs side by side;
-`signoff run signoff/corr_slice.toml --only routing -j 1` alone on the same build then passed it (6 of 6 items).
-step2's release run passed the routing check that its record run had lost. step2m, open, cannot pass `--release`
-and was not run.
-
-Open in 1.3, as run record r21 gives them (what stays open in 1.3.1 is listed above):
-
-- step2m's spare wiring passes the slew limit on 16 pins at ss, worst 1.109 ns (`corr_slice_step2m:electrical`). The groups near the status block and the register file hold too few
-  buffers for the patch's long wires, and no cell may be added or resized; three mappings lowered the count but not
-  to zero. Its slack, frozen base layers and equivalence pass.
-- step2m keeps +0.006 ns of setup on the STATUS read path into `u_axil.rdata_q[12]`, against the base's margin of
-  +0.30 ns (`step2m-setup-margin`).
-- The project's clock report reads a `ctl_clk` skew of 0.308 ns at ss on the base and round, 0.314 ns on step2 and
-  0.318 ns on step2m, over its 0.300 ns limit (`ctl-clock-skew`); `core_clk` holds 0.249 ns.
-- The base's placed cells other than spares are 47,294 against the target of 46,950 (`base-placed-cells`): the
-  spare flip-flops load the clock, scan enable and reset trees across the die, and synthesis of the new RTL keeps
-  422 more cells. No attempt to lower the count was made.
-- Mutant 109 survives, as in 1.2.1 (`mutant-axil-fault`).
-- The SRAM macros have typical views only, and the 0.3 ns window between the two clocks is not simulated.
-
-### Release 1.3 targets, and release 1.3.1 against them
-
-| Figure | 1.2 (r19) | 1.3 target | 1.3 (r21) | 1.3.1 (r22) |
-|---|---|---|---|---|
-| Power of the workload at tt | 119.51 mW | at most 120.5 mW | 120.38 mW | 120.50 mW (120.502), missed (`base-power`) |
-| Placed cells other than spares | 46,490 | at most 46,950 | 47,294, missed (`base-placed-cells`) | 47,512, missed (`base-placed-cells`) |
-| Setup slack, functional data pins, func ss | +0.615 ns | at least +0.30 ns | +0.489 ns | +0.536 ns |
-| Setup and hold slack, every mode, gate enable checks included | +0.615 / +0.096 ns | at least +0.05 ns each | +0.490 / +0.110 ns | +0.463 / +0.085 ns |
-| core_clk skew at ss, SRAM clock pins, gated and spare registers counted | 0.243 ns | at most 0.25 ns | 0.249 ns (ctl_clk 0.308 ns, over the project's 0.300 ns: `ctl-clock-skew`) | 0.393 ns, missed (`core-clock-skew`); ctl_clk 0.196 ns |
-| Worst transition at ss, data / clock nets | 0.798 / 0.478 ns | at most 1.0 / 0.5 ns | 0.817 / 0.383 ns | 0.796 / 0.372 ns |
-| Scan enable / core reset trees | 393 buffers on 7 levels / 124 on 6 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 471 on 7 / 238 on 6, no data net over 1.0 ns | 487 on 9 levels, missed (`scan-enable-levels`) / 247 on 7, no data net over 1.0 ns |
-| Slack reserve, accumulator adder / table index | 2.922 / 4.533 ns | at least 2.5 / 1.0 ns | 3.225 / 5.523 ns | 3.320 / 4.792 ns |
-| Spare cells, share of placed cells | | at most 2% | 888 of 48,182, 1.84% | 888 of 48,400, 1.83% |
-| Spare scan flip-flops | | at least 24, some in the control area | 88, 8 of them on ctl_clk in the control area | 88, 8 of them on ctl_clk in the control area |
-| Reach of every register to a complete group | | at most 250 um | 238.6 um | 236.7 um |
-| Power of the spare cells on the workload | | under 0.5 mW | 0.358 mW (flip-flops; gates 0.000 mW) | 0.357 mW (flip-flops; gates 0.000 mW) |
-| step2 cells added or moved | 300 | at most 270 | 160 added, 0 moved, 0 removed | 156 added, 0 moved, 24 removed |
-| step2m cells added, removed, moved or resized | | none | none; 29 spare cells and 53 nets rewired | none; 29 spare cells and 53 nets rewired |
-
-Power, slack and the transitions' nets are from the sign-off command and the project's reports on its parasitics
-(transition report, path classes, clock report, reserve), the cells and trees from the layout census, and the spare
-figures from the spare check (run records r21 and r22). The layouts of the sign-off of record equal, DEF for DEF, those of
-the working build on which the project's reports were first run.
-
-Release 1.2.1 changes the testbenches, the model's cases and the verification documents, and the design is that of
-1.2: the RTL, constraints, flow and layouts did not change, and the sign-off of record of 1.2.1 rebuilt DEFs equal to
-those of 1.2 byte for byte (r20). The five unit testbenches build and pass on the gated RTL at seeds 1 to 11 and run
-in CI with a planted fault each. The `reset_min` run starts each reset, alone and together, in every cycle of every
-kind of transfer into the core domain (324 cases). The phase-bias check covers the eight multiples of 45 degrees, with
-a bound derived from the rotator's output rounding, and fails when the base is held to the round revision's bias.
-New cases cover a clear of OVF0 swept across a saturating add, a saturated integration discarded by a flush, a
-delay clamp of station B alone, and the SRAM models' collision assertion armed from the reset. The specification
-(section Fringe rotator) and the interface description (section Resets) say where the bias shows and which outcomes
-a reset leaves free. The verification overview lists what stays uncovered.
-
-The sign-off of record of 1.2.1, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
-66f03fd (r20), gave the figures of 1.2 in [runs/signoff.csv](runs/signoff.csv), and every project check passed on
-each revision:
-
-    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
-    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
-
-The release runs on that build (`signoff run --release` on each configuration, r20):
-
-    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
-    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
-
-Closed in 1.2.1: the unit testbenches on the gated RTL (`units-bench-gated` leaves
-[signoff/pending](signoff/pending)), the reset sweep, the bias check over the whole circle, and the gaps named
-above. Open, each in [signoff/pending](signoff/pending) or the verification overview's known gaps:
-
-- Mutant 109 of the command's draw survives the reset sweep. By reasoning no core reset in func mode, of any length, reaches the one window in which it changes a response, so no case within the specification can catch it (`mutant-axil-fault`).
-- step2 adds 300 cells, the whole of its ECO allowance (r18).
-- The SRAM macros have typical views only, so every figure that involves an SRAM read or the SRAMs' power is an estimate at ss and ff.
-- The 0.3 ns window between the two clocks' rising edges is a constraint of the block and is not simulated.
-- The phase-bias check measures the RTL at the multiples of 45 degrees and one rate per station; between those phases only the model is swept.
-
-A checkout of 79f5d6d or 62c176f still builds release 1.0 (run record r09), one of ba46c1f or 932433a release 1.1
-(r13), and one of 4fa7efa or a22841f release 1.2 (r19). Release 1.2 recovers power in the RTL: every register group of 4 bits or more that held its value through
-an enable now loads behind a clock gate (210 gates, specification section Clock gating), and each SRAM port's clock
-runs only around its accesses, since the macros draw the same clock energy selected or not (r14, r15). Data nets are
-held to 1.0 ns and clock nets to 0.5 ns. The outline, pins, macro placement, power grid, bench and the function of
-every revision are those of 1.1; the ECO patches were carried onto the gated RTL (r16).
-
-The scan enable and reset trees hold every leaf back from the repairs, so each stays within 8 levels, and a clock
-gate whose registers come late on the routed layout takes its clock one level up (r18).
-
-The sign-off of record of 1.2, one `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of
-4fa7efa (r19), whose figures are in [runs/signoff.csv](runs/signoff.csv):
-
-    SIGNOFF PASS corr_slice-base: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS corr_slice-round: 31 passed; not applicable: levels, faults, record
-    SIGNOFF PASS corr_slice-step2: 31 passed; not applicable: levels, faults, record
-
-Every project check passed on each revision: floorplan, scan shift through every chain, four-state run, clock report,
-SRAM pin slew, SRAM open rows and the slack reserve on the base, and the ECO checks on round and step2. The release
-runs on that build (`signoff run --release` on each configuration, r19):
-
-    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
-    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
-    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
-
-Base and round were run again after their first release runs ran out of memory side by side (r19).
-
-### Release 1.2 targets (base)
-
-| Figure | 1.1 (r13) | 1.2 target | 1.2 (r19) |
-|---|---|---|---|
-| Power of the workload at tt | 154.71 mW | at most 145.0 mW | 119.51 mW |
-| Flip-flops in groups of 4 or more holding through an enable | 5,378 | none but those listed with a reason | none (0 groups of 4 bits or more on a free clock in the Yosys view; 29 enables of 1 to 3 bits remain) |
-| Placed cells | 50,580 | at most 50,580 | 46,490 |
-| Worst transition at ss, data / clock nets | not recorded (r14 measured 1.132 / 0.390 ns) | at most 1.0 / 0.5 ns | 0.798 / 0.478 ns |
-| Setup slack, functional data pins, func ss | +0.411 ns | at least +0.30 ns | +0.615 ns |
-| Setup and hold slack, every mode, gate enable checks included | +0.411 / +0.117 ns | at least +0.05 ns each | +0.615 / +0.096 ns |
-| core_clk skew at ss, SRAM clock pins and registers behind gates counted | 0.241 ns | at most 0.25 ns | 0.243 ns |
-| Scan enable tree / core reset tree | 222 buffers on 6 levels / 83 on 5 | at most 700 buffers and 8 levels each, every load within 1.0 ns | 393 buffers on 7 levels / 124 on 6, slowest tree net 0.783 ns |
-| Slack reserve, accumulator adder / table index | 3.298 / 4.999 ns | at least 2.5 / 1.0 ns | 2.922 / 4.533 ns |
-
-Every figure is from the sign-off of record (r19): power and slack from the command, the trees and cells from the
-layout census, transitions from the transition report on the command's parasitics, the functional data pins from the
-path classes, skew from the project's clock report and the reserve from the reserve check. The first sign-off of
-record of 1.2, on 39c351e (r17), had trees of 12 and 10 levels.
-
-Closed in 1.2: power (and the 151.1 mW target of 1.1, which leaves [signoff/pending](signoff/pending)), the gated
-groups, cells, slew limits, slack, skew, reserve and the trees.
-
-### Specification targets, releases 1.2 and 1.2.1
-
-The sign-off of record of 1.2.1 (r20) gave the same figures on the same layouts.
-
-| Target (specification) | base (r19) | round (r19) | step2 (r19) |
-|---|---|---|---|
-| Core clock 90 MHz at ss, 1.60 V, 100 C: setup slack, worst of func and shift | +0.615 ns | +0.610 ns | +0.371 ns |
-| Hold, including ff, 1.95 V, -40 C: hold slack | +0.096 ns | +0.096 ns | +0.096 ns |
-| Control clock 45 MHz synchronous; scan shift 25 MHz (shift setup, hold) | +1.840, +0.096 ns | +1.641, +0.096 ns | +1.553, +0.096 ns |
-| Port budgets: samples 4.4 ns, spectra 5.0 ns, AXI4-Lite 10 ns | port skew 0.095 ns | 0.094 ns | 0.092 ns |
-| One cross-spectrum frame every 512 cycles | `FIGURE frame_cycles 512` | 512 | 512 |
-| Outline 4:1 (`die_area_um2` at most 6,289,463) | 5,015.84 x 1,253.92 um, 43.15% at start | same outline | same outline |
-| Static IR drop within 3% per rail, 5 mW per SRAM | 0.495% | 0.495% | 0.496% |
-| Clock skew (project's clock report at ss, SRAM clock pins and gated registers counted) | core_clk 0.243 ns (the command's clock_skew 0.215 ns) | 0.243 ns (0.210 ns) | 0.234 ns (0.210 ns) |
-| Placed cells | 46,490 | 46,552 | 46,776 |
-| ECO: at most 300 cells added or moved | | 62 added, 0 moved, 0 removed | 300 added, 0 moved, 76 removed |
-| Full scan, eight chains, clock gating | 9,285 scan flip-flops on 8 chains, 210 clock gates, shift simulated through every chain | same | 9,293 on 8 chains |
-| Power of the workload at tt | 119.51 mW | 119.52 mW | 119.77 mW |
-| Sign-off | SIGNOFF PASS corr_slice-base | SIGNOFF PASS corr_slice-round | SIGNOFF PASS corr_slice-step2 |
-
-Runs and their records are in [runs/runs.rst](runs/runs.rst); the recorded sign-off figures of releases 1.2 and 1.2.1 are in
-[runs/signoff.csv](runs/signoff.csv).
+The transition report and the path classes were run on the build of record; the spare check ran on the working
+build, whose DEFs equal the record's byte for byte.
 
 ## Tools
 
@@ -267,7 +116,8 @@ The sign-off command `signoff` (version 1.6d) is needed: it is the project's sig
 [signoff/corr_slice_step2.toml](signoff/corr_slice_step2.toml) and [signoff/corr_slice_step2m.toml](signoff/corr_slice_step2m.toml), which include the locked limits
 `signoff/corr_slice.limits.toml` and the shared settings `signoff/corr_slice_layout.toml`. Synthesis, place and
 route, simulation and equivalence use the installed tools listed, with versions and the step each one runs, in
-[tools/README.rst](tools/README.rst). OpenROAD draws the layout pictures and KLayout merges the GDS. Python 3 with
+[tools/README.rst](tools/README.rst). OpenROAD extracts the routed base for the route stage's clock balance and
+draws the layout pictures, and KLayout merges the GDS. Python 3 with
 numpy, pytest and python-sat runs the reference model, the ECO's netlist patch and the project's own checks. Install
 them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does; without python-sat the ECO stage stops.
 
@@ -275,13 +125,13 @@ them with `python3 -m pip install -r model/requirements.txt`, as `.ci/run` does;
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, RTL lint, the checks' own tests, the unit testbenches at their short length with their planted faults, the SRAM open-row check and its planted fault, the phase-bias check's planted fault, the SRAM collision test, the bench with coverage and mutants and the patched benches of both revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make ci` | the test command: model tests, RTL lint, the checks' own tests, the unit testbenches at their short length with their planted faults, the SRAM open-row check and its planted fault, the phase-bias check's planted fault, the SRAM collision test, the bench with coverage and mutants and the patched benches of the three revisions through the sign-off command, synthesis and placement, the placed-design checks, the floorplan check, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make unit-benches`, `make unit-seeds` | the five unit testbenches of `tb/units/` at their short length with their planted faults, or at full length at seeds 1 to 11 |
 | `make clamp-fault` | the clamp cases on step2m's RTL with four planted faults, each of which must fail |
 | `make spares`, `make spares-place`, `make spares-place-fault` | the spare check on the routed base (and the table of groups in `build/flow/spare_groups.rst`), on the placed base, and on a placed base with one spare cell moved, which must fail |
 | `make bias-fault`, `make sram-collision` | the tones run on the base RTL held to the round revision's phase bias, which must fail; the SRAM model's collision assertion on a planted collision, which must fire once |
 | `make synth` | synthesis into `build/synth/` |
-| `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `route` ends with the hold repair on the extracted layout (`5_2_hold`), and `finish` writes the DEF, netlist, SPEF and GDS |
+| `make place`, `make cts`, `make route`, `make finish` | the base's layout stages into `build/flow/corr_slice/`; `route` ends with the clock balance and the hold repair on the extracted layout (`5_2_hold`), and `finish` writes the DEF, netlist, SPEF and GDS |
 | `make eco-layout REVISION=round` (or `step2`, `step2m`) | the revision's ECO on its start layout, proved equal to its patched RTL, into `build/eco/<revision>/layout/`; step2m is wired onto spare cells in metal alone |
 | `make eco-all` | the three ECOs, `round` on the base, `step2` on `round` and `step2m` on `step2` |
 | `make handoff REVISION=<revision>` | hand-off views into `build/handoff/<revision>/`: GDS, netlist, SPEF at ss, tt and ff, SDC of each mode, LEF abstract and Liberty at ss, tt and ff; `make handoff-views` copies the abstract and the Liberty into `views/<revision>/` |
@@ -296,11 +146,11 @@ changes. `THREADS` (default 8) sets the thread count of every step; results repe
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the base revision, one module per file, frozen but for the clock gating of release 1.2 |
-| `eco/` | the revisions' patches (`round/`, `step2/`) and the rules that apply them to a copy |
-| `tb/` | top-level testbench for all three revisions, unit testbenches, simulation models of the SRAM macros |
+| `rtl/` | SystemVerilog RTL of the base revision, one module per file |
+| `eco/` | the revisions' patches (`round/`, `step2/`, `step2m/`) and the rules that apply them to a copy |
+| `tb/` | top-level testbench for all four revisions, unit testbenches, simulation models of the SRAM macros |
 | `model/` | bit-true reference model with the revision as a setting, and the generator of the bench's cases |
-| `tests/` | test inputs (`tests/cases/`, with `round/` and `step2/` cases), the SRAM open-row checker and tests of the project's own checks |
+| `tests/` | test inputs (`tests/cases/`, with `round/`, `step2/` and `step2m/` cases), the SRAM open-row checker and tests of the project's own checks |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `flow.sdc` for the layout flow and `eco.sdc` for the ECO stage |
 | `flow/` | layout stages, the ECO stage and the hand-off views (Tcl), their settings (`config.mk`) and make includes |
 | `scripts/` | floorplan derivation, macro views, ECO netlist patch, GDS merge, checks |
