@@ -163,8 +163,13 @@ spare cells on the revisions). The clock report at ss::
 The ECO checks read ``cells: 41 added, 0 moved, 0 removed, 0 resized`` on round, ``154 added, 0 moved, 26 removed,
 0 resized`` on step2 and ``0 added, 0 moved, 0 removed, 0 resized`` on step2m.
 
-Release runs (``signoff run --release``) on the build of record of base, round and step2 were started after the
-record; their results are not recorded here yet. step2m, open, cannot pass ``--release``.
+Release runs on the build of record (``signoff run --release``, at most two sign-off runs at once)::
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+step2m, open, cannot pass ``--release`` and was not run. No release run lost a check to memory.
 
 .. list-table:: Figures of the sign-off of record, against r22
    :header-rows: 1

@@ -247,7 +247,8 @@ placed standard cells without taps and macros.
    * - `r23 <r23_release.rst>`_
      - 0deb36b
      - release 1.3.2 (scan enable tree and core_clk balance repaired, layouts made again): sign-off of record
-       (SIGNOFF PASS base, round and step2, SIGNOFF OPEN step2m on slew)
+       (SIGNOFF PASS base, round and step2, SIGNOFF OPEN step2m on slew) and release runs (SIGNOFF PASS base, round,
+       step2)
      - +0.470, +0.470, +0.466, +0.464
      - 0
      - +0.098, +0.098, +0.067, +0.094

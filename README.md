@@ -57,8 +57,13 @@ floorplan, scan, SRAM slew and spare cells. The clock report at ss:
 
     clock report: core_clk tree (core_clk), 8840 sinks, insertion delay min 4.803 max 5.093 mean 4.923 ns, skew 0.289 ns (limit 0.300): pass
 
-Release runs (`signoff run --release`) on that build of base, round and step2 were started after the record; their
-results are not recorded in this commit. step2m, open, cannot pass `--release`.
+Release runs on that build (`signoff run --release`, at most two sign-off runs at once, r23):
+
+    SIGNOFF PASS corr_slice-base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS corr_slice-round: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS corr_slice-step2: 32 passed; not applicable: levels, faults
+
+step2m, open, cannot pass `--release` and was not run.
 
 ### Open items
 
